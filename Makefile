@@ -176,7 +176,7 @@ RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
 SDC_SHIFT := constraints/shift.sdc constraints/block.sdc
-VIEW_INPUTS := $(FLOW)/11_final.odb flow/views.tcl $(MACRO_LIBS)
+VIEW_INPUTS := $(FLOW)/11_final.odb flow/views.tcl $(MACRO_LIBS) $(MACRO_LEFS)
 views: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) \
        $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
 $(HANDOFF)/$(TOP).gds: $(FLOW)/11_final.gds
@@ -196,8 +196,9 @@ $(HANDOFF)/views.sdc: $(SDC_FUNC)
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(VIEW_INPUTS) $(HANDOFF)/views.sdc
 	@echo "views: $*"
 	CORNER=$* LIB_CORNER=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib RC_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre \
-	    STAGE_IN=$(FLOW)/11_final.odb SDC_FILES=$(HANDOFF)/views.sdc LIB_OUT=$(HANDOFF)/$(TOP)_$*.lib SPEF_OUT=$(HANDOFF)/$(TOP)_$*.spef \
-	    $(ROUTE) -log $(FLOW)/logs/views_$*.log flow/views.tcl > /dev/null
+	    STAGE_IN=$(FLOW)/11_final.def SDC_FILES=$(HANDOFF)/views.sdc LIB_OUT=$(HANDOFF)/$(TOP)_$*.lib SPEF_OUT=$(HANDOFF)/$(TOP)_$*.spef \
+	    $(TIMING_VIEWS) -log $(FLOW)/logs/views_$*.log flow/views.tcl > /dev/null
+	@grep -E '^worst slack' $(FLOW)/logs/views_$*.log | sed 's/^/views: $*: /'
 $(HANDOFF)/$(TOP).lef: $(FLOW)/11_final.odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	STAGE_IN=$< LEF_OUT=$@ $(ROUTE) -log $(FLOW)/logs/views_lef.log flow/abstract.tcl > /dev/null
