@@ -617,6 +617,15 @@ times, so each corner's Liberty comes from a session of its own. The timing
 models are written from constraints without the ports' outside drivers, which
 a model would count into every arc of its ports; the chip gives its own.
 
+The SPEF and Liberty step reads the final DEF, not the database, and gives the
+cuts the contact resistances of the kit's Magic technology file (mcon 9.3,
+via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the technology LEF lacks.
+The router's own extractor keeps no parasitics of a layout with shorts, so
+this step runs in another tool (``tools/README.rst``). While the route is
+unclosed, the views describe it as it is, shorts included. On the layout of
+8e52e9f they gave a worst setup slack of -0.00 ns at ss_100C_1v60 and a worst
+hold slack of +0.05 ns at ff_n40C_1v95 (``make views``, rebuilt on 8cd72a4).
+
 Sign-off
 --------
 
