@@ -60,10 +60,9 @@ The sequencer (168,000 um2) and the weight unit (101,000 um2) lie over every
 channel of the die, and the lanes spread over the north-east and south-east
 pockets. Units that lie on both sides of the centre band send their own nets
 through its openings. 1,319 nets cross a line through the middle of the band,
-where about 585 vertical tracks pass::
-
-   [WARNING GRT-9012] 80% of the die asks for more than detailed routing can
-   fill, up to 1834% near (1863.0, 538.2) um.
+where about 585 vertical tracks pass. The global router reported 80% of the
+die asking for more than detailed routing can fill, up to 1,834% near
+(1863.0, 538.2) um.
 
 The placer's routability mode swelled the cells in crowded places and raised
 the target density to 0.94 and then 0.99 (GPL-0079). Every channel is crowded,

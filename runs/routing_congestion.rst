@@ -18,11 +18,11 @@ The first global route (``make groute``), with layer adjustments of 0.45,
    met3            170535        200046          117.30%
    met4            102605        119089          116.07%
    Total           616286        799735          129.77%
-   [WARNING GRT-9012] 73% of the die asks for more than detailed routing can
-   fill, up to 1493% near (1863.0, 538.2) um.
-   [WARNING GRT-1285] 2760 nets must cross the edge of the area from (724.5,
-   0.0) to (1794.0, 1435.2) um, but at these settings the router counts 1337
-   tracks across it.
+
+The router reported 73% of the die asking for more than detailed routing can
+fill, up to 1,493% near (1863.0, 538.2) um, and 2,760 nets that must cross the
+edge of the area from (724.5, 0.0) to (1794.0, 1435.2) um, where it counted
+1,337 tracks (messages in ``tools/log_excerpts.rst``).
 
 The wires total 7.25 m. The SRAMs cover 63% of the die and block met1 to met3
 over their whole area, so east-west wires can pass the three rows of macros
@@ -88,14 +88,10 @@ To reach a GDS and a full sign-off, global routing now accepts the overflow
 global routes, repair took setup from -3.25 ns to -0.79 ns (TNS -23.47 ns) and
 hold to -0.05 ns. Antenna repair found 585 violations and added 177 diodes, 54
 repeaters and 72 load gates. The detailed router then gave up after its first
-start::
+start with 421,491 violations left on 65,993 nets: 138,719 shorts on met4,
+103,108 on met3, 72,097 on met1 and 48,476 on met2, and 23,096, 13,267, 8,043
+and 7,647 spacing violations on met3, met1, met2 and met4::
 
-   Violations left: 138719 Short on met4, 103108 Short on met3, 72097 Short on
-   met1, 48476 Short on met2, 23096 Metal Spacing on met3, 13267 Metal Spacing
-   on met1, 8043 Metal Spacing on met2, 7647 Metal Spacing on met4.
-   [WARNING DRT-9910] 421491 violations are left after 0 rounds; this layout
-   does not close.
-   [INFO DRT-9984] Why: 65993 nets met in far more places than rounds can part.
    [INFO ANT-0002] Found 1242 net violations.
 
 .. list-table::

@@ -129,7 +129,7 @@ met4 shorts 6,098, met1 spacing 4,475) and 183,518 shorts, and the rule deck
 electrical check finds 154 pins over 1 ns of slew at ss, the worst
 u_fac0 din0[2] at 4.169 ns, and the hold buffer hold75335 driving 170.0 fF
 against 81.5 fF. ``make views`` again writes no Liberty or SPEF, since
-extraction refuses the shorted layout (RCX-0577, 33,532 faults).
+extraction refuses the shorted layout (33,532 faults).
 
 Own checks
 ----------

@@ -113,10 +113,9 @@ Routing
 Global routing used 137.2% of the capacity of met1 to met4 and reported 80% of
 the die over what detailed routing can fill, up to 1,834% at the mouth of the
 channel west of u_rbf (1,863, 538 um). Repair on the global routes left setup
-at -1.85 ns (TNS -203 ns). The detailed router stopped after its first start::
+at -1.85 ns (TNS -203 ns). The detailed router stopped after its first start with 469,942 violations
+left::
 
-   [WARNING DRT-9910] 469942 violations are left after 0 rounds; this layout
-   does not close.
    [INFO ANT-0002] Found 1402 net violations.
 
 The sign-off's own checker counted 35,315 router violations and 299,331

@@ -140,11 +140,10 @@ and how much detour, since the routed wires are not clean.
 Routing
 -------
 
-The detailed router stopped after its first start::
+The detailed router stopped after its first start with 294,088 violations
+left, on 59,072 nets that met in more places than further rounds could part
+(its messages are in ``tools/log_excerpts.rst``)::
 
-   [WARNING DRT-9910] 294088 violations are left after 0 rounds; this layout
-   does not close.
-   [INFO DRT-9984] Why: 59072 nets met in far more places than rounds can part.
    [INFO ANT-0002] Found 1028 net violations.
 
 The router's checker counted 32,775 markers (met3 spacing 7,152, met4 shorts
@@ -175,7 +174,7 @@ Other failures
      - The unclosed route
    * - Hand-off views
      - No Liberty or SPEF
-     - Extraction refuses the shorted layout (RCX-0577, 33,546 faults)
+     - Extraction refuses the shorted layout (33,546 faults)
 
 Own checks
 ----------
