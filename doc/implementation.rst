@@ -839,7 +839,8 @@ target:
    * - Target
      - Held to
    * - Outline
-     - Aspect 1.6:1 within 1%
+     - Aspect 1.6:1 within 1%, and the die of 2,399.36 x 1,501.44 um fixed at
+       RTL freeze within 5 nm
    * - Utilization
      - Synthesized cells over the rows 45% within 3 points, and all placed cells
        (scan flops, taps, buffers) over the rows 68% at most
@@ -872,6 +873,9 @@ chains of 910 and 911 flops. On a copy of a placed database with one cell moved 
 the keep-out and u_rbf mirrored, the check reports six misses (the keep-out,
 the orientation, the reserved-track pins, the channel and the halo of u_rbf,
 and the reserved-track obstructions beside it) and fails.
+With the frozen width set one reserved-track period wider in a copy of the
+script (2,403.04 um), the outline target reports a miss and the check fails
+(commit 8cd72a4).
 
 Equivalence
 -----------

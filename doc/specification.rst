@@ -531,9 +531,13 @@ channels in that die, W grows one period at a time until every macro does,
 and the script reports the width added. The utilization of the free area then
 falls below 45%, and the floorplan check reports it.
 
-The outline is fixed from the first synthesis run at RTL freeze, which
-runs/ records. Until then, the implementation document gives the figures of
-the current netlist in its section "Die size".
+The RTL is frozen at commit c3279af, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review or a failing
+test, and its commit message names it. The outline was fixed at the freeze
+from the synthesized netlist of that RTL. The figures below come from
+``make signoff`` on a clean checkout of commit 8e52e9f, whose RTL is that of
+c3279af (run record "Fourth full sign-off"), and from ``make check-floorplan``
+on the same netlist and placement, rebuilt on commit 8cd72a4.
 
 .. list-table::
    :header-rows: 1
@@ -543,23 +547,27 @@ the current netlist in its section "Die size".
      - Value
      - Produced by
    * - A_cells, synthesized
-     - not yet measured
-     - make floorplan, first run at RTL freeze
+     - 386,802 um2 (40,583 cells)
+     - make floorplan
    * - A_die by the formula, W x H
-     - not yet measured
-     - make floorplan, first run at RTL freeze
+     - 3,494,190 um2, 2,364.5 x 1,477.8 um
+     - make floorplan
    * - Width added for the channels
-     - not yet measured
-     - make floorplan, first run at RTL freeze
+     - 34.9 um
+     - make floorplan
    * - Die W x H, keep-out W x H
-     - not yet measured
-     - make floorplan, first run at RTL freeze
+     - 2,399.36 x 1,501.44 um (1.598:1), 719.90 x 375.36 um
+     - make floorplan
    * - Starting utilization of the free area
-     - not yet measured
-     - make check-floorplan, first run at RTL freeze
+     - 42.9%
+     - make check-floorplan
    * - Placed utilization with scan, taps and buffers
-     - not yet measured
-     - make check-floorplan, first run at RTL freeze
+     - 56.8%
+     - make check-floorplan
+
+The channels of the macro rows need 34.9 um more width than the formula
+gives, so the cells take 42.9% of the free area rather than 45%. The
+floorplan check accepts 42% to 48%.
 
 Keep-out
 ~~~~~~~~

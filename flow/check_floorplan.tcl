@@ -47,6 +47,12 @@ foreach inst [$block getInsts] {
 # Hold the outline to 1.6:1, long side east-west
 target [expr {abs($die_width / $die_height - 1.6) < 0.01}] [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
+# Hold the die to the outline fixed at RTL freeze
+set frozen_width 2399.36
+set frozen_height 1501.44
+target [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] \
+    [format "die %.2f x %.2f um against the outline fixed at RTL freeze, %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+
 # Measure the synthesized cells and all placed cells over the rows
 set row_area 0.0
 set row_boxes {}

@@ -20,8 +20,9 @@ only 266 um between the north and south halves, so the nets between the units
 crowd the narrow channels. The unclosed route is the cause of most open items
 below. No layout setting tried reaches 100%, and a larger die breaks the
 starting-utilization target, so the cure is a change of the floorplan plan,
-which is open in the review table. The RTL is not frozen yet, and the outline
-is not fixed. Every miss stands in `signoff/pending` with its figure and
+which is open in the review table. The RTL is frozen at commit c3279af, and
+the outline was fixed then at 2,399.36 x 1,501.44 um (specification, section
+"Die size"). Every miss stands in `signoff/pending` with its figure and
 cause, so the sign-off verdict is OPEN. The figures below come from
 `make signoff` on a clean checkout of commit 8e52e9f (`runs/signoff_fourth.rst`)
 unless the table says otherwise.
@@ -42,11 +43,11 @@ unless the table says otherwise.
 | Shift mode, 40 ns | setup and hold met | +13.08 ns and +0.047 ns | sign-off slack | closed |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
 | Starting utilization | 45% of the free area | 42.9%: the die comes from the formula at 45% and is then widened by 35 um so that the plan's channels fit | `make check-floorplan` | closed |
-| Outline | about 1.6:1, long side east-west | 2,399.36 x 1,501.44 um (1.598) | `make check-floorplan` | open (fixed at RTL freeze) |
+| Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), fixed at the freeze of c3279af | `make floorplan` in the clean run of 8e52e9f; `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none placed, no wire in the routed picture | check-floorplan; `runs/routed_layout.png` | closed |
 | Routing | met1 to met4, no violation | 32,691 router violations, 183,518 shorts; global route at 117% | sign-off routing | open |
 | DRC, LVS, antennas | clean | 49,622 DRC results; 359 shorts; 976 antenna nets | sign-off drc, lvs, antenna | open |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | all but Liberty and SPEF, which extraction refuses on the shorted layout | `make views` | open |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | all written, from the unclosed route; worst setup -0.00 ns at ss, hold +0.05 ns at ff in the extracted views (8cd72a4) | `make views` | closed (views of a layout that is not signed off) |
 | Static IR drop | at most 3% a rail | 0.047% (fed at the block's met5 pins; SRAMs at 5 mW each, estimate) | sign-off ir | closed |
 | Clock slew and port skew | as the sign-off limits | slew 172.8 ps at tt (limit 150 ps), 20 pins; port skew 0.17 ns (limit 0.5) | sign-off clocks | open |
 | Manufacturability rules | 0 exceptions | clock trunks 143 (none over 0.55 um), reserved met4 tracks 1,060, padding 0 | `make manufacturability-rules` | open |
