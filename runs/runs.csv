@@ -15,3 +15,6 @@ groute_rows_lined_up,72eb89c (seeds 1 to 5),global route only,+0.87 to +1.45 pla
 signoff_third,909849e (make signoff on a clean clone),GDS and full sign-off,-0.031,-0.03,+0.061,116.7%,49475,571921,signoff_third.rst
 clock_trunk_layers,6898699 (detailed route and fill on the global route of the clean run of 909849e),11_final,-0.75 (global route),-9.35,+0.08,116.7%,294262 (router),571921,clock_trunk_layers.rst
 signoff_fourth,8e52e9f (make signoff on a clean clone),GDS and full sign-off,-0.004,-0.004,+0.047,116.7%,49622,571921,signoff_fourth.rst
+utilization_35,e5debba with utilization 0.35 in the floorplan (not kept),GDS,-0.045 (global route),-0.04,+0.095,98.5%,216686 (router),559001,routing_utilization.rst
+utilization_30,e5debba with utilization 0.30 in the floorplan (not kept),GDS,-0.758 (global route),-8.47,+0.099,81.0%,192556 (router),555844,routing_utilization.rst
+utilization_25,e5debba with utilization 0.25 in the floorplan (not kept),GDS,+0.116 (global route),0,+0.076,65.9%,176024 (router),553834,routing_utilization.rst
