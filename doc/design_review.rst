@@ -259,12 +259,16 @@ Work after the reviews found two more faults of the plan, each with its case.
        188%); an operand select beside the lanes, modelled in the router,
        gained nothing (117.4% against 117.1%). Routing channels between the
        centre band's macros cannot hold 45% at 1.6:1, because the extra
-       width brings height that the bands would have to absorb. A cure
-       needs a plan with a contiguous region for the lane array beside the
-       banks it reads, or a lower utilization target, and is for the next
-       review of the plan.
-     - Run records "Routing congestion" and "Global routing in the macro
-       channels" in runs/
+       width brings height that the bands would have to absorb. A lower
+       utilization alone does not cure it: taken through detailed routing,
+       dies at 36.4%, 31.4% and 25.9% starting utilization still leave
+       216,686, 192,556 and 176,024 violations (294,262 at 42.9%), most at
+       the mouths of the 60 um channels and the macro corners, which a larger
+       die does not widen. A cure needs a plan with a contiguous region for
+       the lane array beside the banks it reads, and is for the next review
+       of the plan.
+     - Run records "Routing congestion", "Global routing in the macro
+       channels" and "Starting utilization and detailed routing" in runs/
    * - 17
      - Two candidates whose residuals differ by 1% in a noise-free event
        with nothing left over (residuals 2.638e8 and 2.665e8 area units
