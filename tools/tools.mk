@@ -10,8 +10,8 @@ ROUTER := laypnr
 ROUTE = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 
 # Extraction and timing views of the routed layout. The router's extractor keeps no parasitics of a layout
-# with shorts (RCX-0577, "faults of the layout; no parasitics are kept"), so OpenROAD reads the final DEF,
-# extracts the SPEF and writes the Liberty, one corner a session.
+# with shorts (RCX-0577, "faults of the layout; no parasitics are kept"), so OpenROAD reads the DEF,
+# extracts the SPEF for the ECO and the hand-off, and writes the Liberty, one corner a session.
 TIMING_VIEWS = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Settings of the router's own ahead of detailed routing, and ahead of the ECO's repair
