@@ -48,7 +48,7 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS M
 
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/padding.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route final gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
+.PHONY: all synth floorplan place cts groute route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
 all: place
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when one of them changes
@@ -63,7 +63,7 @@ define stage
 	@echo "flow: $(1)"
 	@mkdir -p $(FLOW)/logs
 	@rm -f $(basename $@).odb $(basename $@).def
-	STAGE_IN=$(2) STAGE_OUT=$(basename $@) SDC_FILES="$(SDC_FUNC)" \
+	$(3) STAGE_IN=$(2) STAGE_OUT=$(basename $@) SDC_FILES="$(SDC_FUNC)" \
 	    $(ROUTE) -log $(FLOW)/logs/$(notdir $(basename $@)).log flow/$(1).tcl > /dev/null
 	@test -s $(basename $@).odb
 endef
@@ -158,33 +158,61 @@ $(FLOW)/11_final.inputs: $(FLOW)/10_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
 $(FLOW)/11_final.odb: $(FLOW)/11_final.inputs
 	$(call stage,fill,$(FLOW)/10_route.odb)
 
-# Stream the routed DEF to GDS with the kit's layer map and the cells' own layouts
-LAYER_TECH := $(PLATFORM_DIR)/sky130hd.lyt
-CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
-gds: $(FLOW)/11_final.gds
-$(FLOW)/11_final.gds: $(FLOW)/11_final.odb flow/stream_gds.py $(MACRO_LEFS)
-	@echo "flow: gds"
-	STAGE_IN=$(FLOW)/11_final.def GDS_OUT=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS="$(CELL_GDS)" \
-	    klayout -b -zz -r flow/stream_gds.py > $(FLOW)/logs/11_gds.log 2>&1 || { tail -5 $(FLOW)/logs/11_gds.log; exit 1; }
-	@grep -E '^gds:' $(FLOW)/logs/11_gds.log
-
-# Hand-off views: GDS, abstract LEF, the final netlist, and Liberty, SPEF and constraints by corner and mode
-HANDOFF := $(BUILD)/handoff
-CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Extract a routed layout at each sign-off corner for the ECO, in the timing-view tool
 RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
 RC_ff_n40C_1v95 := min
+define extract
+$(FLOW)/$(1)_$(2).spef: $(FLOW)/$(1).odb flow/extract.tcl
+	@echo "flow: extract $(1) $(2)"
+	CORNER=$(2) RC_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_$(2)).calibre STAGE_IN=$(FLOW)/$(1).def SPEF_OUT=$$@ \
+	    $$(TIMING_VIEWS) -log $(FLOW)/logs/$(1)_extract_$(2).log flow/extract.tcl > /dev/null
+endef
+
+# Repair slew, capacitance, setup, hold and clock slew on the extracted wires, and route what changed. Each
+# later round mends what the round before's new wires broke.
+define eco
+$(FLOW)/$(2).inputs: $(FLOW)/$(1).odb $(FLOW)/$(1)_ss_100C_1v60.spef $(FLOW)/$(1)_tt_025C_1v80.spef \
+                     $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_ECO_TCL) $(PRE_DETAIL_ROUTE_TCL) \
+                     $(FLOW_COMMON) FORCE
+	$$(call stamp,)
+$(FLOW)/$(2).odb: $(FLOW)/$(2).inputs
+	$$(call stage,eco,$(FLOW)/$(1).odb,LIB_TYPICAL=$(LIB_TYPICAL) SPEF_SLOW=$(FLOW)/$(1)_ss_100C_1v60.spef \
+	    SPEF_TYPICAL=$(FLOW)/$(1)_tt_025C_1v80.spef SPEF_FAST=$(FLOW)/$(1)_ff_n40C_1v95.spef)
+endef
+$(foreach stage,11_final 12_eco 13_eco,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(eval $(call extract,$(stage),$(corner)))))
+$(eval $(call eco,11_final,12_eco))
+$(eval $(call eco,12_eco,13_eco))
+$(eval $(call eco,13_eco,14_eco))
+eco: $(FLOW)/14_eco.odb
+
+# The final layout is the third ECO round's
+FINAL := $(FLOW)/14_eco
+
+# Stream the routed DEF to GDS with the kit's layer map and the cells' own layouts
+LAYER_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).odb flow/stream_gds.py $(MACRO_LEFS)
+	@echo "flow: gds"
+	STAGE_IN=$(FINAL).def GDS_OUT=$@ LAYER_TECH=$(LAYER_TECH) CELL_GDS="$(CELL_GDS)" \
+	    klayout -b -zz -r flow/stream_gds.py > $(FLOW)/logs/gds.log 2>&1 || { tail -5 $(FLOW)/logs/gds.log; exit 1; }
+	@grep -E '^gds:' $(FLOW)/logs/gds.log
+
+# Hand-off views: GDS, abstract LEF, the final netlist, and Liberty, SPEF and constraints by corner and mode
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SDC_SHIFT := constraints/shift.sdc constraints/block.sdc
-VIEW_INPUTS := $(FLOW)/11_final.odb flow/views.tcl $(MACRO_LIBS) $(MACRO_LEFS)
+VIEW_INPUTS := $(FINAL).odb $(MACRO_LIBS) $(MACRO_LEFS)
 views: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) \
        $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
-$(HANDOFF)/$(TOP).gds: $(FLOW)/11_final.gds
+$(HANDOFF)/$(TOP).gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/$(TOP).v: $(FLOW)/11_final.odb
+$(HANDOFF)/$(TOP).v: $(FINAL).odb
 	@mkdir -p $(@D)
-	cp $(FLOW)/11_final.v $@
+	cp $(FINAL).v $@
 
 # Write the timing views from constraints without the outside drivers, which a timing model would count into
 # every arc of its ports
@@ -192,27 +220,33 @@ $(HANDOFF)/views.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	cat $^ | grep -v '^set_driving_cell' > $@
 
-# Write each corner's Liberty and SPEF in a session of its own
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(VIEW_INPUTS) $(HANDOFF)/views.sdc
-	@echo "views: $*"
-	CORNER=$* LIB_CORNER=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib RC_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre \
-	    STAGE_IN=$(FLOW)/11_final.def SDC_FILES=$(HANDOFF)/views.sdc LIB_OUT=$(HANDOFF)/$(TOP)_$*.lib SPEF_OUT=$(HANDOFF)/$(TOP)_$*.spef \
-	    $(TIMING_VIEWS) -log $(FLOW)/logs/views_$*.log flow/views.tcl > /dev/null
+# Extract each corner of the final layout, and write its Liberty in a session of its own
+$(HANDOFF)/$(TOP)_%.spef: $(VIEW_INPUTS) flow/extract.tcl
+	@mkdir -p $(@D)
+	@echo "views: extract $*"
+	CORNER=$* RC_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre STAGE_IN=$(FINAL).def SPEF_OUT=$@ \
+	    $(TIMING_VIEWS) -log $(FLOW)/logs/views_extract_$*.log flow/extract.tcl > /dev/null
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(VIEW_INPUTS) flow/views.tcl $(HANDOFF)/views.sdc
+	@echo "views: liberty $*"
+	CORNER=$* LIB_CORNER=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib STAGE_IN=$(FINAL).def SDC_FILES=$(HANDOFF)/views.sdc \
+	    SPEF_IN=$< LIB_OUT=$@ $(TIMING_VIEWS) -log $(FLOW)/logs/views_$*.log flow/views.tcl > /dev/null
 	@grep -E '^worst slack' $(FLOW)/logs/views_$*.log | sed 's/^/views: $*: /'
-$(HANDOFF)/$(TOP).lef: $(FLOW)/11_final.odb flow/abstract.tcl
+$(HANDOFF)/$(TOP).lef: $(FINAL).odb flow/abstract.tcl
 	@mkdir -p $(@D)
 	STAGE_IN=$< LEF_OUT=$@ $(ROUTE) -log $(FLOW)/logs/views_lef.log flow/abstract.tcl > /dev/null
-$(HANDOFF)/$(TOP)_func.sdc: $(FLOW)/11_final.odb flow/mode_sdc.tcl $(SDC_FUNC)
+$(HANDOFF)/$(TOP)_func.sdc: $(FINAL).odb flow/mode_sdc.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
 	STAGE_IN=$< SDC_FILES="$(SDC_FUNC)" SDC_OUT=$@ $(ROUTE) -log $(FLOW)/logs/views_func_sdc.log flow/mode_sdc.tcl > /dev/null
-$(HANDOFF)/$(TOP)_shift.sdc: $(FLOW)/11_final.odb flow/mode_sdc.tcl $(SDC_SHIFT)
+$(HANDOFF)/$(TOP)_shift.sdc: $(FINAL).odb flow/mode_sdc.tcl $(SDC_SHIFT)
 	@mkdir -p $(@D)
 	STAGE_IN=$< SDC_FILES="$(SDC_SHIFT)" SDC_OUT=$@ $(ROUTE) -log $(FLOW)/logs/views_shift_sdc.log flow/mode_sdc.tcl > /dev/null
 
 FORCE:
 
 # The project's own checks judge the final routed database and its netlist
-ROUTED_DB := $(FLOW)/11_final.odb
+ROUTED_DB := $(FINAL).odb
+ROUTED_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
+ROUTED_SPEF_FAST := $(HANDOFF)/$(TOP)_ff_n40C_1v95.spef
 -include checks/checks.mk
 -include tb/unit/unit.mk
 
@@ -252,9 +286,9 @@ signoff: gds
 	test $$failed -eq 0
 
 # Draw the placed and the routed layout with OpenROAD, the routed one small enough for runs/
-picture: $(FLOW)/7_place.png $(FLOW)/11_final.png
+picture: $(FLOW)/7_place.png $(FINAL).png
 $(FLOW)/7_place.png: $(FLOW)/7_place.odb flow/picture.tcl
 	STAGE_IN=$(FLOW)/7_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
-$(FLOW)/11_final.png: $(FLOW)/11_final.odb flow/picture.tcl
-	STAGE_IN=$(FLOW)/11_final.def PICTURE=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+$(FINAL).png: $(FINAL).odb flow/picture.tcl
+	STAGE_IN=$(FINAL).def PICTURE=$@ PICTURE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW)/logs/picture_final.log 2>&1

@@ -3,8 +3,10 @@
 # The database that the checks judge, with its netlist beside it. The including Makefile sets ROUTED_DB to its
 # final routed stage before the include, and ROUTED_DB=FILE on the command line judges another database.
 ROUTED_NETLIST ?= $(basename $(ROUTED_DB)).v
-# Parasitics for the SRAM hold check, extracted from the routed wires where no SPEF is given
-ROUTED_SPEF ?=
+# Parasitics of the slow and fast corner for the SRAM hold check. Where none is given, the check extracts the
+# routed wires itself, or else estimates them from placement, and says so.
+ROUTED_SPEF_SLOW ?=
+ROUTED_SPEF_FAST ?=
 LIB_FAST ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -19,7 +21,7 @@ SCAN_SKEWS_PS := 0 10000 -10000
 
 # Build the routed database, run every own check on it, and fail if any fails. Each check alone judges the
 # database as it stands, so that a damaged copy is judged without a rebuild.
-own-checks: $(ROUTED_DB)
+own-checks: $(ROUTED_DB) $(ROUTED_SPEF_SLOW) $(ROUTED_SPEF_FAST)
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
@@ -42,9 +44,9 @@ sram-read-hold:
 	@mkdir -p $(CHECKS)/hold
 	@failed=0; \
 	for corner in slow fast; do \
-	    library=$(LIB_SLOW); \
-	    if [ $$corner = fast ]; then library=$(LIB_FAST); fi; \
-	    CORNER=$$corner LIB_CORNER=$$library STAGE_IN=$(ROUTED_DB) SPEF="$(ROUTED_SPEF)" SDC_FILES="$(SDC_FUNC)" \
+	    library=$(LIB_SLOW); spef="$(ROUTED_SPEF_SLOW)"; \
+	    if [ $$corner = fast ]; then library=$(LIB_FAST); spef="$(ROUTED_SPEF_FAST)"; fi; \
+	    CORNER=$$corner LIB_CORNER=$$library STAGE_IN=$(ROUTED_DB) SPEF="$$spef" SDC_FILES="$(SDC_FUNC)" \
 	        WORK_DIR=$(CHECKS)/hold $(ROUTE) -log $(CHECKS)/hold/$$corner.log checks/sram_read_hold.tcl > /dev/null || failed=1; \
 	    grep -E '^(sram hold:|Error)' $(CHECKS)/hold/$$corner.log || failed=1; \
 	done; \

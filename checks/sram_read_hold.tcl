@@ -36,7 +36,10 @@ foreach net [$block getNets] {
         incr routed
     }
 }
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file exists $::env(SPEF)]} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {![file exists $::env(SPEF)]} {
+        error "sram hold: no SPEF '$::env(SPEF)'"
+    }
     read_spef $::env(SPEF)
     set parasitics "parasitics from $::env(SPEF)"
 } elseif {$routed} {

@@ -36,12 +36,16 @@ The Makefile includes ``checks/checks.mk``, which gives these targets:
        (see `Faults`_)
 
 The checks judge the database ``ROUTED_DB``, which the Makefile sets to the
-final database ``build/flow/11_final.odb``, and the netlist written beside it
+final database ``build/flow/14_eco.odb``, and the netlist written beside it
 under the same name with the extension ``.v`` (``ROUTED_NETLIST``).
-``make own-checks`` builds that database first. Each check alone judges the
-files as they stand and builds nothing, and ``ROUTED_DB=FILE`` on the command
-line points it at another database. ``ROUTED_SPEF`` can name a SPEF file for
-the SRAM hold check, which otherwise extracts the routed wires itself.
+``make own-checks`` builds that database and the hand-off SPEF files of the
+slow and fast corner first. Each check alone judges the files as they stand
+and builds nothing, and ``ROUTED_DB=FILE`` on the command line points it at
+another database. ``ROUTED_SPEF_SLOW`` and ``ROUTED_SPEF_FAST`` name the SPEF
+files of the SRAM hold check, which the Makefile sets to the hand-off views.
+A named SPEF file that is missing stops the check. Without them the check
+extracts the routed wires itself, or estimates them from placement where
+extraction refuses the wiring, and says which.
 
 Manufacturability rules
 -----------------------

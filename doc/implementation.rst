@@ -5,8 +5,8 @@ KYANITE-SUE is laid out as one flat block in sky130_fd_sc_hd, with the nine
 SRAM macros of the kit's sky130_sram_macros inside it. Make drives the flow:
 synthesis, then the floorplan, the scan flop swap, the power grid, a first
 global placement, scan stitching, repair with detailed placement, the clock
-trees, global routing, detailed routing and fill, and a GDS streamed from the
-routed DEF with KLayout. Each layout stage is a Tcl script in ``flow/`` that
+trees, global routing, detailed routing and fill, an ECO on the extracted
+wires of the routed layout, and a GDS streamed from its DEF with KLayout. Each layout stage is a Tcl script in ``flow/`` that
 runs in a session of the router of its own, reads the database of the stage
 before and writes a database and a DEF. The tools that run each step and their
 versions are listed in ``tools/README.rst``. This document describes the flow,
@@ -37,10 +37,14 @@ Running the flow
    * - ``make route``
      - Detailed routing, ``build/flow/10_route.odb``
    * - ``make final``
-     - Filler and decap cells and the final netlist,
-       ``build/flow/11_final.odb``, ``.def`` and ``.v``
+     - Filler and decap cells, ``build/flow/11_final.odb``, ``.def`` and
+       ``.v``
+   * - ``make eco``
+     - Three rounds of extraction at three corners and the ECO on the
+       extracted wires, ending in ``build/flow/14_eco.odb``, ``.def`` and
+       the final netlist ``.v``
    * - ``make gds``
-     - The GDS ``build/flow/11_final.gds``
+     - The GDS ``build/flow/14_eco.gds``
    * - ``make views``
      - The hand-off views in ``build/handoff`` (see `Hand-off views`_)
    * - ``make signoff``
@@ -123,7 +127,13 @@ not timed.
      - Detailed routing on met1 to met4, the antenna report
    * - 11_final
      - ``flow/fill.tcl``
-     - Filler and decap cells, supply connections, the final netlist
+     - Filler and decap cells, supply connections, a netlist
+   * - 12_eco to 14_eco
+     - ``flow/extract.tcl``, ``flow/eco.tcl``
+     - Three rounds of extraction at ss, tt and ff, sizing of the drivers of
+       clock and data pins over their slew limits, repair of slew,
+       capacitance, setup and hold on the extracted wires, the changed nets
+       routed again, fill again; the final netlist
    * - GDS
      - ``flow/stream_gds.py``
      - The routed DEF streamed to GDS with the kit's cell and SRAM layouts
@@ -573,10 +583,51 @@ Fill and GDS
 After routing, every gap in the rows is filled, with decap cells (decap_12 to
 decap_3) where they fit and fill_2 and fill_1 elsewhere. Filler and decap cells
 may stand in the padding sites. The stage joins their supply pins, checks the
-placement, stops at a supply pin without its net, and writes the final
-netlist without filler, decap and tap cells (``11_final.v``).
+placement, stops at a supply pin without its net, and writes a netlist
+without filler, decap and tap cells (``11_final.v``).
 
-``flow/stream_gds.py`` streams ``11_final.def`` to GDS with KLayout and the
+ECO on the routed layout
+------------------------
+
+The last repair runs on the routed and filled layout, with the parasitics
+extracted from its wires, since the detailed route changes them from what
+global routing estimated. ``flow/extract.tcl`` extracts the layout at ss, tt
+and ff with the kit's max, nominal and min rules, each corner in a session of
+its own. ``flow/eco.tcl`` then reads the database with all three corners and
+their SPEF files and does the following:
+
+#. It takes out the filler and decap cells, so that new and resized cells find
+   room in the rows.
+#. It sizes up, one step in its own family, the buffer or inverter that
+   drives a register clock pin with more than 0.14 ns of slew at the typical
+   corner, against the specification's 0.15 ns there, in up to three rounds.
+#. It sizes up the driver of each pin with more than 0.9 ns of slew at the
+   slow corner, against the limit of 1 ns, in up to three rounds. Repair
+   buffers by its own wire estimate, which misses the detours of routed
+   wires, so these drivers are found on the extracted wires instead.
+#. It repairs slew and capacitance with a 10% margin, with the scan controls
+   free of their case analysis so that the scan enable tree is repaired too,
+   then setup with 0.1 ns in hand, then hold without a margin. The router's
+   hold repair would otherwise pad ends that already meet hold.
+#. It legalizes only the new and resized cells. Every other cell is held
+   where it stands, so only the nets of changed cells move.
+#. It takes the wires off every net whose pins, or whose cells' masters or
+   places, changed, and routes those nets again, globally and in detail, with
+   the same clock trunk layers as the routing stage.
+#. It fills the rows again, with the padding lifted for that step, since
+   filler and decap cells may stand in the padding sites. It stops at an SRAM
+   clock pin that the sizing moved ahead of its capture registers, and writes
+   the netlist.
+
+The new wires of the changed nets detour round the same overflow and break a
+few limits again, so each later round extracts the layout of the round before
+and runs the same script on it. There are three rounds (``12_eco``,
+``13_eco`` and ``14_eco``), and ``14_eco`` is the final layout, with
+``14_eco.v`` the final netlist. A hook of the ECO stage (``PRE_ECO_TCL``,
+which the tool layer in tools/ sets) lets setup repair spend more area on
+ends that miss by a few picoseconds.
+
+``flow/stream_gds.py`` streams ``14_eco.def`` to GDS with KLayout and the
 kit's layer map (the platform's ``sky130hd.lyt``). It gives the technology,
 cell and SRAM LEFs by their full paths, since the layer map's own LEF paths
 count from the DEF's folder and a DEF read from elsewhere would lose its vias.
@@ -617,14 +668,14 @@ times, so each corner's Liberty comes from a session of its own. The timing
 models are written from constraints without the ports' outside drivers, which
 a model would count into every arc of its ports; the chip gives its own.
 
-The SPEF and Liberty step reads the final DEF, not the database, and gives the
-cuts the contact resistances of the kit's Magic technology file (mcon 9.3,
-via 4.5, via2 and via3 3.41, via4 0.38 ohm), which the technology LEF lacks.
-The router's own extractor keeps no parasitics of a layout with shorts, so
-this step runs in another tool (``tools/README.rst``). While the route is
-unclosed, the views describe it as it is, shorts included. On the layout of
-8e52e9f they gave a worst setup slack of -0.00 ns at ss_100C_1v60 and a worst
-hold slack of +0.05 ns at ff_n40C_1v95 (``make views``, rebuilt on 8cd72a4).
+Each corner's SPEF is extracted from the final DEF by ``flow/extract.tcl``,
+as in the ECO, and its Liberty is written by ``flow/views.tcl``, which reads
+that SPEF. Both read the DEF, not the database, and run in another tool than
+the router, whose own extractor keeps no parasitics of a layout with shorts
+(``tools/README.rst``). The cuts get the contact resistances of the kit's Magic
+technology file (mcon 9.3, via 4.5, via2 and via3 3.41, via4 0.38 ohm), which
+the technology LEF lacks. While the route is unclosed, the views describe it
+as it is, shorts included.
 
 Sign-off
 --------

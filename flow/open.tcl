@@ -2,13 +2,22 @@
 
 set_thread_count $::env(THREADS)
 
-# Read the libraries of the slow and the fast corner. The SRAMs have only a typical view, which serves both.
-define_corners slow fast
+# Read the libraries of the slow and the fast corner, and of the typical one where a stage judges clock slew
+# there. The SRAMs have only a typical view, which serves every corner.
+set corners {slow fast}
+if {[info exists ::env(LIB_TYPICAL)]} {
+    set corners {slow typical fast}
+}
+define_corners {*}$corners
 read_liberty -corner slow $::env(LIB_SLOW)
+if {"typical" in $corners} {
+    read_liberty -corner typical $::env(LIB_TYPICAL)
+}
 read_liberty -corner fast $::env(LIB_FAST)
 foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast $lib
+    foreach corner $corners {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # Read the netlist or the database of the stage before

@@ -5,11 +5,11 @@ design = "design.json"
 # Patience doubles every tool's time-out, for a flat block of about 50,000 cells and nine SRAMs
 patience = 2
 
-# The synthesized netlist, the routed and filled DEF, and its GDS
+# The synthesized netlist, the DEF of the ECO on the routed and filled layout, and its GDS
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/11_final.def"
-gds = "build/flow/11_final.gds"
+def = "build/flow/14_eco.def"
+gds = "build/flow/14_eco.gds"
 
 # Power from the bench's sustained workload, over the window in which results stream steadily. The supplies are
 # fed at the block's met5 pins, from which the specification measures the drop, so no other sources are named.
@@ -162,18 +162,18 @@ name = "early_sram_clock"
 build = "make plant-fault FAULT=early_sram_clock"
 command = "make sram-read-hold"
 says = "read ports with a negative margin"
-needs = ["build/flow/11_final.odb"]
+needs = ["build/flow/14_eco.odb", "build/handoff/kyanite_sue_ss_100C_1v60.spef", "build/handoff/kyanite_sue_ff_n40C_1v95.spef"]
 
 [[fault]]
 name = "lockup_wrong_clock"
 build = "make plant-fault FAULT=lockup_wrong_clock"
 command = "make scan-shift"
 says = "scan shift: 7 passed, 1 failed"
-needs = ["build/flow/11_final.v", "build/flow/11_final.odb"]
+needs = ["build/flow/14_eco.v", "build/flow/14_eco.odb"]
 
 [[fault]]
 name = "unreset_valid"
 build = "make plant-fault FAULT=unreset_valid"
 command = "make reset-state"
 says = "m_axis_tvalid unknown"
-needs = ["build/flow/11_final.v", "build/flow/11_final.odb"]
+needs = ["build/flow/14_eco.v", "build/flow/14_eco.odb"]
