@@ -14,9 +14,9 @@ ROUTE = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
 # extracts the SPEF for the ECO and the hand-off, and writes the Liberty, one corner a session.
 TIMING_VIEWS = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# Settings of the router's own ahead of detailed routing, and ahead of the ECO's repair
+# Options and settings of the router's own, which every stage reads, and the hook ahead of detailed routing
+export ROUTER_OPTIONS_TCL := tools/router_options.tcl
 export PRE_DETAIL_ROUTE_TCL := tools/clock_trunk_layers.tcl
-export PRE_ECO_TCL := tools/eco_settings.tcl
 
 # Equivalence of a layout netlist with the RTL: top, netlist, RTL file list, synthesis stages, work folder
 EQUIVALENCE := eqcheck

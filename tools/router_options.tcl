@@ -1,0 +1,41 @@
+# Options of the router's own
+
+# Options that the stage scripts pass on to the router's commands
+proc router_options {step} {
+    switch $step {
+        global_placement {
+            # Make no room for routes: in these channels the placer's swelling of crowded cells packed the rest
+            # up to a density of 0.99, and global routing then overflowed more
+            return {-skip_routability}
+        }
+        clock_tree_synthesis {
+            # Bound the skew, so that the tree builder spends none on timing, which would move the SRAM clocks
+            # against their capture registers
+            return {-max_skew 0.25}
+        }
+        hold_repair {
+            # Move no cells in hold repair, so that the clock tree stays as built
+            return {-skip_cell_moves}
+        }
+        detailed_route {
+            # Stop a route that has not closed after half an hour
+            return {-droute_time_limit 1800}
+        }
+    }
+    return {}
+}
+
+# Settings of the router's own ahead of a stage's repair
+proc router_settings {stage} {
+    switch $stage {
+        placement_repair {
+            # Size and buffer late paths also where some cannot all meet the clock
+            set_opt_config -close_reachable 1
+        }
+        eco {
+            # Let setup repair spend area where a few ends miss by picoseconds. At its default price the repair
+            # stopped with two ends 6 ps short in the second ECO round (RSZ-9933), with half the rows free.
+            set_opt_config -area_per_period 20
+        }
+    }
+}
