@@ -46,7 +46,7 @@ RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS MACRO_LIBS DONT_USE
 
-FLOW_COMMON := flow/open.tcl flow/save.tcl flow/padding.tcl $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC)
+FLOW_COMMON := flow/open.tcl flow/save.tcl flow/padding.tcl $(ROUTER_OPTIONS_TCL) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC)
 
 .PHONY: all synth floorplan place cts groute route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
 all: place
@@ -174,7 +174,7 @@ endef
 # later round mends what the round before's new wires broke.
 define eco
 $(FLOW)/$(2).inputs: $(FLOW)/$(1).odb $(FLOW)/$(1)_ss_100C_1v60.spef $(FLOW)/$(1)_tt_025C_1v80.spef \
-                     $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_ECO_TCL) $(PRE_DETAIL_ROUTE_TCL) \
+                     $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_DETAIL_ROUTE_TCL) \
                      $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(FLOW)/$(2).odb: $(FLOW)/$(2).inputs

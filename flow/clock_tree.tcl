@@ -6,11 +6,11 @@ source flow/sram_clock.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
-# Build one tree for each clock, with every flop, latch, clock gate and SRAM clock pin as a sink. The skew bound
-# keeps the tree builder from spending skew on timing, which would move the SRAM clocks against their capture
-# registers.
+# Build one tree for each clock, with every flop, latch, clock gate and SRAM clock pin as a sink. The router's
+# own options bound the skew, which keeps the tree builder from spending skew on timing, since that would move
+# the SRAM clocks against their capture registers.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.25
+clock_tree_synthesis {*}[router_options clock_tree_synthesis]
 
 # Time the clocks through the trees, and count the port budgets from their mean arrival
 set ::clock_tree_built 1
@@ -32,7 +32,7 @@ repair_timing -setup -setup_margin 0.1
 # another leaf could then come after its SRAM.
 sram_clock_after_capture
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1 -skip_cell_moves
+repair_timing -hold -hold_margin 0.1 {*}[router_options hold_repair]
 
 # Legalize the tree, the repair cells and the SRAM clock buffers, holding the padding
 detailed_placement

@@ -63,7 +63,7 @@ estimate_parasitics -placement
 repair_design
 
 # Size and buffer the late paths, also those that cannot all meet the clock
-set_opt_config -close_reachable 1
+router_settings placement_repair
 repair_timing -setup
 
 # Legalize, holding the padding

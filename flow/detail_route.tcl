@@ -9,9 +9,10 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne
 }
 
 # Route on met1 to met4 along the global routes, and repair the antennas that remain. A route that has not
-# closed after half an hour does not close later, so the router stops then with its violations in the report.
+# closed after half an hour does not close later, so the router's own options stop it then, with its
+# violations in the report.
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 \
-    -droute_time_limit 1800
+    {*}[router_options detailed_route]
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 global_connect
 

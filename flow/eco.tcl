@@ -151,9 +151,7 @@ foreach round {1 2 3} {
 }
 
 # Give the router its own settings for the repair
-if {[info exists ::env(PRE_ECO_TCL)] && $::env(PRE_ECO_TCL) ne ""} {
-    source $::env(PRE_ECO_TCL)
-}
+router_settings eco
 
 # Mend slew and capacitance on the extracted wires, then setup, then hold. The scan controls are freed for the
 # first step, since repair passes over nets held constant and the scan enable tree must meet the limits in
@@ -162,7 +160,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin -0.001 -skip_cell_moves
+repair_timing -hold -hold_margin -0.001 {*}[router_options hold_repair]
 
 # Legalize only the new and resized cells, with every other cell held where it is
 set held {}
@@ -202,7 +200,7 @@ if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 \
-    -droute_time_limit 1800
+    {*}[router_options detailed_route]
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 
 # Fill the rows again. Filler and decap cells may stand in the padding sites, so the padding is taken off

@@ -27,7 +27,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05
 sram_clock_after_capture -global_routing
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.08 -skip_cell_moves
+repair_timing -hold -hold_margin 0.08 {*}[router_options hold_repair]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 

@@ -64,3 +64,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# Read the router's own options and settings where the tool layer gives them, else take OpenROAD's defaults
+if {[info exists ::env(ROUTER_OPTIONS_TCL)] && $::env(ROUTER_OPTIONS_TCL) ne ""} {
+    source $::env(ROUTER_OPTIONS_TCL)
+} else {
+    proc router_options {step} {
+        return {}
+    }
+    proc router_settings {stage} {
+    }
+}
