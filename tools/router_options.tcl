@@ -10,8 +10,11 @@ proc router_options {step} {
         }
         clock_tree_synthesis {
             # Bound the skew, so that the tree builder spends none on timing, which would move the SRAM clocks
-            # against their capture registers
-            return {-max_skew 0.25}
+            # against their capture registers. Hold the register clock pins to 0.25 ns of slew at the slow
+            # corner, which the builder aims at 0.2 ns. The typical corner's clock slews on this tree are 0.6
+            # of the slow corner's, so that leaves about 30 ps under the specification's 0.15 ns at tt for
+            # the detours of the routed leaf wires.
+            return {-max_skew 0.25 -max_sink_slew 0.25}
         }
         hold_repair {
             # Move no cells in hold repair, so that the clock tree stays as built
