@@ -494,7 +494,14 @@ Clock trees
 The tree builder gives clk_core and clk_host a tree each, with every flop,
 lockup latch, clock gate and SRAM clock pin of the clock as a sink. Its skew
 is bounded at 0.25 ns, so that it does not spend skew on timing, which would
-move the SRAM clocks against their capture registers. The builder moves each
+move the SRAM clocks against their capture registers. The slew at the register
+clock pins is bounded at 0.25 ns at the slow corner, which the builder aims
+at 0.2 ns. The clock slews of this tree at the typical corner are about 0.6 of
+those at the slow corner (u_spc1 dout0[30] CLK: 0.287 ns at ss and 0.173 ns
+at tt in the sign-off run of 8e52e9f), so that leaves about 30 ps under the
+specification's 0.15 ns at tt for the detours of the routed leaf wires. Both
+bounds are options of the router's own, which the tool layer in tools/ gives.
+The builder moves each
 clock gate to the registers it drives. Once the trees stand, the stage marks
 the database as clocked (the property ``clock_tree_built``), reads the
 constraints again and propagates the clocks. From then on every stage does the
