@@ -277,9 +277,10 @@ review-cases:
 # Run the bench, the flow through placement, equivalence, early sign-off and the floorplan check in CI
 ci: signoff-quick unit-benches review-cases place equivalence early check-floorplan
 
-# Rebuild the block to GDS, then run the full sign-off and the project's own checks. Both run even if
-# one fails, and the target fails if either does.
-signoff: gds
+# Rebuild the block to GDS and extract its slow and fast corner, which the SRAM hold check and its planted
+# fault read, then run the full sign-off and the project's own checks. Both run even if one fails, and the
+# target fails if either does.
+signoff: gds $(ROUTED_SPEF_SLOW) $(ROUTED_SPEF_FAST)
 	@failed=0; \
 	signoff run signoff/$(TOP).toml || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
