@@ -272,11 +272,13 @@ Results
 -------
 
 The figures below are from ``make signoff`` on a clean checkout of commit
-8e52e9f, which judged its final database ``build/flow/11_final.odb`` and
-netlist ``build/flow/11_final.v``. Detailed routing of this database did not
-close: the router left 294,262 violations. The clock trunk and reserved-track
-figures therefore judge unfinished wiring, and extraction refused its shorts,
-so the SRAM hold margins rest on parasitics estimated from placement.
+af14799 (run record "Fifth and sixth full sign-off"), which judged its final
+database ``build/flow/14_eco.odb`` and netlist ``build/flow/14_eco.v``.
+Detailed routing of this database did not close: the router left 297,439
+violations after the last ECO round. The clock trunk and reserved-track
+figures therefore judge unfinished wiring. The SRAM hold margins rest on the
+extracted wires of the hand-off SPEF files, with the SRAMs' typical-only
+model.
 
 .. list-table::
    :header-rows: 1
@@ -286,19 +288,20 @@ so the SRAM hold margins rest on parasitics estimated from placement.
      - Figures
      - Result
    * - Clock trunk layers
-     - 588 trunk nets and 834 leaf nets. 143 exceptions on 16 trunk nets,
-       none longer than 0.55 um. The run before the detailed router held the
-       trunks to met3 and met4 (commit 909849e) had 4,258 on 435 nets, up to
-       196 um of met2
+     - 1,074 trunk nets and 844 leaf nets. 377 exceptions, short met1 and
+       met2 pieces where trunk nets enter cell pins. The tree before the
+       bound on the clock pins' slew (commit 8e52e9f) had 588 trunk nets and
+       143 exceptions, and the run before the detailed router held the trunks
+       to met3 and met4 (commit 909849e) had 4,258, up to 196 um of met2
      - fail
    * - Cell padding
-     - 18,166 cells with five or more signal pins, 0 exceptions
+     - 18,184 cells with five or more signal pins, 0 exceptions
      - pass
    * - Reserved met4 tracks
-     - 652 tracks, 111,857 met4 shapes, 1,060 exceptions
+     - 652 tracks, 115,860 met4 shapes, 1,022 exceptions
      - fail
    * - SRAM read-data hold
-     - Worst margin 0.956 ns at the slow corner and 0.901 ns at the fast
+     - Worst margin 0.837 ns at the slow corner and 0.889 ns at the fast
        corner, estimates (see the table below)
      - pass
    * - Scan shift
@@ -320,32 +323,32 @@ Worst SRAM read-data hold margin of each macro, in ns (estimates):
      - ss_100C_1v60
      - ff_n40C_1v95
    * - u_evb
-     - 1.092
-     - 0.962
+     - 0.898
+     - 0.889
    * - u_spc0
-     - 1.071
-     - 0.979
+     - 1.159
+     - 1.012
    * - u_spc1
-     - 1.068
-     - 0.986
+     - 0.837
+     - 0.896
    * - u_fac0
-     - 1.153
-     - 1.000
+     - 1.149
+     - 0.991
    * - u_fac1
-     - 1.067
-     - 0.977
+     - 0.922
+     - 0.910
    * - u_fac2
-     - 1.127
-     - 0.978
+     - 0.980
+     - 0.920
    * - u_wkn
-     - 0.956
-     - 0.901
+     - 0.859
+     - 0.906
    * - u_wkl
-     - 1.093
-     - 0.973
+     - 0.965
+     - 0.928
    * - u_rbf
-     - 1.299
-     - 1.062
+     - 1.466
+     - 1.099
 
 An earlier placed database ``build/flow/7_place.odb``, of commit 1d49695 with
 uncommitted flow changes, met all three rules with 0 exceptions (18,392

@@ -104,7 +104,11 @@ Plan review
        40 um from the keep-out, and u_rbf is turned so that port 1 faces the
        host logic.
      - make check-floorplan (pin edges facing 40 um channels, the distance
-       to the keep-out), and the sign-off electrical check
+       to the keep-out), and the sign-off electrical check. On the routed
+       layout of the fifth and sixth sign-off every macro pin meets its slew
+       limit, and one dout pin fails its load limit (u_fac2 dout0[11],
+       30.14 fF against 27.56 fF, after a detour of the unclosed route),
+       listed in signoff/pending
    * - 8
      - With a reserved met4 track every 3.68 um, every offset of every macro,
        swept in 5 nm steps, left at least two of its met4 pins under a
@@ -116,9 +120,10 @@ Plan review
        judges block metal outside the macro outlines.
      - make check-floorplan (obstructions and best offsets), and the rule
        script checks/manufacturability_rules.tcl on the routed database, seen
-       to fail on a database with a met4 wire on a reserved track. The first
-       routed database is not clean (see row 16), so zero exceptions is not
-       yet shown
+       to fail on a database with a met4 wire on a reserved track. The
+       routed database is not clean (see row 16), and the rule script finds
+       1,022 met4 shapes on reserved tracks in the fifth and sixth sign-off,
+       so zero exceptions is not yet shown
    * - 9
      - rst_core_n fell during a configuration write to u_fac0. The address
        registers, cleared by the reset, fell over about 0.3 ns while the

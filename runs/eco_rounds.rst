@@ -82,6 +82,13 @@ Each step kept what the ones before it added:
      - met
      - met
      - 1 pin, 30.14 fF (u_fac2 dout0[11])
+   * - Loads of SRAM read-data pins over 0.9 of their limit moved beside the
+       pins (not kept)
+     - -0.117, 1 endpoint
+     - not judged
+     - met
+     - met
+     - met
    * - Repair margins of 20% in place of 10% (not kept)
      - +0.030
      - +0.007
@@ -97,7 +104,10 @@ limits that the one before had met. Over the three rounds the data pins over
 from 14 to 0, as the ECO itself reads them.
 The capacitance miss that is left is a dout pin whose net the last round routed
 again. The larger repair margins changed more nets and left three such pins,
-so they were not kept.
+so they were not kept. Moving the one load of each such pin beside the pin
+met the load limit, but the channel beside the pins has no free site, and
+legalization put the loads 77 to 93 um away, so the read path of u_fac2
+dout0[12] then missed setup by 0.117 ns. That step was not kept either.
 
 The bound on the clock pins' slew changed the tree: 1,724 clock buffers in
 place of 1,217, a largest slew at a register of 166 ps in place of 198 ps, and

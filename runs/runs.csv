@@ -18,3 +18,12 @@ signoff_fourth,8e52e9f (make signoff on a clean clone),GDS and full sign-off,-0.
 utilization_35,e5debba with utilization 0.35 in the floorplan (not kept),GDS,-0.045 (global route),-0.04,+0.095,98.5%,216686 (router),559001,routing_utilization.rst
 utilization_30,e5debba with utilization 0.30 in the floorplan (not kept),GDS,-0.758 (global route),-8.47,+0.099,81.0%,192556 (router),555844,routing_utilization.rst
 utilization_25,e5debba with utilization 0.25 in the floorplan (not kept),GDS,+0.116 (global route),0,+0.076,65.9%,176024 (router),553834,routing_utilization.rst
+eco_one_round,d1d89f9 with the ECO stage uncommitted (one round),12_eco and sign-off slack/clocks/electrical,+0.007,,+0.041,116.7%,,,eco_rounds.rst
+eco_scan_controls_free,d1d89f9 with the ECO stage uncommitted (scan controls freed),12_eco and sign-off slack/clocks/electrical,+0.013,,+0.045,116.7%,,,eco_rounds.rst
+eco_driver_sizing,d1d89f9 with the ECO stage uncommitted (two rounds with driver sizing),13_eco and sign-off slack/clocks/electrical,-0.023,-0.032,+0.046,116.7%,,,eco_rounds.rst
+eco_three_rounds,21b7b7b,14_eco and sign-off slack/clocks/electrical,-0.009,-0.009,+0.054,116.7%,,,eco_rounds.rst
+eco_tree_slew_bound,af14799,14_eco and sign-off slack/clocks/electrical,+0.114,0,+0.021,116.3%,,577136,eco_rounds.rst
+eco_margin_20,af14799 with repair margins of 20% (not kept),14_eco and sign-off slack/clocks/electrical,+0.030,0,+0.007,116.3%,,,eco_rounds.rst
+eco_dout_loads_moved,af14799 with SRAM read-data loads moved (not kept),14_eco and sign-off slack/clocks/electrical,-0.117,-0.117,,116.3%,,,eco_rounds.rst
+signoff_fifth,af14799 (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
+signoff_sixth,67ae0ea (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
