@@ -67,3 +67,9 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 5000
+
+# outline fixed at RTL freeze: 2,399.36 x 1,501.44 um, from 45% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 3598900
+max = 3606100
