@@ -42,6 +42,11 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     }
 }
 read_rtl -top $top {*}$include_options {*}$parameter_options {*}$rtl_files
+
+# Keep the units as modules, so that their cells keep the unit's name for the placement regions
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_HIERARCHY)
+}
 link_design $top
 
 # Keep the clock gates that the RTL instantiates
