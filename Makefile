@@ -37,6 +37,10 @@ DONT_USE := *probe* *lpflow* *macro_sparecell* sky130_fd_sc_hd__dlx* sky130_fd_s
 # Synthesis also leaves scan flops to the scan swap, enable flops to plain muxes, and delay and clock cells to layout
 SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clk*
 
+# Modules kept through synthesis: none in the flow, whose constraints and sign-off name the flat registers;
+# the routing census sets the units here for its own netlist
+SYNTH_KEEP_HIERARCHY ?=
+
 # Constraints of the functional mode, which synthesis and the layout close
 SDC_FUNC := constraints/func.sdc constraints/block.sdc constraints/crossings.sdc
 
@@ -80,14 +84,14 @@ $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 # Synthesis
 synth: $(FLOW)/1_synth.v
 $(FLOW)/1_synth.inputs: $(RTL_FILES) $(SYNTHESIS_SCRIPT) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC) FORCE
-	$(call stamp,$(SYNTH_DONT_USE) | $(RTL_FILES) | $(RTL_INCLUDE))
+	$(call stamp,$(SYNTH_DONT_USE) | $(RTL_FILES) | $(RTL_INCLUDE) | $(SYNTH_KEEP_HIERARCHY))
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.inputs
 	@echo "flow: synthesis"
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no RTL files, $(DESIGN) is missing"; exit 1; }
 	@mkdir -p $(FLOW)/synth $(FLOW)/logs
 	@printf '%s\n' $(RTL_FILES) > $(FLOW)/synth/rtl.f
 	SYNTH_DIR=$(FLOW)/synth RTL_LIST=$(FLOW)/synth/rtl.f RTL_INCLUDE="$(RTL_INCLUDE)" \
-	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_FILES="$(SDC_FUNC)" \
+	    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY="$(SYNTH_KEEP_HIERARCHY)" SDC_FILES="$(SDC_FUNC)" \
 	    $(SYNTHESIZE) > $(FLOW)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW)/logs/1_synth.log; exit 1; }
 	cp $(FLOW)/synth/$(TOP).v $@
 	@grep -E '^synthesis:' $(FLOW)/logs/1_synth.log
