@@ -253,6 +253,7 @@ ROUTED_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
 ROUTED_SPEF_FAST := $(HANDOFF)/$(TOP)_ff_n40C_1v95.spef
 -include checks/checks.mk
 -include tb/unit/unit.mk
+include census.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW)/7_place.odb
