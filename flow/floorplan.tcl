@@ -5,32 +5,49 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
+set um [expr {double($dbu)}]
 set site_width 0.46
 set row_height 2.72
 
+# Outline fixed at RTL freeze
+set die_width 2399.36
+set die_height 1501.44
+set margin_x [expr {12 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$die_width - $margin_x}]
+set core_y1 [expr {$die_height - $margin_y}]
+
 # Plan figures
 set utilization 0.45
-set aspect 1.6
 set keepout_width_share 0.30
 set keepout_height_share 0.25
 set halo 5.0
-set blocked_halo 20.0
-set channel 40.0
-set spectra_gap 60.0
-set bank_gap 60.0
-set margin_x [expr {12 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+set edge_channel 20.0
+set side_channel 20.0
+set south_band 40.0
+set spectra_channel 40.0
 
 # Find the SRAMs by their wrappers
 proc find_macros {pattern} {
     global block
     lmap name [lsort [lmap cell [get_cells $pattern] {get_full_name $cell}]] {$block findInst $name}
 }
-set spectra [find_macros u_spc*.u_macro]
-set factors [find_macros u_fac*.u_macro]
+lassign [find_macros u_spc*.u_macro] spectra0 spectra1
+lassign [find_macros u_fac*.u_macro] factor0 factor1 factor2
 set event_buffer [find_macros u_evb.u_macro]
-set working [concat [find_macros u_wkn.u_macro] [find_macros u_wkl.u_macro]]
+set working_matrix [find_macros u_wkn.u_macro]
+set working_factor [find_macros u_wkl.u_macro]
 set result_buffer [find_macros u_rbf.u_macro]
+set north_row [list $spectra0 $spectra1]
+set centre_row [list $factor0 $working_matrix $working_factor $result_buffer]
+set south_row [list $event_buffer $factor1 $factor2]
+foreach inst [concat $north_row $centre_row $south_row] {
+    if {$inst in {NULL {}}} {
+        error "floorplan: an SRAM of the plan is missing from the netlist"
+    }
+}
 
 # Measure the cells and macros of the netlist
 set cell_area 0.0
@@ -38,8 +55,8 @@ set macro_area 0.0
 set halo_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
+    set width [expr {[$master getWidth] / $um}]
+    set height [expr {[$master getHeight] / $um}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $width * $height}]
         set halo_area [expr {$halo_area + ($width + 2 * $halo) * ($height + 2 * $halo) - $width * $height}]
@@ -47,19 +64,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
-
-# Keep the synthesized cell area with the design, for the utilization check
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
-
-# Size the die by free = cells / 0.45, die = (macros + halos + free) / (1 - 0.30 * 0.25), width = 1.6 height
-set free_area [expr {$cell_area / $utilization}]
 set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
-set die_area [expr {($macro_area + $halo_area + $free_area) / (1.0 - $keepout_share)}]
-set formula_width [expr {sqrt($aspect * $die_area)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, halos %.0f um2, free %.0f um2" \
-    $cell_area $macro_area $halo_area $free_area]
-puts [format "floorplan: die = (%.0f + %.0f + %.0f) / (1 - %.3f) = %.0f um2, %.1f x %.1f um by the formula" \
-    $macro_area $halo_area $free_area $keepout_share $die_area $formula_width [expr {$formula_width / $aspect}]]
+set free_area [expr {$die_width * $die_height * (1 - $keepout_share) - $macro_area - $halo_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, halos %.0f um2, free %.0f um2, cells at %.1f%% of free" \
+    $cell_area $macro_area $halo_area $free_area [expr {100 * $cell_area / $free_area}]]
 
 # Give the x position within one reserved-track period with the fewest met4 pins whose span holds a
 # reserved track's centre line, edges included, since such a pin can be left only by a via3 and met3.
@@ -73,7 +82,6 @@ proc met4_pin_spans {inst orient} {
     global met4
     set master [$inst getMaster]
     set width [$master getWidth]
-    set height [$master getHeight]
     set spans {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -126,7 +134,7 @@ proc best_offset {inst orient x direction} {
     return [list [format %.3f $best_x] $best_hits]
 }
 
-# Snap a length up to a grid
+# Snap a length to a grid
 proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-9) * $grid}
 }
@@ -142,125 +150,140 @@ proc top_on_grid {top direction} {
     return [expr {[snap_down [expr {$top - 0.8}] 6.9] + 0.8}]
 }
 
-# Arrange the plan in a die, and tell whether every macro keeps its channels
-proc macro_size {inst orient} {
-    global dbu
+proc macro_size {inst} {
+    global um
     set master [$inst getMaster]
-    set width [expr {[$master getWidth] / double($dbu)}]
-    set height [expr {[$master getHeight] / double($dbu)}]
-    if {$orient in {R90 R270 MXR90 MYR90}} {
-        return [list $height $width]
-    }
-    return [list $width $height]
+    list [expr {[$master getWidth] / $um}] [expr {[$master getHeight] / $um}]
 }
-proc arrange {die_width die_height} {
-    global spectra factors event_buffer working result_buffer margin_x margin_y row_height site_width
-    global keepout_width_share keepout_height_share halo channel spectra_gap bank_gap
-    set core_x0 $margin_x
-    set core_y0 $margin_y
-    set core_x1 [expr {$die_width - $margin_x}]
-    set core_y1 [expr {$die_height - $margin_y}]
-    set keepout_x [expr {$die_width - [snap_up [expr {$keepout_width_share * $die_width}] $site_width]}]
-    set keepout_y [expr {$die_height - [snap_up [expr {$keepout_height_share * $die_height}] $row_height]}]
-    set clear [expr {$channel + $halo}]
-    set clear_y [expr {$clear + $row_height}]
-    set places {}
-
-    # Place the spectra banks in the north row, port 0 facing south, from the west edge eastwards like the
-    # factor banks. The channel between them then lines up with those east of u_evb and u_fac0, so that one
-    # straight channel crosses all three rows, and the room left before the keep-out joins the north-east pocket.
-    set left [expr {$core_x0 + $clear}]
-    foreach inst $spectra {
-        lassign [macro_size $inst R0] width height
-        set top [top_on_grid [expr {$core_y1 - $clear_y}] -1]
-        lassign [best_offset $inst R0 $left 1] x hits
-        dict set places $inst [list $x [expr {$top - $height}] R0 $hits]
-        set left [expr {$x + $width + $spectra_gap}]
+proc row_height_of {row} {
+    set height 0
+    foreach inst $row {
+        set height [expr {max($height, [lindex [macro_size $inst] 1])}]
     }
-    set north_bottom [lindex [dict get $places [lindex $spectra 0]] 1]
+    return $height
+}
 
-    # Place the factor banks in the south row, port 0 facing north, from the west edge eastwards
-    set left [expr {$core_x0 + $clear}]
-    foreach inst $factors {
-        lassign [macro_size $inst MX] width height
-        set top [top_on_grid [expr {$core_y0 + $clear_y + $height}] 1]
-        lassign [best_offset $inst MX $left 1] x hits
-        dict set places $inst [list $x [expr {$top - $height}] MX $hits]
-        set left [expr {$x + $width + $bank_gap}]
+# Place a macro at its least-hit offset from an x, moving east or west, and record it
+set places {}
+proc put {inst orient x y direction} {
+    global places
+    lassign [best_offset $inst $orient $x $direction] x hits
+    dict set places $inst [list $x $y $orient $hits]
+    return $x
+}
+proc place_x0 {inst} {
+    global places
+    lindex [dict get $places $inst] 0
+}
+proc place_x1 {inst} {
+    global places
+    expr {[lindex [dict get $places $inst] 0] + [lindex [macro_size $inst] 0]}
+}
+
+set keepout_x [expr {$die_width - [snap_up [expr {$keepout_width_share * $die_width}] $site_width]}]
+set keepout_y [expr {$die_height - [snap_up [expr {$keepout_height_share * $die_height}] $row_height]}]
+set clear [expr {$edge_channel + $halo}]
+
+# Stack the rows from the north and south edges inwards. The south band is measured under the tallest
+# macro of the centre row, and the lane band takes the height that is left.
+set north_top [top_on_grid [expr {$core_y1 - $clear}] -1]
+set north_bottom [expr {$north_top - [row_height_of $north_row]}]
+set south_top [top_on_grid [expr {$core_y0 + $clear + [row_height_of $south_row]}] 1]
+set centre_top [top_on_grid [expr {$south_top + 2 * $halo + $south_band + [row_height_of $centre_row]}] 1]
+set lane_band [expr {$north_bottom - $centre_top - 2 * $halo}]
+puts [format "floorplan: rows of macros at y %.2f, %.2f and %.2f (tops), south band %.1f um, lane band %.1f um" \
+    $north_top $centre_top $south_top [expr {$centre_top - [row_height_of $centre_row] - $south_top - 2 * $halo}] $lane_band]
+
+# Place the spectra banks in the north row from the west edge, port 0 south to the lanes and port 1 north
+# to the edge channel, with a channel between them for their side pins. The rest of the row, east of
+# u_spc1 and below the keep-out, takes the sequencer.
+set x [expr {$core_x0 + $clear}]
+foreach inst $north_row {
+    set height [lindex [macro_size $inst] 1]
+    set x [put $inst R0 $x [expr {$north_top - $height}] 1]
+    set x [expr {$x + [lindex [macro_size $inst] 0] + 2 * $halo + $spectra_channel}]
+}
+
+# Place u_fac0 at the west end and u_rbf at the east end of the centre row, tops to the lane band, port 0
+# north. u_rbf's port 1 then faces the host logic at the east edge.
+set height [lindex [macro_size $factor0] 1]
+put $factor0 MX [expr {$core_x0 + $clear}] [expr {$centre_top - $height}] 1
+lassign [macro_size $result_buffer] width height
+put $result_buffer MX [expr {$core_x1 - $clear - $width}] [expr {$centre_top - $height}] -1
+
+# Share the rest of the centre row between two openings, one each side of the working banks, which stand
+# a side channel apart. The openings carry the crossing traffic between the lane band and the south band,
+# and hold part of the sequencer next to the lanes' east end.
+lassign [macro_size $working_matrix] matrix_width height
+set working_width [expr {$matrix_width + [lindex [macro_size $working_factor] 0] + 2 * $halo + $side_channel}]
+set room [expr {[place_x0 $result_buffer] - [place_x1 $factor0] - 4 * $halo - $working_width}]
+set opening [expr {$room / 2}]
+set x [put $working_matrix MX [expr {[place_x1 $factor0] + 2 * $halo + $opening}] [expr {$centre_top - $height}] 1]
+set height [lindex [macro_size $working_factor] 1]
+put $working_factor MX [expr {$x + $matrix_width + 2 * $halo + $side_channel}] [expr {$centre_top - $height}] 1
+puts [format "floorplan: openings of the centre row %.1f and %.1f um of rows" \
+    [expr {[place_x0 $working_matrix] - [place_x1 $factor0] - 2 * $halo}] \
+    [expr {[place_x0 $result_buffer] - [place_x1 $working_factor] - 2 * $halo}]]
+
+# Place u_evb at the west end of the south row next to ingress and u_fac2 at the east end, port 0 north to
+# the south band, and u_fac1 midway between them
+set height [lindex [macro_size $event_buffer] 1]
+put $event_buffer MX [expr {$core_x0 + $clear}] [expr {$south_top - $height}] 1
+lassign [macro_size $factor2] width height
+put $factor2 MX [expr {$core_x1 - $clear - $width}] [expr {$south_top - $height}] -1
+lassign [macro_size $factor1] width height
+set x [expr {([place_x1 $event_buffer] + [place_x0 $factor2] - $width) / 2}]
+put $factor1 MX $x [expr {$south_top - $height}] 1
+
+# Stop where a macro misses a channel of its plan towards the core edge, the keep-out or another macro
+set boxes {}
+dict for {inst place} $places {
+    lassign $place x y
+    lassign [macro_size $inst] width height
+    lappend boxes [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+foreach box $boxes {
+    lassign $box inst x0 y0 x1 y1
+    if {$x0 - $clear < $core_x0 - 1e-6 || $y0 - $clear < $core_y0 - 1e-6 ||
+        $x1 + $clear > $core_x1 + 1e-6 || $y1 + $clear > $core_y1 + 1e-6} {
+        error "floorplan: [$inst getName] leaves less than $edge_channel um to the core edge"
     }
-    set south_top [expr {[lindex [dict get $places [lindex $factors 0]] 1] + [lindex [macro_size [lindex $factors 0] MX] 1]}]
-    set band_middle [expr {($north_bottom + $south_top) / 2}]
-
-    # Place the event buffer in the west of the centre band, port 0 facing north towards ingress
-    lassign [macro_size $event_buffer MX] width height
-    set top [top_on_grid [expr {$band_middle + $height / 2}] -1]
-    lassign [best_offset $event_buffer MX [expr {$core_x0 + $clear}] 1] x hits
-    dict set places $event_buffer [list $x [expr {$top - $height}] MX $hits]
-
-    # Place the result buffer south-east below the keep-out, port 0 facing the formatter to the south and
-    # west, port 1 facing the host logic to the north and east
-    lassign [macro_size $result_buffer R0] width height
-    lassign [best_offset $result_buffer R0 [expr {$core_x1 - $clear - $width}] -1] x hits
-    set top [top_on_grid [expr {$south_top + $halo + $clear_y + $height}] 1]
-    dict set places $result_buffer [list $x [expr {$top - $height}] R0 $hits]
-    set right [expr {$x - $bank_gap}]
-
-    # Place the working banks east of the lanes, in the middle of the centre band
-    foreach inst [lreverse $working] {
-        lassign [macro_size $inst R0] width height
-        set top [top_on_grid [expr {$band_middle + $height / 2}] -1]
-        lassign [best_offset $inst R0 [expr {$right - $width}] -1] x hits
-        dict set places $inst [list $x [expr {$top - $height}] R0 $hits]
-        set right [expr {$x - $bank_gap}]
+    if {$x1 + $clear > $keepout_x && $y1 + $clear > $keepout_y} {
+        error "floorplan: [$inst getName] leaves less than $edge_channel um to the keep-out"
     }
-
-    # Check that each macro keeps 40 um of rows beyond its halo towards the core edge, the keep-out and the
-    # next macro's halo. Across rows it keeps a row more, since rows stop at the first one that the halo
-    # touches.
-    set fits 1
-    set boxes {}
-    dict for {inst place} $places {
-        lassign $place x y orient
-        lassign [macro_size $inst $orient] width height
-        set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-        lassign $box x0 y0 x1 y1
-        if {$x0 - $clear < $core_x0 - 1e-6 || $y0 - $clear_y < $core_y0 - 1e-6 ||
-            $x1 + $clear > $core_x1 + 1e-6 || $y1 + $clear_y > $core_y1 + 1e-6} {
-            set fits 0
+    foreach other $boxes {
+        lassign $other other_inst a0 b0 a1 b1
+        set reach [expr {$halo + $side_channel / 2}]
+        if {$other_inst ne $inst && $x0 - $reach < $a1 + $reach - 1e-6 && $a0 - $reach < $x1 + $reach - 1e-6 &&
+            $y0 - $reach < $b1 + $reach - 1e-6 && $b0 - $reach < $y1 + $reach - 1e-6} {
+            error "floorplan: [$inst getName] and [$other_inst getName] leave less than $side_channel um between them"
         }
-        if {$x1 + $clear > $keepout_x && $y1 + $clear_y > $keepout_y} {
-            set fits 0
-        }
-        foreach other $boxes {
-            lassign $other a0 b0 a1 b1
-            set reach_x [expr {$halo + $channel / 2}]
-            set reach_y [expr {$reach_x + $row_height / 2}]
-            if {$x0 - $reach_x < $a1 + $reach_x - 1e-6 && $a0 - $reach_x < $x1 + $reach_x - 1e-6 &&
-                $y0 - $reach_y < $b1 + $reach_y - 1e-6 && $b0 - $reach_y < $y1 + $reach_y - 1e-6} {
-                set fits 0
-            }
-        }
-        lappend boxes $box
     }
-    return [list $fits $places $keepout_x $keepout_y]
 }
 
-# Snap the die to the reserved-track period and the rows, and widen it until the plan's channels fit
-set die_width [snap_up $formula_width $reserved_period]
-while {1} {
-    set die_height [expr {[snap_up [expr {$die_width / $aspect - 2 * $margin_y}] $row_height] + 2 * $margin_y}]
-    lassign [arrange $die_width $die_height] fits places keepout_x keepout_y
-    if {$fits} {
-        break
-    }
-    set die_width [expr {$die_width + $reserved_period}]
+# Keep the areas of the plan with the design, one or more boxes each, for the unit regions and the
+# floorplan check
+set plan_areas {}
+proc keep_area {name args} {
+    global block plan_areas
+    lappend plan_areas $name
+    odb::dbStringProperty_create $block "plan_area:$name" [lmap value $args {format %.3f $value}]
 }
-if {$die_width > $formula_width + $reserved_period} {
-    puts [format "floorplan: the plan's channels need %.1f um of width over the formula's %.1f um" $die_width $formula_width]
-}
-set core_x1 [expr {$die_width - $margin_x}]
-set core_y1 [expr {$die_height - $margin_y}]
-puts [format "floorplan: die %.2f x %.2f um, keep-out from x %.2f and y %.2f" $die_width $die_height $keepout_x $keepout_y]
+set sequencer_x [expr {[place_x1 $spectra1] + $halo}]
+set lane_y0 [expr {$centre_top + $halo}]
+set lane_y1 [expr {$north_bottom - $halo}]
+set south_y0 [expr {$south_top + $halo}]
+set south_y1 [expr {$centre_top - [row_height_of $centre_row] - $halo}]
+keep_area lane_band $core_x0 $lane_y0 $sequencer_x $lane_y1
+keep_area sequencer $sequencer_x $lane_y0 $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
+keep_area opening_west [expr {[place_x1 $factor0] + $halo}] $south_y0 [expr {[place_x0 $working_matrix] - $halo}] $lane_y0
+keep_area opening_east [expr {[place_x1 $working_factor] + $halo}] $south_y0 [expr {[place_x0 $result_buffer] - $halo}] $lane_y0
+keep_area south_band $core_x0 $south_y0 $core_x1 $south_y1
+keep_area ingress $core_x0 $south_y0 [expr {[place_x1 $event_buffer] + $halo}] $south_y1
+keep_area host [expr {[place_x0 $result_buffer] - $halo}] $south_y0 $core_x1 $lane_y0
+odb::dbStringProperty_create $block plan_areas $plan_areas
+puts [format "floorplan: sequencer region %.1f x %.1f um east of u_spc1 below the keep-out" \
+    [expr {$core_x1 - $sequencer_x}] [expr {$keepout_y - $lane_y0}]]
 
 # Make the die and its rows, less the keep-out. The rows stop a site and a row short of it, so that no
 # rail reaches in.
@@ -268,24 +291,26 @@ set notch_x [expr {$keepout_x - $site_width}]
 set notch_y [expr {$margin_y + [snap_down [expr {$keepout_y - $row_height / 2 - $margin_y}] $row_height]}]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
-    -core_area [list $margin_x $margin_y $core_x1 $margin_y $core_x1 $notch_y \
-                    $notch_x $notch_y $notch_x $core_y1 $margin_x $core_y1]
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $notch_y \
+                    $notch_x $notch_y $notch_x $core_y1 $core_x0 $core_y1]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
+puts [format "floorplan: die %.2f x %.2f um, keep-out from x %.2f and y %.2f" $die_width $die_height $keepout_x $keepout_y]
 
 # Place the SRAMs
 dict for {inst place} $places {
     lassign $place x y orient hits
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    puts [format "floorplan: %-14s %-5s at %8.3f %8.3f, %d met4 pins on reserved tracks" [$inst getName] $orient $x $y $hits]
+    puts [format "floorplan: %-14s %-3s at %8.3f %8.3f, %d met4 pins on reserved tracks" [$inst getName] $orient $x $y $hits]
 }
+set macro_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
+        lappend macro_insts $inst
     }
 }
 
 # Keep the PLL's corner free of cells and of wires on every layer
-set um [expr {double($dbu)}]
 set keepout_box [list [expr {round($keepout_x * $um)}] [expr {round($keepout_y * $um)}] \
                      [expr {round($die_width * $um)}] [expr {round($die_height * $um)}]]
 odb::dbBlockage_create $block {*}$keepout_box
@@ -299,11 +324,9 @@ foreach layer [$tech getLayers] {
 set grid [$block findTrackGrid $met4]
 set track_xs [$grid getGridX]
 set macro_spans {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+foreach inst $macro_insts {
+    set box [$inst getBBox]
+    lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set half [expr {round($reserved_half_width * $um)}]
 set die_top [expr {round($die_height * $um)}]
@@ -341,63 +364,15 @@ for {set index 3} {$index < [llength $track_xs]} {incr index 4} {
 }
 puts "floorplan: $reserved reserved met4 tracks"
 
-# Block 20 um beside a macro edge that faces no placeable channel
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / $um}]
-    set y0 [expr {[$box yMin] / $um}]
-    set x1 [expr {[$box xMax] / $um}]
-    set y1 [expr {[$box yMax] / $um}]
-    set edges [list \
-        west [list [expr {$x0 - $halo - $channel}] $y0 $x0 $y1] \
-        east [list $x1 $y0 [expr {$x1 + $halo + $channel}] $y1] \
-        south [list $x0 [expr {$y0 - $halo - $channel}] $x1 $y0] \
-        north [list $x0 $y1 $x1 [expr {$y1 + $halo + $channel}]]]
-    foreach {edge front} $edges {
-        lassign $front a0 b0 a1 b1
-        set open [expr {$a0 >= $margin_x - 1e-6 && $b0 >= $margin_y - 1e-6 && $a1 <= $core_x1 + 1e-6 && $b1 <= $core_y1 + 1e-6}]
-        if {$a1 > $keepout_x && $b1 > $keepout_y} {
-            set open 0
-        }
-        foreach other [$block getInsts] {
-            if {$other eq $inst || ![[$other getMaster] isBlock]} {
-                continue
-            }
-            set other_box [$other getBBox]
-            if {$a0 < [$other_box xMax] / $um + $halo && [$other_box xMin] / $um - $halo < $a1 &&
-                $b0 < [$other_box yMax] / $um + $halo && [$other_box yMin] / $um - $halo < $b1} {
-                set open 0
-            }
-        }
-        if {!$open} {
-            switch $edge {
-                west { set strip [list [expr {$x0 - $blocked_halo}] $y0 $x0 $y1] }
-                east { set strip [list $x1 $y0 [expr {$x1 + $blocked_halo}] $y1] }
-                south { set strip [list $x0 [expr {$y0 - $blocked_halo}] $x1 $y0] }
-                north { set strip [list $x0 $y1 $x1 [expr {$y1 + $blocked_halo}]] }
-            }
-            create_blockage -region $strip
-            puts "floorplan: [$inst getName] $edge edge faces no channel, 20 um halo"
-        }
-    }
-}
-
-# Keep global placement out of the channels between SRAMs side by side in a row, whose mouths global routing
-# overfills. The bands between the rows, where the lanes stand, stay open.
-set macro_insts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_insts $inst
-    }
-}
+# Keep global placement out of the side channels between macros of one row, which only the pin drivers and
+# capture registers that repair and legalization put there need. The openings, the bands and the edge
+# channels stay open.
 foreach first $macro_insts {
     foreach second $macro_insts {
         set a [$first getBBox]
         set b [$second getBBox]
-        if {[$a xMax] <= [$b xMin] && [$b xMin] - [$a xMax] <= 100 * $um &&
+        set gap [expr {([$b xMin] - [$a xMax]) / $um}]
+        if {$gap > 0 && $gap <= 2 * $halo + max($side_channel, $spectra_channel) + $reserved_period &&
             max([$a yMin], [$b yMin]) < min([$a yMax], [$b yMax])} {
             create_blockage -soft -region [list [expr {[$a xMax] / $um + $halo}] [expr {max([$a yMin], [$b yMin]) / $um}] \
                                               [expr {[$b xMin] / $um - $halo}] [expr {min([$a yMax], [$b yMax]) / $um}]]
@@ -414,11 +389,11 @@ proc place_side_port {name edge y} {
 }
 set pin_pitch [expr {4 * 0.68}]
 
-# Place s_axis on the west edge beside ingress, in the north-west corner
-set spectra_place [dict get $places [lindex $spectra 0]]
-set north_middle [expr {[lindex $spectra_place 1] + [lindex [macro_size [lindex $spectra 0] R0] 1] / 2}]
+# Place s_axis on the west edge at the south band, beside ingress and u_evb port 0
+set south_middle [expr {($south_top + $centre_top - [row_height_of $centre_row]) / 2}]
 set event_ports [concat [lsort -dictionary -decreasing [lmap port [get_ports s_axis_tdata*] {get_full_name $port}]] s_axis_tvalid s_axis_tlast s_axis_tready]
-set y [expr {$north_middle + [llength $event_ports] * $pin_pitch / 2}]
+set event_high [expr {$south_middle + [llength $event_ports] * $pin_pitch / 2}]
+set y $event_high
 foreach port $event_ports {
     place_side_port $port west $y
     set y [expr {$y - $pin_pitch}]
@@ -426,31 +401,30 @@ foreach port $event_ports {
 set event_low $y
 
 # Place clk_core, its reset and the scan controls at the middle of the west edge
-set y [expr {$die_height / 2 + 2 * $pin_pitch}]
+set middle [expr {($centre_top + $north_bottom) / 2}]
+set y [expr {$middle + 2 * $pin_pitch}]
 foreach port {scan_mode rst_core_n clk_core scan_en} {
     place_side_port $port west $y
     set y [expr {$y - $pin_pitch}]
 }
 
-# Place each chain's scan_in and scan_out together, spread over the west edge below s_axis
+# Place each chain's scan_in and scan_out together, spread over the west edge apart from the other groups
 set chains [llength [get_ports scan_in*]]
-set span_low [expr {$margin_y + 20}]
-set span_high [expr {$event_low - 20}]
+set span_low [expr {$event_high + 20}]
+set span_high [expr {$core_y1 - 20}]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set y [expr {$span_low + ($chain + 0.5) * ($span_high - $span_low) / $chains}]
-    if {abs($y - $die_height / 2) < 6 * $pin_pitch} {
-        set y [expr {$die_height / 2 - 6 * $pin_pitch}]
+    if {abs($y - $middle) < 6 * $pin_pitch} {
+        set y [expr {$middle + ($y < $middle ? -6 : 6) * $pin_pitch}]
     }
     place_side_port "scan_in\[$chain\]" west [expr {$y - $pin_pitch / 2}]
     place_side_port "scan_out\[$chain\]" west [expr {$y + $pin_pitch / 2}]
 }
 
-# Place m_axis, clk_host and its reset on the east edge beside the result buffer's port 1
-set result_place [dict get $places $result_buffer]
-set result_middle [expr {[lindex $result_place 1] + [lindex [macro_size $result_buffer R0] 1] / 2}]
+# Place m_axis, clk_host and its reset on the east edge at the south band, beside u_rbf port 1
 set host_ports [concat [lsort -dictionary -decreasing [lmap port [get_ports m_axis_tdata*] {get_full_name $port}]] \
                     m_axis_tvalid m_axis_tlast m_axis_tready clk_host rst_host_n]
-set y [expr {$result_middle + [llength $host_ports] * $pin_pitch / 2}]
+set y [expr {$south_middle + [llength $host_ports] * $pin_pitch / 2}]
 foreach port $host_ports {
     place_side_port $port east $y
     set y [expr {$y - $pin_pitch}]
@@ -479,12 +453,30 @@ foreach inst $macro_insts {
     }
 }
 
-# Report the starting utilization over the rows
+# Report the starting utilization over the rows, and the rows of each area of the plan
+set row_boxes {}
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    lappend row_boxes [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
     set row_area [expr {$row_area + [$box dx] * [$box dy] / ($um * $um)}]
 }
 puts [format "floorplan: rows %.0f um2, starting utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
+foreach name $plan_areas {
+    set area 0.0
+    set boxes [[odb::dbStringProperty_find $block "plan_area:$name"] getValue]
+    foreach {x0 y0 x1 y1} $boxes {
+        foreach box $row_boxes {
+            lassign $box a0 b0 a1 b1
+            set w [expr {min($x1, $a1) - max($x0, $a0)}]
+            set h [expr {min($y1, $b1) - max($y0, $b0)}]
+            if {$w > 0 && $h > 0} {
+                set area [expr {$area + $w * $h}]
+            }
+        }
+    }
+    lassign $boxes x0 y0 x1 y1
+    puts [format "floorplan: %-13s %7.1f x %6.1f um first box, rows %7.0f um2" $name [expr {$x1 - $x0}] [expr {$y1 - $y0}] $area]
+}
 
 source flow/save.tcl
