@@ -16,21 +16,84 @@ add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name Core -power VPWR -ground VGND
 
-# Centre the met4 straps between reserved tracks, VPWR and VGND four reserved-track periods apart and each
-# pair every eight, so that every strap keeps 0.89 um from the reserved tracks on either side
+# Set the met4 strap pitch P of each net from 1.5% of 1.8 V, half the specification's 3% a rail. Take the
+# whole 125 mW of the workload, SRAMs included, in the 901,000 um2 of rows, doubled for clustering (the
+# busiest 100 um windows of the last sign-off drew 1.8 times the cells' mean): J = 1.54e-7 A/um2, and a
+# met1 rail (0.48 um, 0.26 ohm/um) of a 2.72 um row carries i = 4.2e-7 A/um. Midway between straps of its
+# net the rail drops i (0.26 P^2 / 8 + 3.4 ohm of via stack x P), and a met4 strap (1.6 um, 0.029 ohm/um)
+# between met5 straps of its net 27.2 um apart adds J P 0.029 27.2^2 / 8. That is
+# 1.37e-8 P^2 + 1.84e-6 P volts, and with the SRAMs' own 0.84 mV it reaches 27 mV at P = 1,310 um.
+# P is rounded down to whole reserved-track periods (3.68 um).
 set met4_grid [$block findTrackGrid [$tech findLayer met4]]
 set track_xs [$met4_grid getGridX]
 set reserved_period [expr {([lindex $track_xs 7] - [lindex $track_xs 3]) / $um}]
-set between [expr {([lindex $track_xs 3] + [lindex $track_xs 7]) / 2 / $um}]
+set first_between [expr {([lindex $track_xs 3] + [lindex $track_xs 7]) / 2 / $um - $reserved_period}]
+set strap_pitch [expr {floor(1310.0 / $reserved_period) * $reserved_period}]
 set strap_width 1.6
-set core_x0 [expr {[[$block getCoreArea] xMin] / $um}]
-set strap_offset [expr {$between + 2 * $reserved_period - $core_x0}]
+set pair_spacing [expr {4 * $reserved_period}]
+puts [format "pdn: met4 strap pitch %.2f um a net" $strap_pitch]
+
+# Snap an x to the middle between two reserved tracks
+proc between_tracks {x} {
+    global first_between reserved_period
+    expr {$first_between + round(($x - $first_between) / $reserved_period) * $reserved_period}
+}
+
+# Put a VPWR and VGND strap pair every pitch, the first half a pitch in from the core's west edge
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $um}]
+set core_x1 [expr {[$core xMax] / $um}]
+set pairs {}
+for {set x [expr {$core_x0 + $strap_pitch / 2}]} {$x < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+    lappend pairs [between_tracks [expr {$x - $pair_spacing / 2}]]
+}
+
+# Give a row piece between macros its own pair where a point of it lies more than half a pitch from a
+# strap of either net within it, since rails there join no other strap. Narrow channels beside the
+# macros need this. The narrowest pieces go first, so that a wider piece can share their pair.
+set spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set spans [list [expr {[$box xMin] / $um}] [expr {[$box xMax] / $um}]] 1
+}
+set reach [expr {$strap_pitch / 2 + $pair_spacing}]
+set added 0
+foreach span [lsort -command {apply {{a b} {
+    expr {[lindex $a 1] - [lindex $a 0] < [lindex $b 1] - [lindex $b 0] ? -1 : 1}}}} [dict keys $spans]] {
+    lassign $span x0 x1
+    set within [lmap pair $pairs {expr {$pair - $strap_width > $x0 && $pair + $pair_spacing + $strap_width < $x1 ? $pair : [continue]}}]
+    set covered [expr {[llength $within] > 0}]
+    if {$covered} {
+        set west [tcl::mathfunc::min {*}$within]
+        set east [tcl::mathfunc::max {*}$within]
+        set covered [expr {$west - $x0 <= $reach && $x1 - $east <= $reach}]
+        foreach pair [lsort -real $within] {
+            if {[info exists previous] && $pair - $previous > 2 * $reach} {
+                set covered 0
+            }
+            set previous $pair
+        }
+        unset -nocomplain previous
+    }
+    if {!$covered} {
+        set pair [between_tracks [expr {($x0 + $x1 - $pair_spacing) / 2}]]
+        if {$pair - $strap_width / 2 < $x0 || $pair + $pair_spacing + $strap_width / 2 > $x1} {
+            error [format "pdn: the row piece from x %.2f to %.2f is too narrow for a strap pair" $x0 $x1]
+        }
+        lappend pairs $pair
+        incr added
+    }
+}
+set pairs [lsort -real -unique $pairs]
+puts "pdn: [llength $pairs] met4 strap pairs, $added of them for row pieces between macros"
 
 # Rails on met1, straps on met4 and met5, block supply pins on met5
 define_pdn_grid -name core -voltage_domains Core -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width $strap_width -offset $strap_offset -starts_with POWER \
-    -spacing [expr {4 * $reserved_period - $strap_width}] -pitch [expr {8 * $reserved_period}]
+foreach pair $pairs {
+    add_pdn_stripe -grid core -layer met4 -width $strap_width -offset [expr {$pair - $core_x0}] \
+        -spacing [expr {$pair_spacing - $strap_width}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1 -starts_with POWER
+}
 add_pdn_stripe -grid core -layer met5 -width 1.6 -offset 13.6 -pitch 27.2
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
