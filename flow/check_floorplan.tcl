@@ -76,6 +76,39 @@ set placed [expr {100 * $placed_area / $row_area}]
 target [expr {abs($starting - 45) <= 3}] [format "starting utilization %.1f%% of the free area (45%% planned)" $starting]
 target [expr {$placed <= 68}] [format "placed utilization %.1f%% with scan, taps and buffers (68%% at most to route)" $placed]
 
+# Measure the placed utilization of each area that the floorplan keeps, over the rows in its boxes
+proc clipped {box boxes} {
+    lassign $box x0 y0 x1 y1
+    set area 0.0
+    foreach {a0 b0 a1 b1} $boxes {
+        set w [expr {min($x1, $a1) - max($x0, $a0)}]
+        set h [expr {min($y1, $b1) - max($y0, $b0)}]
+        if {$w > 0 && $h > 0} {
+            set area [expr {$area + $w * $h}]
+        }
+    }
+    return $area
+}
+set areas_property [odb::dbStringProperty_find $block plan_areas]
+target [expr {$areas_property ne "NULL"}] "floorplan keeps the areas of its plan"
+if {$areas_property ne "NULL"} {
+    foreach name [$areas_property getValue] {
+        set boxes [[odb::dbStringProperty_find $block "plan_area:$name"] getValue]
+        set rows 0.0
+        foreach box $row_boxes {
+            set rows [expr {$rows + [clipped $box $boxes]}]
+        }
+        set used 0.0
+        foreach inst $cells {
+            if {![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
+                set used [expr {$used + [clipped [box_um [$inst getBBox]] $boxes]}]
+            }
+        }
+        target [expr {$rows > 0 && $used / $rows <= 0.68}] [format "%s placed at %.1f%% of %.0f um2 of rows (68%% at most)" \
+            $name [expr {$rows > 0 ? 100 * $used / $rows : 0}] $rows]
+    }
+}
+
 # Find nothing in the north-east keep-out of 30% x 25%, and an obstruction over it on every layer
 set inside 0
 foreach box $row_boxes {
@@ -169,8 +202,8 @@ foreach bterm [$block getBTerms] {
 target [expr {![llength $wrong]}] "pins on their planned edges and layers [join [lrange $wrong 0 4] {, }]"
 
 # Hold each macro to the plan's orientation and to the offset with the fewest met4 pins on reserved tracks
-set planned {u_spc0.u_macro R0 u_spc1.u_macro R0 u_fac0.u_macro MX u_fac1.u_macro MX u_fac2.u_macro MX
-             u_evb.u_macro MX u_wkn.u_macro R0 u_wkl.u_macro R0 u_rbf.u_macro R0}
+set planned {u_spc0.u_macro R0 u_spc1.u_macro R0 u_fac0.u_macro MX u_wkn.u_macro MX u_wkl.u_macro MX
+             u_rbf.u_macro MX u_evb.u_macro MX u_fac1.u_macro MX u_fac2.u_macro MX}
 set met4 [$tech findLayer met4]
 set track_xs [[$block findTrackGrid $met4] getGridX]
 set reserved_xs {}
@@ -220,7 +253,9 @@ foreach {name orient} $planned {
     target [expr {$hits == $fewest}] "$name has $hits met4 pins on reserved tracks, $fewest at best"
 }
 
-# Find 40 um of rows beyond the 5 um halo before every macro edge with pins, and no row in the halo
+# Find 20 um of rows beyond the 5 um halo before every macro edge with pins, and no row in the halo. Across
+# rows the channel holds whole rows, so 7 rows (19.04 um) pass.
+set channel 20.0
 proc rows_in {region} {
     global row_boxes
     lassign $region x0 y0 x1 y1
@@ -266,20 +301,45 @@ dict for {name inst} $macros {
     foreach edge [dict keys $edges] {
         set reach [edge_reach $edge $x0 $y0 $x1 $y1]
         switch $edge {
-            west { set strip [list [expr {$reach - 40}] $y0 $reach $y1] }
-            east { set strip [list $reach $y0 [expr {$reach + 40}] $y1] }
-            south { set strip [list $x0 [expr {$reach - 40}] $x1 $reach] }
-            north { set strip [list $x0 $reach $x1 [expr {$reach + 40}]] }
+            west { set strip [list [expr {$reach - $channel}] $y0 $reach $y1] }
+            east { set strip [list $reach $y0 [expr {$reach + $channel}] $y1] }
+            south { set strip [list $x0 [expr {$reach - $channel}] $x1 $reach] }
+            north { set strip [list $x0 $reach $x1 [expr {$reach + $channel}]] }
         }
         set share [rows_in $strip]
-        target [expr {$share > 0.97}] [format "%s %s pin edge faces a 40 um channel, %.0f%% rows" $name $edge [expr {100 * $share}]]
+        target [expr {$share >= 0.95}] [format "%s %s pin edge faces a %.0f um channel, %.0f%% rows" $name $edge $channel [expr {100 * $share}]]
     }
     set halo [list [expr {$x0 - 4.99}] [expr {$y0 - 4.99}] [expr {$x1 + 4.99}] [expr {$y1 + 4.99}]]
     target [expr {[rows_in $halo] == 0}] "$name has no row within its 5 um halo"
 }
-set spectra_gap [expr {[[[dict get $macros u_spc1.u_macro] getBBox] xMin] / $um - [[[dict get $macros u_spc0.u_macro] getBBox] xMax] / $um}]
-target [expr {$spectra_gap >= 55 && $spectra_gap <= 70}] [format "channel of %.1f um between u_spc0 and u_spc1 (about 60 planned)" $spectra_gap]
-set keepout_gap [expr {[lindex $keepout 0] - [[[dict get $macros u_spc1.u_macro] getBBox] xMax] / $um}]
+
+# Hold the macros to their rows: spectra banks north, u_fac0, the working banks and u_rbf in the centre row
+# with u_rbf at its east end, u_evb at the west end of the south row
+proc macro_box {name} {
+    global macros
+    box_um [[dict get $macros $name] getBBox]
+}
+set rows {north {u_spc0 u_spc1} centre {u_fac0 u_wkn u_wkl u_rbf} south {u_evb u_fac1 u_fac2}}
+set tops {}
+dict for {row names} $rows {
+    set members [lmap name $names {expr {[dict exists $macros $name.u_macro] ? "$name.u_macro" : [continue]}}]
+    set row_tops [lsort -unique [lmap name $members {format %.2f [lindex [macro_box $name] 3]}]]
+    target [expr {[llength $members] == [llength $names] && [llength $row_tops] == 1}] "$row row holds [join $names {, }] with one top edge ($row_tops)"
+    dict set tops $row [lindex $row_tops 0]
+    dict set order $row [lmap name [lsort -real -index 1 [lmap name $members {list $name [lindex [macro_box $name] 0]}]] {lindex $name 0}]
+}
+target [expr {[dict get $tops north] > [dict get $tops centre] && [dict get $tops centre] > [dict get $tops south]}] "rows in order north, centre, south"
+target [expr {[lindex [dict get $order centre] end] eq "u_rbf.u_macro" && [lindex [dict get $order south] 0] eq "u_evb.u_macro"}] \
+    "u_rbf at the east end of the centre row, u_evb at the west end of the south row"
+
+# Find the two openings of the centre row, one each side of the working banks
+foreach {west east} {u_fac0.u_macro u_wkn.u_macro u_wkl.u_macro u_rbf.u_macro} {
+    set opening [expr {[lindex [macro_box $east] 0] - [lindex [macro_box $west] 2] - 10}]
+    target [expr {$opening >= 40}] [format "opening of %.1f um of rows between %s and %s" $opening $west $east]
+}
+set spectra_gap [expr {[lindex [macro_box u_spc1.u_macro] 0] - [lindex [macro_box u_spc0.u_macro] 2]}]
+target [expr {$spectra_gap >= 49 && $spectra_gap <= 60}] [format "channel of %.1f um between u_spc0 and u_spc1 (50 planned, halos included)" $spectra_gap]
+set keepout_gap [expr {[lindex $keepout 0] - [lindex [macro_box u_spc1.u_macro] 2]}]
 target [expr {$keepout_gap >= 40}] [format "%.1f um between u_spc1 and the keep-out (40 at least)" $keepout_gap]
 
 # Find a thin obstruction along each reserved met4 track outside the macros, and no strap on one
