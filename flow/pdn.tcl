@@ -16,19 +16,18 @@ add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name Core -power VPWR -ground VGND
 
-# Set the met4 strap pitch P of each net from 1.5% of 1.8 V, half the specification's 3% a rail. Take the
-# whole 125 mW of the workload, SRAMs included, in the 901,000 um2 of rows, doubled for clustering (the
-# busiest 100 um windows of the last sign-off drew 1.8 times the cells' mean): J = 1.54e-7 A/um2, and a
-# met1 rail (0.48 um, 0.26 ohm/um) of a 2.72 um row carries i = 4.2e-7 A/um. Midway between straps of its
-# net the rail drops i (0.26 P^2 / 8 + 3.4 ohm of via stack x P), and a met4 strap (1.6 um, 0.029 ohm/um)
-# between met5 straps of its net 27.2 um apart adds J P 0.029 27.2^2 / 8. That is
-# 1.37e-8 P^2 + 1.84e-6 P volts, and with the SRAMs' own 0.84 mV it reaches 27 mV at P = 1,310 um.
-# P is rounded down to whole reserved-track periods (3.68 um).
+# Set the met4 strap pitch from 1.5% of 1.8 V (27 mV), half the specification's 3% a rail. With 125 mW,
+# each SRAM at 5 mW and the rest over the cells by area, OpenROAD's analyze_power_grid on the placed
+# design found 29.8 mV midway along a met1 rail span of 309 um between straps of its net, 5 mV of it at
+# the straps' own junctions. A span then drops about 25 mV x (length / 309 um)^2. The 27 mV less the
+# junctions' 5 mV and the SRAMs' own 0.84 mV leaves 21 mV, which a span of 284 um reaches. The pitch is
+# that, rounded down to whole reserved-track periods (3.68 um), and no rail point lies more than half of it
+# from a strap of its net.
 set met4_grid [$block findTrackGrid [$tech findLayer met4]]
 set track_xs [$met4_grid getGridX]
 set reserved_period [expr {([lindex $track_xs 7] - [lindex $track_xs 3]) / $um}]
 set first_between [expr {([lindex $track_xs 3] + [lindex $track_xs 7]) / 2 / $um - $reserved_period}]
-set strap_pitch [expr {floor(1310.0 / $reserved_period) * $reserved_period}]
+set strap_pitch [expr {floor(284.0 / $reserved_period) * $reserved_period}]
 set strap_width 1.6
 set pair_spacing [expr {4 * $reserved_period}]
 puts [format "pdn: met4 strap pitch %.2f um a net" $strap_pitch]
