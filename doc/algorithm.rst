@@ -516,9 +516,9 @@ model's cycles_per_event() returns phase by phase.
      - 45
      - x0 = M'z in rounds of 6 columns
    * - fitted (each pass)
-     - 176
-     - 137
-     - 128
+     - 177
+     - 138
+     - 129
      - Fitted signal, variance, reciprocal, weights
    * - matrix (each pass)
      - 1,833
@@ -526,9 +526,9 @@ model's cycles_per_event() returns phase by phase.
      - 1,071
      - 38, 22 and 22 blocks of 48 cycles
    * - cholesky (each pass)
-     - 523
-     - 495
-     - 495
+     - 540
+     - 515
+     - 515
      - 17 columns, forward solution in row 17
    * - solve (each pass)
      - 114
@@ -536,9 +536,9 @@ model's cycles_per_event() returns phase by phase.
      - 114
      - Back substitution on two lanes
    * - residual
-     - 171
-     - 132
-     - 123
+     - 172
+     - 133
+     - 124
      - Fitted signal and sum of squares
    * - result
      - 20
@@ -546,15 +546,16 @@ model's cycles_per_event() returns phase by phase.
      - 20
      - 20 result words to the formatter
    * - total
-     - 5,784
-     - 4,041
-     - 4,014
+     - 5,821
+     - 4,084
+     - 4,057
      -
 
-With eight lanes an event takes 4,041 cycles, 19% below the required 5,000
+With eight lanes an event takes 4,084 cycles, 18% below the required 5,000
 and within the 4,500 that the schedule aims for. The sequencer decides each
 read one cycle before its SRAM port registers present it, and it ran the
-event of the pivot latency testbench in 4,038 cycles. Six lanes miss 5,000,
+event of the pivot latency testbench in 4,102 cycles, from the start of the
+load to idle. Six lanes miss 5,000,
 because the block table is laid out for eight. The result words assume that
 the formatter takes one word a cycle.
 
@@ -579,16 +580,24 @@ Phases
   order), the even lane takes the low half and x(2k) from common[0], the odd
   lane the high half and x(2k + 1) from common[1]. Then the pairs read their
   AF words from the chosen candidate's bank, two pairs a cycle, and the even
-  lanes add the AF term.
+  lanes add the AF term. The pairs leave the result chain one a cycle from
+  the cycle after the capture.
 - matrix. The sequencer reads the six words of detector d, the weight of d
   from u_wkn port 1 and y(d) in one cycle. The weight unit's product reaches
   the lanes two cycles after the words, so the array takes b with delay_b
   set. Each block ends with a capture, and the next 48 cycles write the
   block's entries to both working banks, one a cycle.
-- cholesky. Column j runs ceil((17 - j) / G) rounds of j + 1 cycles, with
-  G = min(LANES - 1, 6) reading lanes and one more lane for the pivot in the
-  last round. A round loads Ñ into the accumulators and then adds the j
-  products. A reading lane l takes L(i, m) of class c = (i - m - 1) & 1 from
+- cholesky. Column j runs ceil((17 - j) / G) rounds of max(j + 1, D + 1)
+  cycles, with G = min(LANES - 1, 6) reading lanes (array lanes 1 to G) and
+  lane 0 for the pivot in the last round. D = ceil((G + 1) / 2) is the number
+  of cycles in which a round's sums leave the result chain, 4 with eight
+  lanes, so that a short round waits for them. A round clears the reading
+  lanes and then subtracts the j products. As each sum leaves the chain, the
+  column store adds it, rounded by 2^-17, to the entry's Ñ, which gives
+  exactly the rounded acc(i) of the Cholesky section. The pivot lane needs
+  the full pivot at once, so in its first step it subtracts Ñ(j, j) x -2^17,
+  with Ñ(j, j) on common[0] and -2^17 on common[1], from a cleared
+  accumulator. Reading lane l takes L(i, m) of class c = (i - m - 1) & 1 from
   port rank l >> 1 of that class, and the broadcast L(j, m) uses rank 3. The
   ranks of class 0 are u_wkn port 1, u_fac0 port 1, u_fac0 port 0 and u_wkn
   port 0, those of class 1 the same with u_wkl and u_fac1. While a column's
@@ -596,8 +605,9 @@ Phases
   through port 1 of both working banks. The next column starts two cycles
   after the last write, so that its first reads through port 0 come after
   the writes.
-- solve. Rows 16 down to 0 alternate between lanes 0 and 1. A row loads
-  z(i) 2^13 and then adds its products in order of falling m, each as soon as
+- solve. Rows 16 down to 0 alternate between lanes 0 and 1. A row starts by
+  subtracting z(i) x -2^13 from a cleared accumulator, with -2^13 as the
+  lane's a operand, and then adds its products in order of falling m, each as soon as
   x̃(m) is ready. Lane 0 reads through port 1 of the working banks, lane 1
   through port 1 of u_fac0 and u_fac1. x̃(i) is ready three cycles after the
   row's sum, after the rounding to v and the scale multiplier. A lane holds
@@ -610,7 +620,8 @@ Pivot latency
 ~~~~~~~~~~~~~
 
 The pivot latency of column j runs from cycle P, in which the final pivot
-acc(j) is in the accumulator of the pivot lane, to cycle W, in which the
+acc(j) is in the accumulator of the pivot lane (lane 0, which the array shows
+at exit 0 in that cycle), to cycle W, in which the
 write of the column's last scaled entry is presented at port 0 of u_wkn or
 u_wkl (the macro takes it at the clock edge that ends cycle W). In cycle P
 the pivot enters the reciprocal unit, and its result is ready in cycle P + 5.
@@ -819,13 +830,22 @@ Multiply-accumulate array
 
 The array (module mac_array, instance u_mac_array, parameter LANES) holds
 LANES mac_lane instances, the operand selection in front of them, a two-cycle
-delay of the b operands, one result register a lane and two clock gates a
-lane. Every vector port packs its elements (memory words, common operands or
-lanes) with element i of width W in bits [W i + W - 1 : W i]. Word i of
-memory_word is in bits [32i + 31 : 32i] and common[i] in [18i + 17 : 18i].
+delay of the b operands, a result chain of one register a lane and two clock
+gates a lane. Every vector port packs its elements (memory words, common
+operands, lanes or exits) with element i of width W in bits
+[W i + W - 1 : W i]. Word i of memory_word is in bits [32i + 31 : 32i],
+common[i] in [18i + 17 : 18i] and exit k of drain in [40k + 39 : 40k].
 Lane l takes bits [18l + 17 : 18l] of lane_a and lane_b, [2l + 1 : 2l] of
-select_a, [6l + 5 : 6l] of select_b, bit l of en, neg, clr and ld, and
-[40l + 39 : 40l] of ld_value, acc and result.
+select_a, [6l + 5 : 6l] of select_b and bit l of en, neg and clr.
+
+No sum leaves the array on a path of its own lane. A capture copies every
+accumulator into its lane's result register, and each shift moves every
+result two lanes towards the exit, so lanes 2k and 2k + 1 reach exits 0 and 1
+after k shifts. The exits can also show the accumulators of lanes 0 and 1,
+which the pivot and the back substitution need in the cycle of their sum.
+The sequencer therefore takes all sums over 80 wires, and no lane is loaded:
+a sum that starts from a value begins with a product of that value and a
+power of two.
 
 .. list-table::
    :header-rows: 1
@@ -879,26 +899,28 @@ select_a, [6l + 5 : 6l] of select_b, bit l of en, neg, clr and ld, and
      - in
      - 1
      - The lanes take b as it was selected two cycles earlier
-   * - en, neg, clr, ld
+   * - en, neg, clr
      - in
      - LANES each
      - Lane controls, as the lane defines them
-   * - ld_value
-     - in
-     - LANES x 40
-     - Load values
    * - capture
      - in
      - 1
      - Copy every accumulator into its result register
-   * - acc
+   * - shift
+     - in
+     - 1
+     - Without capture, move the result of lane l + 2 into lane l, and zero
+       into the last two lanes
+   * - drain_acc
+     - in
+     - 1
+     - The exits show the accumulators of lanes 0 and 1 instead of their
+       result registers
+   * - drain
      - out
-     - LANES x 40
-     - Accumulators
-   * - result
-     - out
-     - LANES x 40
-     - Result registers
+     - 2 x 40
+     - Exits of the result chain
 
 Timing:
 
@@ -907,10 +929,13 @@ Timing:
   for cycles n + 1 and n + 2.
 - The lane input in cycle n is a from select_a and the sources of cycle n,
   and b from cycle n when delay_b is 0 or from cycle n - 2 when delay_b is
-  1, together with en, neg, clr, ld and ld_value of cycle n. The lane
+  1, together with en, neg and clr of cycle n. The lane
   registers them at the end of cycle n, and the sum is in acc in cycle n + 3.
-- capture in cycle n copies acc of cycle n into result, which holds it from
-  cycle n + 1 until the next capture.
+- capture in cycle n copies the accumulators of cycle n into the result
+  registers, which hold them from cycle n + 1 until the next capture or
+  shift. shift in cycle n moves the chain at the end of cycle n.
+- drain shows, in the same cycle, the accumulators or the result registers
+  of lanes 0 and 1, as drain_acc selects.
 
 The sequencer sets delay_b in the normal-matrix phase, where the weight unit's
 product for detector d is ready two cycles after the spectra words of d. The
@@ -924,13 +949,13 @@ Each lane has two clock gates (module clock_gate), which test_en holds open
 for scan shift:
 
 - The result gate clocks the lane's result register and opens in a cycle
-  with capture set.
+  with capture or shift set.
 - The lane gate clocks the mac_lane instance. It opens in a cycle in which
-  en, clr or ld of the lane is set, and stays open for the two cycles after
+  en or clr of the lane is set, and stays open for the two cycles after
   it, while the request passes the lane's input and row registers. Two
   flops a lane on the free clock follow the request for this purpose. An
   idle lane adds a zero product to its held value, so a stopped lane gives
-  the same acc as a running one, for every sequence of en, clr and ld.
+  the same acc as a running one, for every sequence of en and clr.
 
 The b delay registers run on the free clock, because delay_b can take b from
 cycles in which the lane was idle.

@@ -47,14 +47,6 @@ Ports
      - in
      - 1
      - Start from zero instead of the held value
-   * - ld
-     - in
-     - 1
-     - Load ld_value, the operands and the other controls are ignored
-   * - ld_value
-     - in
-     - 40
-     - Value for ld
    * - acc
      - out
      - 40
@@ -63,7 +55,7 @@ Ports
 Operation
 ~~~~~~~~~
 
-You present the operands, the controls and ld_value together in one cycle.
+You present the operands and the controls together in one cycle.
 If you present them in cycle n, their effect is in acc in cycle n + 3, and a
 request in every cycle changes acc in every cycle. The next value of the
 accumulator follows this table, in which p is the product a x b. All sums wrap
@@ -72,50 +64,42 @@ modulo 2^40, and the accumulator does not saturate.
 .. list-table::
    :header-rows: 1
 
-   * - ld
-     - en
+   * - en
      - clr
      - neg
      - acc three cycles later
-   * - 1
-     - any
-     - any
-     - any
-     - ld_value
    * - 0
-     - 0
      - 0
      - any
      - acc (held)
    * - 0
-     - 0
      - 1
      - any
      - 0
-   * - 0
-     - 1
+   * - 1
      - 0
      - 0
      - acc + p
-   * - 0
-     - 1
+   * - 1
      - 0
      - 1
      - acc - p
-   * - 0
-     - 1
+   * - 1
      - 1
      - 0
      - p
-   * - 0
-     - 1
+   * - 1
      - 1
      - 1
      - -p
 
+The lane has no load. A sum that starts from a value v begins with the
+product of v and a power of two, as the Cholesky and the back substitution
+do (algorithm document, section "Phases").
+
 The reset clears acc and every control register, so acc reads 0 from the
 first cycle after reset until the first request takes effect. The operands
-and ld_value are not reset.
+are not reset.
 
 Pipeline
 ~~~~~~~~
@@ -128,10 +112,10 @@ Pipeline
      - Register at the end of the cycle
    * - n
      - None, the operand buses reach the lane
-     - Operands, controls and ld_value
+     - Operands and controls
    * - n + 1
      - Radix-4 Booth partial products and five 3:2 levels
-     - Sum row, carry row, restart (ld or clr)
+     - Sum row, carry row, restart (clr)
    * - n + 2
      - One 3:2 level and a 40-bit Kogge-Stone adder
      - acc
@@ -149,11 +133,10 @@ rows reduce to two in five levels of 3:2 adders (module carry_save_adder).
 Bits 0 to 4, 6 and 37 to 39 of the carry row are zero for every operand pair
 and have no register.
 
-In stage 2 the accumulator, or zero after ld or clr, meets the sum and carry
+In stage 2 the accumulator, or zero after clr, meets the sum and carry
 rows in one 3:2 level. The adder (module prefix_adder) merges generate and
 propagate terms over spans of 1, 2, 4, 8, 16 and 32 bits, six levels, and
-the sum goes back into acc. This is the one-cycle accumulate loop. For ld,
-stage 1 puts ld_value into the sum row and zero into the carry row.
+the sum goes back into acc. This is the one-cycle accumulate loop.
 
 Timing and size
 ~~~~~~~~~~~~~~~

@@ -135,8 +135,8 @@ Multiply-accumulate array
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The array holds LANES lanes, the operand selection in front of them, a
-two-cycle delay of the b operands for the weighted normal matrix and one
-result register a lane. Each lane multiplies two 18-bit signed operands and
+two-cycle delay of the b operands for the weighted normal matrix and a result
+chain of one register a lane. Each lane multiplies two 18-bit signed operands and
 adds the product into a 40-bit accumulator. Stage 1 forms the radix-4 Booth
 partial products and reduces them to two rows. Stage 2 adds the two rows and
 the accumulator in one 3:2 level and a 40-bit parallel-prefix adder, so the
@@ -146,6 +146,16 @@ from the lane input, and the memory read data come straight from the capture
 registers at the SRAM wrappers. The accumulator wraps, and the algorithm
 document bounds every sum below 2^39. The lane is specified in the arithmetic
 document, the array's interface in the algorithm document.
+
+The sums leave the array through the two exits of the result chain, lanes 0
+and 1, which sit at the east end of the lane band next to the sequencer. A
+capture copies every accumulator into its result register, and each shift
+moves the results two lanes towards the exits, so a block of eight sums takes
+four cycles. For the pivot and the back substitution the exits show the
+accumulators of lanes 0 and 1 directly. No lane is loaded, because every sum
+that starts from a value begins with a product of it and a power of two. The
+results, accumulators and loads of the whole array therefore cross to the
+sequencer on 80 wires, where a bus a lane took 960.
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~
@@ -259,8 +269,8 @@ the residual and the result words. The phases, their cycle counts for 6, 8
 and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
 (cycles_per_event in model/schedule.py). With eight lanes an event takes
-4,041 cycles, of which the two weighted normal matrices take 2,142. The bench's
-workload run measures 4,060 cycles an event. A final pivot reaches the last
+4,084 cycles, of which the two weighted normal matrices take 2,142. The bench's
+workload run measures 4,103 cycles an event. A final pivot reaches the last
 scaled entry of its column j in 6 + ceil((17 - j) / 2) cycles, 15 at most.
 
 Clocks
@@ -854,18 +864,18 @@ the lane count.
      - Normal-matrix blocks
      - Standard cells
    * - 6
-     - 5,784
-     - 13,800
+     - 5,821
+     - 13,700
      - 38
      - 37,616
    * - 8
-     - 4,041
-     - 19,800
+     - 4,084
+     - 19,600
      - 22
      - 40,583
    * - 10
-     - 4,014
-     - 19,900
+     - 4,057
+     - 19,700
      - 22
      - 44,171
 
@@ -873,6 +883,6 @@ The cycle and block counts are those of the algorithm document's schedule,
 produced by model/schedule.py. The cell
 counts come from the trial synthesis at each lane count on commit c3279af,
 recorded in runs/lanes_trial.rst. Six lanes come nearest the planned 38,000
-cells but miss the limit of 5,000 cycles. Eight lanes meet it with 19%
+cells but miss the limit of 5,000 cycles. Eight lanes meet it with 18%
 margin, above the 10% that the plan asks of the schedule. Ten lanes gain less
 than 1% for two more lanes, because both need 22 blocks.

@@ -8,6 +8,7 @@ LANE_LATENCY = 3
 PRESCALE_LATENCY = 2
 VARIANCE_LATENCY = 2
 RECIP_LATENCY = 5
+CHAIN_EXIT = 1
 COLUMNS = 17
 ROWS = 18
 BASIS_COLUMNS = 24
@@ -66,10 +67,13 @@ def fitted_round(lanes):
 
 
 def fitted_cycles(lanes, weights):
-    """Fitted-signal rounds; the weights follow the last round's drain."""
+    """Fitted-signal rounds; the weights follow the last round's drain.
+
+    The first pair leaves the result chain in the cycle after the capture.
+    """
     pairs = fitted_pairs(lanes)
     rounds = ceil_div(DETECTORS, pairs)
-    capture = READ_LATENCY + rounds * fitted_round(lanes) + LANE_LATENCY - 1
+    capture = READ_LATENCY + rounds * fitted_round(lanes) + LANE_LATENCY - 1 + CHAIN_EXIT
     if weights:
         return capture + pairs + VARIANCE_LATENCY + RECIP_LATENCY + 2
     return capture + pairs + READ_LATENCY + 2
@@ -88,6 +92,20 @@ def cholesky_lanes(lanes):
     return min(lanes - 1, 6)
 
 
+def round_drain(lanes):
+    """Cycles in which a round's sums leave the result chain, a lane pair a cycle.
+
+    The pivot lane is lane 0 and the reading lanes follow it.
+    """
+    return ceil_div(cholesky_lanes(lanes) + 1, 2)
+
+
+def round_length(lanes, column):
+    """Cycles of a round: the load and one per term, padded so that its
+    sums leave the chain before the next capture and the pivot."""
+    return max(column + 1, round_drain(lanes) + 1)
+
+
 def cholesky_columns(lanes):
     """Per column: (round start, pivot cycle, last write) from the phase start."""
     reading = cholesky_lanes(lanes)
@@ -98,7 +116,7 @@ def cholesky_columns(lanes):
     for column in range(COLUMNS):
         entries = ROWS - 1 - column
         rounds = ceil_div(entries, reading)
-        pivot = start + rounds * (column + 1) + LANE_LATENCY - 1
+        pivot = start + (rounds - 1) * round_length(lanes, column) + column + LANE_LATENCY
         last_write = pivot + RECIP_LATENCY + 1 + ceil_div(entries, 2)
         columns.append((start, pivot, last_write))
         start = last_write + 2

@@ -11,14 +11,12 @@ module back_substitution (
   input  logic [1:0][4:0] step,
 
   input  logic [24:0]     diagonal_word,
-  input  logic [3:0][17:0] factor_entry,
   input  logic [1:0][39:0] acc,
 
   output logic [1:0][3:0]  lane_word,
   output logic [1:0][17:0] lane_a,
-  output logic [1:0]       lane_ld,
+  output logic [1:0]       lane_clr,
   output logic [1:0]       lane_en,
-  output logic [1:0][39:0] lane_ld_value,
 
   output logic             scale,
   output logic [17:0]      scale_value,
@@ -38,6 +36,7 @@ module back_substitution (
 
   localparam int DATA = 3;
   localparam int LANE_DELAY = 3;
+  localparam logic [17:0] MINUS_2_13 = 18'h3E000;
 
   // Carry each lane's step and last operand mark to the operand cycle
   logic [DATA-1:0][1:0][4:0] step_line;
@@ -58,7 +57,8 @@ module back_substitution (
     step_line <= {step_line[DATA-2:0], step};
   end
 
-  // Decode the operand cycle: a row loads z(i) 2^13, then subtracts L(m, i) x(m) for m from 16 down.
+  // Decode the operand cycle: a row starts with z(i) x -2^13, subtracted from a cleared accumulator, then subtracts
+  // L(m, i) x(m) for m from 16 down.
   // Lane 0 takes the even rows and lane 1 the odd ones, so the lane number is the row's parity.
   logic [1:0]      operand;
   logic [1:0]      load;
@@ -90,18 +90,18 @@ module back_substitution (
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      logic [17:0] entry;
       if (lane == 0) begin
         lane_word[lane] = {1'b1, class_bit[lane], !class_bit[lane], 1'b1};
-        entry = class_bit[lane] ? factor_entry[1] : factor_entry[0];
       end else begin
         lane_word[lane] = {2'b01, class_bit[lane], 1'b1};
-        entry = class_bit[lane] ? factor_entry[3] : factor_entry[2];
       end
-      lane_a[lane] = solution_of((lane == 0 && !active) ? read_index : term[lane]);
-      lane_ld[lane] = operand[lane] && load[lane];
-      lane_en[lane] = operand[lane] && !load[lane];
-      lane_ld_value[lane] = {{9{entry[17]}}, entry, 13'd0};
+      if (operand[lane] && load[lane]) begin
+        lane_a[lane] = MINUS_2_13;
+      end else begin
+        lane_a[lane] = solution_of((lane == 0 && !active) ? read_index : term[lane]);
+      end
+      lane_clr[lane] = operand[lane] && load[lane];
+      lane_en[lane] = operand[lane];
     end
   end
 

@@ -1,8 +1,6 @@
 // Factor column store
 
-module column_store #(
-  parameter int READERS = 6
-) (
+module column_store (
   input  logic                     clk,
   input  logic                     test_en,
 
@@ -11,14 +9,11 @@ module column_store #(
   input  logic [1:0][31:0]         arrival_word,
   input  logic [1:0][5:0]          arrival_shift,
 
-  input  logic                     round_done,
-  input  logic [5:0]               round,
-  input  logic [5:0]               round_row,
-  input  logic [READERS-1:0][39:0] round_sum,
-  output logic                     round_saturated,
+  input  logic [1:0]               sum_valid,
+  input  logic [1:0][4:0]          sum_position,
+  input  logic [1:0][39:0]         sum,
+  output logic                     sum_saturated,
 
-  input  logic [5:0]               load_round,
-  output logic [READERS-1:0][17:0] load_value,
   output logic [16:0]              diagonal,
 
   input  logic [3:0]               chain_pair,
@@ -59,36 +54,40 @@ module column_store #(
     end
   end
 
-  // Round each reading lane's sum by 2^-17 and saturate it to 18 bits
-  logic [READERS-1:0][17:0] rounded_sum;
-  logic [READERS-1:0]       saturated;
+  logic [POSITIONS-1:0][17:0] entry;
+
+  // Add each arriving round sum, rounded by 2^-17, to the equilibrated entry at its position and saturate to 18 bits.
+  // The lane leaves out the entry times 2^17, a whole number of rounding steps, so the result equals the
+  // rounded full sum.
+  logic [1:0][17:0] updated;
+  logic [1:0]       saturated;
 
   always_comb begin
-    for (int l = 0; l < READERS; l++) begin
+    for (int k = 0; k < 2; k++) begin
       logic [23:0] rounded;
-      rounded = 24'(({round_sum[l][39], round_sum[l][39:16]} + 25'd1) >> 1);
-      saturated[l] = rounded[23:17] != {7{rounded[23]}};
-      if (saturated[l]) begin
-        rounded_sum[l] = rounded[23] ? 18'h20000 : 18'h1FFFF;
+      logic [17:0] held;
+      logic [24:0] total;
+      rounded = 24'(({sum[k][39], sum[k][39:16]} + 25'd1) >> 1);
+      held = entry[0];
+      for (int p = 1; p < POSITIONS; p++) begin
+        if (sum_position[k] == 5'(p)) held = entry[p];
+      end
+      total = {rounded[23], rounded} + {{7{held[17]}}, held};
+      saturated[k] = total[24:17] != {8{total[24]}};
+      if (saturated[k]) begin
+        updated[k] = total[24] ? 18'h20000 : 18'h1FFFF;
       end else begin
-        rounded_sum[l] = rounded[17:0];
+        updated[k] = total[17:0];
       end
     end
   end
 
-  // Flag a saturated entry of the column; rows past 17 are not entries
-  always_comb begin
-    round_saturated = 1'b0;
-    for (int l = 0; l < READERS; l++) begin
-      if (saturated[l] && round_row + 6'(l) <= 6'd17) round_saturated = 1'b1;
-    end
-  end
+  assign sum_saturated = (sum_valid[0] && saturated[0]) || (sum_valid[1] && saturated[1]);
 
   // Store the arriving entries of the next column and each round's unscaled entries by position below the diagonal,
   // each position through a clock gate of its own. The next column's entry at a position arrives no earlier than
-  // the cycle in which the chain takes the unscaled one.
-  logic [POSITIONS-1:0][17:0] entry;
-  logic                       diagonal_clock;
+  // the cycle in which the chain takes the unscaled one, and after the last round sum of the column.
+  logic diagonal_clock;
 
   clock_gate u_diagonal_gate (
     .clk(clk),
@@ -103,36 +102,32 @@ module column_store #(
 
   for (genvar p = 0; p < POSITIONS; p++) begin : g_entry
     logic        arriving;
-    logic        finishing;
+    logic [1:0]  finishing;
     logic        entry_clock;
     logic [17:0] value;
 
     assign arriving = arrival && arrival_pair == 4'((p + 1) / 2);
-    assign finishing = round_done && round == 6'(p / READERS);
+    assign finishing[0] = sum_valid[0] && sum_position[0] == 5'(p);
+    assign finishing[1] = sum_valid[1] && sum_position[1] == 5'(p);
 
     clock_gate u_gate (
       .clk(clk),
-      .en(arriving || finishing),
+      .en(arriving || finishing != 2'b00),
       .test_en(test_en),
       .gclk(entry_clock)
     );
 
-    // Take the round's sum over an arriving entry of the same cycle
     always_ff @(posedge entry_clock) begin
-      value <= finishing ? rounded_sum[p % READERS] : {1'b0, equilibrated[(p + 1) % 2]};
+      if (finishing[0]) begin
+        value <= updated[0];
+      end else if (finishing[1]) begin
+        value <= updated[1];
+      end else begin
+        value <= {1'b0, equilibrated[(p + 1) % 2]};
+      end
     end
 
     assign entry[p] = value;
-  end
-
-  // Give each reading lane the entry of its row in this round
-  always_comb begin
-    for (int l = 0; l < READERS; l++) begin
-      load_value[l] = entry[l];
-      for (int r = 1; r * READERS + l < POSITIONS; r++) begin
-        if (load_round == 6'(r)) load_value[l] = entry[r * READERS + l];
-      end
-    end
   end
 
   // Give the chain the unscaled entries of the next two positions

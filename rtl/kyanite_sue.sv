@@ -72,14 +72,13 @@ module kyanite_sue #(
   logic [LANES-1:0]          lane_en;
   logic [LANES-1:0]          lane_neg;
   logic [LANES-1:0]          lane_clr;
-  logic [LANES-1:0]          lane_ld;
-  logic [LANES-1:0][39:0]    ld_value;
   logic                      capture;
+  logic                      shift;
+  logic                      drain_acc;
   logic [1:0][17:0]          common;
   logic [LANES-1:0][17:0]    lane_a;
   logic [LANES-1:0][17:0]    lane_b;
-  logic [LANES-1:0][39:0]    acc;
-  logic [LANES-1:0][39:0]    result;
+  logic [1:0][39:0]          drain;
 
   logic                      fitted_valid;
   logic [17:0]               fitted;
@@ -311,14 +310,13 @@ module kyanite_sue #(
     .lane_en          (lane_en),
     .lane_neg         (lane_neg),
     .lane_clr         (lane_clr),
-    .lane_ld          (lane_ld),
-    .ld_value         (ld_value),
     .capture          (capture),
+    .shift            (shift),
+    .drain_acc        (drain_acc),
     .common           (common),
     .lane_a           (lane_a),
     .lane_b           (lane_b),
-    .acc              (acc),
-    .result           (result),
+    .drain            (drain),
     .fitted_valid     (fitted_valid),
     .fitted           (fitted),
     .fitted_detector  (fitted_detector),
@@ -361,11 +359,10 @@ module kyanite_sue #(
     .en            (lane_en),
     .neg           (lane_neg),
     .clr           (lane_clr),
-    .ld            (lane_ld),
-    .ld_value      (ld_value),
     .capture       (capture),
-    .acc           (acc),
-    .result        (result)
+    .shift         (shift),
+    .drain_acc     (drain_acc),
+    .drain         (drain)
   );
 
   // Reciprocal unit

@@ -1,16 +1,11 @@
 // Lane result drain
 
-module lane_drain #(
-  parameter int LANES = 8
-) (
+module lane_drain (
   input  logic                   clk,
   input  logic                   test_en,
 
-  input  logic [LANES-1:0][39:0] result,
-  input  logic [1:0][39:0]       acc,
-  input  logic                   capture,
-  input  logic [3:0]             drain_count,
-  input  logic                   pairs,
+  input  logic [1:0][39:0]       drain,
+  input  logic                   drain_odd,
   input  logic [4:0]             factor_scale,
 
   output logic [17:0]            forward_value,
@@ -28,28 +23,10 @@ module lane_drain #(
   output logic                   best_saturated
 );
 
-  localparam int HALF = (LANES + 1) / 2;
-
-  // Read an even and an odd lane: the drained lane's pair, or the next lane pair of the fitted signal
-  logic [3:0]  pair_index;
-  logic [39:0] even_value;
-  logic [39:0] odd_value;
+  // Take the even lane from exit 0 and the odd lane from exit 1 of the result chain
   logic [39:0] drain_value;
 
-  assign pair_index = pairs ? drain_count + 4'd1 : {1'b0, drain_count[3:1]};
-
-  always_comb begin
-    even_value = result[0];
-    odd_value = result[1];
-    for (int j = 1; j < HALF; j++) begin
-      if (pair_index == 4'(j)) begin
-        even_value = result[2 * j];
-        if (2 * j + 1 < LANES) odd_value = result[2 * j + 1];
-      end
-    end
-  end
-
-  assign drain_value = drain_count[0] ? odd_value : even_value;
+  assign drain_value = drain_odd ? drain[1] : drain[0];
 
   // Round a signed sum by 2^-17 and saturate it to 18 bits, from its bits 39 to 16
   function automatic logic [18:0] round_forward(input logic [23:0] value);
@@ -90,16 +67,15 @@ module lane_drain #(
     end
   end
 
-  // Form the fitted signal of the next pair a cycle ahead, the first from the accumulators at the capture:
-  // round each lane by 2^-16, add and saturate to 18 bits
+  // Form the fitted signal of the pair at the exits: round each lane by 2^-16, add and saturate to 18 bits
   always_ff @(posedge clk) begin
     logic [24:0] even;
     logic [24:0] odd;
     logic [25:0] even_rounded;
     logic [25:0] odd_rounded;
     logic [25:0] total;
-    even = capture ? acc[0][39:15] : even_value[39:15];
-    odd = capture ? acc[1][39:15] : odd_value[39:15];
+    even = drain[0][39:15];
+    odd = drain[1][39:15];
     even_rounded = 26'($signed({even[24], even} + 26'd1) >>> 1);
     odd_rounded = 26'($signed({odd[24], odd} + 26'd1) >>> 1);
     total = even_rounded + odd_rounded;

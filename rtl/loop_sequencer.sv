@@ -37,14 +37,13 @@ module loop_sequencer #(
   output logic [LANES-1:0]          lane_en,
   output logic [LANES-1:0]          lane_neg,
   output logic [LANES-1:0]          lane_clr,
-  output logic [LANES-1:0]          lane_ld,
-  output logic [LANES-1:0][39:0]    ld_value,
   output logic                      capture,
+  output logic                      shift,
+  output logic                      drain_acc,
   output logic [1:0][17:0]          common,
   output logic [LANES-1:0][17:0]    lane_a,
   output logic [LANES-1:0][17:0]    lane_b,
-  input  logic [LANES-1:0][39:0]    acc,
-  input  logic [LANES-1:0][39:0]    result,
+  input  logic [1:0][39:0]          drain,
 
   output logic                      fitted_valid,
   output logic [17:0]               fitted,
@@ -98,6 +97,7 @@ module loop_sequencer #(
 
   // Numbers
   localparam logic [39:0] PIVOT_FLOOR = 40'd262144;
+  localparam logic [17:0] MINUS_2_17 = 18'h20000;
 
   // Phase sizes
   localparam int FORWARD_LANES = (LANES < 8) ? LANES : 8;
@@ -106,7 +106,9 @@ module loop_sequencer #(
   localparam int FIT_ROUND = 8 + (PAIRS + 1) / 2;
   localparam int FIT_ROUNDS = (48 + PAIRS - 1) / PAIRS;
   localparam int READERS = (LANES - 1 < 6) ? LANES - 1 : 6;
-  localparam int PIVOT_LANE = READERS;
+  localparam int PIVOT_LANE = 0;
+  localparam int ROUND_DRAIN = (READERS + 2) / 2;
+  localparam int ROUND_LENGTH = ROUND_DRAIN + 1;
   localparam int ENTRIES = 17;
 
   // Status bits
@@ -350,6 +352,9 @@ module loop_sequencer #(
   logic       draining;
   logic [3:0] drain_count;
   logic [5:0] drain_base;
+  logic [4:0] drain_position;
+  logic       capture_late;
+  logic       drain_start;
 
   // Cholesky state
   logic [4:0] column;
@@ -445,9 +450,13 @@ module loop_sequencer #(
   // Column and round sizes
   logic [4:0] column_entries;
   logic [4:0] column_rounds;
+  logic [4:0] round_end;
   logic [3:0] chain_pairs;
   assign column_entries = 5'd17 - column;
   assign chain_pairs = 4'((5'd18 - chain_column) >> 1);
+
+  // Pad short rounds, so that a round's sums leave the result chain before the next capture or pivot
+  assign round_end = (column < 5'(ROUND_LENGTH - 1)) ? 5'(ROUND_LENGTH - 1) : column;
 
   always_comb begin
     column_rounds = 5'd1;
@@ -464,9 +473,8 @@ module loop_sequencer #(
   // Lane operands of the back substitution and the residual, and the word counter of the result
   logic [1:0][3:0]          solve_word;
   logic [1:0][17:0]         solve_lane_a;
-  logic [1:0]               solve_ld;
+  logic [1:0]               solve_clr;
   logic [1:0]               solve_en;
-  logic [1:0][39:0]         solve_ld_value;
   logic                     solve_scale;
   logic [17:0]              solve_scale_value;
   logic [17:0]              solve_scale_mant;
@@ -476,8 +484,7 @@ module loop_sequencer #(
   logic [4:0]               word_index;
   logic [4:0]               solution_index;
 
-  // Entries of the column store for the lanes, and the flag of a saturated value
-  logic [READERS-1:0][17:0] load_value;
+  // Diagonal of the column store for the pivot lane, and the flag of a saturated value
   logic [16:0]              diagonal;
   logic                     range_flag;
 
@@ -698,7 +705,7 @@ module loop_sequencer #(
         end
 
         // Read y for the residual drain, so that it waits in a register for its fitted signal
-        if (phase == RESIDUAL && (operand.valid && operand.last || residual_reading)) begin
+        if (phase == RESIDUAL && (late[DATA + 1].valid && late[DATA + 1].last || residual_reading)) begin
           next_evb_cs = 1'b1;
           next_evb_addr = slot_base + 9'd1 + 9'(residual_detector);
         end
@@ -747,8 +754,8 @@ module loop_sequencer #(
       end
 
       CHOLESKY: begin
-        // Read the factor entries of one term for every lane of a round
-        if (rounds_active) begin
+        // Read the factor entries of one term for every lane of a round; the padding steps read nothing
+        if (rounds_active && step <= column) begin
           logic [4:0] term;
           logic       broadcast_class;
           logic       swap;
@@ -972,8 +979,6 @@ module loop_sequencer #(
     lane_en = '0;
     lane_neg = '0;
     lane_clr = '0;
-    lane_ld = '0;
-    ld_value = '0;
     common = '0;
     lane_a = '0;
     lane_b = '0;
@@ -1061,27 +1066,35 @@ module loop_sequencer #(
         logic       swap;
         broadcast_class = operand.parity ^ operand.index[0] ^ 1'b1;
         swap = operand.base[0] ^ operand.index[0] ^ 1'b1;
-        common[0] = broadcast_class ? memory_word[2 * WKL][17:0] : memory_word[2 * WKN][17:0];
+
+        // Give the pivot lane its equilibrated diagonal times -2^17 in the load step, which it subtracts, then the
+        // broadcast entry
+        if (operand.load) begin
+          common[0] = {1'b0, diagonal};
+        end else begin
+          common[0] = broadcast_class ? memory_word[2 * WKL][17:0] : memory_word[2 * WKN][17:0];
+        end
+        common[1] = MINUS_2_17;
+
+        // Clear the reading lanes in the load step, because the column store adds their equilibrated entries
         for (int l = 0; l < READERS; l++) begin
           logic class_bit;
           class_bit = swap ^ l[0];
           case (l / 2)
-            0: select_b[l] = {2'd2, 1'b1, class_bit, !class_bit, 1'b1};
-            1: select_b[l] = {2'd2, 2'b01, class_bit, 1'b1};
-            default: select_b[l] = {2'd2, 2'b01, class_bit, 1'b0};
+            0: select_b[l + 1] = {2'd2, 1'b1, class_bit, !class_bit, 1'b1};
+            1: select_b[l + 1] = {2'd2, 2'b01, class_bit, 1'b1};
+            default: select_b[l + 1] = {2'd2, 2'b01, class_bit, 1'b0};
           endcase
-          ld_value[l] = {{5{load_value[l][17]}}, load_value[l], 17'd0};
           if (operand.valid && operand.base + 6'(l) <= 6'd17) begin
-            lane_ld[l] = operand.load;
-            lane_en[l] = !operand.load;
-            lane_neg[l] = 1'b1;
+            lane_clr[l + 1] = operand.load;
+            lane_en[l + 1] = !operand.load;
+            lane_neg[l + 1] = 1'b1;
           end
         end
-        select_b[PIVOT_LANE] = {2'd3, 4'd0};
-        ld_value[PIVOT_LANE] = {6'd0, diagonal, 17'd0};
+        select_b[PIVOT_LANE] = operand.load ? {2'd3, 4'd1} : {2'd3, 4'd0};
         if (operand.valid && operand.special) begin
-          lane_ld[PIVOT_LANE] = operand.load;
-          lane_en[PIVOT_LANE] = !operand.load;
+          lane_clr[PIVOT_LANE] = operand.load;
+          lane_en[PIVOT_LANE] = 1'b1;
           lane_neg[PIVOT_LANE] = 1'b1;
         end
       end
@@ -1091,10 +1104,9 @@ module loop_sequencer #(
           select_a[lane] = 2'd3;
           select_b[lane] = {2'd2, solve_word[lane]};
           lane_a[lane] = solve_lane_a[lane];
-          lane_ld[lane] = solve_ld[lane];
+          lane_clr[lane] = solve_clr[lane];
           lane_en[lane] = solve_en[lane];
-          lane_neg[lane] = solve_ld[lane] | solve_en[lane];
-          ld_value[lane] = solve_ld_value[lane];
+          lane_neg[lane] = solve_en[lane];
         end
       end
 
@@ -1106,7 +1118,7 @@ module loop_sequencer #(
   logic pivot_now;
   logic pivot_low;
   assign pivot_now = phase == CHOLESKY && late[FINAL_SUM].valid && late[FINAL_SUM].special && late[FINAL_SUM].last;
-  assign pivot_low = $signed(acc[PIVOT_LANE]) <= $signed(PIVOT_FLOOR);
+  assign pivot_low = $signed(drain[PIVOT_LANE]) <= $signed(PIVOT_FLOOR);
 
   // Drive the reciprocal unit
   always_comb begin
@@ -1118,7 +1130,7 @@ module loop_sequencer #(
       recip_op = 1'b1;
 
       // Give the unit the floor in place of a pivot at or below it, so that its flag never comes from a pivot
-      recip_x = pivot_low ? PIVOT_FLOOR : acc[PIVOT_LANE];
+      recip_x = pivot_low ? PIVOT_FLOOR : drain[PIVOT_LANE];
     end else if (phase == FITTED) begin
       recip_valid = variance_valid;
     end
@@ -1126,7 +1138,7 @@ module loop_sequencer #(
 
   // Track the detector of the fitted signal a cycle ahead, with the value
   always_ff @(posedge clk) begin
-    fitted_detector <= capture ? late[FINAL_SUM].base : drain_base + 6'(drain_count) + 6'd1;
+    fitted_detector <= drain_start ? late[FINAL_SUM + 1].base : drain_base + 6'(drain_count) + 6'd1;
   end
 
   assign fitted_valid = phase == FITTED && draining && fitted_detector < 6'd48;
@@ -1176,16 +1188,22 @@ module loop_sequencer #(
       if (cycle != 7'h7F) cycle <= cycle + 7'd1;
 
       // Take each capture into the drain
-      if (capture) begin
+      if (drain_start) begin
         draining <= 1'b1;
         drain_count <= '0;
-        drain_base <= (phase == MATRIX) ? late[MATRIX_FINAL].group : late[FINAL_SUM].base;
+        case (phase)
+          MATRIX: drain_base <= late[MATRIX_FINAL].group;
+          FITTED, RESIDUAL: drain_base <= late[FINAL_SUM + 1].base;
+          default: drain_base <= late[FINAL_SUM].base;
+        endcase
+        drain_position <= 5'(late[FINAL_SUM].group) * 5'(READERS);
       end else if (draining) begin
         drain_count <= drain_count + 4'd1;
         case (phase)
           PROJECTION: if (drain_count == 4'(FORWARD_LANES - 1)) draining <= 1'b0;
           INITIAL: if (drain_count == 4'd5) draining <= 1'b0;
           MATRIX: if (drain_count + 4'd1 == drain_count_limit) draining <= 1'b0;
+          CHOLESKY: if (drain_count == 4'(ROUND_DRAIN - 1)) draining <= 1'b0;
           default: if (drain_count == 4'(PAIRS - 1)) draining <= 1'b0;
         endcase
       end
@@ -1267,7 +1285,8 @@ module loop_sequencer #(
               index_count <= index_count + 6'd1;
             end
           end
-          if (decisions_done && !draining && !capture && !late[FINAL_SUM].valid && weight_idle && residual_idle) begin
+          if (decisions_done && !draining && !capture && !capture_late && !late[FINAL_SUM].valid && weight_idle
+              && residual_idle) begin
             phase <= (phase == FITTED) ? MATRIX : RESULT;
             cycle <= '0;
             group_count <= '0;
@@ -1310,7 +1329,7 @@ module loop_sequencer #(
 
           // Step through the rounds of the column
           if (rounds_active) begin
-            if (step == column) begin
+            if (step == round_end) begin
               step <= '0;
               if (round == column_rounds - 5'd1) begin
                 rounds_active <= 1'b0;
@@ -1396,7 +1415,30 @@ module loop_sequencer #(
   end
 
   assign capture = (phase == MATRIX) ? (late[MATRIX_FINAL].valid && late[MATRIX_FINAL].last)
-                                     : (phase != CHOLESKY && phase != SOLVE && late[FINAL_SUM].valid && late[FINAL_SUM].last);
+                                     : (phase != SOLVE && late[FINAL_SUM].valid && late[FINAL_SUM].last);
+
+  // Start the fitted signal's drain a cycle after its capture, when the first pair leaves the result chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_late <= 1'b0;
+    end else begin
+      capture_late <= capture && (phase == FITTED || phase == RESIDUAL);
+    end
+  end
+
+  assign drain_start = (phase == FITTED || phase == RESIDUAL) ? capture_late : capture;
+
+  // Move the result chain: one value a cycle, alternating exits, or a pair a cycle for the fitted signal and the
+  // Cholesky rounds. The accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution.
+  always_comb begin
+    case (phase)
+      FITTED, RESIDUAL: shift = capture_late || (draining && drain_count + 4'd2 < 4'(PAIRS));
+      CHOLESKY: shift = draining;
+      default: shift = draining && drain_count[0];
+    endcase
+  end
+
+  assign drain_acc = phase == SOLVE || pivot_now;
 
   // Capture the event header, the peak and q
   logic header_clock;
@@ -1448,14 +1490,11 @@ module loop_sequencer #(
   logic initial_saturated;
   logic best_saturated;
 
-  lane_drain #(.LANES(LANES)) u_drain (
+  lane_drain u_drain (
     .clk(clk),
     .test_en(test_en),
-    .result(result),
-    .acc(acc[1:0]),
-    .capture(capture),
-    .drain_count(drain_count),
-    .pairs(phase == FITTED || phase == RESIDUAL),
+    .drain(drain),
+    .drain_odd(drain_count[0]),
     .factor_scale(factor_scale),
     .forward_value(forward_value),
     .forward_saturated(forward_saturated),
@@ -1610,30 +1649,38 @@ module loop_sequencer #(
     equilibration_shift[1] <= 6'(exponent_second) + 6'(owner_exponent);
   end
 
-  // Keep the column's entries below the diagonal: prefetched, then unscaled
-  logic                     round_done;
-  logic                     round_saturated;
+  // Keep the column's entries below the diagonal: prefetched, then unscaled. The round sums leave the result chain
+  // a pair a cycle, lane 2k on exit 0 and lane 2k + 1 on exit 1; reading lane l is array lane l + 1.
+  logic [1:0]               sum_valid;
+  logic [1:0][4:0]          sum_position;
+  logic                     sum_saturated;
   logic [1:0][17:0]         chain_value;
   logic [1:0]               scaled_saturated;
   logic                     chain_product;
 
-  assign round_done = phase == CHOLESKY && late[FINAL_SUM].valid && late[FINAL_SUM].last;
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [4:0] reader;
+      reader = 5'({drain_count, 1'b0}) + 5'(k) - 5'd1;
+      sum_position[k] = drain_position + reader;
+      sum_valid[k] = phase == CHOLESKY && draining && !(k == 0 && drain_count == 4'd0) && reader < 5'(READERS)
+                     && drain_base + 6'(reader) <= 6'd17;
+    end
+  end
+
   assign chain_product = phase == CHOLESKY && chain_active && chain >= 4'(RECIP_DELAY - 1);
 
-  column_store #(.READERS(READERS)) u_column (
+  column_store u_column (
     .clk(clk),
     .test_en(test_en),
     .arrival(arrival_line[DATA - 1]),
     .arrival_pair(arrival_pair[DATA - 1]),
     .arrival_word({memory_word[2 * WKL + 1], memory_word[2 * WKN + 1]}),
     .arrival_shift(equilibration_shift),
-    .round_done(round_done),
-    .round(late[FINAL_SUM].group),
-    .round_row(late[FINAL_SUM].base),
-    .round_sum(acc[READERS-1:0]),
-    .round_saturated(round_saturated),
-    .load_round(operand.group),
-    .load_value(load_value),
+    .sum_valid(sum_valid),
+    .sum_position(sum_position),
+    .sum(drain),
+    .sum_saturated(sum_saturated),
     .diagonal(diagonal),
     .chain_pair(chain - 4'(RECIP_DELAY - 1)),
     .chain_value(chain_value)
@@ -1677,14 +1724,11 @@ module loop_sequencer #(
     .finishing(solve_finishing),
     .step(solve_step),
     .diagonal_word(memory_word[2 * WKN][24:0]),
-    .factor_entry({memory_word[2 * FAC1 + 1][17:0], memory_word[2 * FAC0 + 1][17:0],
-                   memory_word[2 * WKL + 1][17:0], memory_word[2 * WKN + 1][17:0]}),
-    .acc(acc[1:0]),
+    .acc(drain),
     .lane_word(solve_word),
     .lane_a(solve_lane_a),
-    .lane_ld(solve_ld),
+    .lane_clr(solve_clr),
     .lane_en(solve_en),
-    .lane_ld_value(solve_ld_value),
     .scale(solve_scale),
     .scale_value(solve_scale_value),
     .scale_mant(solve_scale_mant),
@@ -1704,7 +1748,7 @@ module loop_sequencer #(
     if (phase == SOLVE && solve_pending[0]) operand_shift <= 6'(exponent_first) - 6'(exponent[17]) - 6'sd3;
   end
 
-  // Read y of each pair's detector three cycles ahead of the drain: start at the round's last operand cycle
+  // Read y of each pair's detector three cycles ahead of the drain: start a cycle after the round's last operand cycle
   logic [2:0] residual_count;
   logic [5:0] residual_base;
 
@@ -1712,7 +1756,7 @@ module loop_sequencer #(
     if (!rst_n) begin
       residual_reading <= 1'b0;
       residual_count <= '0;
-    end else if (phase == RESIDUAL && operand.valid && operand.last) begin
+    end else if (phase == RESIDUAL && late[DATA + 1].valid && late[DATA + 1].last) begin
       residual_reading <= PAIRS > 1;
       residual_count <= 3'd1;
     end else if (residual_reading) begin
@@ -1722,10 +1766,10 @@ module loop_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase == RESIDUAL && operand.valid && operand.last) residual_base <= operand.base;
+    if (phase == RESIDUAL && late[DATA + 1].valid && late[DATA + 1].last) residual_base <= late[DATA + 1].base;
   end
 
-  assign residual_detector = residual_reading ? residual_base + 6'(residual_count) : operand.base;
+  assign residual_detector = residual_reading ? residual_base + 6'(residual_count) : late[DATA + 1].base;
 
   // Square the difference of y and the fitted signal in the drain cycle
   logic [15:0] residual_y;
@@ -1882,7 +1926,7 @@ module loop_sequencer #(
     if (draining && phase == PROJECTION && drain_base + 6'(drain_count) < 6'd16) range_flag = forward_saturated;
     if (projection_done && best_saturated) range_flag = 1'b1;
     if (draining && phase == INITIAL && drain_base + 6'(drain_count) <= 6'd16 && initial_saturated) range_flag = 1'b1;
-    if (round_done && round_saturated) range_flag = 1'b1;
+    if (sum_saturated) range_flag = 1'b1;
     if (phase == CHOLESKY && chain_active && chain >= 4'(RECIP_DELAY) && chain < 4'(RECIP_DELAY) + chain_pairs) begin
       for (int k = 0; k < 2; k++) begin
         if (5'({chain - 4'(RECIP_DELAY), 1'b0}) + 5'(k) < 5'd17 - chain_column && scaled_saturated[k]) range_flag = 1'b1;

@@ -18,11 +18,10 @@ module mac_array #(
   input  logic [LANES-1:0]       en,
   input  logic [LANES-1:0]       neg,
   input  logic [LANES-1:0]       clr,
-  input  logic [LANES-1:0]       ld,
-  input  logic [LANES-1:0][39:0] ld_value,
   input  logic                   capture,
-  output logic [LANES-1:0][39:0] acc,
-  output logic [LANES-1:0][39:0] result
+  input  logic                   shift,
+  input  logic                   drain_acc,
+  output logic [1:0][39:0]       drain
 );
 
   localparam logic [1:0] A_COMMON0 = 2'd0;
@@ -31,6 +30,9 @@ module mac_array #(
   localparam int WORDS = 14;
   localparam logic [1:0] FORM_ENTRY = 2'd2;
   localparam logic [1:0] FORM_OTHER = 2'd3;
+
+  logic [LANES-1:0][39:0] acc;
+  logic [LANES-1:0][39:0] result;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic [1:0]  form;
@@ -48,7 +50,7 @@ module mac_array #(
     logic        lane_enable;
     logic        lane_clock;
     logic        result_clock;
-    logic [39:0] result_value;
+    logic [39:0] result_next;
 
     // Select the a operand
     always_comb begin
@@ -92,7 +94,7 @@ module mac_array #(
 
     // Run the lane's clock from a request until its rows have reached the accumulator.
     // An idle lane adds a zero product to its held value, so stopping its clock changes no output.
-    assign lane_request = en[lane] | clr[lane] | ld[lane];
+    assign lane_request = en[lane] | clr[lane];
     assign lane_enable = lane_request | input_busy | row_busy;
 
     // Follow the request through the input and row registers
@@ -122,24 +124,31 @@ module mac_array #(
       .en(en[lane]),
       .neg(neg[lane]),
       .clr(clr[lane]),
-      .ld(ld[lane]),
-      .ld_value(ld_value[lane]),
       .acc(acc[lane])
     );
 
-    // Copy the accumulator on capture
+    // Copy the accumulator on capture, else move the result two lanes towards the exit
     clock_gate u_result_gate (
       .clk(clk),
-      .en(capture),
+      .en(capture | shift),
       .test_en(test_en),
       .gclk(result_clock)
     );
 
-    always_ff @(posedge result_clock) begin
-      result_value <= acc[lane];
+    // Feed zero into the far end of the chain
+    if (lane + 2 < LANES) begin : g_link
+      assign result_next = result[lane + 2];
+    end else begin : g_end
+      assign result_next = '0;
     end
 
-    assign result[lane] = result_value;
+    always_ff @(posedge result_clock) begin
+      result[lane] <= capture ? acc[lane] : result_next;
+    end
   end
+
+  // Present lanes 0 and 1 at the exit: their accumulators, or the head of the result chain
+  assign drain[0] = drain_acc ? acc[0] : result[0];
+  assign drain[1] = drain_acc ? acc[1] : result[1];
 
 endmodule

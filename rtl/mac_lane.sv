@@ -8,8 +8,6 @@ module mac_lane (
   input  logic        en,
   input  logic        neg,
   input  logic        clr,
-  input  logic        ld,
-  input  logic [39:0] ld_value,
   output logic [39:0] acc
 );
 
@@ -18,19 +16,15 @@ module mac_lane (
   logic        accumulate;
   logic        subtract;
   logic        clear;
-  logic        load;
-  logic [39:0] load_value;
 
   // Register operands and controls at the lane input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulate <= 1'b0;
       clear <= 1'b0;
-      load <= 1'b0;
     end else begin
       accumulate <= en;
       clear <= clr;
-      load <= ld;
     end
   end
 
@@ -38,7 +32,6 @@ module mac_lane (
     multiplicand <= a;
     multiplier <= b;
     subtract <= neg;
-    load_value <= ld_value;
   end
 
   logic [39:0] product_sum;
@@ -60,8 +53,8 @@ module mac_lane (
   logic [39:0] carry_row;
   logic        restart;
 
-  // Register the rows, or the load value in their place. Carry bits 0 to 4,
-  // 6 and 37 to 39 are zero for every operand pair, so they have no register.
+  // Register the rows. Carry bits 0 to 4, 6 and 37 to 39 are zero for every
+  // operand pair, so they have no register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_row <= '0;
@@ -69,10 +62,10 @@ module mac_lane (
       carry_middle <= 1'b0;
       restart <= 1'b0;
     end else begin
-      sum_row <= load ? load_value : product_sum;
-      carry_upper <= load ? '0 : product_carry[36:7];
-      carry_middle <= ~load & product_carry[5];
-      restart <= load | clear;
+      sum_row <= product_sum;
+      carry_upper <= product_carry[36:7];
+      carry_middle <= product_carry[5];
+      restart <= clear;
     end
   end
 
@@ -83,7 +76,7 @@ module mac_lane (
   logic [39:0] merged_carry;
   logic [39:0] next_acc;
 
-  // Start from zero on clear or load, else from the held value
+  // Start from zero on clear, else from the held value
   assign base = restart ? '0 : acc;
 
   // Add both rows into the accumulator in one cycle

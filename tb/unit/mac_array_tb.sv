@@ -50,11 +50,10 @@ module mac_array_tb;
   logic [LANES-1:0]       en = '0;
   logic [LANES-1:0]       neg = '0;
   logic [LANES-1:0]       clr = '0;
-  logic [LANES-1:0]       ld = '0;
-  logic [LANES-1:0][39:0] ld_value = '0;
   logic                   capture = 1'b0;
-  logic [LANES-1:0][39:0] acc;
-  logic [LANES-1:0][39:0] result;
+  logic                   shift = 1'b0;
+  logic                   drain_acc = 1'b0;
+  logic [1:0][39:0]       drain;
 
   mac_array #(
     .LANES(LANES)
@@ -74,11 +73,10 @@ module mac_array_tb;
     .en(en),
     .neg(neg),
     .clr(clr),
-    .ld(ld),
-    .ld_value(ld_value),
     .capture(capture),
-    .acc(acc),
-    .result(result)
+    .shift(shift),
+    .drain_acc(drain_acc),
+    .drain(drain)
   );
 
   always #6.25 clk = ~clk;
@@ -157,10 +155,8 @@ module mac_array_tb;
     logic        en;
     logic        neg;
     logic        clr;
-    logic        ld;
     logic [17:0] a;
     logic [17:0] b;
-    logic [39:0] ld_value;
   } lane_input_t;
 
   lane_input_t lane_first [LANES];
@@ -219,10 +215,7 @@ module mac_array_tb;
   function automatic logic [39:0] accumulate(logic [39:0] held, lane_input_t operation);
     longint      full;
     logic [39:0] base;
-    base = (operation.ld || operation.clr) ? '0 : held;
-    if (operation.ld) begin
-      return base + operation.ld_value;
-    end
+    base = operation.clr ? '0 : held;
     if (!operation.en) begin
       return base;
     end
@@ -233,46 +226,56 @@ module mac_array_tb;
   // Drive inputs at the falling edge and sample at the rising edge, so that no
   // simulator sees a race between the bench and the array
 
-  // Compare every accumulator and result register, then step the model
+  // Compare the two exits of the array, then step the model: the lanes, and the result chain that moves two lanes a
+  // shift towards the exit
   always @(posedge clk) begin
     lane_input_t idle;
+    logic [39:0] expected_acc [LANES];
+    logic [39:0] moved [LANES];
     idle = '0;
     cycle <= cycle + 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [39:0] expected_acc;
+      expected_acc[lane] = rst_n ? model_acc[lane] : '0;
+    end
+
+    // Compare from the first clock edge on, which clears the accumulators under reset
+    for (int port = 0; port < 2; port++) begin
+      if (drain_acc && cycle != 0) begin
+        checked++;
+        if (drain[port] !== expected_acc[port]) begin
+          fail($sformatf("exit %0d acc %h, expected %h", port, drain[port], expected_acc[port]));
+        end
+      end else if (!drain_acc && result_known) begin
+        checked++;
+        if (drain[port] !== model_result[port]) begin
+          fail($sformatf("exit %0d result %h, expected %h", port, drain[port], model_result[port]));
+        end
+      end
+    end
+
+    // Copy the accumulators on capture, else move the chain on shift
+    for (int lane = 0; lane < LANES; lane++) begin
+      moved[lane] = lane + 2 < LANES ? model_result[lane + 2] : '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (capture) begin
+        model_result[lane] = expected_acc[lane];
+      end else if (shift) begin
+        model_result[lane] = moved[lane];
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [17:0] b_selected;
       lane_input_t operation;
-
-      expected_acc = rst_n ? model_acc[lane] : '0;
-
-      // Compare from the first clock edge on, which clears the accumulators under reset
-      if (cycle != 0) begin
-        checked++;
-        if (acc[lane] !== expected_acc) begin
-          fail($sformatf("lane %0d acc %h, expected %h", lane, acc[lane], expected_acc));
-        end
-      end
-      if (result_known) begin
-        checked++;
-        if (result[lane] !== model_result[lane]) begin
-          fail($sformatf("lane %0d result %h, expected %h", lane, result[lane], model_result[lane]));
-        end
-      end
-
-      // Copy the accumulator on capture
-      if (capture) begin
-        model_result[lane] = expected_acc;
-      end
 
       // Form this cycle's lane input, with b from two cycles back when delayed
       b_selected = b_value(select_b[lane], lane);
       operation.en = en[lane];
       operation.neg = neg[lane];
       operation.clr = clr[lane];
-      operation.ld = ld[lane];
       operation.a = a_value(select_a[lane], lane);
       operation.b = delay_b ? b_second[lane] : b_selected;
-      operation.ld_value = ld_value[lane];
       b_second[lane] = b_first[lane];
       b_first[lane] = b_selected;
 
@@ -292,37 +295,44 @@ module mac_array_tb;
     end
   end
 
-  // Compare block results with the model's sums in the cycle after each capture
+  // Compare block results with the model's sums as they leave the chain: lanes 2k and 2k + 1 at the exits k cycles
+  // after the cycle that follows each capture
   int     expected_block [$];
   longint expected_cycle [$];
   bit     expected_basis [$];
+  int     pending_block = -1;
+  longint pending_cycle = 0;
+  bit     pending_basis = 1'b0;
 
   always @(posedge clk) begin
     if (expected_cycle.size() != 0 && cycle == expected_cycle[0]) begin
-      int block;
-      bit basis;
-      block = expected_block.pop_front();
-      basis = expected_basis.pop_front();
-      void'(expected_cycle.pop_front());
-      for (int lane = 0; lane < LANES; lane++) begin
+      pending_block = expected_block.pop_front();
+      pending_basis = expected_basis.pop_front();
+      pending_cycle = expected_cycle.pop_front();
+    end
+    if (pending_block >= 0 && cycle - pending_cycle < longint'((LANES + 1) / 2)) begin
+      for (int port = 0; port < 2; port++) begin
         logic [39:0] expected;
+        int          lane;
         int          column;
         bit          compare;
-        if (basis) begin
-          column = block * basis_lanes() + lane;
-          compare = lane < basis_lanes() && column < BASIS_COLUMNS;
+        lane = 2 * int'(cycle - pending_cycle) + port;
+        if (pending_basis) begin
+          column = pending_block * basis_lanes() + lane;
+          compare = lane < LANES && lane < basis_lanes() && column < BASIS_COLUMNS;
           expected = compare ? basis_sums[column] : '0;
         end else begin
-          compare = lane < block_partners[block];
-          expected = compare ? block_expected[block][lane] : '0;
+          compare = lane < block_partners[pending_block];
+          expected = compare ? block_expected[pending_block][lane] : '0;
         end
         if (compare) begin
           checked++;
           model_checked++;
-          if (result[lane] !== expected) begin
+          if (drain[port] !== expected) begin
             string phase;
-            phase = basis ? "projection" : "normal-matrix";
-            fail($sformatf("%s block %0d lane %0d: result %h, model sum %h", phase, block, lane, result[lane], expected));
+            phase = pending_basis ? "projection" : "normal-matrix";
+            fail($sformatf("%s block %0d lane %0d: exit %0d %h, model sum %h", phase, pending_block, lane, port,
+                drain[port], expected));
           end
         end
       end
@@ -344,6 +354,8 @@ module mac_array_tb;
     signed_halves <= 1'($urandom);
     delay_b <= 1'($urandom);
     capture <= $urandom_range(9) == 0;
+    shift <= $urandom_range(2) == 0;
+    drain_acc <= $urandom_range(3) == 0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_a[lane] <= 18'($urandom);
       lane_b[lane] <= 18'($urandom);
@@ -352,15 +364,15 @@ module mac_array_tb;
       en[lane] <= $urandom_range(7) != 0;
       neg[lane] <= 1'($urandom);
       clr[lane] <= $urandom_range(11) == 0;
-      ld[lane] <= $urandom_range(19) == 0;
-      ld_value[lane] <= 40'({$urandom, $urandom});
     end
   endtask
 
   // Run the weighted normal-matrix blocks back to back, as the sequencer does
   task automatic run_matrix_blocks();
     int cycles;
-    cycles = block_total * DETECTORS + BROADCAST_DELAY + LANE_LATENCY + 1;
+    int shifts_left;
+    cycles = block_total * DETECTORS + BROADCAST_DELAY + LANE_LATENCY + (LANES + 1) / 2;
+    shifts_left = 0;
     for (int t = 0; t < cycles; t++) begin
       int word_block;
       int word_detector;
@@ -393,17 +405,22 @@ module mac_array_tb;
         en[lane] <= t >= BROADCAST_DELAY && lane_block < block_total && lane < block_partners[lane_block];
         neg[lane] <= 1'b0;
         clr[lane] <= t >= BROADCAST_DELAY && lane_detector == 0;
-        ld[lane] <= 1'b0;
       end
       if (t >= BROADCAST_DELAY && lane_block < block_total) begin
         product <= broadcast_values[lane_detector][block_broadcast[lane_block]];
       end
 
-      // Capture a block once its last product is in the accumulators
+      // Capture a block once its last product is in the accumulators, then move it out through the chain
       capture <= 1'b0;
+      drain_acc <= 1'b0;
+      shift <= shifts_left > 0;
+      if (shifts_left > 0) begin
+        shifts_left--;
+      end
       if (t >= BROADCAST_DELAY + DETECTORS - 1 + LANE_LATENCY
           && (t - BROADCAST_DELAY - LANE_LATENCY + 1) % DETECTORS == 0) begin
         capture <= 1'b1;
+        shifts_left = (LANES + 1) / 2 - 1;
         expected_block.push_back((t - BROADCAST_DELAY - LANE_LATENCY + 1) / DETECTORS - 1);
         expected_basis.push_back(1'b0);
         expected_cycle.push_back(cycle + 1);
@@ -416,8 +433,10 @@ module mac_array_tb;
   task automatic run_projection_blocks();
     int blocks;
     int cycles;
+    int shifts_left;
     blocks = (BASIS_COLUMNS + basis_lanes() - 1) / basis_lanes();
-    cycles = blocks * DETECTORS + LANE_LATENCY + 1;
+    cycles = blocks * DETECTORS + LANE_LATENCY + (LANES + 1) / 2;
+    shifts_left = 0;
     for (int t = 0; t < cycles; t++) begin
       int block;
       int detector;
@@ -435,7 +454,6 @@ module mac_array_tb;
         en[lane] <= block < blocks && lane < basis_lanes() && column < BASIS_COLUMNS;
         neg[lane] <= 1'b0;
         clr[lane] <= detector == 0;
-        ld[lane] <= 1'b0;
         if (block < blocks && column < BASIS_COLUMNS) begin
           select_b[lane] <= {2'(column % 2), 4'(BASIS_WORD_FIRST + column / 2 % 4)};
         end
@@ -452,8 +470,14 @@ module mac_array_tb;
       end
 
       capture <= 1'b0;
+      drain_acc <= 1'b0;
+      shift <= shifts_left > 0;
+      if (shifts_left > 0) begin
+        shifts_left--;
+      end
       if (t >= DETECTORS - 1 + LANE_LATENCY && (t - LANE_LATENCY + 1) % DETECTORS == 0) begin
         capture <= 1'b1;
+        shifts_left = (LANES + 1) / 2 - 1;
         expected_block.push_back((t - LANE_LATENCY + 1) / DETECTORS - 1);
         expected_basis.push_back(1'b1);
         expected_cycle.push_back(cycle + 1);
@@ -486,6 +510,7 @@ module mac_array_tb;
       @(negedge clk);
     end
     capture <= 1'b0;
+    shift <= 1'b0;
     repeat (LANE_LATENCY + 2) @(negedge clk);
 
     // Report the outcome

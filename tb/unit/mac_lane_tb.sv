@@ -16,8 +16,6 @@ module mac_lane_tb;
   logic        en = 1'b0;
   logic        neg = 1'b0;
   logic        clr = 1'b0;
-  logic        ld = 1'b0;
-  logic [39:0] ld_value = '0;
   logic [39:0] acc;
 
   mac_lane u_dut (
@@ -28,8 +26,6 @@ module mac_lane_tb;
     .en(en),
     .neg(neg),
     .clr(clr),
-    .ld(ld),
-    .ld_value(ld_value),
     .acc(acc)
   );
 
@@ -41,8 +37,6 @@ module mac_lane_tb;
     logic        en;
     logic        neg;
     logic        clr;
-    logic        ld;
-    logic [39:0] ld_value;
   } request_t;
 
   // Apply one request to an accumulator value
@@ -51,9 +45,6 @@ module mac_lane_tb;
     logic [39:0] start;
     product = 40'($signed(request.a) * $signed(request.b));
     start = request.clr ? '0 : held;
-    if (request.ld) begin
-      return request.ld_value;
-    end
     if (!request.en) begin
       return start;
     end
@@ -82,7 +73,7 @@ module mac_lane_tb;
   longint      latency_checked;
   longint      latency_failed;
 
-  assign presented = '{a: a, b: b, en: en, neg: neg, clr: clr, ld: ld, ld_value: ld_value};
+  assign presented = '{a: a, b: b, en: en, neg: neg, clr: clr};
 
   // Check the accumulator against a reference with the same pipeline
   always @(posedge clk or negedge rst_n) begin
@@ -129,7 +120,7 @@ module mac_lane_tb;
       for (int i = 1; i <= LATENCY; i++) begin
         history[i] <= history[i - 1];
       end
-      history_full <= history_full | history[LATENCY - 2].clr | history[LATENCY - 2].ld;
+      history_full <= history_full | history[LATENCY - 2].clr;
       previous_acc <= acc;
     end
   end
@@ -142,8 +133,6 @@ module mac_lane_tb;
     en = request.en;
     neg = request.neg;
     clr = request.clr;
-    ld = request.ld;
-    ld_value = request.ld_value;
   endtask
 
   initial begin
@@ -164,10 +153,10 @@ module mac_lane_tb;
 
     // Start a sum, add and subtract one product each cycle, then wait
     $display("mac_lane_tb: directed sequence");
-    present('{a: 18'd3, b: 18'd5, en: 1'b1, neg: 1'b0, clr: 1'b1, ld: 1'b0, ld_value: '0});
-    present('{a: -18'sd7, b: 18'd11, en: 1'b1, neg: 1'b0, clr: 1'b0, ld: 1'b0, ld_value: '0});
-    present('{a: LARGEST, b: SMALLEST, en: 1'b1, neg: 1'b1, clr: 1'b0, ld: 1'b0, ld_value: '0});
-    present('{a: SMALLEST, b: SMALLEST, en: 1'b1, neg: 1'b0, clr: 1'b0, ld: 1'b0, ld_value: '0});
+    present('{a: 18'd3, b: 18'd5, en: 1'b1, neg: 1'b0, clr: 1'b1});
+    present('{a: -18'sd7, b: 18'd11, en: 1'b1, neg: 1'b0, clr: 1'b0});
+    present('{a: LARGEST, b: SMALLEST, en: 1'b1, neg: 1'b1, clr: 1'b0});
+    present('{a: SMALLEST, b: SMALLEST, en: 1'b1, neg: 1'b0, clr: 1'b0});
     present('0);
     present('0);
     present('0);
@@ -176,10 +165,20 @@ module mac_lane_tb;
       $display("ERROR mac_lane_tb: directed sum %h", acc);
     end
 
-    // Load near the top of the range and wrap past it
-    present('{a: LARGEST, b: LARGEST, en: 1'b0, neg: 1'b0, clr: 1'b0, ld: 1'b1, ld_value: 40'h7F_FFFF_FFFF});
-    present('{a: LARGEST, b: LARGEST, en: 1'b1, neg: 1'b0, clr: 1'b0, ld: 1'b0, ld_value: '0});
-    present('{a: SMALLEST, b: 18'd1, en: 1'b0, neg: 1'b0, clr: 1'b1, ld: 1'b0, ld_value: '0});
+    // Climb to the top of the range with 2^34 a cycle and wrap past it
+    present('{a: SMALLEST, b: SMALLEST, en: 1'b1, neg: 1'b0, clr: 1'b1});
+    for (int k = 1; k < 32; k++) begin
+      present('{a: SMALLEST, b: SMALLEST, en: 1'b1, neg: 1'b0, clr: 1'b0});
+    end
+    present('{a: LARGEST, b: 18'd1, en: 1'b1, neg: 1'b1, clr: 1'b0});
+    present('0);
+    present('0);
+    present('0);
+    if (acc !== 40'h80_0000_0000 - 40'd131071) begin
+      reference_failed++;
+      $display("ERROR mac_lane_tb: wrapped sum %h", acc);
+    end
+    present('{a: SMALLEST, b: 18'd1, en: 1'b0, neg: 1'b0, clr: 1'b1});
     present('0);
     present('0);
 
@@ -193,8 +192,6 @@ module mac_lane_tb;
       request.en = $urandom_range(9) < 7;
       request.neg = $urandom_range(9) < 3;
       request.clr = $urandom_range(19) == 0;
-      request.ld = $urandom_range(39) == 0;
-      request.ld_value = 40'({$urandom, $urandom});
       present(request);
     end
     present('0);

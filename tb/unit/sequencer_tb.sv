@@ -48,14 +48,13 @@ module sequencer_tb #(
   logic [LANES-1:0]         lane_en;
   logic [LANES-1:0]         lane_neg;
   logic [LANES-1:0]         lane_clr;
-  logic [LANES-1:0]         lane_ld;
-  logic [LANES-1:0][39:0]   ld_value;
   logic                     capture;
+  logic                     shift;
+  logic                     drain_acc;
   logic [1:0][17:0]         common;
   logic [LANES-1:0][17:0]   lane_a;
   logic [LANES-1:0][17:0]   lane_b;
-  logic [LANES-1:0][39:0]   acc;
-  logic [LANES-1:0][39:0]   result;
+  logic [1:0][39:0]         drain;
   logic                     fitted_valid;
   logic [17:0]              fitted;
   logic [5:0]               fitted_detector;
@@ -95,8 +94,9 @@ module sequencer_tb #(
     .bank_cs0(bank_cs0), .bank_we0(bank_we0), .bank_addr0(bank_addr0), .bank_din0(bank_din0),
     .bank_cs1(bank_cs1), .bank_addr1(bank_addr1), .memory_word(memory_word),
     .select_a(select_a), .select_b(select_b), .signed_halves(signed_halves), .delay_b(delay_b),
-    .lane_en(lane_en), .lane_neg(lane_neg), .lane_clr(lane_clr), .lane_ld(lane_ld), .ld_value(ld_value),
-    .capture(capture), .common(common), .lane_a(lane_a), .lane_b(lane_b), .acc(acc), .result(result),
+    .lane_en(lane_en), .lane_neg(lane_neg), .lane_clr(lane_clr),
+    .capture(capture), .shift(shift), .drain_acc(drain_acc), .common(common), .lane_a(lane_a), .lane_b(lane_b),
+    .drain(drain),
     .fitted_valid(fitted_valid), .fitted(fitted), .fitted_detector(fitted_detector), .scale(scale),
     .variance_valid(variance_valid), .variance(variance), .variance_limited(variance_limited),
     .weight_word(weight_word), .exponent_max(exponent_max), .prescale_operand(prescale_operand),
@@ -110,7 +110,7 @@ module sequencer_tb #(
     .clk(clk), .rst_n(rst_n), .test_en(1'b0), .memory_word(memory_word), .common(common), .product(product),
     .lane_a(lane_a), .lane_b(lane_b), .select_a(select_a), .select_b(select_b),
     .signed_halves(signed_halves), .delay_b(delay_b), .en(lane_en), .neg(lane_neg), .clr(lane_clr),
-    .ld(lane_ld), .ld_value(ld_value), .capture(capture), .acc(acc), .result(result)
+    .capture(capture), .shift(shift), .drain_acc(drain_acc), .drain(drain)
   );
 
   recip_unit u_recip (
