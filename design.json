@@ -10,6 +10,7 @@
     "rtl/carry_save_adder.sv",
     "rtl/prefix_adder.sv",
     "rtl/mac_lane.sv",
+    "rtl/operand_bus.sv",
     "rtl/mac_array.sv",
     "rtl/recip_unit.sv",
     "rtl/weight_unit.sv",

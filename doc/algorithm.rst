@@ -605,7 +605,8 @@ Phases
   through port 1 of both working banks. The next column starts two cycles
   after the last write, so that its first reads through port 0 come after
   the writes.
-- solve. Rows 16 down to 0 alternate between lanes 0 and 1. A row starts by
+- solve. Rows 16 down to 0 alternate between lanes 0 and 1, which take their
+  a operands from common[0] and common[1]. A row starts by
   subtracting z(i) x -2^13 from a cleared accumulator, with -2^13 as the
   lane's a operand, and then adds its products in order of falling m, each as soon as
   x̃(m) is ready. Lane 0 reads through port 1 of the working banks, lane 1
@@ -833,10 +834,43 @@ LANES mac_lane instances, the operand selection in front of them, a two-cycle
 delay of the b operands, a result chain of one register a lane and two clock
 gates a lane. Every vector port packs its elements (memory words, common
 operands, lanes or exits) with element i of width W in bits
-[W i + W - 1 : W i]. Word i of memory_word is in bits [32i + 31 : 32i],
+[W i + W - 1 : W i]. Slot i of operand_word is in bits [32i + 31 : 32i],
 common[i] in [18i + 17 : 18i] and exit k of drain in [40k + 39 : 40k].
-Lane l takes bits [18l + 17 : 18l] of lane_a and lane_b, [2l + 1 : 2l] of
-select_a, [6l + 5 : 6l] of select_b and bit l of en, neg and clr.
+Lane l takes bits [5l + 4 : 5l] of select_b and bit l of en and clr.
+
+The lanes read the banks through the operand bus (module operand_bus,
+instance u_operand_bus), six words that the sequencer fills phase by phase
+with two shared selects, and no lane selects over every bank word. Each slot
+has two sources, so the bus can stand next to the banks that feed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Slot
+     - factor_low = 0, working_high = 0
+     - factor_low = 1, working_high = 1
+   * - 0, 1
+     - u_spc0 dout0, dout1
+     - u_fac0 dout0, dout1
+   * - 2, 3
+     - u_spc1 dout0, dout1
+     - u_fac1 dout0, dout1
+   * - 4, 5
+     - u_fac2 dout0, dout1
+     - u_wkn dout1, u_wkl dout1
+
+Slots 0 to 3 follow factor_low and slots 4 and 5 follow working_high. The
+projection sets factor_low, the initial solution sets factor_low alone, and
+the Cholesky and the back substitution set both. The fitted signal, the
+residual and the normal matrix set neither. Six words is the least width
+that keeps the schedule: the normal matrix reads six spectra words a cycle,
+and with its orientation table fixed (the numerics depend on it) the best
+grouping into blocks needs 30 blocks at five words and 39 at four, against
+22 at six, which would add 768 or 1,632 cycles an event.
+
+The a operand and neg are shared by every lane. The rest of a lane's
+controls are its b code, en and clr, 7 bits a lane.
 
 No sum leaves the array on a path of its own lane. A capture copies every
 accumulator into its lane's result register, and each shift moves every
@@ -863,11 +897,10 @@ power of two.
      - in
      - 1
      - scan_en, holds every clock gate of the array open
-   * - memory_word
+   * - operand_word
      - in
-     - 14 x 32
-     - Read data of the banks, words 0 to 13: dout0 and dout1 of u_spc0,
-       u_spc1, u_fac0, u_fac1, u_fac2, u_wkn and u_wkl, in that order
+     - 6 x 32
+     - Slots 0 to 5 of the operand bus
    * - common
      - in
      - 2 x 18
@@ -876,21 +909,18 @@ power of two.
      - in
      - 18
      - Broadcast operand from the weight unit
-   * - lane_a, lane_b
+   * - a_mode
      - in
-     - LANES x 18
-     - Operands of each lane from the sequencer
-   * - select_a
-     - in
-     - LANES x 2
-     - a = common[0] (0), common[1] (1), product (2), lane_a (3)
+     - 2
+     - a of every lane: common[0] (0), common[l mod 2] for lane l (1),
+       product (2), zero (3)
    * - select_b
      - in
-     - LANES x 6
-     - b from bits [5:4] (form) and [3:0] (word w). Form 0 is bits [15:0] of
-       memory_word[w], form 1 bits [31:16], form 2 bits [17:0] as a signed
-       entry. Form 3 gives common[0] for w = 0, common[1] for 1, lane_b for 2
-       and zero otherwise. A word number above 13 gives zero.
+     - LANES x 5
+     - b from bits [4:3] (form) and [2:0] (slot s). Form 0 is bits [15:0] of
+       operand_word[s], form 1 bits [31:16], form 2 bits [17:0] as a signed
+       entry. Form 3 gives common[0] for s = 0, common[1] for 1 and zero
+       otherwise. Slots 6 and 7 give zero.
    * - signed_halves
      - in
      - 1
@@ -899,10 +929,14 @@ power of two.
      - in
      - 1
      - The lanes take b as it was selected two cycles earlier
-   * - en, neg, clr
+   * - en, clr
      - in
      - LANES each
      - Lane controls, as the lane defines them
+   * - neg
+     - in
+     - 1
+     - The lane control neg, for every lane
    * - capture
      - in
      - 1
@@ -927,7 +961,7 @@ Timing:
 - In every cycle n each lane's b value is formed from select_b,
   signed_halves and the sources of cycle n, and a two-stage register keeps it
   for cycles n + 1 and n + 2.
-- The lane input in cycle n is a from select_a and the sources of cycle n,
+- The lane input in cycle n is a from a_mode and the sources of cycle n,
   and b from cycle n when delay_b is 0 or from cycle n - 2 when delay_b is
   1, together with en, neg and clr of cycle n. The lane
   registers them at the end of cycle n, and the sum is in acc in cycle n + 3.

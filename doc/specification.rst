@@ -80,8 +80,9 @@ Units
        malformed packets.
    * - mac_array
      - u_mac_array
-     - LANES multiply-accumulate lanes (mac_lane) with the operand broadcast
-       and the per-lane operand select
+     - LANES multiply-accumulate lanes (mac_lane) with the operand broadcast,
+       each lane's select over the six slots of the operand bus, and the
+       result chain
    * - recip_unit
      - u_recip
      - 1/x and 1/sqrt(x), one request a cycle
@@ -89,6 +90,10 @@ Units
      - u_weight
      - The 48 gain and 48 noise registers, the weights and the pre-scale
        multiplier that forms the weighted broadcast operand
+   * - operand_bus
+     - u_operand_bus
+     - Fills the six slots of the lanes' operand bus from the bank read
+       ports that the phase needs
    * - loop_sequencer
      - u_seq
      - Phase control, SRAM addressing, candidate selection, the solution
@@ -156,6 +161,14 @@ accumulators of lanes 0 and 1 directly. No lane is loaded, because every sum
 that starts from a value begins with a product of it and a power of two. The
 results, accumulators and loads of the whole array therefore cross to the
 sequencer on 80 wires, where a bus a lane took 960.
+
+The lanes take their bank operands from a shared operand bus of six words,
+192 wires, which the operand_bus unit fills from two sources a slot. Each
+lane selects a half or an entry of one slot with a 5-bit code, and the a
+operand and the sign of the product are shared. The operand bus and the
+lane controls replace the 448 read-data wires that reached every lane and
+the 376 wires of lane operands and per-lane controls, of which 56 remain
+(each lane's b code, en and clr).
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~

@@ -389,10 +389,10 @@ every other line and branch.
      - The reciprocal unit flags an input of zero or below. Its inputs are
        variances of at least the noise value, which configuration keeps
        above zero, and pivots that the sequencer has raised to the floor.
-   * - mac_array, words 14 and 15, ``lane_b`` and the default of the other
+   * - mac_array, slots 6 and 7, a_mode 3 and the default of the other
        b operand
-     - The sequencer selects memory words 0 to 13 only, and common[0] or
-       common[1] as the other b operand.
+     - The sequencer selects slots 0 to 5 only, a_mode 0 to 2, and common[0]
+       or common[1] as the other b operand.
 
 Mutants
 ~~~~~~~

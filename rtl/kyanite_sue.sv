@@ -65,19 +65,20 @@ module kyanite_sue #(
   logic [BANKS-1:0][8:0]     bank_addr1;
   logic [2*BANKS-1:0][31:0]  memory_word;
 
-  logic [LANES-1:0][1:0]     select_a;
-  logic [LANES-1:0][5:0]     select_b;
+  logic [5:0][31:0]          operand_word;
+  logic                      factor_low;
+  logic                      working_high;
+  logic [1:0]                a_mode;
+  logic [LANES-1:0][4:0]     select_b;
   logic                      signed_halves;
   logic                      delay_b;
   logic [LANES-1:0]          lane_en;
-  logic [LANES-1:0]          lane_neg;
+  logic                      lane_neg;
   logic [LANES-1:0]          lane_clr;
   logic                      capture;
   logic                      shift;
   logic                      drain_acc;
   logic [1:0][17:0]          common;
-  logic [LANES-1:0][17:0]    lane_a;
-  logic [LANES-1:0][17:0]    lane_b;
   logic [1:0][39:0]          drain;
 
   logic                      fitted_valid;
@@ -303,7 +304,7 @@ module kyanite_sue #(
     .bank_cs1         (bank_cs1),
     .bank_addr1       (bank_addr1),
     .memory_word      (memory_word),
-    .select_a         (select_a),
+    .a_mode           (a_mode),
     .select_b         (select_b),
     .signed_halves    (signed_halves),
     .delay_b          (delay_b),
@@ -314,8 +315,8 @@ module kyanite_sue #(
     .shift            (shift),
     .drain_acc        (drain_acc),
     .common           (common),
-    .lane_a           (lane_a),
-    .lane_b           (lane_b),
+    .factor_low       (factor_low),
+    .working_high     (working_high),
     .drain            (drain),
     .fitted_valid     (fitted_valid),
     .fitted           (fitted),
@@ -340,6 +341,14 @@ module kyanite_sue #(
     .res_ready        (res_ready)
   );
 
+  // Lane operand bus
+  operand_bus u_operand_bus (
+    .memory_word  (memory_word),
+    .factor_low   (factor_low),
+    .working_high (working_high),
+    .operand_word (operand_word)
+  );
+
   // Multiply-accumulate array
   mac_array #(
     .LANES (LANES)
@@ -347,12 +356,10 @@ module kyanite_sue #(
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .test_en       (scan_en),
-    .memory_word   (memory_word),
+    .operand_word  (operand_word),
     .common        (common),
     .product       (product),
-    .lane_a        (lane_a),
-    .lane_b        (lane_b),
-    .select_a      (select_a),
+    .a_mode        (a_mode),
     .select_b      (select_b),
     .signed_halves (signed_halves),
     .delay_b       (delay_b),

@@ -30,19 +30,19 @@ module loop_sequencer #(
   output logic [6:0][8:0]           bank_addr1,
   input  logic [13:0][31:0]         memory_word,
 
-  output logic [LANES-1:0][1:0]     select_a,
-  output logic [LANES-1:0][5:0]     select_b,
+  output logic [1:0]                a_mode,
+  output logic [LANES-1:0][4:0]     select_b,
   output logic                      signed_halves,
   output logic                      delay_b,
   output logic [LANES-1:0]          lane_en,
-  output logic [LANES-1:0]          lane_neg,
+  output logic                      lane_neg,
   output logic [LANES-1:0]          lane_clr,
   output logic                      capture,
   output logic                      shift,
   output logic                      drain_acc,
   output logic [1:0][17:0]          common,
-  output logic [LANES-1:0][17:0]    lane_a,
-  output logic [LANES-1:0][17:0]    lane_b,
+  output logic                      factor_low,
+  output logic                      working_high,
   input  logic [1:0][39:0]          drain,
 
   output logic                      fitted_valid,
@@ -970,18 +970,32 @@ module loop_sequencer #(
   assign bank_din0[SPC1] = config_data;
   assign bank_din0[FAC2] = config_data;
 
-  // Lane controls of the operand cycle
+  // Map a memory word number to its slot of the operand bus, 7 (zero) for a word that the bus does not carry.
+  // The slots carry words 0 to 3 or 4 to 7, and words 8 and 9 or 11 and 13.
+  function automatic logic [2:0] bus_slot(input logic [3:0] word);
+    case (word)
+      4'd0, 4'd4: return 3'd0;
+      4'd1, 4'd5: return 3'd1;
+      4'd2, 4'd6: return 3'd2;
+      4'd3, 4'd7: return 3'd3;
+      4'd8, 4'd11: return 3'd4;
+      4'd9, 4'd13: return 3'd5;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  // Lane controls of the operand cycle: each lane's b as {form, memory word}, the rest shared
+  logic [LANES-1:0][5:0] word_select;
+
   always_comb begin
-    select_a = '0;
-    select_b = '0;
+    a_mode = 2'd0;
+    word_select = '0;
     signed_halves = 1'b0;
     delay_b = 1'b0;
     lane_en = '0;
-    lane_neg = '0;
+    lane_neg = 1'b0;
     lane_clr = '0;
     common = '0;
-    lane_a = '0;
-    lane_b = '0;
     weight_word = memory_word[2 * WKN + 1];
     exponent_max = exponent_largest;
     prescale_operand = '0;
@@ -993,7 +1007,7 @@ module loop_sequencer #(
         for (int l = 0; l < FORWARD_LANES; l++) begin
           logic [5:0] target;
           target = operand.base + 6'(l);
-          select_b[l] = {1'b0, target[0], 2'b01, target[2:1]};
+          word_select[l] = {1'b0, target[0], 2'b01, target[2:1]};
           lane_en[l] = operand.valid && target < 6'd24;
           lane_clr[l] = operand.first;
         end
@@ -1006,13 +1020,14 @@ module loop_sequencer #(
           logic [1:0] bank;
           target = operand.base + 6'(l);
           bank = add_modulo3(operand.group[1:0], l);
-          select_b[l] = {2'd2, 4'd4 + {1'b0, bank, 1'b0} + 4'(l / 3)};
+          word_select[l] = {2'd2, 4'd4 + {1'b0, bank, 1'b0} + 4'(l / 3)};
           lane_en[l] = operand.valid && target <= 6'(operand.index);
           lane_clr[l] = operand.valid && target == 6'(operand.index);
         end
       end
 
       FITTED, RESIDUAL: begin
+        a_mode = 2'd1;
         common[0] = memory_word[2 * WKL + 1][17:0];
         common[1] = memory_word[2 * WKL][17:0];
         for (int p = 0; p < PAIRS; p++) begin
@@ -1020,14 +1035,13 @@ module loop_sequencer #(
           logic       detector_valid;
           word = (p < 4) ? 4'(p) : 4'(p + 4);
           detector_valid = operand.base + 6'(p) < 6'd48;
-          select_a[2 * p + 1] = 2'd1;
           if (!operand.special) begin
-            select_b[2 * p] = {2'd0, word};
-            select_b[2 * p + 1] = {2'd1, word};
+            word_select[2 * p] = {2'd0, word};
+            word_select[2 * p + 1] = {2'd1, word};
             lane_en[2 * p] = operand.valid && detector_valid;
             lane_en[2 * p + 1] = operand.valid && detector_valid;
           end else begin
-            select_b[2 * p] = {1'b0, candidate[0], 2'b00, candidate[2], 1'(p % 2)};
+            word_select[2 * p] = {1'b0, candidate[0], 2'b00, candidate[2], 1'(p % 2)};
             lane_en[2 * p] = operand.valid && detector_valid && operand.index[1:0] == 2'(p / 2);
           end
           lane_clr[2 * p] = operand.first;
@@ -1036,6 +1050,7 @@ module loop_sequencer #(
       end
 
       MATRIX: begin
+        a_mode = 2'd2;
         delay_b = 1'b1;
         common[1] = {2'b00, area_scaled};
 
@@ -1051,11 +1066,10 @@ module loop_sequencer #(
         // Select each lane's own value two cycles ahead of its product
         for (int l = 0; l < LANES; l++) begin
           case (operand_code[l][2:0])
-            3'd7: select_b[l] = {2'd3, 4'd1};
-            3'd6: select_b[l] = {1'b0, candidate[0], 2'b00, candidate[2], 1'b1};
-            default: select_b[l] = {1'b0, operand_code[l][3], slot_word(operand_code[l][2:0], candidate[2])};
+            3'd7: word_select[l] = {2'd3, 4'd1};
+            3'd6: word_select[l] = {1'b0, candidate[0], 2'b00, candidate[2], 1'b1};
+            default: word_select[l] = {1'b0, operand_code[l][3], slot_word(operand_code[l][2:0], candidate[2])};
           endcase
-          select_a[l] = 2'd2;
           lane_en[l] = late[MATRIX_OPERAND].valid && 4'(l) < lane_count;
           lane_clr[l] = late[MATRIX_OPERAND].first;
         end
@@ -1075,44 +1089,60 @@ module loop_sequencer #(
           common[0] = broadcast_class ? memory_word[2 * WKL][17:0] : memory_word[2 * WKN][17:0];
         end
         common[1] = MINUS_2_17;
+        lane_neg = 1'b1;
 
         // Clear the reading lanes in the load step, because the column store adds their equilibrated entries
         for (int l = 0; l < READERS; l++) begin
           logic class_bit;
           class_bit = swap ^ l[0];
           case (l / 2)
-            0: select_b[l + 1] = {2'd2, 1'b1, class_bit, !class_bit, 1'b1};
-            1: select_b[l + 1] = {2'd2, 2'b01, class_bit, 1'b1};
-            default: select_b[l + 1] = {2'd2, 2'b01, class_bit, 1'b0};
+            0: word_select[l + 1] = {2'd2, 1'b1, class_bit, !class_bit, 1'b1};
+            1: word_select[l + 1] = {2'd2, 2'b01, class_bit, 1'b1};
+            default: word_select[l + 1] = {2'd2, 2'b01, class_bit, 1'b0};
           endcase
           if (operand.valid && operand.base + 6'(l) <= 6'd17) begin
             lane_clr[l + 1] = operand.load;
             lane_en[l + 1] = !operand.load;
-            lane_neg[l + 1] = 1'b1;
           end
         end
-        select_b[PIVOT_LANE] = operand.load ? {2'd3, 4'd1} : {2'd3, 4'd0};
+        word_select[PIVOT_LANE] = operand.load ? {2'd3, 4'd1} : {2'd3, 4'd0};
         if (operand.valid && operand.special) begin
           lane_clr[PIVOT_LANE] = operand.load;
           lane_en[PIVOT_LANE] = 1'b1;
-          lane_neg[PIVOT_LANE] = 1'b1;
         end
       end
 
       SOLVE: begin
+        a_mode = 2'd1;
+        lane_neg = 1'b1;
         for (int lane = 0; lane < 2; lane++) begin
-          select_a[lane] = 2'd3;
-          select_b[lane] = {2'd2, solve_word[lane]};
-          lane_a[lane] = solve_lane_a[lane];
+          word_select[lane] = {2'd2, solve_word[lane]};
+          common[lane] = solve_lane_a[lane];
           lane_clr[lane] = solve_clr[lane];
           lane_en[lane] = solve_en[lane];
-          lane_neg[lane] = solve_en[lane];
         end
       end
 
       default: ;
     endcase
   end
+
+  // Give each lane its slot of the operand bus; form 3 keeps its word number, which picks common[0] or common[1]
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (word_select[l][5:4] == 2'd3) begin
+        select_b[l] = {2'd3, word_select[l][2:0]};
+      end else begin
+        select_b[l] = {word_select[l][5:4], bus_slot(word_select[l][3:0])};
+      end
+    end
+  end
+
+  // Fill the operand bus from the spectra banks and u_fac2, from u_fac0, u_fac1 and u_fac2, or from u_fac0, u_fac1
+  // and the working banks' port 1
+  assign factor_low = phase == PROJECTION || phase == INITIAL || phase == CHOLESKY || phase == SOLVE;
+  assign working_high = phase == CHOLESKY || phase == SOLVE;
+
 
   // Count the pivot chain from the final pivot
   logic pivot_now;

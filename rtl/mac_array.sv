@@ -6,17 +6,15 @@ module mac_array #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_en,
-  input  logic [13:0][31:0]      memory_word,
+  input  logic [5:0][31:0]       operand_word,
   input  logic [1:0][17:0]       common,
   input  logic [17:0]            product,
-  input  logic [LANES-1:0][17:0] lane_a,
-  input  logic [LANES-1:0][17:0] lane_b,
-  input  logic [LANES-1:0][1:0]  select_a,
-  input  logic [LANES-1:0][5:0]  select_b,
+  input  logic [1:0]             a_mode,
+  input  logic [LANES-1:0][4:0]  select_b,
   input  logic                   signed_halves,
   input  logic                   delay_b,
   input  logic [LANES-1:0]       en,
-  input  logic [LANES-1:0]       neg,
+  input  logic                   neg,
   input  logic [LANES-1:0]       clr,
   input  logic                   capture,
   input  logic                   shift,
@@ -24,10 +22,10 @@ module mac_array #(
   output logic [1:0][39:0]       drain
 );
 
-  localparam logic [1:0] A_COMMON0 = 2'd0;
-  localparam logic [1:0] A_COMMON1 = 2'd1;
+  localparam logic [1:0] A_COMMON = 2'd0;
+  localparam logic [1:0] A_PARITY = 2'd1;
   localparam logic [1:0] A_PRODUCT = 2'd2;
-  localparam int WORDS = 14;
+  localparam int WORDS = 6;
   localparam logic [1:0] FORM_ENTRY = 2'd2;
   localparam logic [1:0] FORM_OTHER = 2'd3;
 
@@ -36,7 +34,7 @@ module mac_array #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic [1:0]  form;
-    logic [3:0]  word_number;
+    logic [2:0]  word_number;
     logic [31:0] word;
     logic [15:0] half;
     logic [17:0] a_selected;
@@ -52,31 +50,30 @@ module mac_array #(
     logic        result_clock;
     logic [39:0] result_next;
 
-    // Select the a operand
+    // Select the a operand, shared by every lane: common[0], the common operand of the lane's parity, or product
     always_comb begin
-      case (select_a[lane])
-        A_COMMON0: a_selected = common[0];
-        A_COMMON1: a_selected = common[1];
+      case (a_mode)
+        A_COMMON: a_selected = common[0];
+        A_PARITY: a_selected = common[lane % 2];
         A_PRODUCT: a_selected = product;
-        default: a_selected = lane_a[lane];
+        default: a_selected = '0;
       endcase
     end
 
-    // Select the memory word, zero for words 14 and 15, then its half or entry
-    assign form = select_b[lane][5:4];
-    assign word_number = select_b[lane][3:0];
-    assign word = word_number < 4'(WORDS) ? memory_word[word_number] : '0;
+    // Select the slot of the operand bus, zero for slots 6 and 7, then its half or entry
+    assign form = select_b[lane][4:3];
+    assign word_number = select_b[lane][2:0];
+    assign word = word_number < 3'(WORDS) ? operand_word[word_number] : '0;
     assign half = form[0] ? word[31:16] : word[15:0];
 
-    // Select the b operand by form: a half, an entry, or common[0], common[1] and lane_b
+    // Select the b operand by form: a half, an entry, or common[0] and common[1]
     always_comb begin
       case (form)
         FORM_ENTRY: b_selected = word[17:0];
         FORM_OTHER: begin
           case (word_number)
-            4'd0: b_selected = common[0];
-            4'd1: b_selected = common[1];
-            4'd2: b_selected = lane_b[lane];
+            3'd0: b_selected = common[0];
+            3'd1: b_selected = common[1];
             default: b_selected = '0;
           endcase
         end
@@ -122,7 +119,7 @@ module mac_array #(
       .a(a_selected),
       .b(b_operand),
       .en(en[lane]),
-      .neg(neg[lane]),
+      .neg(neg),
       .clr(clr[lane]),
       .acc(acc[lane])
     );

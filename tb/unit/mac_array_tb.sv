@@ -27,28 +27,24 @@ module mac_array_tb;
   localparam logic [3:0] KIND_BASIS_SUM = 4'hB;
 
   // Operand select codes, and the memory words of the spectra and basis reads
-  localparam logic [1:0] A_COMMON0 = 2'd0;
+  localparam logic [1:0] A_COMMON = 2'd0;
   localparam logic [1:0] A_PRODUCT = 2'd2;
-  localparam int MEMORY_WORDS = 14;
-  localparam int SLOT_WORD [6] = '{0, 1, 2, 3, 8, 9};
-  localparam int BASIS_WORD_FIRST = 4;
+  localparam int BUS_WORDS = 6;
 
   // Fill unused entries with a kind that no record has
   localparam logic [127:0] EMPTY = '1;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
-  logic [13:0][31:0]      memory_word = '0;
+  logic [5:0][31:0]       operand_word = '0;
   logic [1:0][17:0]       common = '0;
   logic [17:0]            product = '0;
-  logic [LANES-1:0][17:0] lane_a = '0;
-  logic [LANES-1:0][17:0] lane_b = '0;
-  logic [LANES-1:0][1:0]  select_a = '0;
-  logic [LANES-1:0][5:0]  select_b = '0;
+  logic [1:0]             a_mode = '0;
+  logic [LANES-1:0][4:0]  select_b = '0;
   logic                   signed_halves = 1'b0;
   logic                   delay_b = 1'b0;
   logic [LANES-1:0]       en = '0;
-  logic [LANES-1:0]       neg = '0;
+  logic                   neg = 1'b0;
   logic [LANES-1:0]       clr = '0;
   logic                   capture = 1'b0;
   logic                   shift = 1'b0;
@@ -61,12 +57,10 @@ module mac_array_tb;
     .clk(clk),
     .rst_n(rst_n),
     .test_en(1'b0),
-    .memory_word(memory_word),
+    .operand_word(operand_word),
     .common(common),
     .product(product),
-    .lane_a(lane_a),
-    .lane_b(lane_b),
-    .select_a(select_a),
+    .a_mode(a_mode),
     .select_b(select_b),
     .signed_halves(signed_halves),
     .delay_b(delay_b),
@@ -180,34 +174,46 @@ module mac_array_tb;
   endfunction
 
   // Form the b value of one select code from the sources of this cycle
-  function automatic logic [17:0] b_value(logic [5:0] code, int lane);
+  function automatic logic [17:0] b_value(logic [4:0] code);
     logic [31:0] word;
     logic [15:0] half;
     int          number;
-    number = int'(code[3:0]);
-    word = number < MEMORY_WORDS ? memory_word[number] : '0;
-    half = code[4] ? word[31:16] : word[15:0];
-    case (code[5:4])
+    number = int'(code[2:0]);
+    word = number < BUS_WORDS ? operand_word[number] : '0;
+    half = code[3] ? word[31:16] : word[15:0];
+    case (code[4:3])
       2'd0, 2'd1: return signed_halves ? {{2{half[15]}}, half} : {2'b00, half};
       2'd2: return word[17:0];
       default: begin
         case (number)
           0: return common[0];
           1: return common[1];
-          2: return lane_b[lane];
           default: return '0;
         endcase
       end
     endcase
   endfunction
 
-  // Form the a value of one select code
-  function automatic logic [17:0] a_value(logic [1:0] code, int lane);
-    case (code)
+  // Form a lane's a value from the shared mode
+  function automatic logic [17:0] a_value(int lane);
+    case (a_mode)
       2'd0: return common[0];
-      2'd1: return common[1];
+      2'd1: return common[lane % 2];
       2'd2: return product;
-      default: return lane_a[lane];
+      default: return '0;
+    endcase
+  endfunction
+
+  // Turn a select code of the vectors, {form, memory word}, into a code of the operand bus: spectra words 0 to 3 and
+  // the dye copy's words 8 and 9 take slots 0 to 5
+  function automatic logic [4:0] bus_code(logic [5:0] code);
+    if (code[5:4] == 2'd3) begin
+      return {2'd3, code[2:0]};
+    end
+    case (code[3:0])
+      4'd8: return {code[5:4], 3'd4};
+      4'd9: return {code[5:4], 3'd5};
+      default: return {code[5:4], code[2:0]};
     endcase
   endfunction
 
@@ -270,11 +276,11 @@ module mac_array_tb;
       lane_input_t operation;
 
       // Form this cycle's lane input, with b from two cycles back when delayed
-      b_selected = b_value(select_b[lane], lane);
+      b_selected = b_value(select_b[lane]);
       operation.en = en[lane];
-      operation.neg = neg[lane];
+      operation.neg = neg;
       operation.clr = clr[lane];
-      operation.a = a_value(select_a[lane], lane);
+      operation.a = a_value(lane);
       operation.b = delay_b ? b_second[lane] : b_selected;
       b_second[lane] = b_first[lane];
       b_first[lane] = b_selected;
@@ -346,9 +352,11 @@ module mac_array_tb;
 
   // Put new random values on every input
   task automatic randomize_inputs();
-    for (int w = 0; w < MEMORY_WORDS; w++) begin
-      memory_word[w] <= $urandom;
+    for (int w = 0; w < BUS_WORDS; w++) begin
+      operand_word[w] <= $urandom;
     end
+    a_mode <= 2'($urandom);
+    neg <= 1'($urandom);
     common <= 36'({$urandom, $urandom});
     product <= 18'($urandom);
     signed_halves <= 1'($urandom);
@@ -357,12 +365,8 @@ module mac_array_tb;
     shift <= $urandom_range(2) == 0;
     drain_acc <= $urandom_range(3) == 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_a[lane] <= 18'($urandom);
-      lane_b[lane] <= 18'($urandom);
-      select_a[lane] <= 2'($urandom);
-      select_b[lane] <= 6'($urandom);
+      select_b[lane] <= 5'($urandom);
       en[lane] <= $urandom_range(7) != 0;
-      neg[lane] <= 1'($urandom);
       clr[lane] <= $urandom_range(11) == 0;
     end
   endtask
@@ -388,24 +392,24 @@ module mac_array_tb;
       if (word_block < block_total) begin
         for (int s = 0; s < 6; s++) begin
           if (block_slots[word_block][s] != 4'hF) begin
-            memory_word[SLOT_WORD[s]] <= spectra_words[word_detector][block_slots[word_block][s]];
+            operand_word[s] <= spectra_words[word_detector][block_slots[word_block][s]];
           end
         end
         common[0] <= y_values[word_detector];
         signed_halves <= 1'b0;
         for (int lane = 0; lane < block_partners[word_block]; lane++) begin
-          select_b[lane] <= block_select[word_block][lane];
+          select_b[lane] <= bus_code(block_select[word_block][lane]);
         end
       end
 
       // Multiply each lane's delayed b by the broadcast operand two cycles later
       delay_b <= t >= BROADCAST_DELAY;
       for (int lane = 0; lane < LANES; lane++) begin
-        select_a[lane] <= A_PRODUCT;
         en[lane] <= t >= BROADCAST_DELAY && lane_block < block_total && lane < block_partners[lane_block];
-        neg[lane] <= 1'b0;
         clr[lane] <= t >= BROADCAST_DELAY && lane_detector == 0;
       end
+      a_mode <= A_PRODUCT;
+      neg <= 1'b0;
       if (t >= BROADCAST_DELAY && lane_block < block_total) begin
         product <= broadcast_values[lane_detector][block_broadcast[lane_block]];
       end
@@ -446,25 +450,25 @@ module mac_array_tb;
       detector = t % DETECTORS;
       first = block * basis_lanes();
       delay_b <= 1'b0;
+      a_mode <= A_COMMON;
+      neg <= 1'b0;
       signed_halves <= 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         int column;
         column = first + lane;
-        select_a[lane] <= A_COMMON0;
         en[lane] <= block < blocks && lane < basis_lanes() && column < BASIS_COLUMNS;
-        neg[lane] <= 1'b0;
         clr[lane] <= detector == 0;
         if (block < blocks && column < BASIS_COLUMNS) begin
-          select_b[lane] <= {2'(column % 2), 4'(BASIS_WORD_FIRST + column / 2 % 4)};
+          select_b[lane] <= {2'(column % 2), 3'(column / 2 % 4)};
         end
       end
 
-      // Present basis word 4g + k on memory word 4 + k, both ports of u_fac0 and u_fac1
+      // Present basis word 4g + k on slot k of the operand bus, from both ports of u_fac0 and u_fac1
       if (block < blocks) begin
         common[0] <= y_values[detector];
         for (int k = 0; k < 4; k++) begin
           if (first / 2 + k < BASIS_WORDS) begin
-            memory_word[BASIS_WORD_FIRST + (first / 2 + k) % 4] <= basis_words[detector][first / 2 + k];
+            operand_word[(first / 2 + k) % 4] <= basis_words[detector][first / 2 + k];
           end
         end
       end

@@ -36,19 +36,20 @@ module pivot_latency_tb #(
   logic [6:0]               bank_cs1;
   logic [6:0][8:0]          bank_addr1;
   logic [13:0][31:0]        memory_word;
-  logic [LANES-1:0][1:0]    select_a;
-  logic [LANES-1:0][5:0]    select_b;
+  logic [5:0][31:0]         operand_word;
+  logic                     factor_low;
+  logic                     working_high;
+  logic [1:0]               a_mode;
+  logic [LANES-1:0][4:0]    select_b;
   logic                     signed_halves;
   logic                     delay_b;
   logic [LANES-1:0]         lane_en;
-  logic [LANES-1:0]         lane_neg;
+  logic                     lane_neg;
   logic [LANES-1:0]         lane_clr;
   logic                     capture;
   logic                     shift;
   logic                     drain_acc;
   logic [1:0][17:0]         common;
-  logic [LANES-1:0][17:0]   lane_a;
-  logic [LANES-1:0][17:0]   lane_b;
   logic [1:0][39:0]         drain;
   logic                     fitted_valid;
   logic [17:0]              fitted;
@@ -87,10 +88,10 @@ module pivot_latency_tb #(
     .evb_cs1(evb_cs1), .evb_addr1(evb_addr1), .evb_dout1(evb_dout1),
     .bank_cs0(bank_cs0), .bank_we0(bank_we0), .bank_addr0(bank_addr0), .bank_din0(bank_din0),
     .bank_cs1(bank_cs1), .bank_addr1(bank_addr1), .memory_word(memory_word),
-    .select_a(select_a), .select_b(select_b), .signed_halves(signed_halves), .delay_b(delay_b),
+    .a_mode(a_mode), .select_b(select_b), .signed_halves(signed_halves), .delay_b(delay_b),
     .lane_en(lane_en), .lane_neg(lane_neg), .lane_clr(lane_clr),
-    .capture(capture), .shift(shift), .drain_acc(drain_acc), .common(common), .lane_a(lane_a), .lane_b(lane_b),
-    .drain(drain),
+    .capture(capture), .shift(shift), .drain_acc(drain_acc), .common(common), .factor_low(factor_low),
+    .working_high(working_high), .drain(drain),
     .fitted_valid(fitted_valid), .fitted(fitted), .fitted_detector(fitted_detector), .scale(scale),
     .variance_valid(variance_valid), .variance(variance), .variance_limited(variance_limited),
     .weight_word(weight_word), .exponent_max(exponent_max), .prescale_operand(prescale_operand),
@@ -100,9 +101,13 @@ module pivot_latency_tb #(
     .res_valid(res_valid), .res_data(res_data), .res_ready(1'b1)
   );
 
+  operand_bus u_operand_bus (
+    .memory_word(memory_word), .factor_low(factor_low), .working_high(working_high), .operand_word(operand_word)
+  );
+
   mac_array #(.LANES(LANES)) u_mac_array (
-    .clk(clk), .rst_n(rst_n), .test_en(1'b0), .memory_word(memory_word), .common(common), .product(product),
-    .lane_a(lane_a), .lane_b(lane_b), .select_a(select_a), .select_b(select_b),
+    .clk(clk), .rst_n(rst_n), .test_en(1'b0), .operand_word(operand_word), .common(common), .product(product),
+    .a_mode(a_mode), .select_b(select_b),
     .signed_halves(signed_halves), .delay_b(delay_b), .en(lane_en), .neg(lane_neg), .clr(lane_clr),
     .capture(capture), .shift(shift), .drain_acc(drain_acc), .drain(drain)
   );
