@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
+    "rtl/read_stage.sv",
     "rtl/booth_multiplier.sv",
     "rtl/carry_save_adder.sv",
     "rtl/prefix_adder.sv",

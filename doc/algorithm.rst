@@ -481,7 +481,7 @@ Schedule
 
 The sequencer runs one event at a time through fixed phases. Every phase is
 pipelined to one operand set a lane a cycle, and the counts below follow from
-the read latency of two cycles, the lane latency of three, the weight unit's
+the read latency of three cycles, the lane latency of three, the weight unit's
 two-cycle product and variance, and the reciprocal unit's five cycles. The
 table was produced by model/schedule.py (python3 model/schedule.py), which the
 model's cycles_per_event() returns phase by phase.
@@ -496,14 +496,14 @@ model's cycles_per_event() returns phase by phase.
      - 10 lanes
      - Work
    * - load
-     - 51
-     - 51
-     - 51
+     - 52
+     - 52
+     - 52
      - Read word 0 and 48 areas, find q
    * - projection
-     - 197
-     - 149
-     - 149
+     - 198
+     - 150
+     - 150
      - Forward sums of 24 basis columns, up to 8 a block
    * - candidate
      - 8
@@ -511,34 +511,34 @@ model's cycles_per_event() returns phase by phase.
      - 10
      - Drain the last block, compare, write z(16)
    * - initial
-     - 45
-     - 45
-     - 45
+     - 46
+     - 46
+     - 46
      - x0 = M'z in rounds of 6 columns
    * - fitted (each pass)
-     - 177
-     - 138
-     - 129
+     - 178
+     - 139
+     - 130
      - Fitted signal, variance, reciprocal, weights
    * - matrix (each pass)
-     - 1,833
-     - 1,071
-     - 1,071
+     - 1,834
+     - 1,072
+     - 1,072
      - 38, 22 and 22 blocks of 48 cycles
    * - cholesky (each pass)
-     - 540
-     - 515
-     - 515
+     - 557
+     - 532
+     - 532
      - 17 columns, forward solution in row 17
    * - solve (each pass)
-     - 114
-     - 114
-     - 114
+     - 115
+     - 115
+     - 115
      - Back substitution on two lanes
    * - residual
-     - 172
-     - 133
-     - 124
+     - 173
+     - 134
+     - 125
      - Fitted signal and sum of squares
    * - result
      - 20
@@ -546,15 +546,15 @@ model's cycles_per_event() returns phase by phase.
      - 20
      - 20 result words to the formatter
    * - total
-     - 5,821
-     - 4,084
-     - 4,057
+     - 5,865
+     - 4,128
+     - 4,101
      -
 
-With eight lanes an event takes 4,084 cycles, 18% below the required 5,000
+With eight lanes an event takes 4,128 cycles, 17% below the required 5,000
 and within the 4,500 that the schedule aims for. The sequencer decides each
 read one cycle before its SRAM port registers present it, and it ran the
-event of the pivot latency testbench in 4,102 cycles, from the start of the
+event of the pivot latency testbench in 4,146 cycles, from the start of the
 load to idle. Six lanes miss 5,000,
 because the block table is laid out for eight. The result words assume that
 the formatter takes one word a cycle.
@@ -602,9 +602,10 @@ Phases
   ranks of class 0 are u_wkn port 1, u_fac0 port 1, u_fac0 port 0 and u_wkn
   port 0, those of class 1 the same with u_wkl and u_fac1. While a column's
   entries are written, the next column's Ñ is read two values a cycle
-  through port 1 of both working banks. The next column starts two cycles
+  through port 1 of both working banks. The next column's reads start
   after the last write, so that its first reads through port 0 come after
-  the writes.
+  the writes, and its first operands reach the lanes a read latency, three
+  cycles, after that write.
 - solve. Rows 16 down to 0 alternate between lanes 0 and 1, which take their
   a operands from common[0] and common[1]. A row starts by
   subtracting z(i) x -2^13 from a cleared accumulator, with -2^13 as the
@@ -637,7 +638,8 @@ W - P = 6 + ceil((17 - j) / 2)
 
 which is 15 for column 0 and falls to 7 for column 16, within the required
 16 cycles. The inverse diagonal r(j) is written to u_wkn in cycle P + 6 and is
-not a scaled entry. The unit testbench tb/unit/pivot_latency_tb.sv measures
+not a scaled entry. No memory read lies between P and W, so the read stages
+behind the SRAM wrappers do not add to the latency. The unit testbench tb/unit/pivot_latency_tb.sv measures
 P and W on every column and fails on a latency above 16.
 
 Result formats
@@ -976,8 +978,8 @@ product for detector d is ready two cycles after the spectra words of d. The
 only logic between a source register and the lane input register is the
 selection, so the source of every operand is one register away from the
 lane. The memory read
-data come from the capture registers at the SRAM wrappers, which hold the
-data of cycle n + 2 for a read presented in cycle n.
+data come from the read stages behind the SRAM wrappers, which hold the
+data of cycle n + 3 for a read presented in cycle n.
 
 Each lane has two clock gates (module clock_gate), which test_en holds open
 for scan shift:

@@ -64,7 +64,7 @@ Plan review
      - The weight unit's pre-scale multiplier forms w(d) A(d,i) as the
        broadcast operand from one of the values read that cycle. The recount
        gave about 4,860 cycles, under 3% margin, so the model had to show at
-       least 10% margin before the RTL was written. Its schedule gives 4,084
+       least 10% margin before the RTL was written. Its schedule gives 4,128
        cycles with eight lanes.
      - The model's cycle count by phase (cycles_per_event), and the cycles
        per event of bench run workload, held to 5,000 by sign-off
@@ -207,9 +207,9 @@ Review of the revised plan
        autofluorescence words are split between them, so each bank uses 480
        of its 512 words. The engine keeps a third copy of the dye words in
        u_fac2, so the lanes read six spectra words a cycle.
-     - The schedule check of tests/review_cases.py (4,084 cycles against the
+     - The schedule check of tests/review_cases.py (4,128 cycles against the
        4,500-cycle margin), and the cycles per event of bench run workload
-       (4,103)
+       (4,147)
    * - 15
      - With the SRAM clocks 0.5 ns early, the old read data is valid until
        1 ns after the SRAM's rising edge (the kit model's value), only 0.5 ns

@@ -147,8 +147,8 @@ partial products and reduces them to two rows. Stage 2 adds the two rows and
 the accumulator in one 3:2 level and a 40-bit parallel-prefix adder, so the
 accumulate loop closes in one cycle. An operand pair presented in cycle n is
 in the accumulator in cycle n + 3. Every operand source is one register away
-from the lane input, and the memory read data come straight from the capture
-registers at the SRAM wrappers. The accumulator wraps, and the algorithm
+from the lane input, and the memory read data come from the read stages
+behind the SRAM wrappers (see `Memories`_). The accumulator wraps, and the algorithm
 document bounds every sum below 2^39. The lane is specified in the arithmetic
 document, the array's interface in the algorithm document.
 
@@ -217,8 +217,48 @@ Memories
 
 All nine macros are the kit's 1RW+1R SRAMs, behind the wrappers sram_512x32
 and sram_256x32. Each wrapper has one capture register on each read port, which
-takes the macro's read data pins directly. Read data is valid two cycles after
-the address is presented.
+takes the macro's read data pins directly and is placed next to them.
+
+Behind the capture register, every read port of the seven banks and port 1 of
+u_evb has a read stage (module read_stage), one more 32-bit register. A port
+that faces away from the lane band sends only the staged word across the
+macro rows, and the word has a whole cycle for that wire. The ports that face
+the lane band take the same stage, so that every word of an operand cycle
+arrives together. Read data of these ports is valid three cycles after the
+address is presented. u_evb port 0 (ingress) and u_rbf port 1 (host side)
+have no stage, and their read data is valid after two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Row
+     - Instance
+     - Port 0
+     - Port 1
+   * - North (R0)
+     - u_spc0, u_spc1
+     - Faces the lane band, staged
+     - Faces the north edge channel, staged
+   * - Centre (MX)
+     - u_fac0, u_wkn, u_wkl
+     - Faces the lane band, staged
+     - Faces the south band, staged
+   * - Centre (MX)
+     - u_rbf
+     - Written only
+     - Host side, no stage
+   * - South (MX)
+     - u_fac1, u_fac2
+     - Faces the south band, staged
+     - Faces the south edge channel, staged
+   * - South (MX)
+     - u_evb
+     - Ingress, no stage
+     - Faces the south edge channel, staged
+
+The stages add 480 registers. No read lies on the path from a final pivot
+to its scaled column, so they leave the pivot latency unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -282,8 +322,8 @@ the residual and the result words. The phases, their cycle counts for 6, 8
 and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
 (cycles_per_event in model/schedule.py). With eight lanes an event takes
-4,084 cycles, of which the two weighted normal matrices take 2,142. The bench's
-workload run measures 4,103 cycles an event. A final pivot reaches the last
+4,128 cycles, of which the two weighted normal matrices take 2,144. The bench's
+workload run measures 4,147 cycles an event. A final pivot reaches the last
 scaled entry of its column j in 6 + ceil((17 - j) / 2) cycles, 15 at most.
 
 Clocks
@@ -877,18 +917,18 @@ the lane count.
      - Normal-matrix blocks
      - Standard cells
    * - 6
-     - 5,821
-     - 13,700
+     - 5,865
+     - 13,600
      - 38
      - 37,616
    * - 8
-     - 4,084
-     - 19,600
+     - 4,128
+     - 19,400
      - 22
      - 40,583
    * - 10
-     - 4,057
-     - 19,700
+     - 4,101
+     - 19,500
      - 22
      - 44,171
 
@@ -896,6 +936,6 @@ The cycle and block counts are those of the algorithm document's schedule,
 produced by model/schedule.py. The cell
 counts come from the trial synthesis at each lane count on commit c3279af,
 recorded in runs/lanes_trial.rst. Six lanes come nearest the planned 38,000
-cells but miss the limit of 5,000 cycles. Eight lanes meet it with 18%
+cells but miss the limit of 5,000 cycles. Eight lanes meet it with 17%
 margin, above the 10% that the plan asks of the schedule. Ten lanes gain less
 than 1% for two more lanes, because both need 22 blocks.

@@ -314,7 +314,7 @@ sign-off allows 40 s. An earlier run of the same files on a loaded machine took
      - Notes
    * - workload
      - pass
-     - 4,103 clk_core cycles an event, against 4,084 in the model's
+     - 4,147 clk_core cycles an event, against 4,128 in the model's
        schedule and the required 5,000
    * - interleave, backpressure, malformed, core_reset, host_reset,
        config_reset, limits, candidates, range

@@ -3,12 +3,13 @@
 from orientation import blocks
 
 DETECTORS = 48
-READ_LATENCY = 2
+READ_LATENCY = 3
 LANE_LATENCY = 3
 PRESCALE_LATENCY = 2
 VARIANCE_LATENCY = 2
 RECIP_LATENCY = 5
 CHAIN_EXIT = 1
+SQUARE_WAIT = 4
 COLUMNS = 17
 ROWS = 18
 BASIS_COLUMNS = 24
@@ -76,7 +77,7 @@ def fitted_cycles(lanes, weights):
     capture = READ_LATENCY + rounds * fitted_round(lanes) + LANE_LATENCY - 1 + CHAIN_EXIT
     if weights:
         return capture + pairs + VARIANCE_LATENCY + RECIP_LATENCY + 2
-    return capture + pairs + READ_LATENCY + 2
+    return capture + pairs + SQUARE_WAIT
 
 
 def matrix_cycles(lanes):
@@ -119,7 +120,7 @@ def cholesky_columns(lanes):
         pivot = start + (rounds - 1) * round_length(lanes, column) + column + LANE_LATENCY
         last_write = pivot + RECIP_LATENCY + 1 + ceil_div(entries, 2)
         columns.append((start, pivot, last_write))
-        start = last_write + 2
+        start = last_write + READ_LATENCY
     return columns
 
 

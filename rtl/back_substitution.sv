@@ -34,7 +34,7 @@ module back_substitution (
   output logic [17:0]      read_value
 );
 
-  localparam int DATA = 3;
+  localparam int DATA = 4;
   localparam int LANE_DELAY = 3;
   localparam logic [17:0] MINUS_2_13 = 18'h3E000;
 

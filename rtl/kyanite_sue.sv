@@ -43,6 +43,7 @@ module kyanite_sue #(
   logic [31:0]               evb_dout0;
   logic                      evb_cs1;
   logic [8:0]                evb_addr1;
+  logic [31:0]               evb_captured1;
   logic [31:0]               evb_dout1;
 
   logic [3:0]                ev_count;
@@ -63,6 +64,7 @@ module kyanite_sue #(
   logic [BANKS-1:0][31:0]    bank_din0;
   logic [BANKS-1:0]          bank_cs1;
   logic [BANKS-1:0][8:0]     bank_addr1;
+  logic [2*BANKS-1:0][31:0]  captured_word;
   logic [2*BANKS-1:0][31:0]  memory_word;
 
   logic [5:0][31:0]          operand_word;
@@ -172,7 +174,13 @@ module kyanite_sue #(
     .clk1   (clk_core),
     .cs1    (evb_cs1),
     .addr1  (evb_addr1),
-    .dout1  (evb_dout1)
+    .dout1  (evb_captured1)
+  );
+
+  read_stage u_evb_read1 (
+    .clk    (clk_core),
+    .word   (evb_captured1),
+    .staged (evb_dout1)
   );
 
   // Spectra banks
@@ -183,11 +191,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[SPC0]),
     .din0   (bank_din0[SPC0]),
-    .dout0  (memory_word[2 * SPC0]),
+    .dout0  (captured_word[2 * SPC0]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[SPC0]),
     .addr1  (bank_addr1[SPC0]),
-    .dout1  (memory_word[2 * SPC0 + 1])
+    .dout1  (captured_word[2 * SPC0 + 1])
   );
 
   sram_512x32 u_spc1 (
@@ -197,11 +205,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[SPC1]),
     .din0   (bank_din0[SPC1]),
-    .dout0  (memory_word[2 * SPC1]),
+    .dout0  (captured_word[2 * SPC1]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[SPC1]),
     .addr1  (bank_addr1[SPC1]),
-    .dout1  (memory_word[2 * SPC1 + 1])
+    .dout1  (captured_word[2 * SPC1 + 1])
   );
 
   // Factor banks
@@ -212,11 +220,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[FAC0]),
     .din0   (bank_din0[FAC0]),
-    .dout0  (memory_word[2 * FAC0]),
+    .dout0  (captured_word[2 * FAC0]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[FAC0]),
     .addr1  (bank_addr1[FAC0]),
-    .dout1  (memory_word[2 * FAC0 + 1])
+    .dout1  (captured_word[2 * FAC0 + 1])
   );
 
   sram_512x32 u_fac1 (
@@ -226,11 +234,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[FAC1]),
     .din0   (bank_din0[FAC1]),
-    .dout0  (memory_word[2 * FAC1]),
+    .dout0  (captured_word[2 * FAC1]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[FAC1]),
     .addr1  (bank_addr1[FAC1]),
-    .dout1  (memory_word[2 * FAC1 + 1])
+    .dout1  (captured_word[2 * FAC1 + 1])
   );
 
   sram_512x32 u_fac2 (
@@ -240,11 +248,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[FAC2]),
     .din0   (bank_din0[FAC2]),
-    .dout0  (memory_word[2 * FAC2]),
+    .dout0  (captured_word[2 * FAC2]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[FAC2]),
     .addr1  (bank_addr1[FAC2]),
-    .dout1  (memory_word[2 * FAC2 + 1])
+    .dout1  (captured_word[2 * FAC2 + 1])
   );
 
   // Working banks
@@ -256,11 +264,11 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[WKN][7:0]),
     .din0   (bank_din0[WKN]),
-    .dout0  (memory_word[2 * WKN]),
+    .dout0  (captured_word[2 * WKN]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[WKN]),
     .addr1  (bank_addr1[WKN][7:0]),
-    .dout1  (memory_word[2 * WKN + 1])
+    .dout1  (captured_word[2 * WKN + 1])
   );
 
   sram_256x32 u_wkl (
@@ -270,12 +278,24 @@ module kyanite_sue #(
     .wmask0 (4'hf),
     .addr0  (bank_addr0[WKL][7:0]),
     .din0   (bank_din0[WKL]),
-    .dout0  (memory_word[2 * WKL]),
+    .dout0  (captured_word[2 * WKL]),
     .clk1   (clk_core),
     .cs1    (bank_cs1[WKL]),
     .addr1  (bank_addr1[WKL][7:0]),
-    .dout1  (memory_word[2 * WKL + 1])
+    .dout1  (captured_word[2 * WKL + 1])
   );
+
+  // Stage every bank read word
+  // The ports that face away from the lane band (port 1 of every bank, port 0 of u_fac1 and u_fac2) cross a
+  // macro row after this stage, with a cycle of their own. The facing ports take the same stage, so that
+  // every word of an operand cycle arrives together.
+  for (genvar w = 0; w < 2 * BANKS; w++) begin : g_read
+    read_stage u_stage (
+      .clk    (clk_core),
+      .word   (captured_word[w]),
+      .staged (memory_word[w])
+    );
+  end
 
   // Loop sequencer
   loop_sequencer #(

@@ -80,11 +80,11 @@ module loop_sequencer #(
   localparam int WKL = 6;
 
   // Pipeline distances from a decision
-  localparam int DATA = 3;
+  localparam int DATA = 4;
   localparam int RECIP_DELAY = 5;
-  localparam int MATRIX_OPERAND = 5;
-  localparam int FINAL_SUM = 6;
-  localparam int MATRIX_FINAL = 8;
+  localparam int MATRIX_OPERAND = 6;
+  localparam int FINAL_SUM = 7;
+  localparam int MATRIX_FINAL = 9;
 
   // Memory map
   localparam logic [8:0] SCRATCH = 9'd288;
@@ -251,23 +251,23 @@ module loop_sequencer #(
   // First operand cycle of each back substitution row, as model/schedule.py solve_rows() derives them
   function automatic logic [6:0] solve_start(input logic [4:0] row);
     case (row)
-      5'd0: return 7'd91;
-      5'd1: return 7'd83;
-      5'd2: return 7'd76;
-      5'd3: return 7'd69;
-      5'd4: return 7'd63;
-      5'd5: return 7'd57;
-      5'd6: return 7'd52;
-      5'd7: return 7'd47;
-      5'd8: return 7'd42;
-      5'd9: return 7'd37;
-      5'd10: return 7'd32;
-      5'd11: return 7'd27;
-      5'd12: return 7'd22;
-      5'd13: return 7'd17;
-      5'd14: return 7'd12;
-      5'd15: return 7'd7;
-      default: return 7'd2;
+      5'd0: return 7'd92;
+      5'd1: return 7'd84;
+      5'd2: return 7'd77;
+      5'd3: return 7'd70;
+      5'd4: return 7'd64;
+      5'd5: return 7'd58;
+      5'd6: return 7'd53;
+      5'd7: return 7'd48;
+      5'd8: return 7'd43;
+      5'd9: return 7'd38;
+      5'd10: return 7'd33;
+      5'd11: return 7'd28;
+      5'd12: return 7'd23;
+      5'd13: return 7'd18;
+      5'd14: return 7'd13;
+      5'd15: return 7'd8;
+      default: return 7'd3;
     endcase
   endfunction
 
@@ -368,19 +368,19 @@ module loop_sequencer #(
 
   record_t decision;
   record_t stage [1:DATA];
-  late_t   late [DATA+1:8];
+  late_t   late [DATA+1:MATRIX_FINAL];
 
   // Move the decisions along the read and lane pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k <= DATA; k++) stage[k] <= '0;
-      for (int k = DATA + 1; k <= 8; k++) late[k] <= '0;
+      for (int k = DATA + 1; k <= MATRIX_FINAL; k++) late[k] <= '0;
     end else begin
       stage[1] <= decision;
       for (int k = 2; k <= DATA; k++) stage[k] <= stage[k - 1];
       late[DATA + 1] <= '{valid: stage[DATA].valid, first: stage[DATA].first, last: stage[DATA].last,
                           special: stage[DATA].special, group: stage[DATA].group, base: stage[DATA].base};
-      for (int k = DATA + 2; k <= 8; k++) late[k] <= late[k - 1];
+      for (int k = DATA + 2; k <= MATRIX_FINAL; k++) late[k] <= late[k - 1];
     end
   end
 
@@ -705,7 +705,7 @@ module loop_sequencer #(
         end
 
         // Read y for the residual drain, so that it waits in a register for its fitted signal
-        if (phase == RESIDUAL && (late[DATA + 1].valid && late[DATA + 1].last || residual_reading)) begin
+        if (phase == RESIDUAL && (operand.valid && operand.last || residual_reading)) begin
           next_evb_cs = 1'b1;
           next_evb_addr = slot_base + 9'd1 + 9'(residual_detector);
         end
@@ -1248,7 +1248,7 @@ module loop_sequencer #(
         end
 
         LOAD: begin
-          if (cycle == 7'd52) begin
+          if (cycle == 7'd53) begin
             phase <= PROJECTION;
             cycle <= '0;
             group_count <= '0;
@@ -1406,7 +1406,7 @@ module loop_sequencer #(
           // Start each lane's next row at its table cycle, right after the previous row
           for (int lane = 0; lane < 2; lane++) begin
             if ((!solve_busy[lane] || solve_finishing[lane]) && solve_upcoming[lane] <= 5'd16
-                && cycle + 7'd2 == solve_start(solve_upcoming[lane])) begin
+                && cycle + 7'd3 == solve_start(solve_upcoming[lane])) begin
               solve_busy[lane] <= 1'b1;
               solve_row[lane] <= solve_upcoming[lane];
               solve_step[lane] <= '0;
@@ -1477,21 +1477,21 @@ module loop_sequencer #(
 
   clock_gate u_header_gate (
     .clk(clk),
-    .en(phase == LOAD && cycle == 7'd3),
+    .en(phase == LOAD && cycle == 7'd4),
     .test_en(test_en),
     .gclk(header_clock)
   );
 
   clock_gate u_peak_gate (
     .clk(clk),
-    .en(phase == IDLE || (phase == LOAD && cycle >= 7'd4 && cycle <= 7'd51)),
+    .en(phase == IDLE || (phase == LOAD && cycle >= 7'd5 && cycle <= 7'd52)),
     .test_en(test_en),
     .gclk(peak_clock)
   );
 
   clock_gate u_scale_gate (
     .clk(clk),
-    .en(phase == LOAD && cycle == 7'd52),
+    .en(phase == LOAD && cycle == 7'd53),
     .test_en(test_en),
     .gclk(scale_clock)
   );
@@ -1778,7 +1778,7 @@ module loop_sequencer #(
     if (phase == SOLVE && solve_pending[0]) operand_shift <= 6'(exponent_first) - 6'(exponent[17]) - 6'sd3;
   end
 
-  // Read y of each pair's detector three cycles ahead of the drain: start a cycle after the round's last operand cycle
+  // Read y of each pair's detector four cycles ahead of the drain: start in the round's last operand cycle
   logic [2:0] residual_count;
   logic [5:0] residual_base;
 
@@ -1786,7 +1786,7 @@ module loop_sequencer #(
     if (!rst_n) begin
       residual_reading <= 1'b0;
       residual_count <= '0;
-    end else if (phase == RESIDUAL && late[DATA + 1].valid && late[DATA + 1].last) begin
+    end else if (phase == RESIDUAL && operand.valid && operand.last) begin
       residual_reading <= PAIRS > 1;
       residual_count <= 3'd1;
     end else if (residual_reading) begin
@@ -1796,10 +1796,10 @@ module loop_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (phase == RESIDUAL && late[DATA + 1].valid && late[DATA + 1].last) residual_base <= late[DATA + 1].base;
+    if (phase == RESIDUAL && operand.valid && operand.last) residual_base <= operand.base;
   end
 
-  assign residual_detector = residual_reading ? residual_base + 6'(residual_count) : late[DATA + 1].base;
+  assign residual_detector = residual_reading ? residual_base + 6'(residual_count) : operand.base;
 
   // Square the difference of y and the fitted signal in the drain cycle
   logic [15:0] residual_y;

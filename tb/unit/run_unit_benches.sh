@@ -22,7 +22,7 @@ lane_rtl="rtl/mac_lane.sv rtl/booth_multiplier.sv rtl/carry_save_adder.sv rtl/pr
 array_rtl="rtl/mac_array.sv $lane_rtl rtl/clock_gate.sv"
 sequencer_rtl="rtl/loop_sequencer.sv rtl/block_table.sv rtl/column_store.sv rtl/back_substitution.sv"
 sequencer_rtl="$sequencer_rtl rtl/power_scaler.sv rtl/entry_scaler.sv rtl/lane_drain.sv rtl/residual_format.sv"
-sequencer_rtl="$sequencer_rtl rtl/operand_bus.sv"
+sequencer_rtl="$sequencer_rtl rtl/operand_bus.sv rtl/read_stage.sv"
 model_512=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 model_256=tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 

@@ -33,6 +33,7 @@ module sequencer_tb #(
   logic [7:0]               mal_count;
   logic                     evb_cs1;
   logic [8:0]               evb_addr1;
+  logic [31:0]              evb_captured1;
   logic [31:0]              evb_dout1;
   logic [6:0]               bank_cs0;
   logic [6:0]               bank_we0;
@@ -40,6 +41,7 @@ module sequencer_tb #(
   logic [6:0][31:0]         bank_din0;
   logic [6:0]               bank_cs1;
   logic [6:0][8:0]          bank_addr1;
+  logic [13:0][31:0]        captured_word;
   logic [13:0][31:0]        memory_word;
   logic [5:0][31:0]         operand_word;
   logic                     factor_low;
@@ -135,8 +137,8 @@ module sequencer_tb #(
   for (genvar b = 0; b < 5; b++) begin : g_large
     sram_512x32 u_bank (
       .clk0(clk), .cs0(bank_cs0[b]), .we0(bank_we0[b]), .wmask0(4'hF), .addr0(bank_addr0[b]),
-      .din0(bank_din0[b]), .dout0(memory_word[2 * b]),
-      .clk1(clk), .cs1(bank_cs1[b]), .addr1(bank_addr1[b]), .dout1(memory_word[2 * b + 1])
+      .din0(bank_din0[b]), .dout0(captured_word[2 * b]),
+      .clk1(clk), .cs1(bank_cs1[b]), .addr1(bank_addr1[b]), .dout1(captured_word[2 * b + 1])
     );
   end
 
@@ -144,15 +146,22 @@ module sequencer_tb #(
   for (genvar b = 5; b < 7; b++) begin : g_small
     sram_256x32 u_bank (
       .clk0(clk), .cs0(bank_cs0[b]), .we0(bank_we0[b]), .wmask0(4'hF), .addr0(bank_addr0[b][7:0]),
-      .din0(bank_din0[b]), .dout0(memory_word[2 * b]),
-      .clk1(clk), .cs1(bank_cs1[b]), .addr1(bank_addr1[b][7:0]), .dout1(memory_word[2 * b + 1])
+      .din0(bank_din0[b]), .dout0(captured_word[2 * b]),
+      .clk1(clk), .cs1(bank_cs1[b]), .addr1(bank_addr1[b][7:0]), .dout1(captured_word[2 * b + 1])
     );
   end
 
   sram_512x32 u_evb (
     .clk0(clk), .cs0(evb_cs0), .we0(evb_we0), .wmask0(4'hF), .addr0(evb_addr0), .din0(evb_din0),
-    .dout0(evb_dout0), .clk1(clk), .cs1(evb_cs1), .addr1(evb_addr1), .dout1(evb_dout1)
+    .dout0(evb_dout0), .clk1(clk), .cs1(evb_cs1), .addr1(evb_addr1), .dout1(evb_captured1)
   );
+
+  // Read-data stages, as the top level has them on every bank port and on the event buffer's port 1
+  for (genvar w = 0; w < 14; w++) begin : g_read
+    read_stage u_stage (.clk(clk), .word(captured_word[w]), .staged(memory_word[w]));
+  end
+
+  read_stage u_evb_read1 (.clk(clk), .word(evb_captured1), .staged(evb_dout1));
 
   // Working bank address of the diagonal of a column
   function automatic int column_start(input int column);

@@ -35,7 +35,7 @@ from `make signoff` on a clean checkout of commit 67ae0ea
 |---|---|---|---|---|
 | Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 10 bench runs pass on RTL, synthesized and final netlists | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the worse is selected in a noise-free event with nothing left over | `make review-cases` | open |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,103 (bench workload), 4,084 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,147 (bench workload), 4,128 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column | `make unit-benches` (pivot_latency_tb) | closed |
 | Instances | about 38,000 | 40,583 at synthesis (LANES = 8); 6 lanes give 37,616 but 5,784 cycles | `runs/lanes_trial.rst`, commit c3279af | closed (estimate) |
