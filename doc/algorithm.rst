@@ -863,13 +863,20 @@ has two sources, so the bus can stand next to the banks that feed it.
      - u_wkn dout1, u_wkl dout1
 
 Slots 0 to 3 follow factor_low and slots 4 and 5 follow working_high. The
-projection sets factor_low, the initial solution sets factor_low alone, and
+load, the projection and the initial solution set factor_low alone, and
 the Cholesky and the back substitution set both. The fitted signal, the
 residual and the normal matrix set neither. Six words is the least width
 that keeps the schedule: the normal matrix reads six spectra words a cycle,
 and with its orientation table fixed (the numerics depend on it) the best
 grouping into blocks needs 30 blocks at five words and 39 at four, against
 22 at six, which would add 768 or 1,632 cycles an event.
+
+The bus also has a tap for the sequencer, which returns bits [15:0] or
+[31:16] (tap_high) of slot tap_slot as tap_half in the same cycle, and zero
+for slots 6 and 7. In the normal-matrix phase the sequencer taps the spectra
+value of the broadcast operand, which the weight unit weights, unless that
+operand is y(d). Otherwise it taps the low half of slot 1, which holds the
+factor header from u_fac0 port 1 in cycle 4 of the load.
 
 The a operand and neg are shared by every lane. The rest of a lane's
 controls are its b code, en and clr, 7 bits a lane.

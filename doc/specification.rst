@@ -202,6 +202,44 @@ candidates, holds the solution and forms the result words, including the
 status bits and the malformed count. It also merges configuration writes into
 port 0 of the spectra and factor banks while it is idle.
 
+The sequencer stands at the east end of the lane band and takes only the read
+data that it uses itself. Its ports take 123 bank read bits, of which
+synthesis keeps 119, where it kept 284 of the 448 bits of the whole bank read
+data before. Every word comes from a read stage. The spectra value
+of the weight unit's broadcast operand and the factor header share the
+operand bus: the sequencer names a slot and a half, and the bus returns that
+half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Source
+     - Bits
+     - Use
+   * - u_wkn port 0
+     - 25
+     - Inverse diagonal of a back substitution row, broadcast entry of the
+       Cholesky
+   * - u_wkn port 1
+     - 32
+     - Weights of the normal matrix, prefetched matrix entries of the
+       Cholesky
+   * - u_wkl port 0
+     - 18
+     - Abundance operand x(2k + 1) of the fitted signal, broadcast entry of
+       the Cholesky
+   * - u_wkl port 1
+     - 32
+     - Forward values of the initial solution, abundance operands x(2k) and
+       x(16), prefetched matrix entries of the Cholesky
+   * - Operand bus tap
+     - 16
+     - Spectra value of the broadcast operand, factor header (u_fac0 port 1
+       in slot 1 during the load)
+
+The event buffer's port 1 (28 of its 32 bits) also ends at the sequencer.
+
 Result formatter
 ~~~~~~~~~~~~~~~~
 

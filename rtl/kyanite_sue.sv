@@ -70,6 +70,9 @@ module kyanite_sue #(
   logic [5:0][31:0]          operand_word;
   logic                      factor_low;
   logic                      working_high;
+  logic [2:0]                tap_slot;
+  logic                      tap_high;
+  logic [15:0]               tap_half;
   logic [1:0]                a_mode;
   logic [LANES-1:0][4:0]     select_b;
   logic                      signed_halves;
@@ -323,7 +326,13 @@ module kyanite_sue #(
     .bank_din0        (bank_din0),
     .bank_cs1         (bank_cs1),
     .bank_addr1       (bank_addr1),
-    .memory_word      (memory_word),
+    .wkn_dout0        (memory_word[2 * WKN][24:0]),
+    .wkn_dout1        (memory_word[2 * WKN + 1]),
+    .wkl_dout0        (memory_word[2 * WKL][17:0]),
+    .wkl_dout1        (memory_word[2 * WKL + 1]),
+    .tap_slot         (tap_slot),
+    .tap_high         (tap_high),
+    .tap_half         (tap_half),
     .a_mode           (a_mode),
     .select_b         (select_b),
     .signed_halves    (signed_halves),
@@ -366,7 +375,10 @@ module kyanite_sue #(
     .memory_word  (memory_word),
     .factor_low   (factor_low),
     .working_high (working_high),
-    .operand_word (operand_word)
+    .operand_word (operand_word),
+    .tap_slot     (tap_slot),
+    .tap_high     (tap_high),
+    .tap_half     (tap_half)
   );
 
   // Multiply-accumulate array

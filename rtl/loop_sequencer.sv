@@ -28,7 +28,13 @@ module loop_sequencer #(
   output logic [6:0][31:0]          bank_din0,
   output logic [6:0]                bank_cs1,
   output logic [6:0][8:0]           bank_addr1,
-  input  logic [13:0][31:0]         memory_word,
+  input  logic [24:0]               wkn_dout0,
+  input  logic [31:0]               wkn_dout1,
+  input  logic [17:0]               wkl_dout0,
+  input  logic [31:0]               wkl_dout1,
+  output logic [2:0]                tap_slot,
+  output logic                      tap_high,
+  input  logic [15:0]               tap_half,
 
   output logic [1:0]                a_mode,
   output logic [LANES-1:0][4:0]     select_b,
@@ -70,7 +76,7 @@ module loop_sequencer #(
   input  logic                      res_ready
 );
 
-  // Banks, numbered as in the port vectors; bank b's read data are words 2b (port 0) and 2b + 1
+  // Banks, numbered as in the port vectors; bank b's read data are words 2b (port 0) and 2b + 1 of the operand bus
   localparam int SPC0 = 0;
   localparam int SPC1 = 1;
   localparam int FAC0 = 2;
@@ -996,7 +1002,7 @@ module loop_sequencer #(
     lane_neg = 1'b0;
     lane_clr = '0;
     common = '0;
-    weight_word = memory_word[2 * WKN + 1];
+    weight_word = wkn_dout1;
     exponent_max = exponent_largest;
     prescale_operand = '0;
 
@@ -1014,7 +1020,7 @@ module loop_sequencer #(
       end
 
       INITIAL: begin
-        common[0] = memory_word[2 * WKL + 1][17:0];
+        common[0] = wkl_dout1[17:0];
         for (int l = 0; l < 6; l++) begin
           logic [5:0] target;
           logic [1:0] bank;
@@ -1028,8 +1034,8 @@ module loop_sequencer #(
 
       FITTED, RESIDUAL: begin
         a_mode = 2'd1;
-        common[0] = memory_word[2 * WKL + 1][17:0];
-        common[1] = memory_word[2 * WKL][17:0];
+        common[0] = wkl_dout1[17:0];
+        common[1] = wkl_dout0;
         for (int p = 0; p < PAIRS; p++) begin
           logic [3:0] word;
           logic       detector_valid;
@@ -1054,14 +1060,8 @@ module loop_sequencer #(
         delay_b = 1'b1;
         common[1] = {2'b00, area_scaled};
 
-        // Select the broadcast value for the weight unit
-        case (operand_source[2:0])
-          3'd7: prescale_operand = area_scaled;
-          3'd6: prescale_operand = candidate[0] ? memory_word[2 * int'(candidate[2]) + 1][31:16]
-                                                : memory_word[2 * int'(candidate[2]) + 1][15:0];
-          default: prescale_operand = operand_source[3] ? memory_word[slot_word(operand_source[2:0], candidate[2])][31:16]
-                                                        : memory_word[slot_word(operand_source[2:0], candidate[2])][15:0];
-        endcase
+        // Select the broadcast value for the weight unit: y, or the half of the operand bus that the tap takes
+        prescale_operand = (operand_source[2:0] == 3'd7) ? area_scaled : tap_half;
 
         // Select each lane's own value two cycles ahead of its product
         for (int l = 0; l < LANES; l++) begin
@@ -1086,7 +1086,7 @@ module loop_sequencer #(
         if (operand.load) begin
           common[0] = {1'b0, diagonal};
         end else begin
-          common[0] = broadcast_class ? memory_word[2 * WKL][17:0] : memory_word[2 * WKN][17:0];
+          common[0] = broadcast_class ? wkl_dout0 : wkn_dout0[17:0];
         end
         common[1] = MINUS_2_17;
         lane_neg = 1'b1;
@@ -1127,6 +1127,21 @@ module loop_sequencer #(
     endcase
   end
 
+  // Tap the weight unit's spectra value from the operand bus in the matrix phase, else the factor header in slot 1
+  always_comb begin
+    tap_slot = 3'd1;
+    tap_high = 1'b0;
+    if (phase == MATRIX) begin
+      if (operand_source[2:0] == 3'd6) begin
+        tap_slot = bus_slot(4'(2 * int'(candidate[2]) + 1));
+        tap_high = candidate[0];
+      end else begin
+        tap_slot = bus_slot(slot_word(operand_source[2:0], candidate[2]));
+        tap_high = operand_source[3];
+      end
+    end
+  end
+
   // Give each lane its slot of the operand bus; form 3 keeps its word number, which picks common[0] or common[1]
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -1139,8 +1154,9 @@ module loop_sequencer #(
   end
 
   // Fill the operand bus from the spectra banks and u_fac2, from u_fac0, u_fac1 and u_fac2, or from u_fac0, u_fac1
-  // and the working banks' port 1
-  assign factor_low = phase == PROJECTION || phase == INITIAL || phase == CHOLESKY || phase == SOLVE;
+  // and the working banks' port 1. The load sets factor_low, so that the tap takes the factor header from u_fac0
+  // port 1 in slot 1.
+  assign factor_low = phase == LOAD || phase == PROJECTION || phase == INITIAL || phase == CHOLESKY || phase == SOLVE;
   assign working_high = phase == CHOLESKY || phase == SOLVE;
 
 
@@ -1503,7 +1519,7 @@ module loop_sequencer #(
   always_ff @(posedge header_clock) begin
     event_id <= evb_dout1[15:0];
     event_shift <= evb_dout1[27:24];
-    factor_scale <= memory_word[2 * FAC0 + 1][4:0];
+    factor_scale <= tap_half[4:0];
   end
 
   always_ff @(posedge peak_clock) begin
@@ -1705,7 +1721,7 @@ module loop_sequencer #(
     .test_en(test_en),
     .arrival(arrival_line[DATA - 1]),
     .arrival_pair(arrival_pair[DATA - 1]),
-    .arrival_word({memory_word[2 * WKL + 1], memory_word[2 * WKN + 1]}),
+    .arrival_word({wkl_dout1, wkn_dout1}),
     .arrival_shift(equilibration_shift),
     .sum_valid(sum_valid),
     .sum_position(sum_position),
@@ -1753,7 +1769,7 @@ module loop_sequencer #(
     .busy(solve_busy),
     .finishing(solve_finishing),
     .step(solve_step),
-    .diagonal_word(memory_word[2 * WKN][24:0]),
+    .diagonal_word(wkn_dout0),
     .acc(drain),
     .lane_word(solve_word),
     .lane_a(solve_lane_a),

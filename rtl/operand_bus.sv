@@ -4,7 +4,10 @@ module operand_bus (
   input  logic [13:0][31:0] memory_word,
   input  logic              factor_low,
   input  logic              working_high,
-  output logic [5:0][31:0]  operand_word
+  output logic [5:0][31:0]  operand_word,
+  input  logic [2:0]        tap_slot,
+  input  logic              tap_high,
+  output logic [15:0]       tap_half
 );
 
   // Take slots 0 to 3 from both ports of the spectra banks, or of u_fac0 and u_fac1
@@ -15,5 +18,15 @@ module operand_bus (
   // Take slots 4 and 5 from both ports of u_fac2, or from port 1 of u_wkn and u_wkl
   assign operand_word[4] = working_high ? memory_word[11] : memory_word[8];
   assign operand_word[5] = working_high ? memory_word[13] : memory_word[9];
+
+  // Tap one half of a slot for the sequencer; slots 6 and 7 give zero
+  always_comb begin
+    logic [31:0] tapped;
+    tapped = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (tap_slot == 3'(k)) tapped = operand_word[k];
+    end
+    tap_half = tap_high ? tapped[31:16] : tapped[15:0];
+  end
 
 endmodule

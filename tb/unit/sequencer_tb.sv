@@ -46,6 +46,9 @@ module sequencer_tb #(
   logic [5:0][31:0]         operand_word;
   logic                     factor_low;
   logic                     working_high;
+  logic [2:0]               tap_slot;
+  logic                     tap_high;
+  logic [15:0]              tap_half;
   logic [1:0]               a_mode;
   logic [LANES-1:0][4:0]    select_b;
   logic                     signed_halves;
@@ -95,7 +98,9 @@ module sequencer_tb #(
     .mal_clear(mal_clear), .mal_count(mal_count),
     .evb_cs1(evb_cs1), .evb_addr1(evb_addr1), .evb_dout1(evb_dout1),
     .bank_cs0(bank_cs0), .bank_we0(bank_we0), .bank_addr0(bank_addr0), .bank_din0(bank_din0),
-    .bank_cs1(bank_cs1), .bank_addr1(bank_addr1), .memory_word(memory_word),
+    .bank_cs1(bank_cs1), .bank_addr1(bank_addr1),
+    .wkn_dout0(memory_word[10][24:0]), .wkn_dout1(memory_word[11]), .wkl_dout0(memory_word[12][17:0]),
+    .wkl_dout1(memory_word[13]), .tap_slot(tap_slot), .tap_high(tap_high), .tap_half(tap_half),
     .a_mode(a_mode), .select_b(select_b), .signed_halves(signed_halves), .delay_b(delay_b),
     .lane_en(lane_en), .lane_neg(lane_neg), .lane_clr(lane_clr),
     .capture(capture), .shift(shift), .drain_acc(drain_acc), .common(common), .factor_low(factor_low),
@@ -110,7 +115,8 @@ module sequencer_tb #(
   );
 
   operand_bus u_operand_bus (
-    .memory_word(memory_word), .factor_low(factor_low), .working_high(working_high), .operand_word(operand_word)
+    .memory_word(memory_word), .factor_low(factor_low), .working_high(working_high), .operand_word(operand_word),
+    .tap_slot(tap_slot), .tap_high(tap_high), .tap_half(tap_half)
   );
 
   mac_array #(.LANES(LANES)) u_mac_array (
