@@ -401,6 +401,63 @@ Event buffer
 Slot k occupies u_evb addresses 49k to 49k + 48, as the interface document
 defines. The sequencer reads word 49k + 1 + d for area d through port 1.
 
+Read ports by phase
+~~~~~~~~~~~~~~~~~~~
+
+Port 0 of u_spc0, u_spc1, u_fac0, u_wkn and u_wkl faces the lane band. Every
+other read port faces away from it, and its staged word crosses a macro row
+to reach the lanes or the sequencer. The table gives the ports that each
+phase reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 36 24
+
+   * - Phase
+     - Lanes, facing ports
+     - Lanes, other ports
+     - Sequencer
+   * - load
+     -
+     -
+     - u_evb port 1, u_fac0 port 1
+   * - projection
+     - u_fac0 port 0
+     - u_fac0 port 1, both ports of u_fac1
+     - u_evb port 1
+   * - initial
+     - u_fac0 port 0
+     - u_fac0 port 1, both ports of u_fac1 and u_fac2
+     - u_wkl port 1
+   * - fitted, residual
+     - u_spc0 and u_spc1 port 0
+     - u_spc0 and u_spc1 port 1, u_fac2 port 0 with ten lanes
+     - u_wkl both ports, u_evb port 1 in the residual
+   * - matrix
+     - u_spc0 and u_spc1 port 0
+     - u_spc0 and u_spc1 port 1, both ports of u_fac2
+     - u_wkn port 1, u_evb port 1, the tap
+   * - cholesky
+     - u_fac0 port 0
+     - u_fac0 port 1, both ports of u_fac1, u_wkn and u_wkl port 1
+     - both ports of u_wkn and u_wkl
+   * - solve
+     -
+     - u_fac0, u_fac1, u_wkn and u_wkl port 1
+     - u_wkn port 0
+
+The normal matrix takes more than half of an event and reads six spectra
+words a cycle, so it needs all six ports of the three banks that hold the
+dye words. Only the spectra banks among them face the lane band. u_fac0 could
+take the dye copy in place of u_fac2 (u_fac0 uses 469 of its words and u_fac2
+483), but the basis words and the scratch copies would then move to the south
+row, and the projection, the Cholesky and the back substitution would read
+their factor words from the south row alone. One more word would also cross
+the centre row, because slot 4 of the operand bus, which now takes u_fac2
+port 0 or u_wkn port 1, both in the south band, would take a facing port or
+a crossing one. The bank layout therefore stays as it is. The working banks
+have no room for a copy of the dye words.
+
 Normal-matrix blocks
 --------------------
 
@@ -573,7 +630,7 @@ Phases
   lasts at least six terms, the time its results take to drain, so the last
   round starts at row 11 with its lanes idle until their first term. Lane l reads
   M(m, 6r + l) from bank (m + l) mod 3 (for row 16, (c + l) mod 3) through
-  port l >> 1, and z(m) arrives as common[0] from u_wkl port 1.
+  port floor(l / 3), and z(m) arrives as common[0] from u_wkl port 1.
 - fitted. Lanes 2p and 2p + 1 form the detector of pair p, with
   min(LANES / 2, 6) pairs a round. In eight cycles pair p reads the dye words
   of its detector through port p of u_spc0, u_spc1 and u_fac2 (in that
