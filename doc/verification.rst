@@ -295,15 +295,14 @@ After a change to the model, write the case files again and run every case.
 Results
 ~~~~~~~
 
-Sign-off ran the testbench, its coverage check and its mutant check on commit
-b4f8bac, with this document, the testbench, the case generator, its case files
-and the range entry of design.json changed and not yet committed::
+Sign-off ran the testbench, its coverage check and its mutant check on the RTL
+of commit 20dee1d, which added the read stages and the operand bus tap::
 
-    signoff run signoff/kyanite_sue.toml --only lock,design,bench,coverage,mutants
+    signoff run signoff/kyanite_sue.toml --only lock,design,bench
+    signoff run signoff/kyanite_sue.toml --only coverage,mutants -j 6
 
-All ten runs pass. Together they took 23.5 s of Verilator run time, where
-sign-off allows 40 s. An earlier run of the same files on a loaded machine took
-28.2 s.
+All ten runs pass. Together they took 16.0 s of Verilator run time, where
+sign-off allows 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +358,10 @@ Coverage
      - Reached
      - Required
    * - Lines
-     - 1,564 of 1,570 (99.6%)
+     - 1,601 of 1,607 (99.6%)
      - 90%
    * - Branches
-     - 701 of 710 (98.7%)
+     - 718 of 727 (98.8%)
      - 90%
 
 No input reaches the nine branch points that are left. A copy of
@@ -405,17 +404,18 @@ Mutants
      - Caught
      - Required
    * - All modules
-     - 27 of 30, one more proved equivalent and two set aside
+     - 28 of 30, two more set aside
      - 26
    * - Control logic
-     - 18 of 20
+     - 20 of 20
      - 14
 
 range catches the mutant that lets the abundance operand run past its 18-bit
-floor (power_scaler, ``wide`` stuck at 1), which no run caught before. No
-test was found for the five survivors below. Each was run against the cases
-of this document and against variants made for it, which are named in the
-table.
+floor (power_scaler, ``wide`` stuck at 1), which no run caught before. The
+last run left the first two survivors below, and earlier draws left the
+others. No test was found for any of them. Each was run against the cases
+of this document, and the earlier ones also against variants made for them,
+which are named in the table.
 
 .. list-table::
    :header-rows: 1
@@ -423,21 +423,22 @@ table.
 
    * - Mutant
      - Why no test catches it
-   * - mac_array line 95, lane_request of lane 4 stuck at 1
+   * - loop_sequencer line 380, the four read stages of the decision
+       records not reset
+     - A core reset leaves up to four records in flight. They drain within
+       four cycles while the engine is idle with an empty queue, and the
+       next event starts at least 49 cycles later. One-cycle core resets at
+       sixteen points spread over an event did not catch it when the records
+       had three stages.
+   * - loop_sequencer line 1103, the row bound of the Cholesky's reading
+       lanes raised from 17 to 19 in lane 2's clr
+     - Lanes whose row lies past 17 then take part in a round, but the
+       column store keeps only the sums of rows up to 17, so no stored value
+       changes.
+   * - mac_array line 94, lane_request of lane 4 stuck at 1
      - The lane's clock runs in every cycle. An idle lane adds a zero
        product to its held value, so no output changes.
-   * - mac_array line 95, ld inverted in the lane_request of lane 6
-     - The lane's clock stops only when it gets ld in three cycles running
-       with neither en nor clr. No run shows a difference, so the schedule,
-       which no input changes, never does that. Otherwise the clock runs in
-       every cycle, as above.
-   * - loop_sequencer line 369, the three read stages of the decision
-       records not reset
-     - A core reset leaves up to three records in flight. They drain within
-       three cycles while the engine is idle with an empty queue, and the
-       next event starts at least 49 cycles later. One-cycle core resets at
-       sixteen points spread over an event did not catch it.
-   * - loop_sequencer line 1054, the matrix operand's valid bit stuck at 1
+   * - loop_sequencer line 1073, the matrix operand's valid bit stuck at 1
        in lane 2's enable
      - Lane 2 also accumulates in matrix-phase cycles without a term. No
        run shows a difference, so those products must fall before a block's

@@ -76,7 +76,7 @@ module loop_sequencer #(
   input  logic                      res_ready
 );
 
-  // Banks, numbered as in the port vectors; bank b's read data are words 2b (port 0) and 2b + 1 of the operand bus
+  // Banks, numbered as in the port vectors
   localparam int SPC0 = 0;
   localparam int SPC1 = 1;
   localparam int FAC0 = 2;

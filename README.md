@@ -39,7 +39,7 @@ from `make signoff` on a clean checkout of commit 67ae0ea
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column | `make unit-benches` (pivot_latency_tb) | closed |
 | Instances | about 38,000 | 40,583 at synthesis (LANES = 8); 6 lanes give 37,616 but 5,784 cycles | `runs/lanes_trial.rst`, commit c3279af | closed (estimate) |
-| Coverage | 90% of lines and branches | 99.6% and 98.7% | sign-off coverage | closed |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
 | Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.114 ns (u_seq.fitted_detector to u_weight.gain_product); placed +1.20 ns | sign-off slack; `make place` | closed |
 | Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.021 ns | sign-off slack | closed |
 | Shift mode, 40 ns | setup and hold met | +12.53 ns and +0.021 ns | sign-off slack | closed |
