@@ -148,9 +148,9 @@ the accumulator in one 3:2 level and a 40-bit parallel-prefix adder, so the
 accumulate loop closes in one cycle. An operand pair presented in cycle n is
 in the accumulator in cycle n + 3. Every operand source is one register away
 from the lane input, and the memory read data come from the read stages
-behind the SRAM wrappers (see `Memories`_). The accumulator wraps, and the algorithm
-document bounds every sum below 2^39. The lane is specified in the arithmetic
-document, the array's interface in the algorithm document.
+behind the SRAM wrappers (see `Memories`_). The accumulator wraps, and the
+algorithm document bounds every sum below 2^39. The lane is specified in the
+arithmetic document, the array's interface in the algorithm document.
 
 The sums leave the array through the two exits of the result chain, lanes 0
 and 1, which sit at the east end of the lane band next to the sequencer. A
@@ -205,10 +205,9 @@ port 0 of the spectra and factor banks while it is idle.
 The sequencer stands at the east end of the lane band and takes only the read
 data that it uses itself. Its ports take 123 bank read bits, of which
 synthesis keeps 119, where it kept 284 of the 448 bits of the whole bank read
-data before. Every word comes from a read stage. The spectra value
-of the weight unit's broadcast operand and the factor header share the
-operand bus: the sequencer names a slot and a half, and the bus returns that
-half.
+data before. Every word comes from a read stage. The spectra value of the
+weight unit's broadcast operand and the factor header share the operand bus:
+the sequencer names a slot and a half, and the bus returns that half.
 
 .. list-table::
    :header-rows: 1
