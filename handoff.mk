@@ -24,7 +24,7 @@ VIEWS_CHECK := $(BUILD)/checks/views
 VIEW_TOLERANCE_NS := 0.05
 VIEW_CHECKS := views-check-abstract views-check-timing views-check-netlist
 
-.PHONY: views-check $(VIEW_CHECKS) views-check-faults
+.PHONY: views-check $(VIEW_CHECKS) views-check-faults clock-insertion
 
 # Load every view as the chip would and judge it against the layout, and fail if any check fails
 views-check: views
@@ -73,6 +73,22 @@ views-check-timing:
 views-check-netlist:
 	@test -f $(VIEW_NETLIST) || { echo "netlist check: no '$(VIEW_NETLIST)'"; exit 1; }
 	$(EQUIVALENCE_CHECK) $(TOP) $(VIEW_NETLIST) $(FLOW)/synth/rtl.f $(FLOW)/synth/stages $(VIEWS_CHECK)/equivalence
+
+# Measure clock insertion delay and skew at each clock port and at the port registers, at ss and ff, on the
+# final layout with its parasitics
+INSERTION_CORNERS := ss_100C_1v60 ff_n40C_1v95
+clock-insertion: $(FINAL).odb $(INSERTION_CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(HANDOFF)/$(TOP)_func.sdc
+	@mkdir -p $(CHECKS)/clocks
+	@printf '%-12s %-8s %-8s %6s %8s %8s %8s %8s %8s %8s\n' corner clock group pins mean least greatest skew early late \
+	    > $(CHECKS)/clocks/insertion.txt
+	@for corner in $(INSERTION_CORNERS); do \
+	    CORNER=$$corner LIB_CORNER=$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib STAGE_IN=$(FINAL).def \
+	        SDC_IN=$(HANDOFF)/$(TOP)_func.sdc SPEF_IN=$(HANDOFF)/$(TOP)_$$corner.spef TABLE=$(CHECKS)/clocks/$$corner.txt \
+	        $(TIMING_VIEWS) -log $(CHECKS)/clocks/$$corner.log checks/clock_insertion.tcl > /dev/null || \
+	        { grep -E '^(clock insertion|Error)' $(CHECKS)/clocks/$$corner.log; exit 1; }; \
+	    cat $(CHECKS)/clocks/$$corner.txt >> $(CHECKS)/clocks/insertion.txt; \
+	done
+	@sed 's/^/clock insertion: /' $(CHECKS)/clocks/insertion.txt
 
 # Judge damaged copies of the views: an obstruction on a reserved track, a moved pin, a longer setup arc
 # and a changed gate. Each check must fail on its copy and name the damage, and the target fails if one
