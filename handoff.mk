@@ -24,7 +24,7 @@ VIEWS_CHECK := $(BUILD)/checks/views
 VIEW_TOLERANCE_NS := 0.05
 VIEW_CHECKS := views-check-abstract views-check-timing views-check-netlist
 
-.PHONY: views-check $(VIEW_CHECKS) views-check-faults clock-insertion
+.PHONY: views-check $(VIEW_CHECKS) views-check-faults clock-insertion pin-table
 
 # Load every view as the chip would and judge it against the layout, and fail if any check fails
 views-check: views
@@ -120,3 +120,7 @@ views-check-faults: views
 	echo "faults: $$missed of 4 damaged views passed their check"; \
 	test $$missed -eq 0
 
+# Write the pin table of the integration document from the abstract
+PIN_TABLE_SOURCE ?= the build of $(shell git rev-parse --short HEAD 2>/dev/null)
+pin-table: $(HANDOFF)/$(TOP).lef
+	python3 checks/pin_table.py $< --doc doc/integration.rst --source "$(PIN_TABLE_SOURCE)"

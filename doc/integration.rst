@@ -1,74 +1,323 @@
 Integration
 ===========
 
-KYANITE-SUE is one flat hard block with nine SRAM macros inside. It sits beside
-the pulse processor, which feeds it events on the west edge, and sends results
-to the host DMA from its east edge. This document gives what you need to place
-it in the chip. The ports and packet formats are specified in the interface
-document (interface.rst), and the block's own plan in the specification
-(specification.rst).
+KYANITE-SUE is one flat hard block of 2,399.36 x 1,501.44 um with nine SRAM
+macros inside. It sits beside the pulse processor, which feeds it events on
+the west edge, and sends results to the host DMA from its east edge. The chip's
+ADC-clock PLL takes the block's north-east corner. This document gives what
+you need to place, connect, power, clock and test the block. The ports and
+packet formats are specified in the interface document, and the block's own
+plan in the specification.
 
-Ports and budgets
------------------
+The figures below come from the routed database of commit 67ae0ea (run record
+"Fifth and sixth full sign-off" for the sign-off figures, run record "Hand-off
+views" for the views and their checks). That database is not signed off, and
+the release will replace it. Every figure is renewed by these targets on the
+release build:
+
+.. code-block:: sh
+
+   make views views-check clock-insertion pin-table
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/handoff``. ``make views-check``
+loads each of them as you would and judges it against the layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 10 22 32
+   :widths: 26 42 32
 
-   * - Ports
+   * - File
+     - Content
+     - Loading check on 67ae0ea
+   * - ``kyanite_sue.gds``
+     - The routed layout with the cells' and SRAMs' layouts
+     - Read as the reference of the abstract check
+   * - ``kyanite_sue.lef``
+     - Abstract: outline, pins, obstructions on li1 to met4, supply pins on
+       met5
+     - Outline, pins and cover of every drawn shape pass; keep-out and
+       reserved tracks fail (see below)
+   * - ``kyanite_sue_CORNER.lib``
+     - Timing model of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, func mode
+     - Fails: see `Timing models`_
+   * - ``kyanite_sue_CORNER.spef``
+     - Parasitics of the same corners (max, nominal and min rules)
+     - Read by the layout timing, which gives the sign-off figures exactly
+   * - ``kyanite_sue_func.sdc``, ``kyanite_sue_shift.sdc``
+     - Constraints of each mode, written flat for the final netlist
+     - Read with the netlist and SPEF, and at the boundary of the model
+   * - ``kyanite_sue.v``
+     - Final netlist with scan chains and lockup latches
+     - Proved equal to the RTL in func mode
+   * - ``kyanite_sue_manufacturability.rpt``
+     - Every exception to the three manufacturability rules
+     - 1,399 exceptions (377 clock trunk, 0 padding, 1,022 reserved track)
+
+Outline and placement
+---------------------
+
+The outline is the full rectangle of 2,399.36 x 1,501.44 um, with the origin at
+the south-west corner. Place the block in R0 or MX, so that its met4 stays
+vertical under your horizontal met5. Put its origin on your met4 track grid
+(x = 0.46 + 0.92 k um) and on your row grid, so that the reserved tracks below
+are tracks of yours. In MY or R180 the reserved tracks move to index 0 mod 4 of
+the grid (x = 0.46 + 3.68 m um from the block's new west edge).
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the block's north-east corner, 719.90 x 375.36 um, from
+(1,679.46, 1,126.08) to (2,399.36, 1,501.44). That is 0.30 of the width and 0.25
+of the height, each rounded up to whole sites (0.46 um) and rows (2.72 um). It
+protects the PLL's jitter from the block's switching. The block places no
+cells, rows, fill, power straps or pins there, and its abstract shows no
+obstruction there on any layer, so that you can place the PLL and route its
+nets into the corner from the north and east. The LEF outline cannot be
+notched, so your placer sees the PLL overlap the block's outline. Place the
+PLL as a fixed instance and let the overlap stand there.
+
+On 67ae0ea the keep-out is not clean. 21 nets of the unclosed route run met4
+wires up to 70 um into it from the south (410 um2 of metal). The abstract
+shows each of these wires as an obstruction, so your router will not short to
+them, but the keep-out check fails until the route closes.
+
+Reserved met4 tracks
+~~~~~~~~~~~~~~~~~~~~
+
+Every fourth met4 track is left free for your nets across the block. The met4
+tracks lie at x = 0.46 + 0.92 k um from the block's west edge, and the
+reserved ones are those with k mod 4 = 3, at x = 3.22 + 3.68 m um, 652 tracks
+in all. Outside the macro outlines the abstract leaves a strip of 0.90 um
+free around each of them, which holds a wire of the minimum met4 width
+(0.30 um) centred on the track with its 0.30 um spacing on both sides. Inside
+a macro outline the macro's own met4 may cross the track, so a net of yours on
+a reserved track must not pass over a macro. The macro outlines are the
+abstract's met4 obstructions of the three macro rows.
+
+On 67ae0ea the strips are not all free. The unclosed route leaves met4 within
+the strips of 233 of the 652 tracks (1,051 pieces over 789 um of track, 490 of
+them on the 0.30 um footprint itself, which the rule script counts as 1,022
+exceptions). The abstract obstructs each piece where it lies, so your router
+sees them. A reserved track is usable wherever the abstract shows no
+obstruction on it.
+
+Pins
+----
+
+Signal pins are on met3 at the west and east edges, 1.00 x 0.30 um, four met3
+tracks (2.72 um) apart. The supply pins are the met5 straps. The tables are
+written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
+
+.. pin-table-begin
+.. Written by checks/pin_table.py from the abstract of the routed database of 67ae0ea.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 8 8 7 20 12 14
+
+   * - Pins
+     - Direction
      - Edge
-     - Clock
-     - Budget left outside
-     - Driver or load assumed
-   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast
-     - west
-     - clk_core
-     - 5.0 ns input delay
-     - sky130_fd_sc_hd__buf_4
-   * - s_axis_tready
-     - west
-     - clk_core
-     - 5.0 ns output delay
-     - 17 fF
-   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast
+     - Layer
+     - Count
+     - Centres along the edge (um)
+     - Pitch (um)
+     - Shape (um)
+   * - m_axis_tdata[63:0]
+     - output
      - east
-     - clk_host
-     - 10.0 ns output delay
-     - 32 fF
+     - met3
+     - 64
+     - 649.06 to 820.42
+     - 2.72
+     - 1.00 x 0.30
+   * - m_axis_tvalid
+     - output
+     - east
+     - met3
+     - 1
+     - 646.34
+     - 
+     - 1.00 x 0.30
+   * - m_axis_tlast
+     - output
+     - east
+     - met3
+     - 1
+     - 643.62
+     - 
+     - 1.00 x 0.30
    * - m_axis_tready
+     - input
      - east
-     - clk_host
-     - 10.0 ns input delay
-     - sky130_fd_sc_hd__buf_4
-   * - scan_in, scan_out
+     - met3
+     - 1
+     - 640.90
+     - 
+     - 1.00 x 0.30
+   * - clk_host
+     - input
+     - east
+     - met3
+     - 1
+     - 638.18
+     - 
+     - 1.00 x 0.30
+   * - rst_host_n
+     - input
+     - east
+     - met3
+     - 1
+     - 635.46
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tdata[31:0]
+     - input
      - west
-     - shift, 40 ns
-     - 16.0 ns each way
-     - buf_4, 32 fF
-   * - rst_core_n, rst_host_n
-     - west, east
-     - none
-     - see `Resets`_
-     - sky130_fd_sc_hd__buf_4
-   * - scan_en, scan_mode
+     - met3
+     - 32
+     - 1197.82 to 1282.14
+     - 2.72
+     - 1.00 x 0.30
+   * - s_axis_tvalid
+     - input
      - west
-     - none
-     - constant in each mode
-     - sky130_fd_sc_hd__buf_4
-   * - clk_core, clk_host
-     - west, east
-     -
-     -
-     - sky130_fd_sc_hd__clkbuf_8
+     - met3
+     - 1
+     - 1195.10
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tlast
+     - input
+     - west
+     - met3
+     - 1
+     - 1192.38
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tready
+     - output
+     - west
+     - met3
+     - 1
+     - 1189.66
+     - 
+     - 1.00 x 0.30
+   * - scan_out[7:0]
+     - output
+     - west
+     - met3
+     - 8
+     - 98.26 to 1097.18
+     - 142.12 to 142.80
+     - 1.00 x 0.30
+   * - scan_in[7:0]
+     - input
+     - west
+     - met3
+     - 8
+     - 95.54 to 1094.46
+     - 142.12 to 142.80
+     - 1.00 x 0.30
+   * - scan_mode
+     - input
+     - west
+     - met3
+     - 1
+     - 756.50
+     - 
+     - 1.00 x 0.30
+   * - rst_core_n
+     - input
+     - west
+     - met3
+     - 1
+     - 753.78
+     - 
+     - 1.00 x 0.30
+   * - clk_core
+     - input
+     - west
+     - met3
+     - 1
+     - 751.06
+     - 
+     - 1.00 x 0.30
+   * - scan_en
+     - input
+     - west
+     - met3
+     - 1
+     - 748.34
+     - 
+     - 1.00 x 0.30
 
-Delays count from the mean clock arrival at the block's registers, so your
-clock tree must deliver each clock to the block's pin with the insertion delay
-of the block's own tree taken into account. The budgets assume a pulse
-processor that launches s_axis from a register within 5.0 ns of its clock edge
-and captures s_axis_tready with at least 5.0 ns of the cycle, and a host DMA
-across the die that has half of each 20 ns cycle in each direction. Every
-output leaves the block from a register. Transitions at the ports must stay
-within 1.0 ns. The specification derives each budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 22 24 24
+
+   * - Supply
+     - Layer
+     - Straps
+     - Centres (um)
+     - Pitch (um)
+     - Extent in x (um)
+   * - VPWR
+     - met5
+     - 54
+     - 32.64 to 1474.24
+     - 27.20
+     - 5.52 to 1677.86; 5.52 to 2393.84
+   * - VGND
+     - met5
+     - 55
+     - 19.04 to 1487.84
+     - 27.20
+     - 5.52 to 1677.86; 5.52 to 2393.84
+
+.. pin-table-end
+
+Power
+-----
+
+The block has one supply, VPWR, and one ground, VGND, at 1.8 V nominal. Its
+supply pins are its met5 straps, 1.6 um wide and horizontal, VPWR and VGND
+alternating 13.6 um apart, so each repeats every 27.2 um. They run from
+x = 5.52 um to the east edge of the core, and the rows under the keep-out stop
+at x = 1,677.86 um. met5 carries nothing else of the block. Join your met5
+grid to the straps where they end at the block's west and east edges, or run
+yours on the same pitch across the block. The SRAMs take their supply from the
+same straps.
+
+The block is signed off for a static IR drop of at most 3% a rail from its met5
+pins, with each SRAM counted at 5 mW. The drop of your grid up to those pins
+adds to the block's own, so the chip's limit for a cell in the block is shared
+between the two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Value
+     - Produced by
+   * - Block power in the workload run
+     - 125.0 mW, of which 80.5 mW in the SRAMs (estimate)
+     - sign-off power, 67ae0ea
+   * - Block IR drop from the met5 pins, worst rail
+     - 0.047% (0.84 mV) of 1.8 V (estimate)
+     - sign-off ir, 67ae0ea
+   * - Block share of the limit, as signed off
+     - 3% a rail
+     - signoff/kyanite_sue.limits.toml
+
+Budget your grid's drop to the block's pins as the chip's limit less the
+block's share. If you hold the block to its measured 0.047% you may give your
+grid nearly all of the chip's limit, but a later block release may use up to
+its 3%.
 
 Clocks
 ------
@@ -91,104 +340,278 @@ Clocks
      - Asynchronous to clk_core. The block makes no assumption on the phase
        or frequency relation.
 
-The block takes no divided or generated clock, and forwards none. Every
-crossing between the two clocks is inside the block.
+The block takes no divided or generated clock and forwards none. Every
+crossing between the two clocks is inside the block. Drive each clock pin from
+a sky130_fd_sc_hd__clkbuf_8 or stronger.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own trees are built. ``make clock-insertion`` measures, on the
+final layout with its extracted wires and the func constraints, the clock
+arrival at every register clock pin from the clock port, each pin taken
+midway between its early and late arrival (5% on-chip variation). The port
+registers are those behind s_axis_tdata, s_axis_tvalid and s_axis_tlast and
+ahead of s_axis_tready on clk_core, and those ahead of the m_axis outputs and
+behind m_axis_tready on clk_host. Clock gates and SRAMs are not counted.
+
+.. clock-table-begin
+.. Figures of make clock-insertion on the routed database of 67ae0ea.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 9 12 20 15
+
+   * - Corner
+     - Clock
+     - Registers
+     - Pins
+     - Mean (ns)
+     - Least to greatest (ns)
+     - Skew (ns)
+   * - ss_100C_1v60
+     - clk_core
+     - every register
+     - 7,161
+     - 5.236
+     - 1.383 to 6.053
+     - 4.670
+   * - ss_100C_1v60
+     - clk_core
+     - s_axis
+     - 37
+     - 5.094
+     - 5.077 to 5.104
+     - 0.027
+   * - ss_100C_1v60
+     - clk_host
+     - every register
+     - 150
+     - 0.974
+     - 0.879 to 4.948
+     - 4.069
+   * - ss_100C_1v60
+     - clk_host
+     - m_axis
+     - 99
+     - 0.933
+     - 0.912 to 1.001
+     - 0.089
+   * - ff_n40C_1v95
+     - clk_core
+     - every register
+     - 7,161
+     - 1.859
+     - 0.533 to 2.154
+     - 1.620
+   * - ff_n40C_1v95
+     - clk_core
+     - s_axis
+     - 37
+     - 1.815
+     - 1.809 to 1.819
+     - 0.009
+   * - ff_n40C_1v95
+     - clk_host
+     - every register
+     - 150
+     - 0.380
+     - 0.339 to 1.765
+     - 1.426
+   * - ff_n40C_1v95
+     - clk_host
+     - m_axis
+     - 99
+     - 0.366
+     - 0.351 to 0.388
+     - 0.038
+
+The port registers of each interface lie within 0.09 ns of each other, so
+their mean is the insertion delay that the port budgets count from. Over every
+register the spread is several nanoseconds, and the registers at its ends
+were not identified in this run. The sign-off measures the same clk_core mean
+(5.236 ns at ss) and 0.945 ns for clk_host. The 0.03 ns between its clk_host
+mean and this one was not traced.
+.. clock-table-end
+
+Port budgets, drivers and loads
+-------------------------------
+
+Port delays count from the mean clock arrival at the block's registers, which
+is the insertion delay above. Balance your tree so that each clock reaches the
+block's pin earlier than your own registers by that insertion delay, or take
+it into your budgets. Every output leaves the block from a register, and every
+input is taken into a register without logic shared between ports.
+Transitions at the ports must stay within 1.0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 12 16 20 17
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget outside
+     - Driver or load assumed
+     - Layout slack, ss and ff (ns)
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast
+     - west
+     - clk_core
+     - 5.0 ns input delay
+     - sky130_fd_sc_hd__buf_4
+     - setup 3.444, hold 0.084
+   * - s_axis_tready
+     - west
+     - clk_core
+     - 5.0 ns output delay
+     - 17 fF
+     - setup 5.151, hold 0.499
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast
+     - east
+     - clk_host
+     - 10.0 ns output delay
+     - 32 fF
+     - setup 7.166, hold 0.245
+   * - m_axis_tready
+     - east
+     - clk_host
+     - 10.0 ns input delay
+     - sky130_fd_sc_hd__buf_4
+     - setup 5.568, hold 0.298
+   * - scan_in, scan_out
+     - west
+     - clk_core in shift
+     - 16.0 ns each way
+     - buf_4, 32 fF
+     - shift: setup 20.122, hold 0.081
+   * - rst_core_n, rst_host_n
+     - west, east
+     - none
+     - 12.5 ns to every flop they clear
+     - sky130_fd_sc_hd__buf_4
+     - 4.602
+   * - scan_en, scan_mode
+     - west
+     - none
+     - constant in each mode
+     - sky130_fd_sc_hd__buf_4
+     -
+   * - clk_core, clk_host
+     - west, east
+     -
+     -
+     - sky130_fd_sc_hd__clkbuf_8
+     -
+
+The setup slack is the worst at ss_100C_1v60 and the hold slack the worst at
+ff_n40C_1v95, both in func unless named, from ``make views-check`` on the
+layout with the hand-off SPEF and SDC. The budgets assume a pulse processor
+that launches s_axis from a register within 5.0 ns of its clock edge and
+captures s_axis_tready with at least 5.0 ns of the cycle, and a host DMA
+across the die that has half of each 20 ns cycle in each direction. The
+specification derives each budget.
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty view of each corner is a timing model of the block in func mode.
+Its timing of the whole block agrees with the sign-off: the layout timing of
+``make views-check`` reproduces the sign-off's worst setup slack (+0.1135 ns
+at ss) and worst hold slack (+0.0206 ns at ff) in both modes. The model
+itself does not yet reproduce the port timing, and you should not close the
+chip's boundary paths on it alone:
+
+- The model carries no on-chip variation. The model writer leaves out the
+  5% derates, so every port group's slack on the model is 0.08 to 0.53 ns
+  better than on the layout at ss, and the reset ports' 1.0 ns better.
+- Without the derates on either side, the inputs agree within 0.035 ns, but
+  the outputs' clock-to-output arcs are 0.06 to 0.30 ns longer than the
+  layout's paths (scan_out the most), pessimistic for setup and optimistic for
+  hold.
+
+Until the models are corrected, time the boundary flat. Read the final netlist
+with the SPEF of the corner and the SDC of the mode, which name the block's
+registers as the reference of every port budget. In a top of your own, take
+from the SDC only what names ports, and add the layout's clock arrival at the
+named reference register to each port delay (late for max, early for min), as
+``checks/timing_model.tcl`` does.
 
 Resets
 ------
 
 Drive rst_core_n and rst_host_n from any source. The block synchronizes each
-one into its own domain. A reset of one domain alone keeps the configuration
-and the results already in the result FIFO, as the interface document
-describes. Hold both resets low together at power-up, for at least one clk_host
-period, because only both together clear the result FIFO's packet counters.
-In shift, hold both reset ports high.
-
-Keep-out and reserved tracks
-----------------------------
-
-The PLL's keep-out is the block's north-east corner, 0.30 of the width and
-0.25 of the height, each rounded up to whole sites and rows. The block puts
-nothing in it on any layer, so you can route the PLL's nets into it from the
-north and east. The block's outline is still the full rectangle.
-
-Every fourth met4 track is left free for your nets across the block. The met4
-tracks lie at x = 0.46 + 0.92 k um from the block's west edge, and the tracks
-with k mod 4 = 3 (x = 3.22 + 3.68 m um) carry no block metal outside the macro
-outlines. Place the block with its origin on your met4 track grid, so that
-these are tracks of yours. Inside a macro outline the macro's own met4 may
-cross them, so a net of yours on a reserved track must not pass over a macro. The macro outlines
-are in the abstract LEF. A reserved track is free for a wire of the minimum
-met4 width (0.30 um) centred on it.
-
-Signals of the block use met1 to met4 only. met5 is yours, apart from the
-block's own horizontal supply straps.
-
-Power
------
-
-The block has one supply, VPWR, and one ground, VGND, at 1.8 V nominal. Its
-supply pins are its met5 straps, 1.6 um wide and horizontal. VPWR and VGND
-alternate 13.6 um apart, so each repeats every 27.2 um, over the whole block
-except the keep-out. met5 is the top metal, so join your met5 grid to the
-straps where they end at the block's west and east edges, or run yours on the
-same pitch across the block. The SRAMs take their supply from the same
-straps.
-
-The block's static IR drop is at most 3% of the supply, measured from its met5
-pins with each SRAM counted at 5 mW. The drop of your grid up to those pins
-adds to it, so the chip's limit for a cell in the block is shared between the
-two levels. Budget your grid's drop at the block's pins so that the sum stays
-within the chip's limit.
+one into its own domain with two flops, so a reset of one domain alone
+asserts and releases on that domain's clock edges. The interface document
+gives the full rules and the timing of each reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 78
 
-   * - Figure
-     - Value
-     - Produced by
-   * - Block power in the workload run
-     - not yet measured
-     - sign-off on the first routed database
-   * - Block IR drop, VPWR and VGND
-     - not yet measured
-     - sign-off on the first routed database
+   * - Reset
+     - Effect
+   * - rst_core_n alone
+     - The core domain returns to its reset state. Queued events, the event in
+       progress and the result being written are lost. The spectra, the
+       factors, the gain and noise registers and every published result are
+       kept, and the host side goes on sending. s_axis_tready is low from the
+       second clk_core edge after the port falls until the third edge after it
+       rises, and the first word is taken at the fourth. A configuration
+       packet that the reset interrupts must be sent again.
+   * - rst_host_n alone
+     - m_axis_tvalid is low while the host side is in reset. Results in the
+       FIFO are kept, and the result being sent is sent again from its first
+       beat. The core side goes on and stalls only when the FIFO is full. The
+       first beat can be taken at the eighth clk_host edge after the port
+       rises.
+   * - Both together
+     - Both domains are reset at once, without a clock edge, and the result
+       FIFO is emptied. SRAM contents and the gain and noise registers are
+       kept. Hold both ports low together for at least one clk_host period
+       (20 ns), and do so at power-up, because only both together clear the
+       FIFO's packet counters.
 
-Hand-off views
---------------
+No port takes a transfer while the logic behind it is in reset. Inside the
+block each reset port reaches every flop that it clears within 12.5 ns, which
+is the only timing that the block asks of the reset ports.
 
-The block is handed to the chip as the views below, each built by make from
-the routed database into build/, outside the repository. The flow reaches
-detailed placement today, so no view is built yet, and the Makefile has no
-target for them yet.
+Test
+----
+
+Every flip-flop of the block is a scan flop. The block has 8 scan chains of
+910 or 911 flops (7,285 in all), from scan_in[i] to scan_out[i], each starting
+and ending on a clk_core flop, with 6 lockup latches where chains 1, 3 and 4
+change clock. The clock gates open in shift. With scan_mode high each
+internal reset follows its reset port, so the tester controls it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 14 14 14 58
 
-   * - View
-     - Content
-     - Status
-   * - GDS
-     - The routed layout with the SRAM layouts merged in
-     - not built yet
-   * - Abstract LEF
-     - Outline, pins, obstructions on met1 to met4 with the reserved tracks
-       and the keep-out open, met5 supply straps as pins
-     - not built yet
-   * - Liberty
-     - One timing view per corner (ss_100C_1v60, tt_025C_1v80,
-       ff_n40C_1v95), each written in a session with that corner alone and
-       from constraints without the driving cells
-     - not built yet
-   * - Netlist
-     - The final Verilog netlist with scan chains and lockup latches
-     - not built yet; the placed netlist is build/flow/7_place.v
-   * - SPEF
-     - Parasitics of the routed block per corner
-     - not built yet
-   * - SDC
-     - One file per mode: func (constraints/func.sdc, block.sdc and
-       crossings.sdc) and shift (constraints/shift.sdc and block.sdc)
-     - in the repository, constraints/
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks and resets
+   * - func
+     - 0
+     - 0
+     - clk_core 12.5 ns, clk_host 20 ns
+   * - shift
+     - 1
+     - 1
+     - Both clocks 40 ns from the tester, in phase. Both reset ports held high.
+
+The scan ports have 16 ns each way in shift for your pads and wires. The
+Liberty views hold func mode only, so time shift on the netlist with the
+shift SDC.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only, which serves every corner with a
+10% derate. These figures rest on it and are estimates: the power and IR drop
+above (each SRAM counted at 5 mW for IR), every timing figure of a path that
+starts or ends at an SRAM, which includes the block's worst setup slack, and
+the SRAM clock pins' share of the tree's load. The port paths themselves
+start and end at registers and the ports, so the port slacks above do not
+rest on the SRAM views.
