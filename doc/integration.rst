@@ -524,10 +524,10 @@ chip's boundary paths on it alone:
 - The model carries no on-chip variation. The model writer leaves out the
   5% derates, so every port group's slack on the model is 0.08 to 0.53 ns
   better than on the layout at ss, and the reset ports' 1.0 ns better.
-- Without the derates on either side, the inputs agree within 0.035 ns, but
-  the outputs' clock-to-output arcs are 0.06 to 0.30 ns longer than the
-  layout's paths (scan_out the most), pessimistic for setup and optimistic for
-  hold.
+- Without the derates on either side, the s_axis and scan inputs agree
+  within 0.035 ns, but m_axis_tready is 0.10 ns off at ss and the outputs'
+  clock-to-output arcs are 0.06 to 0.30 ns longer than the layout's paths
+  (scan_out the most), pessimistic for setup and optimistic for hold.
 
 Until the models are corrected, time the boundary flat. Read the final netlist
 with the SPEF of the corner and the SDC of the mode, which name the block's
