@@ -252,6 +252,7 @@ ROUTED_DB := $(FINAL).odb
 ROUTED_SPEF_SLOW := $(HANDOFF)/$(TOP)_ss_100C_1v60.spef
 ROUTED_SPEF_FAST := $(HANDOFF)/$(TOP)_ff_n40C_1v95.spef
 -include checks/checks.mk
+include handoff.mk
 -include tb/unit/unit.mk
 include census.mk
 
