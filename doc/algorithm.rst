@@ -24,7 +24,9 @@ An event passes through these steps:
    the orthonormal basis of the unweighted design matrix, and M = L^-1 is the
    inverse of the Cholesky factor of A'A. Both are precomputed and stored in
    the factor banks. The dye part of L, M and Q is the same for every
-   candidate, because the AF column is the last one.
+   candidate, because the AF column is the last one. Each candidate column
+   also has an 8-bit low part, and a second sum over the low parts is added
+   to the candidate's s at a weight of 2^-8.
 3. Candidate. The candidate with the largest magnitude of s(16 + c) is chosen, which is
    the one with the largest z(16)^2 and so the smallest unweighted residual.
    A tie goes to the lower index. The comparison uses the exact 40-bit sums.
@@ -74,6 +76,10 @@ products, so the order of the terms never changes a result.
      - 16
      - signed, 15 fraction bits
      - Basis value, -32,767 to 32,767
+   * - Q_low(d, c)
+     - 8
+     - signed, 23 fraction bits
+     - Low part of a candidate basis value, -128 to 127
    * - M(i, m)
      - 18
      - signed, F_M fraction bits
@@ -82,6 +88,10 @@ products, so the order of the terms never changes a result.
      - 40
      - signed integer
      - Forward sum, at most 48 x 2^16 x 2^15 = 2^36.6
+   * - s_low(c)
+     - 40
+     - signed integer
+     - Low sum of a candidate, at most 48 x 2^16 x 2^7 = 2^28.6
    * - z(i)
      - 18
      - signed, -2 fraction bits
@@ -151,6 +161,22 @@ shifted left, exactly. The forward sum of column i is
 s(i) = sum over d of y(d) Q(d, i), with Q taken from the low or high half of
 a basis word as a signed 16-bit value. z(i) = round(s(i) x 2^-17) for the 16
 dyes and for the chosen candidate, saturated to 18 bits.
+
+The 16-bit rounding of the candidate basis decides between two candidates
+whose residuals differ by about 1%, so each candidate value carries a low
+part
+
+Q_low(d, c) = clamp(round((q(d, c) x 2^15 - Q(d, 16 + c)) x 2^8), -128, 127)
+
+where q is the exact basis value. The candidate sums used from the candidate
+step on are
+
+s(16 + c) = sum over d of y(d) Q(d, 16 + c) + round(s_low(c) x 2^-8),
+s_low(c) = sum over d of y(d) Q_low(d, c)
+
+The low parts bring the basis error of the comparison down by a factor of
+256. They are 8 bits wide, not 16, because the factor banks have 116 free
+words, and 16-bit parts would need 192.
 
 The basis avoids the cancellation that M b with b = A'y rounded to 18 bits
 would suffer. Because the columns of Q are orthonormal, each product is
@@ -276,6 +302,9 @@ bound on every term.
    * - Forward sum s(i)
      - 48 x 65,535 x 32,767
      - 1.03e11
+   * - Low sum s_low(c)
+     - 48 x 65,535 x 128
+     - 4.03e8
    * - Initial solution
      - 17 x 2^17 x 2^17
      - 2.92e11
@@ -327,6 +356,12 @@ factor_words() produces every word from the spectra.
    * - 0, 1
      - 288 to 368
      - Working copy of the weighted factor, written by the engine
+   * - 0, 1
+     - 369 to 383, 435 to 447, 496 to 510
+     - Low words of detectors 0 to 42, word 0 in bank 0 and word 1 in bank
+       1, both at address A(d) = 369 + d for d below 15, 420 + d for d below
+       28, and 468 + d above. Low word k holds Q_low(d, 4k + j) in bits
+       [8j + 7:8j].
    * - 0, 1, 2
      - 384 to 434
      - Inverse factor M(r, c) of the dyes, c <= r <= 15, in bank
@@ -343,6 +378,9 @@ factor_words() produces every word from the spectra.
      - 0 to 383
      - Copy of the dye words (8d + k), written by the engine together with
        every dye configuration word
+   * - 2
+     - 496 to 505
+     - Low words of detectors 43 to 47, word k at address 453 + 5k + d
 
 An inverse factor word holds its entry in bits [17:0], sign extended to 32
 bits. The layout puts the entries that one cycle needs into different banks:
@@ -352,7 +390,7 @@ every entry fits 18 bits.
 
 The sequencer drops factor configuration words aimed at u_fac2 addresses 0 to
 383, because the dye copy lives there. A factor word written to addresses 288
-to 383 of u_fac0 or u_fac1 is harmless, because the engine writes those
+to 368 of u_fac0 or u_fac1 is harmless, because the engine writes those
 addresses before it reads them. The copy of the dye words lets the lanes read
 six spectra words a cycle in the normal-matrix phase.
 
@@ -423,7 +461,8 @@ phase reads.
      - u_evb port 1, u_fac0 port 1
    * - projection
      - u_fac0 port 0
-     - u_fac0 port 1, both ports of u_fac1
+     - u_fac0 port 1, both ports of u_fac1, both ports of u_fac2 for the low
+       words of detectors 43 to 47
      - u_evb port 1
    * - initial
      - u_fac0 port 0
@@ -449,8 +488,8 @@ phase reads.
 The normal matrix takes more than half of an event and reads six spectra
 words a cycle, so it needs all six ports of the three banks that hold the
 dye words. Only the spectra banks among them face the lane band. u_fac0 could
-take the dye copy in place of u_fac2 (u_fac0 uses 469 of its words and u_fac2
-483), but the basis words and the scratch copies would then move to the south
+take the dye copy in place of u_fac2 (u_fac0 uses all 512 of its words and
+u_fac2 493), but the basis words and the scratch copies would then move to the south
 row, and the projection, the Cholesky and the back substitution would read
 their factor words from the south row alone. One more word would also cross
 the centre row, because slot 4 of the operand bus, which now takes u_fac2
@@ -558,10 +597,11 @@ model's cycles_per_event() returns phase by phase.
      - 52
      - Read word 0 and 48 areas, find q
    * - projection
+     - 294
      - 198
-     - 150
-     - 150
-     - Forward sums of 24 basis columns, up to 8 a block
+     - 198
+     - Low sums of the 8 candidates (one block, two with six lanes), then
+       forward sums of 24 basis columns, up to 8 a block
    * - candidate
      - 8
      - 10
@@ -603,12 +643,12 @@ model's cycles_per_event() returns phase by phase.
      - 20
      - 20 result words to the formatter
    * - total
-     - 5,865
-     - 4,128
-     - 4,101
+     - 5,961
+     - 4,176
+     - 4,149
      -
 
-With eight lanes an event takes 4,128 cycles, 17% below the required 5,000
+With eight lanes an event takes 4,176 cycles, 16% below the required 5,000
 and within the 4,500 that the schedule aims for. The sequencer decides each
 read one cycle before its SRAM port registers present it, and it ran the
 event of the pivot latency testbench in 4,146 cycles, from the start of the
@@ -619,13 +659,18 @@ the formatter takes one word a cycle.
 Phases
 ~~~~~~
 
-- projection. The lanes take y(d) as common[0] and the basis half as b. A
-  block reads four basis words a cycle from both ports of u_fac0 and u_fac1,
+- projection. The lanes take y(d) as common[0] and the basis half as b. The
+  low block comes first. Lane l takes byte l mod 4 of low word l >> 2, which
+  it reads through port 0 of u_fac0 (word 0) or u_fac1 (word 1) at A(d), or
+  for detectors 43 to 47 through port 0 or 1 of u_fac2. With six lanes two
+  blocks of four lanes read word 0 and word 1. Each basis block then reads
+  four basis words a cycle from both ports of u_fac0 and u_fac1,
   with words 4g and 4g + 1 in u_fac0 and 4g + 2 and 4g + 3 in u_fac1, and y
   from u_evb port 1.
 - candidate. Each block's sums are captured and drained one a cycle. The
-  drain rounds the dye sums to z and writes them to u_wkl, and compares the
-  candidate sums.
+  drain keeps the low sums, rounded by 2^-8, in eight registers of its own,
+  so they use no write port. It rounds the dye sums to z and writes them to
+  u_wkl, and adds the low sum to each candidate sum before the comparison.
 - initial. Round r gives lanes 0 to 5 the columns 6r to 6r + 5. A round
   lasts at least six terms, the time its results take to drain, so the last
   round starts at row 11 with its lanes idle until their first term. Lane l reads

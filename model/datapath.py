@@ -2,8 +2,8 @@
 
 from memory_map import (AF_COLUMN, CANDIDATES, COLUMNS, DETECTORS, DYES,
                         FACTOR_HEADER, Y_COLUMN, basis_word,
-                        inverse_af_entry, inverse_dye_entry)
-from factor import entry_value, half_value
+                        inverse_af_entry, inverse_dye_entry, low_word)
+from factor import LOW_BITS, byte_value, entry_value, half_value
 from orientation import PARTNERS
 from recip import recip
 
@@ -102,8 +102,28 @@ def projection(factor_words, y):
     return sums
 
 
+def low_projection(factor_words, y):
+    """Sums of y times the low parts of the 8 candidate basis columns."""
+    sums = []
+    for candidate in range(CANDIDATES):
+        terms = []
+        for d in range(DETECTORS):
+            bank, address = low_word(d, candidate >> 2)
+            terms.append((y[d], byte_value(factor_words[512 * bank + address], candidate & 3)))
+        sums.append(accumulate(terms))
+    return sums
+
+
+def combine(sums, low_sums):
+    """Add each candidate's low sum, rounded by 2^-8, to its basis sum."""
+    combined = list(sums[:DYES])
+    for candidate in range(CANDIDATES):
+        combined.append(check_acc(sums[DYES + candidate] + rshift_round(low_sums[candidate], LOW_BITS)))
+    return combined
+
+
 def unweighted_fit(factor_words, sums, status):
-    """Return (candidate, x0, z) from the basis sums and inverse factors."""
+    """Return (candidate, x0, z) from the combined sums and inverse factors."""
     scale = factor_words[FACTOR_HEADER] & 31
 
     def dye_entry(row, column):
@@ -290,7 +310,7 @@ def fit(spectra, factor_words, gain, noise, areas):
     """Run the whole algorithm on one event; returns a dict of results."""
     status = Status()
     q, y = event_scale(areas)
-    sums = projection(factor_words, y)
+    sums = combine(projection(factor_words, y), low_projection(factor_words, y))
     candidate, x, z = unweighted_fit(factor_words, sums, status)
     initial = list(x)
     for _ in range(2):

@@ -3,10 +3,13 @@
 import numpy as np
 
 from memory_map import (CANDIDATES, DETECTORS, DYES, FACTOR_HEADER,
-                        basis_word, inverse_af_entry, inverse_dye_entry)
+                        basis_word, inverse_af_entry, inverse_dye_entry,
+                        low_word)
 
 ENTRY_MAX = (1 << 17) - 1
 BASIS_MAX = (1 << 15) - 1
+LOW_BITS = 8
+LOW_MAX = (1 << (LOW_BITS - 1)) - 1
 SCALE_MAX = 31
 
 
@@ -52,6 +55,13 @@ def basis_value(value):
     return max(-BASIS_MAX, min(BASIS_MAX, int(round(value * 32768.0)))) & 0xFFFF
 
 
+def low_value(value):
+    """Signed 8-bit remainder of a candidate basis entry below its Q0.15 word, in units of 2^-23."""
+    high = half_value(basis_value(value), False)
+    remainder = int(round((value * 32768.0 - high) * (1 << LOW_BITS)))
+    return max(-LOW_MAX - 1, min(LOW_MAX, remainder)) & 0xFF
+
+
 def factor_words(spectra):
     """Return the 1,536 factor words (bank a[10:9], address a[8:0])."""
     dye_block, rows, dye_basis, last_columns = unweighted_factors(spectra)
@@ -81,6 +91,15 @@ def factor_words(spectra):
                 high = last_columns[2 * (word - 8) + 1][d]
             bank, address = basis_word(d, word)
             words[512 * bank + address] = basis_value(low) | (basis_value(high) << 16)
+
+    # Store the low parts of the candidate basis, four candidates a word, candidate 4k + j in byte j
+    for d in range(DETECTORS):
+        for word in range(CANDIDATES // 4):
+            bank, address = low_word(d, word)
+            packed = 0
+            for byte in range(4):
+                packed |= low_value(last_columns[4 * word + byte][d]) << (8 * byte)
+            words[512 * bank + address] = packed
     words[FACTOR_HEADER] = scale
     return words
 
@@ -89,6 +108,12 @@ def entry_value(word):
     """Signed 18-bit entry of a factor word."""
     value = word & 0x3FFFF
     return value - (1 << 18) if value & 0x20000 else value
+
+
+def byte_value(word, byte):
+    """Signed 8-bit byte of a low word."""
+    value = (word >> (8 * byte)) & 0xFF
+    return value - (1 << 8) if value & 0x80 else value
 
 
 def half_value(word, upper):

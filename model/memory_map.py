@@ -17,6 +17,11 @@ FACTOR_AF_INVERSE = 448
 FACTOR_HEADER = 511
 DYE_COPY_END = 384
 
+# Low parts of the candidate basis: detectors 0 to 42 in u_fac0 and u_fac1, 43 to 47 in u_fac2
+LOW_SPLIT = 43
+LOW_THIRD_BASE = 453
+LOW_THIRD_OFFSET = 5
+
 # Working banks
 WEIGHT_BASE = 176
 SOLUTION_BASE = 176
@@ -42,6 +47,26 @@ def basis_word(detector, word):
     group = word >> 2
     within = word & 3
     return within >> 1, 6 * detector + 2 * group + (within & 1)
+
+
+def low_address(detector):
+    """u_fac0 and u_fac1 address of a detector's low words, detectors 0 to 42.
+
+    The words fill the three free runs of both banks: 369 to 383, 435 to
+    447 and 496 to 510.
+    """
+    if detector < 15:
+        return 369 + detector
+    if detector < 28:
+        return 420 + detector
+    return 468 + detector
+
+
+def low_word(detector, word):
+    """(bank, address) of low word 0 (candidates 0 to 3) or 1 (4 to 7) of a detector."""
+    if detector < LOW_SPLIT:
+        return word, low_address(detector)
+    return 2, LOW_THIRD_BASE + LOW_THIRD_OFFSET * word + detector
 
 
 def row_base(row):

@@ -13,6 +13,7 @@ SQUARE_WAIT = 4
 COLUMNS = 17
 ROWS = 18
 BASIS_COLUMNS = 24
+CANDIDATES = 8
 
 
 def ceil_div(a, b):
@@ -29,9 +30,23 @@ def forward_lanes(lanes):
     return min(lanes, 8)
 
 
+def low_lanes(lanes):
+    """Candidates a low block: four low parts a word, one or two words a cycle."""
+    return 4 * (forward_lanes(lanes) // 4)
+
+
+def low_blocks(lanes):
+    """Blocks over the low parts of the candidate basis, ahead of the basis blocks.
+
+    Their sums stay in the drain and write no working bank word, so they
+    take no write-port cycle.
+    """
+    return ceil_div(CANDIDATES, low_lanes(lanes))
+
+
 def projection_cycles(lanes):
-    """Forward-sum blocks, back to back, until the last capture."""
-    count = ceil_div(BASIS_COLUMNS, forward_lanes(lanes))
+    """Low and basis blocks, back to back, until the last capture."""
+    count = low_blocks(lanes) + ceil_div(BASIS_COLUMNS, forward_lanes(lanes))
     return READ_LATENCY + DETECTORS * count + LANE_LATENCY
 
 
