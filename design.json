@@ -78,6 +78,7 @@
       "+test=config_reset +seed=7",
       "+test=limits +seed=8",
       "+test=candidates +seed=9",
+      "+test=close_pair +seed=10",
       "+test=range +seed=11"
     ]
   },

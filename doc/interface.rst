@@ -315,7 +315,43 @@ signature is normally near 65535.
 
 The factors are derived from the spectra. The reference model computes them
 (factor_words), and its config_packets function gives the complete set of
-packets that loads one configuration.
+packets that loads one configuration. Its factor download is five packets,
+which together carry every factor word that the engine reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 64
+
+   * - Start
+     - N
+     - Bank
+     - Words
+   * - 0
+     - 288
+     - u_fac0
+     - Basis words (bank addresses 0 to 287)
+   * - 369
+     - 143
+     - u_fac0
+     - Low words of detectors 0 to 42 (addresses 369 to 383, 435 to 447 and
+       496 to 510), inverse factor (384 to 495), header (511)
+   * - 512
+     - 288
+     - u_fac1
+     - Basis words (0 to 287)
+   * - 881
+     - 143
+     - u_fac1
+     - Low words of detectors 0 to 42 and the inverse factor, as in u_fac0
+   * - 1408
+     - 128
+     - u_fac2
+     - Inverse factor (384 to 495), low words of detectors 43 to 47 (496 to
+       505)
+
+The unused words inside these ranges are written with 0. An event that is
+processed after a factor download without the low words selects its
+candidate from whatever those addresses hold.
 
 Applying a configuration packet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,8 +21,8 @@ TARGET_FACTOR = 2
 TARGET_GAIN = 3
 TARGET_NOISE = 4
 
-# Factor word ranges that configuration loads
-FACTOR_RANGES = ((0, 288), (384, 128), (512, 288), (896, 112), (1408, 112))
+# Factor word ranges that configuration loads, the low words of the candidate basis included
+FACTOR_RANGES = ((0, 288), (369, 143), (512, 288), (881, 143), (1408, 128))
 
 
 @dataclass

@@ -76,6 +76,7 @@ module kyanite_sue #(
   logic [1:0]                a_mode;
   logic [LANES-1:0][4:0]     select_b;
   logic                      signed_halves;
+  logic                      byte_mode;
   logic                      delay_b;
   logic [LANES-1:0]          lane_en;
   logic                      lane_neg;
@@ -336,6 +337,7 @@ module kyanite_sue #(
     .a_mode           (a_mode),
     .select_b         (select_b),
     .signed_halves    (signed_halves),
+    .byte_mode        (byte_mode),
     .delay_b          (delay_b),
     .lane_en          (lane_en),
     .lane_neg         (lane_neg),
@@ -394,6 +396,7 @@ module kyanite_sue #(
     .a_mode        (a_mode),
     .select_b      (select_b),
     .signed_halves (signed_halves),
+    .byte_mode     (byte_mode),
     .delay_b       (delay_b),
     .en            (lane_en),
     .neg           (lane_neg),

@@ -16,6 +16,7 @@ module lane_drain (
   output logic [17:0]            fitted,
 
   input  logic                   clear,
+  input  logic                   keep_low,
   input  logic                   compare,
   input  logic [5:0]             target,
   output logic [2:0]             candidate,
@@ -86,14 +87,37 @@ module lane_drain (
     end
   end
 
-  // Keep the candidate with the largest magnitude of its last basis sum, the lower index on a tie
+  // Keep the low sums of the candidates (targets 24 to 31), rounded by 2^-8. A rounded low sum stays below 2^21.
+  logic [7:0][21:0] low_sum;
+  logic [39:0]      low_rounded;
+  logic             low_clock;
+
+  assign low_rounded = 40'($signed(drain_value + 40'd128) >>> 8);
+
+  clock_gate u_low_gate (
+    .clk(clk),
+    .en(keep_low),
+    .test_en(test_en),
+    .gclk(low_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
+    if (keep_low) low_sum[target[2:0]] <= low_rounded[21:0];
+  end
+
+  // Add its low sum to a candidate's basis sum
+  logic [39:0] combined;
+
+  assign combined = drain_value + {{18{low_sum[target[2:0]][21]}}, low_sum[target[2:0]]};
+
+  // Keep the candidate with the largest magnitude of its combined sum, the lower index on a tie
   logic [39:0] best_magnitude;
   logic [23:0] best_high;
   logic [39:0] magnitude;
   logic        better;
   logic        best_clock;
 
-  assign magnitude = drain_value[39] ? -drain_value : drain_value;
+  assign magnitude = combined[39] ? -combined : combined;
   assign better = compare && target >= 6'd16 && target < 6'd24 && (magnitude > best_magnitude || target == 6'd16);
 
   clock_gate u_best_gate (
@@ -106,7 +130,7 @@ module lane_drain (
   always_ff @(posedge best_clock) begin
     if (better) begin
       best_magnitude <= magnitude;
-      best_high <= drain_value[39:16];
+      best_high <= combined[39:16];
       candidate <= 3'(target - 6'd16);
     end else begin
       best_magnitude <= '0;

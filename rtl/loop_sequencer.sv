@@ -39,6 +39,7 @@ module loop_sequencer #(
   output logic [1:0]                a_mode,
   output logic [LANES-1:0][4:0]     select_b,
   output logic                      signed_halves,
+  output logic                      byte_mode,
   output logic                      delay_b,
   output logic [LANES-1:0]          lane_en,
   output logic                      lane_neg,
@@ -108,6 +109,10 @@ module loop_sequencer #(
   // Phase sizes
   localparam int FORWARD_LANES = (LANES < 8) ? LANES : 8;
   localparam int FORWARD_BLOCKS = (24 + FORWARD_LANES - 1) / FORWARD_LANES;
+  localparam int LOW_LANES = 4 * (FORWARD_LANES / 4);
+  localparam int LOW_BLOCKS = (8 + LOW_LANES - 1) / LOW_LANES;
+  localparam logic [5:0] LOW_TARGET = 6'd24;
+  localparam logic [5:0] LOW_THIRD = 6'd43;
   localparam int PAIRS = (LANES / 2 < 6) ? LANES / 2 : 6;
   localparam int FIT_ROUND = 8 + (PAIRS + 1) / 2;
   localparam int FIT_ROUNDS = (48 + PAIRS - 1) / PAIRS;
@@ -275,6 +280,13 @@ module loop_sequencer #(
       5'd15: return 7'd8;
       default: return 7'd3;
     endcase
+  endfunction
+
+  // u_fac0 and u_fac1 address of the low words of detectors 0 to 42, in the three free runs of both banks
+  function automatic logic [8:0] low_address(input logic [5:0] detector);
+    if (detector < 6'd15) return 9'd369 + 9'(detector);
+    if (detector < 6'd28) return 9'd420 + 9'(detector);
+    return 9'd468 + 9'(detector);
   endfunction
 
   // First word of an event buffer slot, 49 words a slot
@@ -598,8 +610,33 @@ module loop_sequencer #(
       end
 
       PROJECTION: begin
+        // Read y and the low words of one detector a cycle: word 0 for candidates 0 to 3, word 1 for 4 to 7
+        if (!decisions_done && lane_base >= LOW_TARGET) begin
+          next_evb_cs = 1'b1;
+          next_evb_addr = slot_base + 9'd1 + 9'(index_count);
+          for (int k = 0; k < 2; k++) begin
+            if (lane_base + 6'(LOW_LANES) > LOW_TARGET + 6'(4 * k) && lane_base <= LOW_TARGET + 6'(4 * k)) begin
+              if (index_count < LOW_THIRD) begin
+                next_cs0[FAC0 + k] = 1'b1;
+                next_addr0[FAC0 + k] = low_address(index_count);
+              end else if (k == 0) begin
+                next_cs0[FAC2] = 1'b1;
+                next_addr0[FAC2] = 9'd453 + 9'(index_count);
+              end else begin
+                next_cs1[FAC2] = 1'b1;
+                next_addr1[FAC2] = 9'd458 + 9'(index_count);
+              end
+            end
+          end
+          decision.valid = 1'b1;
+          decision.first = (index_count == 6'd0);
+          decision.last = (index_count == 6'd47);
+          decision.special = index_count >= LOW_THIRD;
+          decision.base = lane_base;
+        end
+
         // Read y and four basis words of one detector a cycle
-        if (!decisions_done) begin
+        if (!decisions_done && lane_base < LOW_TARGET) begin
           logic [8:0] detector_words;
           detector_words = {index_count, 3'b000} - {2'b00, index_count, 1'b0};
           next_evb_cs = 1'b1;
@@ -997,6 +1034,7 @@ module loop_sequencer #(
     a_mode = 2'd0;
     word_select = '0;
     signed_halves = 1'b0;
+    byte_mode = 1'b0;
     delay_b = 1'b0;
     lane_en = '0;
     lane_neg = 1'b0;
@@ -1010,12 +1048,29 @@ module loop_sequencer #(
       PROJECTION: begin
         signed_halves = 1'b1;
         common[0] = {2'b00, area_scaled};
-        for (int l = 0; l < FORWARD_LANES; l++) begin
-          logic [5:0] target;
-          target = operand.base + 6'(l);
-          word_select[l] = {1'b0, target[0], 2'b01, target[2:1]};
-          lane_en[l] = operand.valid && target < 6'd24;
-          lane_clr[l] = operand.first;
+        if (operand.base >= LOW_TARGET) begin
+          // Take candidate 4k + j of a low block from byte j of low word k: u_fac0 or u_fac1 port 0, or u_fac2
+          // port k for detectors 43 to 47. The lane's parity picks the byte of the half.
+          byte_mode = 1'b1;
+          for (int l = 0; l < LOW_LANES; l++) begin
+            logic [5:0] target;
+            target = operand.base + 6'(l);
+            if (operand.special) begin
+              word_select[l] = {1'b0, target[1], 3'b100, target[2]};
+            end else begin
+              word_select[l] = {1'b0, target[1], 2'b01, target[2], 1'b0};
+            end
+            lane_en[l] = operand.valid;
+            lane_clr[l] = operand.first;
+          end
+        end else begin
+          for (int l = 0; l < FORWARD_LANES; l++) begin
+            logic [5:0] target;
+            target = operand.base + 6'(l);
+            word_select[l] = {1'b0, target[0], 2'b01, target[2:1]};
+            lane_en[l] = operand.valid && target < 6'd24;
+            lane_clr[l] = operand.first;
+          end
         end
       end
 
@@ -1269,7 +1324,7 @@ module loop_sequencer #(
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
-            lane_base <= '0;
+            lane_base <= LOW_TARGET;
             decisions_done <= 1'b0;
           end
         end
@@ -1279,8 +1334,16 @@ module loop_sequencer #(
             if (index_count == 6'd47) begin
               index_count <= '0;
               group_count <= group_count + 6'd1;
-              lane_base <= lane_base + 6'(FORWARD_LANES);
-              if (group_count == 6'(FORWARD_BLOCKS - 1)) decisions_done <= 1'b1;
+
+              // Step through the low blocks, then the basis blocks from column 0
+              if (lane_base < LOW_TARGET) begin
+                lane_base <= lane_base + 6'(FORWARD_LANES);
+              end else if (lane_base + 6'(LOW_LANES) >= LOW_TARGET + 6'd8) begin
+                lane_base <= '0;
+              end else begin
+                lane_base <= lane_base + 6'(LOW_LANES);
+              end
+              if (group_count == 6'(LOW_BLOCKS + FORWARD_BLOCKS - 1)) decisions_done <= 1'b1;
             end else begin
               index_count <= index_count + 6'd1;
             end
@@ -1549,6 +1612,7 @@ module loop_sequencer #(
     .stored_value(stored_value),
     .fitted(fitted),
     .clear(phase == LOAD),
+    .keep_low(phase == PROJECTION && draining && drain_base >= LOW_TARGET && drain_count < 4'(LOW_LANES)),
     .compare(phase == PROJECTION && draining),
     .target(drain_base + 6'(drain_count)),
     .candidate(candidate),

@@ -12,6 +12,7 @@ module mac_array #(
   input  logic [1:0]             a_mode,
   input  logic [LANES-1:0][4:0]  select_b,
   input  logic                   signed_halves,
+  input  logic                   byte_mode,
   input  logic                   delay_b,
   input  logic [LANES-1:0]       en,
   input  logic                   neg,
@@ -37,6 +38,7 @@ module mac_array #(
     logic [2:0]  word_number;
     logic [31:0] word;
     logic [15:0] half;
+    logic [7:0]  half_byte;
     logic [17:0] a_selected;
     logic [17:0] b_selected;
     logic [17:0] b_first_delay;
@@ -66,6 +68,9 @@ module mac_array #(
     assign word = word_number < 3'(WORDS) ? operand_word[word_number] : '0;
     assign half = form[0] ? word[31:16] : word[15:0];
 
+    // Take the byte of the half that matches the lane's parity, for the low parts of the candidate basis
+    assign half_byte = (lane % 2 == 1) ? half[15:8] : half[7:0];
+
     // Select the b operand by form: a half, an entry, or common[0] and common[1]
     always_comb begin
       case (form)
@@ -77,7 +82,7 @@ module mac_array #(
             default: b_selected = '0;
           endcase
         end
-        default: b_selected = {{2{signed_halves & half[15]}}, half};
+        default: b_selected = byte_mode ? {{10{half_byte[7]}}, half_byte} : {{2{signed_halves & half[15]}}, half};
       endcase
     end
 

@@ -42,6 +42,7 @@ module mac_array_tb;
   logic [1:0]             a_mode = '0;
   logic [LANES-1:0][4:0]  select_b = '0;
   logic                   signed_halves = 1'b0;
+  logic                   byte_mode = 1'b0;
   logic                   delay_b = 1'b0;
   logic [LANES-1:0]       en = '0;
   logic                   neg = 1'b0;
@@ -63,6 +64,7 @@ module mac_array_tb;
     .a_mode(a_mode),
     .select_b(select_b),
     .signed_halves(signed_halves),
+    .byte_mode(byte_mode),
     .delay_b(delay_b),
     .en(en),
     .neg(neg),
@@ -173,16 +175,22 @@ module mac_array_tb;
     end
   endfunction
 
-  // Form the b value of one select code from the sources of this cycle
-  function automatic logic [17:0] b_value(logic [4:0] code);
+  // Form the b value of one lane's select code from the sources of this cycle. In byte mode a half gives its low
+  // byte to an even lane and its high byte to an odd one, sign extended.
+  function automatic logic [17:0] b_value(logic [4:0] code, int lane);
     logic [31:0] word;
     logic [15:0] half;
+    logic [7:0]  half_byte;
     int          number;
     number = int'(code[2:0]);
     word = number < BUS_WORDS ? operand_word[number] : '0;
     half = code[3] ? word[31:16] : word[15:0];
+    half_byte = lane % 2 == 1 ? half[15:8] : half[7:0];
     case (code[4:3])
-      2'd0, 2'd1: return signed_halves ? {{2{half[15]}}, half} : {2'b00, half};
+      2'd0, 2'd1: begin
+        if (byte_mode) return {{10{half_byte[7]}}, half_byte};
+        return signed_halves ? {{2{half[15]}}, half} : {2'b00, half};
+      end
       2'd2: return word[17:0];
       default: begin
         case (number)
@@ -276,7 +284,7 @@ module mac_array_tb;
       lane_input_t operation;
 
       // Form this cycle's lane input, with b from two cycles back when delayed
-      b_selected = b_value(select_b[lane]);
+      b_selected = b_value(select_b[lane], lane);
       operation.en = en[lane];
       operation.neg = neg;
       operation.clr = clr[lane];
@@ -360,6 +368,7 @@ module mac_array_tb;
     common <= 36'({$urandom, $urandom});
     product <= 18'($urandom);
     signed_halves <= 1'($urandom);
+    byte_mode <= $urandom_range(3) == 0;
     delay_b <= 1'($urandom);
     capture <= $urandom_range(9) == 0;
     shift <= $urandom_range(2) == 0;
@@ -397,6 +406,7 @@ module mac_array_tb;
         end
         common[0] <= y_values[word_detector];
         signed_halves <= 1'b0;
+        byte_mode <= 1'b0;
         for (int lane = 0; lane < block_partners[word_block]; lane++) begin
           select_b[lane] <= bus_code(block_select[word_block][lane]);
         end
@@ -453,6 +463,7 @@ module mac_array_tb;
       a_mode <= A_COMMON;
       neg <= 1'b0;
       signed_halves <= 1'b1;
+      byte_mode <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         int column;
         column = first + lane;

@@ -6,7 +6,7 @@ module sequencer_tb #(
   parameter int LANES = 8
 );
 
-  localparam int CONFIG_WORDS = 1600;
+  localparam int CONFIG_WORDS = 1662;
   localparam int EVENTS = 11;
   localparam int SLOTS = 10;
   localparam int TIMEOUT = 80000;
@@ -52,6 +52,7 @@ module sequencer_tb #(
   logic [1:0]               a_mode;
   logic [LANES-1:0][4:0]    select_b;
   logic                     signed_halves;
+  logic                     byte_mode;
   logic                     delay_b;
   logic [LANES-1:0]         lane_en;
   logic                     lane_neg;
@@ -101,7 +102,7 @@ module sequencer_tb #(
     .bank_cs1(bank_cs1), .bank_addr1(bank_addr1),
     .wkn_dout0(memory_word[10][24:0]), .wkn_dout1(memory_word[11]), .wkl_dout0(memory_word[12][17:0]),
     .wkl_dout1(memory_word[13]), .tap_slot(tap_slot), .tap_high(tap_high), .tap_half(tap_half),
-    .a_mode(a_mode), .select_b(select_b), .signed_halves(signed_halves), .delay_b(delay_b),
+    .a_mode(a_mode), .select_b(select_b), .signed_halves(signed_halves), .byte_mode(byte_mode), .delay_b(delay_b),
     .lane_en(lane_en), .lane_neg(lane_neg), .lane_clr(lane_clr),
     .capture(capture), .shift(shift), .drain_acc(drain_acc), .common(common), .factor_low(factor_low),
     .working_high(working_high), .drain(drain),
@@ -122,7 +123,7 @@ module sequencer_tb #(
   mac_array #(.LANES(LANES)) u_mac_array (
     .clk(clk), .rst_n(rst_n), .test_en(1'b0), .operand_word(operand_word), .common(common), .product(product),
     .a_mode(a_mode), .select_b(select_b),
-    .signed_halves(signed_halves), .delay_b(delay_b), .en(lane_en), .neg(lane_neg), .clr(lane_clr),
+    .signed_halves(signed_halves), .byte_mode(byte_mode), .delay_b(delay_b), .en(lane_en), .neg(lane_neg), .clr(lane_clr),
     .capture(capture), .shift(shift), .drain_acc(drain_acc), .drain(drain)
   );
 

@@ -17,8 +17,10 @@ from datapath import (  # noqa: E402
     WEIGHT_FLOOR,
     Status,
     accumulate,
+    combine,
     event_scale,
     fitted_signal,
+    low_projection,
     normal_matrix,
     prescale,
     projection,
@@ -149,7 +151,7 @@ def first_pass(spectra, factors, gain, noise, areas):
     status = Status()
     q, y = event_scale(areas)
     sums = projection(factors, y)
-    candidate, x0, _ = unweighted_fit(factors, sums, status)
+    candidate, x0, _ = unweighted_fit(factors, combine(sums, low_projection(factors, y)), status)
     fitted = fitted_signal(spectra, candidate, x0)
     inverses = [recip(variance(gain[d], noise[d], fitted[d], q, status), OP_RECIP) for d in range(DETECTORS)]
     operands = weights(gain, noise, fitted, q, status)
