@@ -488,9 +488,9 @@ phase reads.
 The normal matrix takes more than half of an event and reads six spectra
 words a cycle, so it needs all six ports of the three banks that hold the
 dye words. Only the spectra banks among them face the lane band. u_fac0 could
-take the dye copy in place of u_fac2 (u_fac0 uses all 512 of its words and
-u_fac2 493), but the basis words and the scratch copies would then move to the south
-row, and the projection, the Cholesky and the back substitution would read
+take the dye copy in place of u_fac2 only by trading contents with it (u_fac0
+uses all 512 of its words and u_fac2 493). The basis words and the scratch
+copies would then move to the south row, and the projection, the Cholesky and the back substitution would read
 their factor words from the south row alone. One more word would also cross
 the centre row, because slot 4 of the operand bus, which now takes u_fac2
 port 0 or u_wkn port 1, both in the south band, would take a facing port or
@@ -651,7 +651,7 @@ model's cycles_per_event() returns phase by phase.
 With eight lanes an event takes 4,176 cycles, 16% below the required 5,000
 and within the 4,500 that the schedule aims for. The sequencer decides each
 read one cycle before its SRAM port registers present it, and it ran the
-event of the pivot latency testbench in 4,146 cycles, from the start of the
+event of the pivot latency testbench in 4,194 cycles, from the start of the
 load to idle. Six lanes miss 5,000,
 because the block table is laid out for eight. The result words assume that
 the formatter takes one word a cycle.
@@ -1036,6 +1036,11 @@ power of two.
      - in
      - 1
      - Forms 0 and 1 are sign extended instead of zero extended
+   * - byte_mode
+     - in
+     - 1
+     - Forms 0 and 1 give one byte of the half, sign extended: bits [7:0]
+       to an even lane and bits [15:8] to an odd one
    * - delay_b
      - in
      - 1
@@ -1070,7 +1075,7 @@ power of two.
 Timing:
 
 - In every cycle n each lane's b value is formed from select_b,
-  signed_halves and the sources of cycle n, and a two-stage register keeps it
+  signed_halves, byte_mode and the sources of cycle n, and a two-stage register keeps it
   for cycles n + 1 and n + 2.
 - The lane input in cycle n is a from a_mode and the sources of cycle n,
   and b from cycle n when delay_b is 0 or from cycle n - 2 when delay_b is

@@ -64,7 +64,7 @@ Plan review
      - The weight unit's pre-scale multiplier forms w(d) A(d,i) as the
        broadcast operand from one of the values read that cycle. The recount
        gave about 4,860 cycles, under 3% margin, so the model had to show at
-       least 10% margin before the RTL was written. Its schedule gives 4,128
+       least 10% margin before the RTL was written. Its schedule gives 4,176
        cycles with eight lanes.
      - The model's cycle count by phase (cycles_per_event), and the cycles
        per event of bench run workload, held to 5,000 by sign-off
@@ -79,8 +79,7 @@ Plan review
        (y - f)^2 after the second pass.
      - Bench run candidates (each candidate selected from its own noise-free
        events, and a pair 1% apart with a residual outside every signature).
-       The close-pair check of tests/review_cases.py, with nothing left over,
-       fails: see row 17
+       The pair 1% apart with nothing left over is row 17
    * - 6
      - Counted to the column's first entry, the pivot latency was 14 cycles.
        Counted to the last entry, as the requirement reads, column 0 needed
@@ -207,9 +206,9 @@ Review of the revised plan
        autofluorescence words are split between them, so each bank uses 480
        of its 512 words. The engine keeps a third copy of the dye words in
        u_fac2, so the lanes read six spectra words a cycle.
-     - The schedule check of tests/review_cases.py (4,128 cycles against the
+     - The schedule check of tests/review_cases.py (4,176 cycles against the
        4,500-cycle margin), and the cycles per event of bench run workload
-       (4,147)
+       (4,195)
    * - 15
      - With the SRAM clocks 0.5 ns early, the old read data is valid until
        1 ns after the SRAM's rising edge (the kit model's value), only 0.5 ns
@@ -277,13 +276,21 @@ Work after the reviews found two more faults of the plan, each with its case.
    * - 17
      - Two candidates whose residuals differ by 1% in a noise-free event
        with nothing left over (residuals 2.638e8 and 2.665e8 area units
-       squared): the engine selects the worse. By an estimate, rounding the
-       areas and the basis words to 16 bits puts an error of about 2e7 on
-       z(16)^2, larger than the 2.7e6 difference. With a residual outside
-       every signature, as in a real event, the 1% pair is resolved.
+       squared): the engine selected the worse. In the model's forward sums
+       the 16-bit rounding of the candidate basis decides it. With the basis
+       unrounded and the areas as stored, the pair is resolved, and with the
+       areas unrounded and the basis as stored, it is not.
      - serious
-     - open
-     - None yet. A second, low-order pass over the autofluorescence basis
-       words would take one more 48-cycle block an event.
-     - The close-pair check of tests/review_cases.py, which fails, listed in
-       signoff/pending
+     - closed
+     - Each candidate basis value has an 8-bit low part in free factor
+       words, and a low block ahead of the forward sums adds each
+       candidate's low sum, rounded by 2^-8, to its sum before the
+       comparison and z(16). The block adds 48 cycles an event (4,176 in
+       the schedule, 4,195 at the bench). The factor banks have 116 free
+       words, too few for 16-bit low parts. Over 60 generator seeds the
+       close pair is resolved in 58 (22 before). In one of the other two an
+       exact basis fails too, because the areas are rounded, and the other
+       needs a 12-bit low part.
+     - The close-pair check of tests/review_cases.py, bench run close_pair
+       (the RTL equals the model on both events), and unit bench
+       sequencer_tb at 6, 8 and 10 lanes

@@ -318,13 +318,14 @@ to its scaled column, so they leave the pivot latency unchanged.
      - Lane reads
    * - u_fac0, u_fac1
      - 512
-     - Orthonormal basis, inverse dye factor, candidates' last rows, scratch
-       copy of the weighted factor
+     - Orthonormal basis, low parts of the candidate basis, inverse dye
+       factor, candidates' last rows, scratch copy of the weighted factor
      - Configuration and engine writes, lane reads
      - Lane reads
    * - u_fac2
      - 512
-     - Inverse dye factor, candidates' last rows, a copy of the dye spectra
+     - Inverse dye factor, candidates' last rows, low parts of the candidate
+       basis for five detectors, a copy of the dye spectra
      - Configuration and engine writes, lane reads
      - Lane reads
    * - u_wkn
@@ -359,8 +360,8 @@ the residual and the result words. The phases, their cycle counts for 6, 8
 and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
 (cycles_per_event in model/schedule.py). With eight lanes an event takes
-4,128 cycles, of which the two weighted normal matrices take 2,144. The bench's
-workload run measures 4,147 cycles an event. A final pivot reaches the last
+4,176 cycles, of which the two weighted normal matrices take 2,144. The bench's
+workload run measures 4,195 cycles an event. A final pivot reaches the last
 scaled entry of its column j in 6 + ceil((17 - j) / 2) cycles, 15 at most.
 
 Clocks
@@ -954,18 +955,18 @@ the lane count.
      - Normal-matrix blocks
      - Standard cells
    * - 6
-     - 5,865
-     - 13,600
+     - 5,961
+     - 13,400
      - 38
      - 37,616
    * - 8
-     - 4,128
-     - 19,400
+     - 4,176
+     - 19,200
      - 22
      - 40,583
    * - 10
-     - 4,101
-     - 19,500
+     - 4,149
+     - 19,300
      - 22
      - 44,171
 

@@ -236,6 +236,13 @@ Runs
        each order. These events also carry a part outside every signature
        (2,000 area units RMS), so that their residuals are large.
      - 5
+   * - +test=close_pair +seed=10
+     - Two noise-free events whose autofluorescence part mixes two
+       candidates with residuals 1% apart, the better one first, and which
+       leave nothing else over (residuals 5.264e7 and 5.318e7, and 2.638e8
+       and 2.665e8 area units squared). The generator writes the run only if
+       the model selects the better candidate in both.
+     - 5, 17
    * - +test=range +seed=11
      - A badly conditioned panel (dye 3 unused, dye 5 within 300 counts of
        dye 4, dye 9 at 1/256) with mixtures from 10^3 to 2 x 10^7 area units
@@ -296,12 +303,12 @@ Results
 ~~~~~~~
 
 Sign-off ran the testbench, its coverage check and its mutant check on the RTL
-of commit 20dee1d, which added the read stages and the operand bus tap::
+that added the low block of the candidate basis::
 
     signoff run signoff/kyanite_sue.toml --only lock,design,bench
     signoff run signoff/kyanite_sue.toml --only coverage,mutants -j 6
 
-All ten runs pass. Together they took 16.0 s of Verilator run time, where
+All eleven runs pass. Together they took 14.9 s of Verilator run time, where
 sign-off allows 40 s.
 
 .. list-table::
@@ -313,18 +320,18 @@ sign-off allows 40 s.
      - Notes
    * - workload
      - pass
-     - 4,147 clk_core cycles an event, against 4,128 in the model's
+     - 4,195 clk_core cycles an event, against 4,176 in the model's
        schedule and the required 5,000
    * - interleave, backpressure, malformed, core_reset, host_reset,
-       config_reset, limits, candidates, range
+       config_reset, limits, candidates, close_pair, range
      - pass
      -
 
-The generator also describes close_pair, two noise-free events whose
-autofluorescence part mixes two candidates with residuals 1% apart and which
-leave nothing else over. For the second pair the model selects candidate 0,
-whose residual is 1% larger than that of candidate 1, so the generator leaves
-the run unwritten and it is not among the sign-off runs.
+Before the low parts of the candidate basis, the model selected the worse
+candidate in the second event of close_pair, and the generator left the run
+unwritten. With them, three random events of workload, backpressure and
+core_reset also select another candidate, in each case the one with the
+smallest unweighted residual in double precision, which they had missed.
 
 The core resets were seen to land where the runs intend them. In core_reset
 the internal reset asserted after 9 of the 20 words of result 4 had been
@@ -358,10 +365,10 @@ Coverage
      - Reached
      - Required
    * - Lines
-     - 1,601 of 1,607 (99.6%)
+     - 1,639 of 1,645 (99.6%)
      - 90%
    * - Branches
-     - 718 of 727 (98.8%)
+     - 734 of 743 (98.8%)
      - 90%
 
 No input reaches the nine branch points that are left. A copy of
@@ -423,22 +430,22 @@ which are named in the table.
 
    * - Mutant
      - Why no test catches it
-   * - loop_sequencer line 380, the four read stages of the decision
+   * - loop_sequencer line 392, the four read stages of the decision
        records not reset
      - A core reset leaves up to four records in flight. They drain within
        four cycles while the engine is idle with an empty queue, and the
        next event starts at least 49 cycles later. One-cycle core resets at
        sixteen points spread over an event did not catch it when the records
        had three stages.
-   * - loop_sequencer line 1103, the row bound of the Cholesky's reading
+   * - loop_sequencer line 1156, the row bound of the Cholesky's reading
        lanes raised from 17 to 19 in lane 2's clr
      - Lanes whose row lies past 17 then take part in a round, but the
        column store keeps only the sums of rows up to 17, so no stored value
        changes.
-   * - mac_array line 94, lane_request of lane 4 stuck at 1
+   * - mac_array line 99, lane_request of lane 4 stuck at 1
      - The lane's clock runs in every cycle. An idle lane adds a zero
        product to its held value, so no output changes.
-   * - loop_sequencer line 1073, the matrix operand's valid bit stuck at 1
+   * - loop_sequencer line 1126, the matrix operand's valid bit stuck at 1
        in lane 2's enable
      - Lane 2 also accumulates in matrix-phase cycles without a term. No
        run shows a difference, so those products must fall before a block's

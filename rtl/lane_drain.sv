@@ -102,7 +102,7 @@ module lane_drain (
   );
 
   always_ff @(posedge low_clock) begin
-    if (keep_low) low_sum[target[2:0]] <= low_rounded[21:0];
+    low_sum[target[2:0]] <= low_rounded[21:0];
   end
 
   // Add its low sum to a candidate's basis sum

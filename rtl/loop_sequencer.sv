@@ -610,23 +610,21 @@ module loop_sequencer #(
       end
 
       PROJECTION: begin
-        // Read y and the low words of one detector a cycle: word 0 for candidates 0 to 3, word 1 for 4 to 7
+        // Read y and both low words of one detector a cycle: word 0 for candidates 0 to 3, word 1 for 4 to 7.
+        // With fewer than eight lanes each low block uses one of the two.
         if (!decisions_done && lane_base >= LOW_TARGET) begin
           next_evb_cs = 1'b1;
           next_evb_addr = slot_base + 9'd1 + 9'(index_count);
-          for (int k = 0; k < 2; k++) begin
-            if (lane_base + 6'(LOW_LANES) > LOW_TARGET + 6'(4 * k) && lane_base <= LOW_TARGET + 6'(4 * k)) begin
-              if (index_count < LOW_THIRD) begin
-                next_cs0[FAC0 + k] = 1'b1;
-                next_addr0[FAC0 + k] = low_address(index_count);
-              end else if (k == 0) begin
-                next_cs0[FAC2] = 1'b1;
-                next_addr0[FAC2] = 9'd453 + 9'(index_count);
-              end else begin
-                next_cs1[FAC2] = 1'b1;
-                next_addr1[FAC2] = 9'd458 + 9'(index_count);
-              end
+          if (index_count < LOW_THIRD) begin
+            for (int k = 0; k < 2; k++) begin
+              next_cs0[FAC0 + k] = 1'b1;
+              next_addr0[FAC0 + k] = low_address(index_count);
             end
+          end else begin
+            next_cs0[FAC2] = 1'b1;
+            next_addr0[FAC2] = 9'd453 + 9'(index_count);
+            next_cs1[FAC2] = 1'b1;
+            next_addr1[FAC2] = 9'd458 + 9'(index_count);
           end
           decision.valid = 1'b1;
           decision.first = (index_count == 6'd0);
@@ -1335,13 +1333,11 @@ module loop_sequencer #(
               index_count <= '0;
               group_count <= group_count + 6'd1;
 
-              // Step through the low blocks, then the basis blocks from column 0
+              // Step through the low blocks, then wrap from target 32 to the basis blocks at column 0
               if (lane_base < LOW_TARGET) begin
                 lane_base <= lane_base + 6'(FORWARD_LANES);
-              end else if (lane_base + 6'(LOW_LANES) >= LOW_TARGET + 6'd8) begin
-                lane_base <= '0;
               end else begin
-                lane_base <= lane_base + 6'(LOW_LANES);
+                lane_base <= (lane_base + 6'(LOW_LANES)) & 6'h1F;
               end
               if (group_count == 6'(LOW_BLOCKS + FORWARD_BLOCKS - 1)) decisions_done <= 1'b1;
             end else begin

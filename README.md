@@ -33,9 +33,9 @@ from `make signoff` on a clean checkout of commit 67ae0ea
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 10 bench runs pass on RTL, synthesized and final netlists | sign-off bench, gatesim | closed |
-| Close-pair selection (review case) | the better of two candidates 1% apart | the worse is selected in a noise-free event with nothing left over | `make review-cases` | open |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,147 (bench workload), 4,128 (model schedule) | sign-off goals | closed |
+| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL; the 10 runs before the close_pair run also on the synthesized and final netlists of 67ae0ea | sign-off bench, gatesim | closed |
+| Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events with nothing left over, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column | `make unit-benches` (pivot_latency_tb) | closed |
 | Instances | about 38,000 | 40,583 at synthesis (LANES = 8); 6 lanes give 37,616 but 5,784 cycles | `runs/lanes_trial.rst`, commit c3279af | closed (estimate) |
