@@ -287,10 +287,9 @@ Work after the reviews found two more faults of the plan, each with its case.
        candidate's low sum, rounded by 2^-8, to its sum before the
        comparison and z(16). The block adds 48 cycles an event (4,176 in
        the schedule, 4,195 at the bench). The factor banks have 116 free
-       words, too few for 16-bit low parts. Over 60 generator seeds the
-       close pair is resolved in 58 (22 before). In one of the other two an
-       exact basis fails too, because the areas are rounded, and the other
-       needs a 12-bit low part.
+       words, too few for 16-bit low parts. The 8-bit part leaves little
+       margin: a pair that needs a finer basis, or whose difference the
+       rounding of the areas hides, can still be selected wrongly.
      - The close-pair check of tests/review_cases.py, bench run close_pair
        (the RTL equals the model on both events), and unit bench
        sequencer_tb at 6, 8 and 10 lanes
