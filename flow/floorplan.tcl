@@ -226,7 +226,10 @@ puts [format "floorplan: openings of the centre row %.1f and %.1f um of rows" \
     [expr {[place_x0 $result_buffer] - [place_x1 $working_factor] - 2 * $halo}]]
 
 # Place u_evb at the west end of the south row next to ingress and u_fac2 at the east end, port 0 north to
-# the south band, and u_fac1 midway between them
+# the south band, and u_fac1 midway between them. Each gap of about 140 um then lifts the port-1 words
+# of the banks beside it to the south band, and the west gap lies under the centre row's west opening.
+# Moved beside either neighbour, u_fac1 leaves a 20 um channel that the routing census finds at 120% to
+# 130% of its tracks, against 24% and 31% for the two gaps here.
 set height [lindex [macro_size $event_buffer] 1]
 put $event_buffer MX [expr {$core_x0 + $clear}] [expr {$south_top - $height}] 1
 lassign [macro_size $factor2] width height
@@ -276,8 +279,8 @@ set south_y0 [expr {$south_top + $halo}]
 set south_y1 [expr {$centre_top - [row_height_of $centre_row] - $halo}]
 keep_area lane_band $core_x0 $lane_y0 $sequencer_x $lane_y1
 keep_area sequencer $sequencer_x $lane_y0 $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
-keep_area opening_west [expr {[place_x1 $factor0] + $halo}] $south_y0 [expr {[place_x0 $working_matrix] - $halo}] $lane_y0
-keep_area opening_east [expr {[place_x1 $working_factor] + $halo}] $south_y0 [expr {[place_x0 $result_buffer] - $halo}] $lane_y0
+keep_area opening_west [expr {[place_x1 $factor0] + $halo}] $south_y1 [expr {[place_x0 $working_matrix] - $halo}] $lane_y0
+keep_area opening_east [expr {[place_x1 $working_factor] + $halo}] $south_y1 [expr {[place_x0 $result_buffer] - $halo}] $lane_y0
 keep_area south_band $core_x0 $south_y0 $core_x1 $south_y1
 keep_area ingress $core_x0 $south_y0 [expr {[place_x1 $event_buffer] + $halo}] $south_y1
 keep_area host [expr {[place_x0 $result_buffer] - $halo}] $south_y0 $core_x1 $lane_y0
