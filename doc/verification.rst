@@ -314,7 +314,7 @@ sign-off allows 40 s. An earlier run of the same files on a loaded machine took
      - Notes
    * - workload
      - pass
-     - 4,060 clk_core cycles an event, against 4,041 in the model's
+     - 4,103 clk_core cycles an event, against 4,084 in the model's
        schedule and the required 5,000
    * - interleave, backpressure, malformed, core_reset, host_reset,
        config_reset, limits, candidates, range
@@ -389,10 +389,10 @@ every other line and branch.
      - The reciprocal unit flags an input of zero or below. Its inputs are
        variances of at least the noise value, which configuration keeps
        above zero, and pivots that the sequencer has raised to the floor.
-   * - mac_array, words 14 and 15, ``lane_b`` and the default of the other
+   * - mac_array, slots 6 and 7, a_mode 3 and the default of the other
        b operand
-     - The sequencer selects memory words 0 to 13 only, and common[0] or
-       common[1] as the other b operand.
+     - The sequencer selects slots 0 to 5 only, a_mode 0 to 2, and common[0]
+       or common[1] as the other b operand.
 
 Mutants
 ~~~~~~~

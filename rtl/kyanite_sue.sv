@@ -65,21 +65,21 @@ module kyanite_sue #(
   logic [BANKS-1:0][8:0]     bank_addr1;
   logic [2*BANKS-1:0][31:0]  memory_word;
 
-  logic [LANES-1:0][1:0]     select_a;
-  logic [LANES-1:0][5:0]     select_b;
+  logic [5:0][31:0]          operand_word;
+  logic                      factor_low;
+  logic                      working_high;
+  logic [1:0]                a_mode;
+  logic [LANES-1:0][4:0]     select_b;
   logic                      signed_halves;
   logic                      delay_b;
   logic [LANES-1:0]          lane_en;
-  logic [LANES-1:0]          lane_neg;
+  logic                      lane_neg;
   logic [LANES-1:0]          lane_clr;
-  logic [LANES-1:0]          lane_ld;
-  logic [LANES-1:0][39:0]    ld_value;
   logic                      capture;
+  logic                      shift;
+  logic                      drain_acc;
   logic [1:0][17:0]          common;
-  logic [LANES-1:0][17:0]    lane_a;
-  logic [LANES-1:0][17:0]    lane_b;
-  logic [LANES-1:0][39:0]    acc;
-  logic [LANES-1:0][39:0]    result;
+  logic [1:0][39:0]          drain;
 
   logic                      fitted_valid;
   logic [17:0]               fitted;
@@ -304,21 +304,20 @@ module kyanite_sue #(
     .bank_cs1         (bank_cs1),
     .bank_addr1       (bank_addr1),
     .memory_word      (memory_word),
-    .select_a         (select_a),
+    .a_mode           (a_mode),
     .select_b         (select_b),
     .signed_halves    (signed_halves),
     .delay_b          (delay_b),
     .lane_en          (lane_en),
     .lane_neg         (lane_neg),
     .lane_clr         (lane_clr),
-    .lane_ld          (lane_ld),
-    .ld_value         (ld_value),
     .capture          (capture),
+    .shift            (shift),
+    .drain_acc        (drain_acc),
     .common           (common),
-    .lane_a           (lane_a),
-    .lane_b           (lane_b),
-    .acc              (acc),
-    .result           (result),
+    .factor_low       (factor_low),
+    .working_high     (working_high),
+    .drain            (drain),
     .fitted_valid     (fitted_valid),
     .fitted           (fitted),
     .fitted_detector  (fitted_detector),
@@ -342,6 +341,14 @@ module kyanite_sue #(
     .res_ready        (res_ready)
   );
 
+  // Lane operand bus
+  operand_bus u_operand_bus (
+    .memory_word  (memory_word),
+    .factor_low   (factor_low),
+    .working_high (working_high),
+    .operand_word (operand_word)
+  );
+
   // Multiply-accumulate array
   mac_array #(
     .LANES (LANES)
@@ -349,23 +356,20 @@ module kyanite_sue #(
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .test_en       (scan_en),
-    .memory_word   (memory_word),
+    .operand_word  (operand_word),
     .common        (common),
     .product       (product),
-    .lane_a        (lane_a),
-    .lane_b        (lane_b),
-    .select_a      (select_a),
+    .a_mode        (a_mode),
     .select_b      (select_b),
     .signed_halves (signed_halves),
     .delay_b       (delay_b),
     .en            (lane_en),
     .neg           (lane_neg),
     .clr           (lane_clr),
-    .ld            (lane_ld),
-    .ld_value      (ld_value),
     .capture       (capture),
-    .acc           (acc),
-    .result        (result)
+    .shift         (shift),
+    .drain_acc     (drain_acc),
+    .drain         (drain)
   );
 
   // Reciprocal unit

@@ -27,34 +27,29 @@ module mac_array_tb;
   localparam logic [3:0] KIND_BASIS_SUM = 4'hB;
 
   // Operand select codes, and the memory words of the spectra and basis reads
-  localparam logic [1:0] A_COMMON0 = 2'd0;
+  localparam logic [1:0] A_COMMON = 2'd0;
   localparam logic [1:0] A_PRODUCT = 2'd2;
-  localparam int MEMORY_WORDS = 14;
-  localparam int SLOT_WORD [6] = '{0, 1, 2, 3, 8, 9};
-  localparam int BASIS_WORD_FIRST = 4;
+  localparam int BUS_WORDS = 6;
 
   // Fill unused entries with a kind that no record has
   localparam logic [127:0] EMPTY = '1;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
-  logic [13:0][31:0]      memory_word = '0;
+  logic [5:0][31:0]       operand_word = '0;
   logic [1:0][17:0]       common = '0;
   logic [17:0]            product = '0;
-  logic [LANES-1:0][17:0] lane_a = '0;
-  logic [LANES-1:0][17:0] lane_b = '0;
-  logic [LANES-1:0][1:0]  select_a = '0;
-  logic [LANES-1:0][5:0]  select_b = '0;
+  logic [1:0]             a_mode = '0;
+  logic [LANES-1:0][4:0]  select_b = '0;
   logic                   signed_halves = 1'b0;
   logic                   delay_b = 1'b0;
   logic [LANES-1:0]       en = '0;
-  logic [LANES-1:0]       neg = '0;
+  logic                   neg = 1'b0;
   logic [LANES-1:0]       clr = '0;
-  logic [LANES-1:0]       ld = '0;
-  logic [LANES-1:0][39:0] ld_value = '0;
   logic                   capture = 1'b0;
-  logic [LANES-1:0][39:0] acc;
-  logic [LANES-1:0][39:0] result;
+  logic                   shift = 1'b0;
+  logic                   drain_acc = 1'b0;
+  logic [1:0][39:0]       drain;
 
   mac_array #(
     .LANES(LANES)
@@ -62,23 +57,20 @@ module mac_array_tb;
     .clk(clk),
     .rst_n(rst_n),
     .test_en(1'b0),
-    .memory_word(memory_word),
+    .operand_word(operand_word),
     .common(common),
     .product(product),
-    .lane_a(lane_a),
-    .lane_b(lane_b),
-    .select_a(select_a),
+    .a_mode(a_mode),
     .select_b(select_b),
     .signed_halves(signed_halves),
     .delay_b(delay_b),
     .en(en),
     .neg(neg),
     .clr(clr),
-    .ld(ld),
-    .ld_value(ld_value),
     .capture(capture),
-    .acc(acc),
-    .result(result)
+    .shift(shift),
+    .drain_acc(drain_acc),
+    .drain(drain)
   );
 
   always #6.25 clk = ~clk;
@@ -157,10 +149,8 @@ module mac_array_tb;
     logic        en;
     logic        neg;
     logic        clr;
-    logic        ld;
     logic [17:0] a;
     logic [17:0] b;
-    logic [39:0] ld_value;
   } lane_input_t;
 
   lane_input_t lane_first [LANES];
@@ -184,34 +174,46 @@ module mac_array_tb;
   endfunction
 
   // Form the b value of one select code from the sources of this cycle
-  function automatic logic [17:0] b_value(logic [5:0] code, int lane);
+  function automatic logic [17:0] b_value(logic [4:0] code);
     logic [31:0] word;
     logic [15:0] half;
     int          number;
-    number = int'(code[3:0]);
-    word = number < MEMORY_WORDS ? memory_word[number] : '0;
-    half = code[4] ? word[31:16] : word[15:0];
-    case (code[5:4])
+    number = int'(code[2:0]);
+    word = number < BUS_WORDS ? operand_word[number] : '0;
+    half = code[3] ? word[31:16] : word[15:0];
+    case (code[4:3])
       2'd0, 2'd1: return signed_halves ? {{2{half[15]}}, half} : {2'b00, half};
       2'd2: return word[17:0];
       default: begin
         case (number)
           0: return common[0];
           1: return common[1];
-          2: return lane_b[lane];
           default: return '0;
         endcase
       end
     endcase
   endfunction
 
-  // Form the a value of one select code
-  function automatic logic [17:0] a_value(logic [1:0] code, int lane);
-    case (code)
+  // Form a lane's a value from the shared mode
+  function automatic logic [17:0] a_value(int lane);
+    case (a_mode)
       2'd0: return common[0];
-      2'd1: return common[1];
+      2'd1: return common[lane % 2];
       2'd2: return product;
-      default: return lane_a[lane];
+      default: return '0;
+    endcase
+  endfunction
+
+  // Turn a select code of the vectors, {form, memory word}, into a code of the operand bus: spectra words 0 to 3 and
+  // the dye copy's words 8 and 9 take slots 0 to 5
+  function automatic logic [4:0] bus_code(logic [5:0] code);
+    if (code[5:4] == 2'd3) begin
+      return {2'd3, code[2:0]};
+    end
+    case (code[3:0])
+      4'd8: return {code[5:4], 3'd4};
+      4'd9: return {code[5:4], 3'd5};
+      default: return {code[5:4], code[2:0]};
     endcase
   endfunction
 
@@ -219,10 +221,7 @@ module mac_array_tb;
   function automatic logic [39:0] accumulate(logic [39:0] held, lane_input_t operation);
     longint      full;
     logic [39:0] base;
-    base = (operation.ld || operation.clr) ? '0 : held;
-    if (operation.ld) begin
-      return base + operation.ld_value;
-    end
+    base = operation.clr ? '0 : held;
     if (!operation.en) begin
       return base;
     end
@@ -233,46 +232,56 @@ module mac_array_tb;
   // Drive inputs at the falling edge and sample at the rising edge, so that no
   // simulator sees a race between the bench and the array
 
-  // Compare every accumulator and result register, then step the model
+  // Compare the two exits of the array, then step the model: the lanes, and the result chain that moves two lanes a
+  // shift towards the exit
   always @(posedge clk) begin
     lane_input_t idle;
+    logic [39:0] expected_acc [LANES];
+    logic [39:0] moved [LANES];
     idle = '0;
     cycle <= cycle + 1;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [39:0] expected_acc;
+      expected_acc[lane] = rst_n ? model_acc[lane] : '0;
+    end
+
+    // Compare from the first clock edge on, which clears the accumulators under reset
+    for (int port = 0; port < 2; port++) begin
+      if (drain_acc && cycle != 0) begin
+        checked++;
+        if (drain[port] !== expected_acc[port]) begin
+          fail($sformatf("exit %0d acc %h, expected %h", port, drain[port], expected_acc[port]));
+        end
+      end else if (!drain_acc && result_known) begin
+        checked++;
+        if (drain[port] !== model_result[port]) begin
+          fail($sformatf("exit %0d result %h, expected %h", port, drain[port], model_result[port]));
+        end
+      end
+    end
+
+    // Copy the accumulators on capture, else move the chain on shift
+    for (int lane = 0; lane < LANES; lane++) begin
+      moved[lane] = lane + 2 < LANES ? model_result[lane + 2] : '0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (capture) begin
+        model_result[lane] = expected_acc[lane];
+      end else if (shift) begin
+        model_result[lane] = moved[lane];
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [17:0] b_selected;
       lane_input_t operation;
 
-      expected_acc = rst_n ? model_acc[lane] : '0;
-
-      // Compare from the first clock edge on, which clears the accumulators under reset
-      if (cycle != 0) begin
-        checked++;
-        if (acc[lane] !== expected_acc) begin
-          fail($sformatf("lane %0d acc %h, expected %h", lane, acc[lane], expected_acc));
-        end
-      end
-      if (result_known) begin
-        checked++;
-        if (result[lane] !== model_result[lane]) begin
-          fail($sformatf("lane %0d result %h, expected %h", lane, result[lane], model_result[lane]));
-        end
-      end
-
-      // Copy the accumulator on capture
-      if (capture) begin
-        model_result[lane] = expected_acc;
-      end
-
       // Form this cycle's lane input, with b from two cycles back when delayed
-      b_selected = b_value(select_b[lane], lane);
+      b_selected = b_value(select_b[lane]);
       operation.en = en[lane];
-      operation.neg = neg[lane];
+      operation.neg = neg;
       operation.clr = clr[lane];
-      operation.ld = ld[lane];
-      operation.a = a_value(select_a[lane], lane);
+      operation.a = a_value(lane);
       operation.b = delay_b ? b_second[lane] : b_selected;
-      operation.ld_value = ld_value[lane];
       b_second[lane] = b_first[lane];
       b_first[lane] = b_selected;
 
@@ -292,37 +301,44 @@ module mac_array_tb;
     end
   end
 
-  // Compare block results with the model's sums in the cycle after each capture
+  // Compare block results with the model's sums as they leave the chain: lanes 2k and 2k + 1 at the exits k cycles
+  // after the cycle that follows each capture
   int     expected_block [$];
   longint expected_cycle [$];
   bit     expected_basis [$];
+  int     pending_block = -1;
+  longint pending_cycle = 0;
+  bit     pending_basis = 1'b0;
 
   always @(posedge clk) begin
     if (expected_cycle.size() != 0 && cycle == expected_cycle[0]) begin
-      int block;
-      bit basis;
-      block = expected_block.pop_front();
-      basis = expected_basis.pop_front();
-      void'(expected_cycle.pop_front());
-      for (int lane = 0; lane < LANES; lane++) begin
+      pending_block = expected_block.pop_front();
+      pending_basis = expected_basis.pop_front();
+      pending_cycle = expected_cycle.pop_front();
+    end
+    if (pending_block >= 0 && cycle - pending_cycle < longint'((LANES + 1) / 2)) begin
+      for (int port = 0; port < 2; port++) begin
         logic [39:0] expected;
+        int          lane;
         int          column;
         bit          compare;
-        if (basis) begin
-          column = block * basis_lanes() + lane;
-          compare = lane < basis_lanes() && column < BASIS_COLUMNS;
+        lane = 2 * int'(cycle - pending_cycle) + port;
+        if (pending_basis) begin
+          column = pending_block * basis_lanes() + lane;
+          compare = lane < LANES && lane < basis_lanes() && column < BASIS_COLUMNS;
           expected = compare ? basis_sums[column] : '0;
         end else begin
-          compare = lane < block_partners[block];
-          expected = compare ? block_expected[block][lane] : '0;
+          compare = lane < block_partners[pending_block];
+          expected = compare ? block_expected[pending_block][lane] : '0;
         end
         if (compare) begin
           checked++;
           model_checked++;
-          if (result[lane] !== expected) begin
+          if (drain[port] !== expected) begin
             string phase;
-            phase = basis ? "projection" : "normal-matrix";
-            fail($sformatf("%s block %0d lane %0d: result %h, model sum %h", phase, block, lane, result[lane], expected));
+            phase = pending_basis ? "projection" : "normal-matrix";
+            fail($sformatf("%s block %0d lane %0d: exit %0d %h, model sum %h", phase, pending_block, lane, port,
+                drain[port], expected));
           end
         end
       end
@@ -336,31 +352,31 @@ module mac_array_tb;
 
   // Put new random values on every input
   task automatic randomize_inputs();
-    for (int w = 0; w < MEMORY_WORDS; w++) begin
-      memory_word[w] <= $urandom;
+    for (int w = 0; w < BUS_WORDS; w++) begin
+      operand_word[w] <= $urandom;
     end
+    a_mode <= 2'($urandom);
+    neg <= 1'($urandom);
     common <= 36'({$urandom, $urandom});
     product <= 18'($urandom);
     signed_halves <= 1'($urandom);
     delay_b <= 1'($urandom);
     capture <= $urandom_range(9) == 0;
+    shift <= $urandom_range(2) == 0;
+    drain_acc <= $urandom_range(3) == 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_a[lane] <= 18'($urandom);
-      lane_b[lane] <= 18'($urandom);
-      select_a[lane] <= 2'($urandom);
-      select_b[lane] <= 6'($urandom);
+      select_b[lane] <= 5'($urandom);
       en[lane] <= $urandom_range(7) != 0;
-      neg[lane] <= 1'($urandom);
       clr[lane] <= $urandom_range(11) == 0;
-      ld[lane] <= $urandom_range(19) == 0;
-      ld_value[lane] <= 40'({$urandom, $urandom});
     end
   endtask
 
   // Run the weighted normal-matrix blocks back to back, as the sequencer does
   task automatic run_matrix_blocks();
     int cycles;
-    cycles = block_total * DETECTORS + BROADCAST_DELAY + LANE_LATENCY + 1;
+    int shifts_left;
+    cycles = block_total * DETECTORS + BROADCAST_DELAY + LANE_LATENCY + (LANES + 1) / 2;
+    shifts_left = 0;
     for (int t = 0; t < cycles; t++) begin
       int word_block;
       int word_detector;
@@ -376,34 +392,39 @@ module mac_array_tb;
       if (word_block < block_total) begin
         for (int s = 0; s < 6; s++) begin
           if (block_slots[word_block][s] != 4'hF) begin
-            memory_word[SLOT_WORD[s]] <= spectra_words[word_detector][block_slots[word_block][s]];
+            operand_word[s] <= spectra_words[word_detector][block_slots[word_block][s]];
           end
         end
         common[0] <= y_values[word_detector];
         signed_halves <= 1'b0;
         for (int lane = 0; lane < block_partners[word_block]; lane++) begin
-          select_b[lane] <= block_select[word_block][lane];
+          select_b[lane] <= bus_code(block_select[word_block][lane]);
         end
       end
 
       // Multiply each lane's delayed b by the broadcast operand two cycles later
       delay_b <= t >= BROADCAST_DELAY;
       for (int lane = 0; lane < LANES; lane++) begin
-        select_a[lane] <= A_PRODUCT;
         en[lane] <= t >= BROADCAST_DELAY && lane_block < block_total && lane < block_partners[lane_block];
-        neg[lane] <= 1'b0;
         clr[lane] <= t >= BROADCAST_DELAY && lane_detector == 0;
-        ld[lane] <= 1'b0;
       end
+      a_mode <= A_PRODUCT;
+      neg <= 1'b0;
       if (t >= BROADCAST_DELAY && lane_block < block_total) begin
         product <= broadcast_values[lane_detector][block_broadcast[lane_block]];
       end
 
-      // Capture a block once its last product is in the accumulators
+      // Capture a block once its last product is in the accumulators, then move it out through the chain
       capture <= 1'b0;
+      drain_acc <= 1'b0;
+      shift <= shifts_left > 0;
+      if (shifts_left > 0) begin
+        shifts_left--;
+      end
       if (t >= BROADCAST_DELAY + DETECTORS - 1 + LANE_LATENCY
           && (t - BROADCAST_DELAY - LANE_LATENCY + 1) % DETECTORS == 0) begin
         capture <= 1'b1;
+        shifts_left = (LANES + 1) / 2 - 1;
         expected_block.push_back((t - BROADCAST_DELAY - LANE_LATENCY + 1) / DETECTORS - 1);
         expected_basis.push_back(1'b0);
         expected_cycle.push_back(cycle + 1);
@@ -416,8 +437,10 @@ module mac_array_tb;
   task automatic run_projection_blocks();
     int blocks;
     int cycles;
+    int shifts_left;
     blocks = (BASIS_COLUMNS + basis_lanes() - 1) / basis_lanes();
-    cycles = blocks * DETECTORS + LANE_LATENCY + 1;
+    cycles = blocks * DETECTORS + LANE_LATENCY + (LANES + 1) / 2;
+    shifts_left = 0;
     for (int t = 0; t < cycles; t++) begin
       int block;
       int detector;
@@ -427,33 +450,38 @@ module mac_array_tb;
       detector = t % DETECTORS;
       first = block * basis_lanes();
       delay_b <= 1'b0;
+      a_mode <= A_COMMON;
+      neg <= 1'b0;
       signed_halves <= 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         int column;
         column = first + lane;
-        select_a[lane] <= A_COMMON0;
         en[lane] <= block < blocks && lane < basis_lanes() && column < BASIS_COLUMNS;
-        neg[lane] <= 1'b0;
         clr[lane] <= detector == 0;
-        ld[lane] <= 1'b0;
         if (block < blocks && column < BASIS_COLUMNS) begin
-          select_b[lane] <= {2'(column % 2), 4'(BASIS_WORD_FIRST + column / 2 % 4)};
+          select_b[lane] <= {2'(column % 2), 3'(column / 2 % 4)};
         end
       end
 
-      // Present basis word 4g + k on memory word 4 + k, both ports of u_fac0 and u_fac1
+      // Present basis word 4g + k on slot k of the operand bus, from both ports of u_fac0 and u_fac1
       if (block < blocks) begin
         common[0] <= y_values[detector];
         for (int k = 0; k < 4; k++) begin
           if (first / 2 + k < BASIS_WORDS) begin
-            memory_word[BASIS_WORD_FIRST + (first / 2 + k) % 4] <= basis_words[detector][first / 2 + k];
+            operand_word[(first / 2 + k) % 4] <= basis_words[detector][first / 2 + k];
           end
         end
       end
 
       capture <= 1'b0;
+      drain_acc <= 1'b0;
+      shift <= shifts_left > 0;
+      if (shifts_left > 0) begin
+        shifts_left--;
+      end
       if (t >= DETECTORS - 1 + LANE_LATENCY && (t - LANE_LATENCY + 1) % DETECTORS == 0) begin
         capture <= 1'b1;
+        shifts_left = (LANES + 1) / 2 - 1;
         expected_block.push_back((t - LANE_LATENCY + 1) / DETECTORS - 1);
         expected_basis.push_back(1'b1);
         expected_cycle.push_back(cycle + 1);
@@ -486,6 +514,7 @@ module mac_array_tb;
       @(negedge clk);
     end
     capture <= 1'b0;
+    shift <= 1'b0;
     repeat (LANE_LATENCY + 2) @(negedge clk);
 
     // Report the outcome
