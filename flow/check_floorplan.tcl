@@ -332,10 +332,10 @@ target [expr {[dict get $tops north] > [dict get $tops centre] && [dict get $top
 target [expr {[lindex [dict get $order centre] end] eq "u_rbf.u_macro" && [lindex [dict get $order south] 0] eq "u_evb.u_macro"}] \
     "u_rbf at the east end of the centre row, u_evb at the west end of the south row"
 
-# Find the two openings of the centre row, one each side of the working banks
-foreach {west east} {u_fac0.u_macro u_wkn.u_macro u_wkl.u_macro u_rbf.u_macro} {
+# Find the three openings of the centre row at their planned widths
+foreach {west east planned} {u_fac0.u_macro u_wkn.u_macro 50 u_wkn.u_macro u_wkl.u_macro 70 u_wkl.u_macro u_rbf.u_macro 40} {
     set opening [expr {[lindex [macro_box $east] 0] - [lindex [macro_box $west] 2] - 10}]
-    target [expr {$opening >= 40}] [format "opening of %.1f um of rows between %s and %s" $opening $west $east]
+    target [expr {$opening >= $planned}] [format "opening of %.1f um of rows between %s and %s (%d planned at least)" $opening $west $east $planned]
 }
 set spectra_gap [expr {[lindex [macro_box u_spc1.u_macro] 0] - [lindex [macro_box u_spc0.u_macro] 2]}]
 target [expr {$spectra_gap >= 49 && $spectra_gap <= 60}] [format "channel of %.1f um between u_spc0 and u_spc1 (50 planned, halos included)" $spectra_gap]

@@ -28,6 +28,8 @@ set edge_channel 20.0
 set side_channel 20.0
 set south_band 40.0
 set spectra_channel 40.0
+set opening_west 50.0
+set opening_middle 70.0
 
 # Find the SRAMs by their wrappers
 proc find_macros {pattern} {
@@ -211,18 +213,17 @@ put $factor0 MX [expr {$core_x0 + $clear}] [expr {$centre_top - $height}] 1
 lassign [macro_size $result_buffer] width height
 put $result_buffer MX [expr {$core_x1 - $clear - $width}] [expr {$centre_top - $height}] -1
 
-# Share the rest of the centre row between two openings, one each side of the working banks, which stand
-# a side channel apart. The openings carry the crossing traffic between the lane band and the south band,
-# and hold part of the sequencer next to the lanes' east end.
+# Place the working banks between them with three openings of the centre row, sized from the routing
+# census of the placed design. The crossing traffic between the lane band and the south band goes mostly
+# through the opening between the working banks and the one west of u_rbf, and little west of u_wkn, so
+# the west opening is the narrowest and the east one takes the rest of the row.
 lassign [macro_size $working_matrix] matrix_width height
-set working_width [expr {$matrix_width + [lindex [macro_size $working_factor] 0] + 2 * $halo + $side_channel}]
-set room [expr {[place_x0 $result_buffer] - [place_x1 $factor0] - 4 * $halo - $working_width}]
-set opening [expr {$room / 2}]
-set x [put $working_matrix MX [expr {[place_x1 $factor0] + 2 * $halo + $opening}] [expr {$centre_top - $height}] 1]
+set x [put $working_matrix MX [expr {[place_x1 $factor0] + 2 * $halo + $opening_west}] [expr {$centre_top - $height}] 1]
 set height [lindex [macro_size $working_factor] 1]
-put $working_factor MX [expr {$x + $matrix_width + 2 * $halo + $side_channel}] [expr {$centre_top - $height}] 1
-puts [format "floorplan: openings of the centre row %.1f and %.1f um of rows" \
+put $working_factor MX [expr {$x + $matrix_width + 2 * $halo + $opening_middle}] [expr {$centre_top - $height}] 1
+puts [format "floorplan: openings of the centre row %.1f, %.1f and %.1f um of rows" \
     [expr {[place_x0 $working_matrix] - [place_x1 $factor0] - 2 * $halo}] \
+    [expr {[place_x0 $working_factor] - [place_x1 $working_matrix] - 2 * $halo}] \
     [expr {[place_x0 $result_buffer] - [place_x1 $working_factor] - 2 * $halo}]]
 
 # Place u_evb at the west end of the south row next to ingress and u_fac2 at the east end, port 0 north to
@@ -280,6 +281,7 @@ set south_y1 [expr {$centre_top - [row_height_of $centre_row] - $halo}]
 keep_area lane_band $core_x0 $lane_y0 $sequencer_x $lane_y1
 keep_area sequencer $sequencer_x $lane_y0 $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
 keep_area opening_west [expr {[place_x1 $factor0] + $halo}] $south_y1 [expr {[place_x0 $working_matrix] - $halo}] $lane_y0
+keep_area opening_middle [expr {[place_x1 $working_matrix] + $halo}] $south_y1 [expr {[place_x0 $working_factor] - $halo}] $lane_y0
 keep_area opening_east [expr {[place_x1 $working_factor] + $halo}] $south_y1 [expr {[place_x0 $result_buffer] - $halo}] $lane_y0
 keep_area south_band $core_x0 $south_y0 $core_x1 $south_y1
 keep_area ingress $core_x0 $south_y0 [expr {[place_x1 $event_buffer] + $halo}] $south_y1
