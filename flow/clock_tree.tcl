@@ -24,12 +24,15 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup first, at the slow corner
+# Repair setup first, at the slow corner, 0.1 ns past the constraints. The global routes read the paths that
+# this repair leaves near zero as misses, and without the margin global routing ended further from closure and
+# with more cells on every placement tried.
 repair_timing -setup -setup_margin 0.1
 
 # Hold each SRAM clock pin no earlier than its read-data capture registers, then repair hold at the fast
-# corner with a margin for the routed wires. Hold repair keeps the tree as it is, since a register moved to
-# another leaf could then come after its SRAM.
+# corner with 0.1 ns in hand, which the global routes' wires take part of. Without it, global routing ended
+# with hold missed and more cells. Hold repair keeps the tree as it is, since a register moved to another leaf
+# could then come after its SRAM.
 sram_clock_after_capture
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1 {*}[router_options hold_repair]

@@ -153,10 +153,6 @@ What no limit asks for
      - 11,102 net; 1,384 fewer behind the clock trees in the trial
      - none beyond what placement repair meets again
      - ``-keep_resize_below_overflow 0`` on ``global_placement``
-   * - Setup and hold margins of the clock tree stage
-     - hold repair 183 cells, setup repair sizing
-     - none (see below)
-     - no margin in ``flow/clock_tree.tcl``
    * - Chain on the core reset
      - 117 repeaters at placement
      - slew and recovery, which a tree meets with margin
@@ -200,12 +196,16 @@ worse later.
        ns on the first global routes), so no margin at placement covers that.
    * - Clock trees, setup
      - 0.1 ns
-     - No reason: global routing repairs setup again on its own wires.
+     - The global routes read the paths that this repair leaves near zero as
+       misses. In three placements, taking both margins out left global
+       routing 0.47 to 1.07 ns further from closure, with 138 to 5,572 more
+       cells (below).
    * - Clock trees, hold
      - 0.1 ns
-     - No reason: the margin left +0.10 ns, the global routes read the worst
-       end at -0.09 ns, and that stage's hold repair added 977 cells
-       anyway.
+     - The global routes' wires take part of it: the worst end of the clean
+       build fell from +0.10 to -0.09 ns. Without this margin alone, global
+       routing of the clean build's placement ended with hold missed by
+       0.01 ns (below).
    * - Global routing, setup
      - 0.05 ns
      - None found: extraction of the routed layout read the worst slack at
@@ -231,10 +231,83 @@ worse later.
      - -0.001 ns
      - Ends the padding of ends that already meet hold.
 
+Trials of the clock tree margins
+--------------------------------
+
+Neither margin of the clock tree stage looked needed at first: the
+constraints hold the uncertainty and the derates, and global routing
+repairs setup and hold again. The trials took them out of
+``flow/clock_tree.tcl`` and ran to global routing, on the clean build's
+placement (seed 1) and on two more placements drawn with
+``global_placement -random_seed`` 2 and 3. Placement and clock tree were the
+same with and without the margins. Cells are counted without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement, margins
+     - Cells after clock trees
+     - Hold cells, clock trees and global routing
+     - Cells after global routing
+     - Setup, TNS and hold after global routing (ns)
+   * - Seed 1, 0.1 ns (clean build)
+     - 55,348
+     - 1,160
+     - 57,515
+     - -0.50, -10.4, +0.09
+   * - Seed 1, none
+     - 55,507
+     - 1,147
+     - 63,087
+     - -1.23, -38.1, +0.06
+   * - Seed 1, setup only
+     - 55,257
+     - 414
+     - 60,672
+     - -0.78, -41.5, -0.01
+   * - Seed 2, 0.1 ns
+     - 56,048
+     - 1,022
+     - 58,368
+     - -0.98, -15.8, +0.04
+   * - Seed 2, none
+     - 55,905
+     - 1,172
+     - 58,506
+     - -1.45, -18.0, +0.03
+   * - Seed 3, 0.1 ns
+     - 56,941
+     - 1,395
+     - 59,410
+     - -1.21, -87.6, +0.05
+   * - Seed 3, none
+     - 56,809
+     - 1,259
+     - 62,307
+     - -2.28, -130.4, +0.05
+
+In every placement the build without margins ended global routing further
+from closure (0.47 to 1.07 ns of setup) and with more cells (138 to 5,572).
+In two of the three, setup repair on the global routes rebuilt cones of
+logic (6,717 and 11,931 cells added) only where the margins were missing.
+The margins cost little at the clock trees (at most 160 cells either way),
+so both stay, and their reasons now stand in ``flow/clock_tree.tcl``.
+
+Whether that repair rebuilds logic decides most of the count after global
+routing, and small changes upstream decide it. It did so in the trial of the
+repair against crosstalk (10,577 cells added), which ended global routing at
+61,168 cells (setup -0.58 ns, hold -0.08 ns), and not in the trial of global
+placement, which ended at 56,697 cells (setup -1.07 ns, hold +0.01 ns). One
+build each cannot judge either change beyond the clock trees. Nothing else
+in the placement and clock tree stages adds cells that no limit asks for:
+the port buffers, the repair of slew and load, setup repair and the clock
+trees all answer a limit, and the two removals that save cells at the clock
+trees are settings of the router and of the global placement stage.
+
 Not checked
 -----------
 
-The trials ran through the clock trees only, one placement each, so their
-figures include the spread between placements. No trial was routed or
-signed off, and the effect of the removals on the routed cell count, the
-route's overflow and sign-off timing is not known.
+The trials of global placement and of the repair against crosstalk ran once
+each, to global routing, and those of the margins on three placements. No
+trial was routed or signed off, so the effect of any of them on the routed
+cell count, the route's overflow and sign-off timing is not known.
