@@ -129,7 +129,7 @@ $(FLOW)/6_stitch.odb: $(FLOW)/6_stitch.inputs
 
 # Repair and detailed placement
 place: $(FLOW)/7_place.odb
-$(FLOW)/7_place.inputs: $(FLOW)/6_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/7_place.inputs: $(FLOW)/6_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(FLOW)/7_place.odb: $(FLOW)/7_place.inputs
 	$(call stage,detail_place,$(FLOW)/6_stitch.odb)

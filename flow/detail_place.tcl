@@ -62,6 +62,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Build a buffer tree on each reset
+source flow/reset_tree.tcl
+
 # Size and buffer the late paths, also those that cannot all meet the clock
 router_settings placement_repair
 repair_timing -setup

@@ -130,8 +130,8 @@ buffers in place of 1,724.
 Repair builds the reset of the core domain as a chain. After placement
 repair, 117 repeaters stand between the core reset synchronizer and its 1,298
 pins, 19 in a row, and at sign-off the deepest path passes 37 buffers and
-meets recovery at ss by 0.33 ns. A buffer tree built like a clock tree would
-serve it better.
+meets recovery at ss by 0.33 ns. The reset trees (``runs/reset_tree.rst``)
+replace it.
 
 What no limit asks for
 ----------------------
@@ -156,7 +156,7 @@ What no limit asks for
    * - Chain on the core reset
      - 117 repeaters at placement
      - slew and recovery, which a tree meets with margin
-     - a reset tree in the placement stage
+     - ``flow/reset_tree.tcl``
    * - Tie cells split per SRAM by placement repair
      - 35
      - none (a tie cell may drive 1.79 pF at ss)
