@@ -34,6 +34,12 @@ proc router_settings {stage} {
         placement_repair {
             # Size and buffer late paths also where some cannot all meet the clock
             set_opt_config -close_reachable 1
+
+            # Repair no net against crosstalk, which no limit of the specification asks for. Kept in the
+            # database, so every later stage goes without it. On the clean build of 67ae0ea it had buffered
+            # 26 nets in placement repair, 78 in global routing and 31 in the ECO rounds, and in a trial
+            # placement repair without it left 1,081 fewer cells with setup at +0.84 ns.
+            set_signoff_parts -noise_cures 0
         }
         eco {
             # Let setup repair spend area where a few ends miss by picoseconds. At its default price the repair
