@@ -591,16 +591,25 @@ Floorplan
 ---------
 
 The block is a rectangle with an aspect ratio of 1.6:1, its long side east
-to west, fixed at RTL freeze. Events enter on the west edge and results leave
-on the east edge. The data flow sets the plan. The spectra banks form the
-north row and the factor banks the south row, both with port 0 towards the
-lane array between them, so that the wide operand buses run straight across
-the centre band. Ingress and the event buffer sit at the west end, next to
-s_axis. The working banks, the sequencer, the weight unit and the reciprocal
-unit sit east of the lanes, and the result buffer in the south-east, next to
-m_axis. The floorplan script (flow/floorplan.tcl) finds every macro by its
-wrapper instance and derives each position from the rules below. The
-implementation document gives its steps.
+to west, fixed at RTL freeze at 2,399.36 x 1,501.44 um. Events enter on the
+west edge and results leave on the east edge. The nine SRAMs stand in three
+rows around one lane band, so that the banks that the lanes read every cycle
+face the lanes with port 0. The sequencer, the weight unit and the reciprocal
+unit stand east of the spectra banks below the keep-out, next to the lanes'
+east end. Ingress and the event buffer sit at the west end, and the result
+buffer's host side at the east end, next to m_axis. The floorplan script
+(flow/floorplan.tcl) finds every macro by its wrapper instance, places it from
+the macros' own sizes and the outline, and keeps the areas of the plan on the
+design, where the placement and the floorplan check read them.
+
+The first floorplan put the event buffer, the working banks and the result
+buffer across the centre band, which left 266 um of openings between the
+north and south halves, and it spread the lanes and the sequencer along
+channels of 45 to 70 um. With every lane selecting its operand from all 448
+read-data bits, global routing asked 116% of the tracks and the router stopped
+with about 297,000 violations (run record "Fifth and sixth full sign-off").
+The arrangement below, with the data paths of `Multiply-accumulate array`_,
+was chosen by the routing census (`Routing census`_).
 
 Die size
 ~~~~~~~~
@@ -630,7 +639,9 @@ then W / 1.6 rounded so that the core holds a whole number of rows
 west and by 2 rows (5.44 um) north and south. If a macro cannot keep its
 channels in that die, W grows one period at a time until every macro does,
 and the script reports the width added. The utilization of the free area then
-falls below 45%, and the floorplan check reports it.
+falls below 45%, and the floorplan check reports it. Since the outline was
+fixed, the floorplan script sets it directly, and the formula stands as its
+derivation.
 
 The RTL is frozen at commit c3279af, the last commit that changed ``rtl/``.
 From then on an RTL change needs a reason from a report, a review or a failing
@@ -670,6 +681,12 @@ The channels of the macro rows need 34.9 um more width than the formula
 gives, so the cells take 42.9% of the free area rather than 45%. The
 floorplan check accepts 42% to 48%.
 
+After the freeze the data paths of the array were changed, because the first
+floorplan did not route (`Routing census`_), and the candidate selection was
+changed for review row 17. Each change names its reason in its commit
+message. The outline stays as fixed, and the locked limits hold it as a goal
+on the die area (3,598,900 to 3,606,100 um2).
+
 Keep-out
 ~~~~~~~~
 
@@ -680,15 +697,72 @@ outline is notched around it, with the rows stopping a site and half a row
 short of it, and it carries a placement blockage and a routing obstruction on
 every routing layer.
 
-Macro placement
-~~~~~~~~~~~~~~~
+Rows and bands
+~~~~~~~~~~~~~~
 
-In R0 a macro's port-0 data pins lie on its south edge and its port-0
-control pins on its west edge. Its port-1 data pins lie on its north edge.
+The three rows of macros, six 5 um halos and two edge channels of 20 um leave
+about 171 um of height for the two bands between the rows. The south band
+takes only what the port-0 capture registers of the south row, ingress and the
+host side need, and the lane band takes the rest. Each macro's top edge lies
+0.8 um above a multiple of 6.9 um, so the lane band loses a few microns to
+that rounding.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 42 30
+   :widths: 22 14 64
+
+   * - Row or band
+     - Height (um)
+     - Contents
+   * - North edge channel
+     - 19.0 (7 rows)
+     - Port-1 capture registers and address drivers of u_spc0 and u_spc1
+   * - North row
+     - 416.54
+     - u_spc0, u_spc1 (R0), 40 um apart
+   * - Lane band
+     - 125.5
+     - The LANES lanes, west of u_spc1's east edge. East of it, up to the
+       keep-out, the sequencer region.
+   * - Centre row
+     - 416.54
+     - u_fac0, u_wkn, u_wkl, u_rbf (MX), tops aligned on the lane band
+   * - South band
+     - 42.7 (61.8 under the 256-word banks)
+     - Port-0 capture registers of the south row, port-1 capture registers
+       of the centre row, ingress at the west end, the host side at the east
+       end
+   * - South row
+     - 416.54
+     - u_evb (west end), u_fac1, u_fac2 (east end), all MX
+   * - South edge channel
+     - 21.8
+     - Port-1 capture registers and address drivers of the south row
+
+The centre row holds 683 + 3 x 480 = 2,123 um of macros in a core 2,388 um
+wide. After the two edge channels, the rest forms three openings, sized from
+the routing census of the placed design. In the census of the earlier
+arrangement, 55 and 89 nets crossed between the working banks and west of
+u_rbf, and 7 west of u_wkn. The openings have 50 um of rows west of u_wkn, 70 um between
+u_wkn and u_wkl and 58.5 um west of u_rbf. An opening narrower than about
+44 um of rows gets the soft blockage of a side channel and holds no cells, and
+global routing was worse with the west opening at that width, so it keeps
+50 um. The spectra channel keeps 40 um of rows, since its opening and mouths
+take at most 45% of their tracks.
+
+u_fac1 stands midway between u_evb and u_fac2, which leaves 132 um of rows in
+each gap of the south row. Each gap lifts the port-1 words of the banks beside
+it to the south band, and the west gap lies under the west opening of the
+centre row. The census puts the two gaps at 24% and 31% of their tracks. With
+u_fac1 moved beside either neighbour, the 20 um channel left there reaches
+120% to 130%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 38 34
 
    * - Instance
      - Orient
@@ -696,56 +770,139 @@ control pins on its west edge. Its port-1 data pins lie on its north edge.
      - Port 0 faces
    * - u_spc0, u_spc1
      - R0
-     - North row, from 45 um east of the core's west edge eastwards, 60 um
-       apart, like the south row, so that the channel between the two banks
-       lines up with the channels east of u_evb and u_fac0. u_spc1 stands
-       about 200 um west of the keep-out. A 40 um channel to the north edge
-       takes the port-1 capture registers.
+     - North row from the west edge channel eastwards
      - South, the lanes
-   * - u_fac0, u_fac1, u_fac2
+   * - u_fac0
      - MX
-     - South row, from 45 um east of the core's west edge eastwards, 60 um
-       apart, with a 40 um channel to the south edge
+     - West end of the centre row
      - North, the lanes
+   * - u_wkn, u_wkl
+     - MX
+     - Centre row, with an opening west of each and one between them
+     - North, the lanes
+   * - u_rbf
+     - MX
+     - East end of the centre row. Port 1 (south and east edges) faces the
+       host side and m_axis.
+     - North, the formatter
    * - u_evb
      - MX
-     - West end of the centre band
-     - North and west, ingress
-   * - u_wkn, u_wkl
-     - R0
-     - Middle of the centre band, east of the lanes and west of u_rbf, in
-       that order from west to east, 60 um apart
-     - South and west
-   * - u_rbf
-     - R0
-     - East end of the centre band, just above the south row and below the
-       keep-out, 45 um from the core's east edge
-     - South and west, the formatter. Port 1 faces north and east, the host
-       side.
+     - West end of the south row, next to ingress
+     - North, ingress
+   * - u_fac1, u_fac2
+     - MX
+     - South row, u_fac2 at the east end
+     - North, the south band
 
-Only R0 and MX are used, because the macros' supply rings are met4 on their
-west and east sides, and the horizontal met5 straps must cross them. Within
-one reserved-track period, each macro is moved in 5 nm steps to the offset
-with the fewest met4 pins under a reserved track (see
-`Manufacturability rules`_). Each macro's top edge lies 0.8 um above a
-multiple of 6.9 um, where the side pins of SRAM columns were seen to route on
-this kit.
+Only R0 and MX are used, so that each macro's met4 supply rings stay vertical
+under the met5 straps. Within one reserved-track period each macro is moved
+in 5 nm steps to the offset with the fewest met4 pins under a reserved track,
+which is two pins for every macro. Every pin edge faces a channel of at least
+20 um of rows beyond its 5 um halo. Across rows a channel holds whole rows,
+so the north edge channel has 7 rows (19.04 um). The channels between two
+macros of one row carry a soft placement blockage, so that only the capture
+registers and pin drivers that repair and legalization place stand there.
 
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
 
 Each macro has a 5 um halo, in which rows are cut and no cell stands. Every
-macro edge with pins faces a placeable channel at least 40 um wide (about 15
-rows). An edge that faces no such channel gets a 20 um placement blockage
-instead, and the script names it. A channel of up to 100 um between two
-macros side by side in a row carries a soft blockage, which keeps global
-placement out of it, so that its mouths do not overfill in global routing,
-and still lets repair and legalization put capture registers and pin drivers
-there. The bands between the rows, where the lanes stand, stay open.
+pin edge faces a channel of at least 20 um of rows beyond its halo. Read-data
+capture registers stand along the pin edge within 100 um of each dout pin,
+because each dout pin drives at most 27.6 fF. Each address, mask and control
+pin has its own strong driver within about 30 um.
 
-Read-data capture registers stand along the pin edge within 100 um of each
-dout pin, because each dout pin drives at most 27.6 fF. Each address, mask and
-control pin has its own strong driver within about 30 um.
+Areas of the plan
+~~~~~~~~~~~~~~~~~
+
+The floorplan keeps the areas below on the design. The floorplan check
+reports the placed utilization of each and fails above 68%. The unit names
+give where each unit is meant to stand. Placement does not hold the units to
+them. Inclusive regions on each unit's registers, given to global placement
+alone and removed before legalization, fenced the other cells into the rest
+of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Area
+     - Place
+     - Rows (um2)
+     - Unit
+   * - lane_band
+     - Lane band west of u_spc1's east edge
+     - 177,404
+     - the lanes, west to east in lane order
+   * - sequencer
+     - East of u_spc1, below and beside the keep-out
+     - 271,142
+     - u_seq, u_weight, u_recip
+   * - opening_west, opening_middle, opening_east
+     - The centre row's openings, from the south band's top to the lane band
+     - 22,173, 31,199 and 24,921
+     - crossing traffic, sequencer
+   * - south_band
+     - Between the centre and south rows
+     - 95,018
+     - capture registers
+   * - ingress
+     - South band west of u_evb's east edge
+     - 27,271
+     - u_ingress
+   * - host
+     - Beside and below u_rbf, with the east edge channel
+     - 37,905
+     - u_formatter.u_reader
+
+Routing census
+~~~~~~~~~~~~~~
+
+The routing census (flow/census.py, ``make census``) counts, for every
+boundary of the floorplan, the nets that must cross it against the tracks
+that it has. The boundaries are found from the floorplan's DEF: each opening
+between two macros of a row, each channel's mouths and its cross-sections at
+every macro edge, and the bands between them. A vertical cut is crossed on
+met1 and met3, a horizontal one on met2 and met4. The supply is the DEF's
+tracks of those layers, less the reserved met4 tracks, the tracks under
+straps and blockages, and half of the met1 tracks over the rows, which rails
+and pin access take. Each net is routed through the channels and openings on
+a grid of gcells of at most 40 um, with the macros blocked. A plan is
+accepted when no boundary asks for more than 60% of its tracks.
+
+The census has two modes. In plan mode it counts only the nets between units,
+from a netlist synthesized with the units kept as modules, and puts each
+unit's end of a net in that unit's area. In placed mode it counts every net
+of a placed design at its cells. The placed mode's three worst boundaries on
+the first floorplan were global routing's three worst, in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Design
+     - Plan mode, worst
+     - Placed mode, worst
+     - Global routing
+   * - First floorplan, first data paths (67ae0ea)
+     - 150%, 10 of 98 boundaries above 60%
+     - 306%, 95 of 98 above 60%
+     - 116.3% of the tracks
+   * - Three rows, revised data paths (77ec26a)
+     - 92% (opening between u_wkn and u_wkl), 6 of 98 above 60%
+     - 348%, 82 of 98 above 60%
+     - 92.2% to 96.1% over three seeds
+
+The revised data paths take the memory words off the lane band's boundaries
+in plan mode: the worst band cross-section fell from 150% to 66%. What still
+fails is the wiring inside the units and the placement, which does not hold
+the units to their areas. In the placed design the lanes' registers gather
+east of u_spc1 and the sequencer's in the lane band and the south band, so
+the sequencer's internal nets cross the band and the openings. Placement
+regions on the units' registers fenced the rest of the logic out and made
+routing worse (run record "Three-row floorplan"). Routing therefore stays
+open on this plan; the run records "Three-row floorplan" and "Routing demand"
+give the figures of each attempt.
 
 Pins
 ~~~~
@@ -755,18 +912,17 @@ Signal pins are on met3, on the west and east edges, four met3 tracks
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 28 72
 
    * - Edge
      - Pins
-   * - West, north row
-     - s_axis_*, beside ingress
-   * - West, middle
+   * - West, at the south band
+     - s_axis_*, beside ingress and u_evb port 0
+   * - West, at the lane band
      - clk_core, rst_core_n, scan_en, scan_mode
-   * - West, below s_axis
-     - scan_in[i] and scan_out[i], each chain's pair together, spread
-       along the edge
-   * - East, below the keep-out
+   * - West, above s_axis
+     - scan_in[i] and scan_out[i], each chain's pair together
+   * - East, at the south band
      - m_axis_*, clk_host, rst_host_n, beside u_rbf port 1
    * - met5 straps
      - VPWR, VGND
@@ -847,10 +1003,11 @@ which excludes the keep-out.
      - Standard cell rails, 0.48 um wide
    * - met4
      - vertical
-     - Straps 1.6 um wide. VPWR and VGND stand 4 reserved-track periods
-       (14.72 um) apart, and each pair repeats every 8 periods (29.44 um).
-       Each strap is centred between two reserved tracks and keeps 0.89 um
-       from their obstructions.
+     - Straps 1.6 um wide, in VPWR and VGND pairs 4 reserved-track periods
+       (14.72 um) apart, one pair every 77 periods (283.36 um), each strap
+       centred between two reserved tracks. A row piece between macros that
+       this pitch leaves more than half a pitch from a strap of either net
+       gets a pair of its own. The grid has 12 pairs.
    * - met5
      - horizontal
      - Straps 1.6 um wide, VPWR and VGND alternating 13.6 um apart. They are
@@ -875,12 +1032,20 @@ integration document).
    * - Figure
      - Value
      - Produced by
-   * - Static IR drop, VPWR and VGND
-     - not yet measured
-     - sign-off on the first routed database
-   * - Power of the workload run
-     - not yet measured
-     - sign-off on the first routed database
+   * - Static IR drop on the placed design, VPWR and VGND
+     - 1.36% and 1.45% (estimate: cells' power spread by area)
+     - analyze_power_grid on the placed design (run record "Three-row
+       floorplan")
+
+The met4 strap pitch is set from the IR budget with half of it in hand. You
+design for 1.5% of 1.8 V (27 mV) at the workload's 125 mW, with each SRAM at
+5 mW. On a placed design, analyze_power_grid found 29.8 mV midway along a
+309 um span of met1 rail between straps of its net, 5 mV of it at the
+straps' junctions, so a span drops about 25 mV x (length / 309 um)^2. The
+27 mV, less the junctions' 5 mV and the SRAMs' own 0.84 mV, leaves 21 mV,
+which a span of 284 um reaches, so the pitch is 77 reserved-track periods.
+The first grid, a pair every 8 periods, gave 0.047% in sign-off while its
+straps took about a fifth of the free met4 tracks.
 
 Manufacturability rules
 -----------------------
