@@ -219,6 +219,25 @@ fell from +1.10 ns to -12.46 ns (a lane's multiplier to its sum, 24.96 ns
 needed), the placed census failed on all 98 boundaries (worst 3,615%), and the
 clock tree stage stopped with an SRAM clock pin ahead of its capture registers.
 
+Detailed routing of the merged design
+-------------------------------------
+
+The merge of these openings with the close-pair change (commit e571eb8) was
+taken through detailed routing in the checkout's own build (``make route``,
+8 threads, the default seed). Global routing asked 101.4% of the tracks
+(met1 120.9%, met2 106.2%, met3 94.7%, met4 80.3%; overflow 181,839), setup
+after the repair on the global routes -0.12 ns and hold +0.09 ns. The router
+stopped after two rounds:
+
+.. code-block:: text
+
+   228296 violations are left after 2 rounds; this layout does not close.
+   Why: 59231 nets met in far more places than rounds can part.
+
+That is fewer than the first floorplan's 296,493, and still far from closed.
+Half-perimeter wire on the global-routed design is 4.58 m over 59,045 nets.
+Nets of 200 um and longer are 7,238 of them but carry 2.84 m, 61% of it.
+
 What failed or was not checked
 ------------------------------
 
@@ -232,6 +251,6 @@ What failed or was not checked
   the final build the lanes' registers gather east of u_spc1, in the
   sequencer region, and the sequencer's registers fill the lane band and the
   channels of the south row.
-* Detailed routing was not run. Setup after the repair on the global routes
+* Detailed routing was run on the merged design only (above). Setup after the repair on the global routes
   ranges from -3.22 ns to +0.12 ns with the seed.
 * Unit regions were tried on the old RTL only.

@@ -27,3 +27,4 @@ eco_margin_20,af14799 with repair margins of 20% (not kept),14_eco and sign-off 
 eco_dout_loads_moved,af14799 with SRAM read-data loads moved (not kept),14_eco and sign-off slack/clocks/electrical,-0.117,-0.117,,116.3%,,,eco_rounds.rst
 signoff_fifth,af14799 (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
 signoff_sixth,67ae0ea (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
+three_rows_route,e571eb8 (build of the lead's checkout),10_route (detailed routing stopped),-0.12,-0.81,+0.09,101.4%,228296,,floorplan_three_rows.rst
