@@ -418,11 +418,77 @@ Mutants
      - 14
 
 range catches the mutant that lets the abundance operand run past its 18-bit
-floor (power_scaler, ``wide`` stuck at 1), which no run caught before. The
-last run left the first two survivors below, and earlier draws left the
-others. No test was found for any of them. Each was run against the cases
-of this document, and the earlier ones also against variants made for them,
-which are named in the table.
+floor (power_scaler, ``wide`` stuck at 1), which no run caught before.
+
+The two survivors of the present draw are equivalent mutants. Each changes
+internal state that no output and no behaviour of the interface or algorithm
+documents depends on, so no test can catch it. The check's own proof does not
+decide them in its time limit, because each acts only deep in an event,
+thousands of cycles after the proof's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Why no output changes
+   * - loop_sequencer line 1156, the row bound of reading lane 3 (array
+       lane 4) raised from 17 to 19. The check's report calls the lane
+       lanes[2], its place in the group of lanes 2 to 5 that the comparison
+       drives.
+     - In the rounds whose first row is 15 or 16 (columns 2, 3, 8, 9, 14 and
+       15 of each pass), lane 4 is given row 18 or 19, which the factor does
+       not have, and it is cleared and accumulates. The column store and the
+       range flag take a round sum only for a row up to 17, so that sum is
+       dropped. Every later use of the lane starts with a clear, in the load
+       step of a Cholesky round or with the first term of any other phase,
+       so the held value that the mutant overwrites is never read.
+   * - loop_sequencer line 392, the four stages of the decision records
+       (stage) lose their reset
+     - The stages then go on clocking while the core is in reset and take
+       the empty record of the idle phase, so a reset of four cycles or more
+       empties them as before. A shorter reset, or a pulse shorter than a
+       cycle with scan_mode high, leaves up to four records of the
+       interrupted phase. They move through the lane pipeline while the
+       engine is idle, and every control that they drive is decoded by phase
+       except the capture. An idle capture copies the cleared accumulators
+       into the result chain and starts a drain that writes nothing, and the
+       next capture loads the chain and the drain registers again before
+       they are read. The records are gone nine cycles after the internal
+       reset ends, and the first event after a core reset cannot start
+       before its 49th word has been taken, at least 49 cycles later. A
+       configuration write while idle does not depend on the drain.
+
+Both arguments were checked by simulation. Each mutation was applied to a
+copy of the RTL outside the repository, with probes that count where it acts,
+and run beside the unchanged RTL on the same stimulus: the configuration of
+workload and its events sent in a loop, then 300 core resets at random
+intervals of 200 to 2,700 cycles, in every phase from the projection to the
+back substitution, and then workload's 26 events without a reset. Of the
+resets, 230 lasted one or two cycles through the synchronizers and 70 were
+5 ns pulses with scan_mode high. A run without resets sent 36 events.
+s_axis_tready at every clk_core edge, and m_axis_tvalid, m_axis_tlast and
+m_axis_tdata at every clk_host edge, were the same for the mutant and the
+unchanged RTL in both runs, and the last 26 results equal workload's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Seen acting
+   * - Line 1156
+     - Lane 4 was cleared for row 18 or 19 in 432 rounds of the run without
+       resets, 12 for each event.
+   * - Line 392
+     - Records of the interrupted phase were left after 194 of the 230
+       synchronized resets, 693 idle cycles held such a record, and 29
+       captures came in the idle phase.
+
+Earlier draws left three more survivors, which the present draw does not
+hold. No test was found for them. Each was run against the cases of this
+document, and the entry scaler's also against the variants named in the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -430,18 +496,6 @@ which are named in the table.
 
    * - Mutant
      - Why no test catches it
-   * - loop_sequencer line 392, the four read stages of the decision
-       records not reset
-     - A core reset leaves up to four records in flight. They drain within
-       four cycles while the engine is idle with an empty queue, and the
-       next event starts at least 49 cycles later. One-cycle core resets at
-       sixteen points spread over an event did not catch it when the records
-       had three stages.
-   * - loop_sequencer line 1156, the row bound of the Cholesky's reading
-       lanes raised from 17 to 19 in lane 2's clr
-     - Lanes whose row lies past 17 then take part in a round, but the
-       column store keeps only the sums of rows up to 17, so no stored value
-       changes.
    * - mac_array line 99, lane_request of lane 4 stuck at 1
      - The lane's clock runs in every cycle. An idle lane adds a zero
        product to its held value, so no output changes.
