@@ -64,7 +64,7 @@ proc source_net {net} {
 
 # Give the loads of a net behind its repeaters as {sinks repeaters depth}, each sink an input pin with the
 # number of inverters in front of it
-proc reset_loads {root} {
+proc reset_loads {root {through_inverters 1}} {
     set sinks {}
     set repeaters {}
     set depth 0
@@ -82,7 +82,7 @@ proc reset_loads {root} {
                 }
                 set inst [$iterm getInst]
                 set kind [repeater_kind $inst]
-                if {$kind eq ""} {
+                if {$kind eq "" || ($kind eq "inv" && !$through_inverters)} {
                     lappend sinks [list $iterm $inversions]
                     continue
                 }
@@ -256,8 +256,9 @@ proc build_reset_tree {root tag} {
     global reset_leaf_fanout reset_leaf_span reset_branch_fanout reset_reach
     global reset_leaf_buffer reset_branch_buffer reset_root_buffer
 
-    # Stop at a sink that the repeaters invert
-    lassign [reset_loads $root] sinks repeaters depth
+    # Take the loads up to the first inverter on each path. An inverter is a load of this tree, and the
+    # reset behind it gets a tree of its own below.
+    lassign [reset_loads $root 0] sinks repeaters depth
     foreach sink $sinks {
         lassign $sink iterm inversions
         if {$inversions % 2} {
@@ -335,14 +336,32 @@ proc build_reset_tree {root tag} {
 
     # Keep later repair off the tree's nets, which it would otherwise buffer again as a chain. The buffers
     # stay free, so that repair and the ECO can still size them.
-    lassign [reset_loads $root] sinks repeaters depth
+    lassign [reset_loads $root 0] sinks repeaters depth
     set held [get_nets [$root getName]]
     foreach inst $repeaters {
         lappend held [get_nets [[lindex [repeater_nets $inst] 1] getName]]
     }
     set_dont_touch $held
     puts "reset tree: $tag built, [llength $repeaters] buffers, $depth deep, [llength $sinks] sinks, nets held from repair"
-    return [lmap sink $sinks {lindex $sink 0}]
+
+    # Give the inverted reset behind each inverter load a tree of its own
+    set loads {}
+    set index 0
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        set inst [$iterm getInst]
+        if {[repeater_kind $inst] ne "inv"} {
+            lappend loads $iterm
+            continue
+        }
+        set inverted [lindex [repeater_nets $inst] 1]
+        if {$inverted eq "NULL" || ![llength [$inverted getITerms]]} {
+            continue
+        }
+        set loads [concat $loads [build_reset_tree $inverted ${tag}_inverted$index]]
+        incr index
+    }
+    return $loads
 }
 
 # Give the worst slack of one kind of check at a set of pins and a corner, from the timing report
