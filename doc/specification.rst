@@ -1004,26 +1004,41 @@ which excludes the keep-out.
    * - met4
      - vertical
      - Straps 1.6 um wide, in VPWR and VGND pairs 4 reserved-track periods
-       (14.72 um) apart, one pair every 77 periods (283.36 um), each strap
+       (14.72 um) apart, one pair every 66 periods (242.88 um), each strap
        centred between two reserved tracks. A row piece between macros that
        this pitch leaves more than half a pitch from a strap of either net
-       gets a pair of its own. The grid has 12 pairs.
+       gets a pair of its own. The grid has 15 pairs.
    * - met5
      - horizontal
-     - Straps 1.6 um wide, VPWR and VGND alternating 13.6 um apart. They are
-       the block's supply pins.
+     - Straps 1.6 um wide, VPWR and VGND alternating 13.6 um apart, with an
+       offset that puts a strap of each net over both edge channels. They
+       are the block's supply pins.
 
 The met5 straps cross the macros, and a macro grid joins each macro's met4
 supply ring to the met5 straps above it. No strap enters the keep-out, and
-met5 carries nothing but these straps.
+met5 carries nothing but these straps. The edge channels are about 24 and
+27 um high, less than a net's met5 pitch of 27.2 um, so the offset is chosen
+from their rows, and the script stops if no offset serves both. Without that,
+a channel's rails of one net could be fed only through met4 straps that
+reach met5 far away.
 
 Static IR drop is at most 3% a rail at the power of the bench's workload run,
 with each SRAM counted at 5 mW. It is measured from the met5 supply pins. At
 the chip, the drop of the chip's own grid up to those pins adds to the
-block's, so in a hierarchy the limit is shared out between the levels. The
-block is flat, with no level below it, so its 3% is all its own. The chip
-must budget its grid's drop to the block's pins on top of it (see the
-integration document).
+block's, so the limit is shared: the block is designed for half of it, 1.5%
+of the slow corner's 1.60 V (24 mV), and the chip's grid up to the block's
+met5 pins has the other 24 mV (see the integration document).
+
+The met4 strap pitch follows from that share. On a placed design at 1.8 V,
+analyze_power_grid found 29.8 mV midway along a 309 um span of met1 rail
+between straps of its net, 5 mV of it at the straps' junctions and 0.84 mV in
+the SRAMs, with 125 mW, each SRAM at 5 mW and the rest over the cells by area.
+At 1.60 V the same power draws 1.125 times the current, so a span drops about
+28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV.
+The 24 mV less those leaves 17.45 mV, which a span of 243.5 um reaches, so the
+pitch is 66 reserved-track periods. The first grid, a pair every 8 periods,
+gave 0.047% in sign-off while its straps took about a fifth of the free met4
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -1032,20 +1047,13 @@ integration document).
    * - Figure
      - Value
      - Produced by
-   * - Static IR drop on the placed design, VPWR and VGND
-     - 1.36% and 1.45% (estimate: cells' power spread by area)
-     - analyze_power_grid on the placed design (run record "Three-row
+   * - Static IR drop, grid of 77 periods, VPWR and VGND
+     - 1.36% and 1.45% of 1.8 V (estimate: cells' power spread by area)
+     - analyze_power_grid on a placed design (run record "Three-row
        floorplan")
-
-The met4 strap pitch is set from the IR budget with half of it in hand. You
-design for 1.5% of 1.8 V (27 mV) at the workload's 125 mW, with each SRAM at
-5 mW. On a placed design, analyze_power_grid found 29.8 mV midway along a
-309 um span of met1 rail between straps of its net, 5 mV of it at the
-straps' junctions, so a span drops about 25 mV x (length / 309 um)^2. The
-27 mV, less the junctions' 5 mV and the SRAMs' own 0.84 mV, leaves 21 mV,
-which a span of 284 um reaches, so the pitch is 77 reserved-track periods.
-The first grid, a pair every 8 periods, gave 0.047% in sign-off while its
-straps took about a fifth of the free met4 tracks.
+   * - Static IR drop, grid of 66 periods
+     - see the sign-off's ir figure in the README
+     - sign-off ir
 
 Manufacturability rules
 -----------------------

@@ -16,18 +16,19 @@ add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name Core -power VPWR -ground VGND
 
-# Set the met4 strap pitch from 1.5% of 1.8 V (27 mV), half the specification's 3% a rail. With 125 mW,
-# each SRAM at 5 mW and the rest over the cells by area, OpenROAD's analyze_power_grid on the placed
-# design found 29.8 mV midway along a met1 rail span of 309 um between straps of its net, 5 mV of it at
-# the straps' own junctions. A span then drops about 25 mV x (length / 309 um)^2. The 27 mV less the
-# junctions' 5 mV and the SRAMs' own 0.84 mV leaves 21 mV, which a span of 284 um reaches. The pitch is
-# that, rounded down to whole reserved-track periods (3.68 um), and no rail point lies more than half of it
-# from a strap of its net.
+# Set the met4 strap pitch from 1.5% of 1.60 V (24 mV), half the specification's 3% a rail at the slow
+# corner's supply, so that the chip's grid up to the block's met5 pins keeps the other half. With 125 mW,
+# each SRAM at 5 mW and the rest over the cells by area, OpenROAD's analyze_power_grid at 1.8 V on the placed
+# design found 29.8 mV midway along a met1 rail span of 309 um between straps of its net, 5 mV of it at the
+# straps' own junctions and 0.84 mV in the SRAMs. At 1.60 V the same power draws 1.125 times the current, so a
+# span drops about 28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV. The 24 mV less
+# those leaves 17.45 mV, which a span of 243.5 um reaches. The pitch is that, rounded down to whole
+# reserved-track periods (3.68 um), and no rail point lies more than half of it from a strap of its net.
 set met4_grid [$block findTrackGrid [$tech findLayer met4]]
 set track_xs [$met4_grid getGridX]
 set reserved_period [expr {([lindex $track_xs 7] - [lindex $track_xs 3]) / $um}]
 set first_between [expr {([lindex $track_xs 3] + [lindex $track_xs 7]) / 2 / $um - $reserved_period}]
-set strap_pitch [expr {floor(284.0 / $reserved_period) * $reserved_period}]
+set strap_pitch [expr {floor(243.5 / $reserved_period) * $reserved_period}]
 set strap_width 1.6
 set pair_spacing [expr {4 * $reserved_period}]
 puts [format "pdn: met4 strap pitch %.2f um a net" $strap_pitch]
@@ -93,7 +94,59 @@ foreach pair $pairs {
     add_pdn_stripe -grid core -layer met4 -width $strap_width -offset [expr {$pair - $core_x0}] \
         -spacing [expr {$pair_spacing - $strap_width}] -pitch [expr {$core_x1 - $core_x0}] -number_of_straps 1 -starts_with POWER
 }
-add_pdn_stripe -grid core -layer met5 -width 1.6 -offset 13.6 -pitch 27.2
+
+# Put a VPWR and a VGND met5 strap over each edge channel, whose rails no other met5 strap reaches. A net's
+# straps repeat every 27.2 um and the channels are about 24 and 27 um high, so the offset is chosen from the
+# channels: the strap centres, 13.6 um apart and alternating, must put two whole straps inside each.
+set macro_top 0
+set macro_bottom [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+        set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    }
+}
+set north_rows {}
+set south_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $macro_top} {
+        lappend north_rows [$box yMin] [$box yMax]
+    } elseif {[$box yMax] <= $macro_bottom} {
+        lappend south_rows [$box yMin] [$box yMax]
+    }
+}
+if {![llength $north_rows] || ![llength $south_rows]} {
+    error "pdn: no rows found in the north or south edge channel"
+}
+set channels [list [expr {[tcl::mathfunc::min {*}$north_rows] / $um}] [expr {[tcl::mathfunc::max {*}$north_rows] / $um}] \
+                  [expr {[tcl::mathfunc::min {*}$south_rows] / $um}] [expr {[tcl::mathfunc::max {*}$south_rows] / $um}]]
+set core_y0 [expr {[$core yMin] / $um}]
+set met5_offset ""
+for {set step 0} {$step < 136} {incr step} {
+    set offset [expr {0.8 + 0.1 * $step}]
+    set fits 1
+    foreach {y0 y1} $channels {
+        set inside 0
+        for {set centre [expr {$core_y0 + $offset}]} {$centre < $y1} {set centre [expr {$centre + 13.6}]} {
+            if {$centre - 0.8 >= $y0 && $centre + 0.8 <= $y1} {
+                incr inside
+            }
+        }
+        if {$inside < 2} {
+            set fits 0
+        }
+    }
+    if {$fits} {
+        set met5_offset $offset
+        break
+    }
+}
+if {$met5_offset eq ""} {
+    error "pdn: no met5 offset puts both nets over both edge channels"
+}
+puts [format "pdn: met5 offset %.1f um, edge channels %.2f to %.2f um and %.2f to %.2f um" $met5_offset {*}$channels]
+add_pdn_stripe -grid core -layer met5 -width 1.6 -offset $met5_offset -pitch 27.2
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
