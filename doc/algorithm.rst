@@ -568,9 +568,11 @@ makes (column, j) an entry of that broadcast column.
 The sequencer walks the broadcast columns from 0 to 17 and takes each
 column's partners in ascending order. A block closes when it has one partner
 a lane, or when the next partner would need a seventh word. With eight lanes
-every broadcast column fills one or two blocks exactly, which gives 22
-blocks. The table was found by a search for the fewest blocks with eight
-lanes. Nine and ten lanes also need 22 blocks, six lanes 38 and seven 37.
+each broadcast column takes one or two blocks, which gives 22 blocks for the
+171 entries. Every block is full except those of columns 3, 4 and 8, which
+have 6, 6 and 7 partners. The table was found by a search for the fewest
+blocks with eight lanes. Nine and ten lanes also need 22 blocks, six lanes 38
+and seven 37.
 
 Schedule
 --------
@@ -648,13 +650,85 @@ model's cycles_per_event() returns phase by phase.
      - 4,149
      -
 
-With eight lanes an event takes 4,176 cycles, 16% below the required 5,000
-and within the 4,500 that the schedule aims for. The sequencer decides each
-read one cycle before its SRAM port registers present it, and it ran the
-event of the pivot latency testbench in 4,194 cycles, from the start of the
-load to idle. Six lanes miss 5,000,
-because the block table is laid out for eight. The result words assume that
-the formatter takes one word a cycle.
+With eight lanes the model gives 4,176 cycles an event, 16.5% below the
+required 5,000 and within the 4,500 that the schedule aims for. Six lanes miss
+5,000, because the block table is laid out for eight. The result words assume
+that the formatter takes one word a cycle.
+
+Cycles of the RTL
+~~~~~~~~~~~~~~~~~
+
+The RTL takes 18 cycles an event more than the model, and the bench measures
+one more. The model counts each phase from the cycle in which its first read
+is presented at an SRAM port to its last write or drain. The sequencer decides
+each read one cycle before its port registers present it, and that cycle
+belongs to the phase in the RTL. At the end of some phases the sequencer also
+waits a cycle or two for the last drain, write or register (q in the load)
+before it starts the next phase. The phases below are those that the pivot
+latency testbench prints for one event with eight lanes, from the start of
+the load to idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Phase
+     - Model
+     - RTL
+     - Difference
+   * - load
+     - 52
+     - 54
+     - +2
+   * - projection and candidate
+     - 208
+     - 208
+     - 0
+   * - initial
+     - 46
+     - 48
+     - +2
+   * - fitted (each pass)
+     - 139
+     - 140
+     - +1
+   * - matrix (each pass)
+     - 1,072
+     - 1,074
+     - +2
+   * - cholesky (each pass)
+     - 532
+     - 533
+     - +1
+   * - solve (each pass)
+     - 115
+     - 116
+     - +1
+   * - residual
+     - 134
+     - 137
+     - +3
+   * - result
+     - 20
+     - 21
+     - +1
+   * - total
+     - 4,176
+     - 4,194
+     - +18
+
+With six and ten lanes the RTL takes 5,979 and 4,161 cycles, 18 and 12 more
+than the model. The extra cycle of the Cholesky is the one in which the
+sequencer decides its first prefetch read. Every pivot and every last write
+of a column, in both passes and at 6, 8 and 10 lanes, comes exactly one cycle
+later after the start of the phase than in the model, so the pivot latency is
+the model's on every column.
+
+The bench's workload run measures 4,195 cycles from one result to the next
+(FIGURE cycles_per_event), with events queued in the event buffer. That is the
+RTL's 4,194 and the one idle cycle in which the sequencer takes the next event
+after the last result word. With 4,195 cycles an event the margin to 5,000 is
+16.1%.
 
 Phases
 ~~~~~~
@@ -699,15 +773,21 @@ Phases
   exactly the rounded acc(i) of the Cholesky section. The pivot lane needs
   the full pivot at once, so in its first step it subtracts Ñ(j, j) x -2^17,
   with Ñ(j, j) on common[0] and -2^17 on common[1], from a cleared
-  accumulator. Reading lane l takes L(i, m) of class c = (i - m - 1) & 1 from
-  port rank l >> 1 of that class, and the broadcast L(j, m) uses rank 3. The
-  ranks of class 0 are u_wkn port 1, u_fac0 port 1, u_fac0 port 0 and u_wkn
-  port 0, those of class 1 the same with u_wkl and u_fac1. While a column's
-  entries are written, the next column's Ñ is read two values a cycle
-  through port 1 of both working banks. The next column's reads start
-  after the last write, so that its first reads through port 0 come after
-  the writes, and its first operands reach the lanes a read latency, three
-  cycles, after that write.
+  accumulator. In round r reading lane l (1 to G) takes row j + l + G r,
+  and it reads L(i, m) of class c = (i - m - 1) & 1 from port rank
+  (l - 1) >> 1 of that class. The ranks of class 0 are u_wkn port 1, u_fac0
+  port 1, u_fac0 port 0 and u_wkn port 0, those of class 1 the same with
+  u_wkl and u_fac1. Lanes 1 and 2 read rank 0, lanes 3 and 4 rank 1 and
+  lanes 5 and 6 rank 2, through the operand bus. The two lanes of a rank
+  hold adjacent rows, so they are of different classes and read different
+  banks. Rank 3, port 0 of the working banks, carries only the broadcast
+  L(j, m), of class (j - m - 1) & 1, which the sequencer takes and gives to
+  every lane as common[0]. No port therefore serves two reads in one cycle.
+  While a column's entries are written, the next column's Ñ is read two
+  values a cycle through port 1 of both working banks. The next column's
+  reads start after the last write, so that its first reads through port 0
+  come after the writes, and its first operands reach the lanes a read
+  latency, three cycles, after that write.
 - solve. Rows 16 down to 0 alternate between lanes 0 and 1, which take their
   a operands from common[0] and common[1]. A row starts by
   subtracting z(i) x -2^13 from a cleared accumulator, with -2^13 as the

@@ -4,10 +4,14 @@ Design review
 The plan of KYANITE-SUE was reviewed before design work began by reviewers who
 had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported each fault with the case that
-shows it. The plan was then fixed. A later review of the revised plan found
-five more cases. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. A test that does not exist
-yet is marked planned, with the place where it will be.
+shows it. The plan was then fixed, and a later review of it found five more
+cases. When the first floorplan did not route (row 16), the floorplan section
+of the plan was revised and reviewed again against the budgets (rows 18 to
+21). The plan with the revised data paths and the three-row floorplan was then
+reviewed by a reviewer who had no part in it and got only the requirements
+and the plan (rows 22 to 30). Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. A test
+that does not exist yet is marked planned, with the place where it will be.
 
 Plan review
 -----------
@@ -255,24 +259,19 @@ Work after the reviews found two more faults of the plan, each with its case.
        die. Global routing asks 137% of the tracks.
      - serious
      - open
-     - Placement without the placer's room for routes and the north row
-       lined up with the other rows' channels bring it to 117 to 128%
-       (123.5% mean over five seeds). Three other kinds of attempt missed:
-       a larger die (89% at 35% starting utilization, 71% at 30%) breaks the
-       utilization target; fences for the lanes made it worse (168 to
-       188%); an operand select beside the lanes, modelled in the router,
-       gained nothing (117.4% against 117.1%). Routing channels between the
-       centre band's macros cannot hold 45% at 1.6:1, because the extra
-       width brings height that the bands would have to absorb. A lower
-       utilization alone does not cure it: taken through detailed routing,
-       dies at 36.4%, 31.4% and 25.9% starting utilization still leave
-       216,686, 192,556 and 176,024 violations (294,262 at 42.9%), most at
-       the mouths of the 60 um channels and the macro corners, which a larger
-       die does not widen. A cure needs a plan with a contiguous region for
-       the lane array beside the banks it reads, and is for the next review
-       of the plan.
+     - A larger die breaks the utilization target, fences for the lanes made
+       it worse (168 to 188%), and a lower utilization alone still left
+       176,024 violations at 25.9%. The data paths were then revised (a
+       shared operand bus of six words, a result chain with two exits) and
+       the macros set in three rows around a lane band, with the centre
+       row's openings sized from the routing census. Global routing fell
+       from 116% of the tracks to between 92% and 101%, and the router's
+       violations from 296,493 to 228,296. Routing is still open. The lane
+       band cannot hold the lanes, and the crossing demand exceeds the
+       centre row's openings in this outline (rows 22 and 23).
      - Run records "Routing congestion", "Global routing in the macro
-       channels" and "Starting utilization and detailed routing" in runs/
+       channels", "Starting utilization and detailed routing" and "Three
+       macro rows around the lane band", and make census
    * - 17
      - Two candidates whose residuals differ by 1% in a noise-free event
        with nothing left over (residuals 2.638e8 and 2.665e8 area units
@@ -293,3 +292,185 @@ Work after the reviews found two more faults of the plan, each with its case.
      - The close-pair check of tests/review_cases.py, bench run close_pair
        (the RTL equals the model on both events), and unit bench
        sequencer_tb at 6, 8 and 10 lanes
+
+Review of the floorplan revision
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 18
+     - With one 40-bit result path out of the array, column 0's 17 scaled
+       entries left one a cycle, so the last write landed 5 + 2 + 17 = 24
+       cycles after the pivot, against 16.
+     - serious
+     - fixed
+     - The factor column leaves over two write paths, one to port 0 of each
+       working bank, and every transport register is counted. Column j
+       takes 6 + ceil((17 - j) / 2) cycles, 15 at most.
+     - Unit bench pivot_latency_tb at 6, 8 and 10 lanes, on every column
+   * - 19
+     - With the working banks in the south row and an operand bus of two
+       18-bit words, the Cholesky ran two products a cycle, so an event took
+       5,132 to 5,948 cycles. The candidate phase at two factor words a cycle
+       took 612 cycles against 300.
+     - serious
+     - fixed
+     - The working banks and u_fac0 face the lane band, the operand bus has
+       six words, and the Cholesky reads six entries and the broadcast a
+       cycle. The schedule was recounted with the write-port cycles: 532
+       cycles a Cholesky, 4,176 an event.
+     - The schedule check of tests/review_cases.py, unit bench sequencer_tb
+       at 6, 8 and 10 lanes, and bench run workload (4,195 cycles)
+   * - 20
+     - The lanes (about 254,200 um2 at 45%) needed a band about 152 um high,
+       and the sequencer (302,700 um2) fitted neither the east region of
+       194,000 um2 nor a 44 um south band.
+     - serious
+     - open
+     - The sequencer took the region east of u_spc1 below the keep-out and
+       the centre row's openings. The lane band is still too small for the
+       lanes (row 23).
+     - make check-floorplan (placed utilization of each area), run record
+       "Three macro rows around the lane band"
+   * - 21
+     - A lane band of 152 um left a south band of 49 um, about 217 tracks.
+       The factor banks' port-1 words, a working-bank word and the 40-bit
+       result path along it took 63% of its tracks before any control net.
+     - serious
+     - fixed
+     - Crossing traffic goes through the centre row's openings, and the
+       south band carries the capture registers, ingress and the host side.
+       The census of 77ec26a has no south band boundary among its five
+       worst.
+     - make census, run record "Three macro rows around the lane band"
+
+Review of the revised data paths and floorplan
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 22
+     - The plan accepts a floorplan only when no boundary asks for more than
+       60% of its tracks. The census of 77ec26a finds 92% between u_wkn and
+       u_wkl and 6 of 98 boundaries above 60% in plan mode, and 82 of 98 in
+       placed mode. At least 299 nets must cross the lane band at u_spc1's
+       east edge, about 72% of 413 tracks (estimate). The middle opening
+       would need about 43 um more width, and the centre row has 7.4 um.
+     - serious
+     - open
+     - None in this outline, which is fixed. The demand has to come off the
+       centre row. The specification states that the plan fails its own
+       acceptance figure.
+     - make census, run record "Three macro rows around the lane band"
+   * - 23
+     - The areas of the plan (687,033 um2, 639,785 um2 of distinct rows)
+       would be placed at 73% or more with the 512,100 um2 of placed cells
+       at freeze, above the floorplan check's 68%. The eight lanes alone
+       take about 133,600 um2 placed, 75% of the lane band, before the result
+       chain, the b delay and the capture registers. The band cannot grow.
+     - serious
+     - open
+     - None yet. The areas pass the check (54% to 64%) only because the
+       lanes spill east of u_spc1 and the sequencer into the lane band, which
+       the specification states. A lane band sized from the lane area, or
+       part of the array east of u_spc1, needs another plan.
+     - make check-floorplan, run record "Three macro rows around the lane
+       band"
+   * - 24
+     - As reported: reading lane l took port rank l >> 1, so lane 6 and the
+       broadcast met on u_wkn port 0 (column 1, round 0, L(7, 0) at address
+       7 and L(1, 0) at address 1).
+     - serious
+     - fixed
+     - The algorithm document was wrong, not the RTL. Lane l reads rank
+       (l - 1) >> 1, each rank serves two lanes of opposite class, and
+       port 0 of the working banks carries only the broadcast. The document
+       now says so.
+     - Unit benches sequencer_tb and pivot_latency_tb at 6, 8 and 10 lanes
+       (bit for bit against the model)
+   * - 25
+     - The block kept all 3% of the IR limit, so a block at 2.9% behind a chip
+       grid dropping 0.5% gives 3.4% at the cells. The strap pitch was
+       derived from 1.5% of 1.8 V (27 mV), which is 1.68% of 1.60 V.
+     - serious
+     - fixed
+     - The block designs for 1.5% of 1.60 V (24 mV) and the chip's grid to
+       the block's met5 pins has the other 24 mV (integration document).
+       The pitch was derived again at 1.60 V (66 periods). Sign-off still
+       holds the block to 3%.
+     - Sign-off ir, against 3%. The 24 mV share is not checked by sign-off
+   * - 26
+     - The lanes were placed west to east in lane order in one section and
+       with the exits, lanes 0 and 1, at the east end in another. With lane 0
+       at the west end the 80 drain wires run the whole band, and the pivot
+       path crosses about 1.4 mm.
+     - minor
+     - fixed
+     - Lane order runs from east to west, lanes 0 and 1 next to the
+       sequencer. Placement has no unit regions and does not hold the order.
+     - Not checked in the placed design (row 23)
+   * - 27
+     - The north edge channel has 7 rows (19.04 um) against the 20 um rule.
+       A met5 net repeats every 27.2 um, more than the north channel and its
+       halo (24.04 um), so for about a third of the met5 offsets one net's
+       rails there were fed only from the channel's ends, about 1.4 mm
+       away.
+     - minor
+     - fixed
+     - The power grid script chooses the met5 offset that puts a strap of
+       each net over both edge channels, and stops if none does. The 19.04 um
+       channel stays, stated as the exception, since an eighth row would
+       come out of the lane band.
+     - The power grid script's own stop, and sign-off ir and grid
+   * - 28
+     - The 35 s_axis pins take 95.2 um of the west edge against 42.7 um of
+       south band, and the 69 host pins 187.7 um of the east edge against
+       61.8 um.
+     - minor
+     - fixed
+     - The specification's pin table gives each group's range. Both run on
+       beside the macros above and below the south band, in the 20 um edge
+       channels.
+     - make check-floorplan (pin sides), and the pin table of the
+       abstract (make pin-table)
+   * - 29
+     - The SRAM address and mask pins are held at sign-off to the SDC's
+       1.0 ns, while the flow designs for 80 ps and the view is
+       characterized to 40 ps. A 400 ps slew on an address pin passes.
+     - minor
+     - open
+     - None yet. OpenSTA sets no transition limit on a single pin, so the
+       SDC cannot hold these pins alone. Sign-off would have to read the
+       flow's SRAM views with 80 ps as their Liberty.
+     - Sign-off electrical, at 1.0 ns
+   * - 30
+     - The model gave 4,176 cycles an event, the bench 4,195 and the pivot
+       testbench 4,194, with the difference unexplained. The margin was 17%
+       in one document and 16% in the other, and not every broadcast column
+       filled its blocks exactly.
+     - minor
+     - fixed
+     - The RTL spends 18 cycles more than the model, in the cycle that
+       decides each phase's first read and the last drain of some phases,
+       none inside a pivot latency. The bench adds one idle cycle between
+       events. The margin is 16%, and the block table's three short blocks
+       are named.
+     - Unit bench pivot_latency_tb (the phases of one event), bench run
+       workload (cycles_per_event), the schedule check of
+       tests/review_cases.py

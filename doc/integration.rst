@@ -292,10 +292,13 @@ grid to the straps where they end at the block's west and east edges, or run
 yours on the same pitch across the block. The SRAMs take their supply from the
 same straps.
 
-The block is signed off for a static IR drop of at most 3% a rail from its met5
-pins, with each SRAM counted at 5 mW. The drop of your grid up to those pins
-adds to the block's own, so the chip's limit for a cell in the block is shared
-between the two levels.
+The specification limits the static IR drop that a cell in the block sees to
+3% a rail, which is 48 mV at the slow corner's 1.60 V. The drop of your grid up
+to the block's met5 pins adds to the block's own, so the limit is shared
+between the two levels. The block's grid is designed for half of it, 1.5% or
+24 mV from its met5 pins, with each SRAM counted at 5 mW. Your grid has the
+other 24 mV, from the chip's supply to those pins, at the block's power of the
+workload run (125 mW, about 78 mA at 1.60 V).
 
 .. list-table::
    :header-rows: 1
@@ -310,14 +313,17 @@ between the two levels.
    * - Block IR drop from the met5 pins, worst rail
      - 0.047% (0.84 mV) of 1.8 V (estimate)
      - sign-off ir, 67ae0ea
-   * - Block share of the limit, as signed off
-     - 3% a rail
-     - signoff/kyanite_sue.limits.toml
+   * - Block's share of the limit
+     - 24 mV a rail (1.5% of 1.60 V)
+     - specification, section "Power grid"
+   * - Your grid's share, chip supply to the block's met5 pins
+     - 24 mV a rail (1.5% of 1.60 V)
+     - specification, section "Power grid"
 
-Budget your grid's drop to the block's pins as the chip's limit less the
-block's share. If you hold the block to its measured 0.047% you may give your
-grid nearly all of the chip's limit, but a later block release may use up to
-its 3%.
+Hold your grid to its 24 mV whatever the block measures. The block's sign-off
+limit is still the whole 3% a rail, so the block's 24 mV is its design figure
+and is not yet enforced by sign-off. The 0.047% above was measured on the
+first, denser grid and is not a figure of the present one.
 
 Clocks
 ------

@@ -359,10 +359,16 @@ of fitted signal and weights, weighted normal matrix, Cholesky and solve, then
 the residual and the result words. The phases, their cycle counts for 6, 8
 and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
-(cycles_per_event in model/schedule.py). With eight lanes an event takes
-4,176 cycles, of which the two weighted normal matrices take 2,144. The bench's
-workload run measures 4,195 cycles an event. A final pivot reaches the last
-scaled entry of its column j in 6 + ceil((17 - j) / 2) cycles, 15 at most.
+(cycles_per_event in model/schedule.py). With eight lanes the model gives
+4,176 cycles an event, of which the two weighted normal matrices take 2,144.
+The RTL takes 4,194 cycles from the start of the load to idle, because the
+sequencer decides each read a cycle before its port presents it and waits for
+the last drain of some phases, which the model does not count. The bench's
+workload run measures 4,195 cycles from one result to the next, the RTL's
+4,194 and one idle cycle between events. The algorithm document gives the
+difference phase by phase (section "Cycles of the RTL"). A final pivot
+reaches the last scaled entry of its column j in 6 + ceil((17 - j) / 2)
+cycles, 15 at most, and no cycle of the difference lies in that window.
 
 Clocks
 ------
@@ -609,7 +615,9 @@ channels of 45 to 70 um. With every lane selecting its operand from all 448
 read-data bits, global routing asked 116% of the tracks and the router stopped
 with about 297,000 violations (run record "Fifth and sixth full sign-off").
 The arrangement below, with the data paths of `Multiply-accumulate array`_,
-was chosen by the routing census (`Routing census`_).
+gave the lowest figures of the arrangements counted by the routing census,
+but it does not meet the census's own acceptance figure and does not route
+(`Routing census`_).
 
 Die size
 ~~~~~~~~
@@ -704,8 +712,10 @@ The three rows of macros, six 5 um halos and two edge channels of 20 um leave
 about 171 um of height for the two bands between the rows. The south band
 takes only what the port-0 capture registers of the south row, ingress and the
 host side need, and the lane band takes the rest. Each macro's top edge lies
-0.8 um above a multiple of 6.9 um, so the lane band loses a few microns to
-that rounding.
+0.8 um above a line of the global router's 6.9 um gcell grid, where the
+side pins of stacked SRAMs routed, so the lane band loses a few microns to
+that rounding. The stack leaves 1.9 um of the core's height unassigned, so no
+band can grow unless another gives up height.
 
 .. list-table::
    :header-rows: 1
@@ -798,16 +808,18 @@ Only R0 and MX are used, so that each macro's met4 supply rings stay vertical
 under the met5 straps. Within one reserved-track period each macro is moved
 in 5 nm steps to the offset with the fewest met4 pins under a reserved track,
 which is two pins for every macro. Every pin edge faces a channel of at least
-20 um of rows beyond its 5 um halo. Across rows a channel holds whole rows,
-so the north edge channel has 7 rows (19.04 um). The channels between two
-macros of one row carry a soft placement blockage, so that only the capture
-registers and pin drivers that repair and legalization place stand there.
+20 um of rows beyond its 5 um halo, except at the north edge. A channel across
+rows holds whole rows, and the stack leaves the north edge channel 7 rows
+(19.04 um), because an eighth row would come out of the lane band. The
+channels between two macros of one row carry a soft placement blockage, so
+that only the capture registers and pin drivers that repair and legalization
+place stand there.
 
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
 
 Each macro has a 5 um halo, in which rows are cut and no cell stands. Every
-pin edge faces a channel of at least 20 um of rows beyond its halo. Read-data
+pin edge faces a channel of rows beyond its halo (`Macro placement`_). Read-data
 capture registers stand along the pin edge within 100 um of each dout pin,
 because each dout pin drives at most 27.6 fF. Each address, mask and control
 pin has its own strong driver within about 30 um.
@@ -833,7 +845,7 @@ of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns.
    * - lane_band
      - Lane band west of u_spc1's east edge
      - 177,404
-     - the lanes, west to east in lane order
+     - the lanes, from lane 0 at the east end westwards
    * - sequencer
      - East of u_spc1, below and beside the keep-out
      - 271,142
@@ -854,6 +866,38 @@ of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns.
      - Beside and below u_rbf, with the east edge channel
      - 37,905
      - u_formatter.u_reader
+
+The lanes are meant to stand in lane order from east to west, because the
+exits of the result chain, lanes 0 and 1, and the pivot lane 0 must be next
+to the sequencer. Placement does not hold that order either.
+
+The areas of the plan cannot hold the placed logic. At RTL freeze the rows
+are 901,600 um2 and the placed cells with scan, taps and buffers 56.8% of
+them, 512,100 um2. The areas add up to 687,033 um2, and because ingress lies
+in the south band and the host area overlaps it, they cover 639,785 um2 of
+distinct rows. The rest are the edge channels, the spectra channel, the side
+channels and the south row's gaps. If every unit stood in its area and about
+10,000 um2 of capture registers and drivers stood outside, the areas would be
+placed at 73% on their sum, or 78% on their distinct rows, above the 68% at
+which the floorplan check fails and before any padding site. The lane band is
+the worst. The eight mac_lane instances alone (1,323 cells each, arithmetic
+document) take 100,900 um2 at the block's mean of 9.53 um2 a cell, 57% of the
+band, and 133,600 um2 (75%) with the growth from synthesis to placement
+(56.8 / 42.9). The result chain (320 flops), the b delay (288 flops), the
+selects and the 320 capture and stage registers of the five ports that face
+the band come on top. The band would need about 230,000 um2 of rows to hold
+the lanes at 68%, and the stack of rows and bands cannot give it more height
+(`Rows and bands`_).
+
+The placed design passes the floorplan check only because placement spreads
+the units beyond their areas. Every area is placed at 54% to 64% of its rows
+(55.5% over all rows), while the lanes' registers gather east of u_spc1 in the
+sequencer region and the sequencer's fill the lane band and the channels of
+the south row (run record "Three macro rows around the lane band"). The
+figures above are recomputed from the plan's own numbers (design review, row
+23). A fix needs either a lane band sized from the lane area or part of the
+array placed east of u_spc1, with its effect on the operand bus and the
+drain, and is open.
 
 Routing census
 ~~~~~~~~~~~~~~
@@ -893,39 +937,78 @@ the first floorplan were global routing's three worst, in the same order.
      - 348%, 82 of 98 above 60%
      - 92.2% to 96.1% over three seeds
 
-The revised data paths take the memory words off the lane band's boundaries
-in plan mode: the worst band cross-section fell from 150% to 66%. What still
-fails is the wiring inside the units and the placement, which does not hold
-the units to their areas. In the placed design the lanes' registers gather
-east of u_spc1 and the sequencer's in the lane band and the south band, so
-the sequencer's internal nets cross the band and the openings. Placement
-regions on the units' registers fenced the rest of the logic out and made
-routing worse (run record "Three-row floorplan"). Routing therefore stays
-open on this plan; the run records "Three-row floorplan" and "Routing demand"
-give the figures of each attempt.
+The revised plan does not meet its own acceptance figure. In plan mode 6 of
+the 98 boundaries are above 60%, the worst the opening between u_wkn and
+u_wkl at 92%, and the lane band's cross-sections are at 63% to 66%. In placed
+mode 82 boundaries are above 60%, and global routing asks 92.2% to 96.1% of
+the tracks. The revised data paths took the memory words off the lane band's
+boundaries in plan mode, where the worst band cross-section fell from 150% to
+66%, but the band still fails. Counted by hand, at least 299 nets must cross
+the band at u_spc1's east edge, where the sequencer region begins, against
+about 413 tracks (72%, an estimate, design review row 22): 56 lane controls,
+54 common and product wires, 9 array controls, the 80 drain wires, 25 bits of
+u_wkn's port-0 word to the sequencer, 43 address and control nets of the
+facing ports of u_spc0, u_spc1, u_fac0 and u_wkn, and 32 bits of u_wkn's write
+data. With the tap and the bus selects it is about 320 (77%).
+
+The centre row cannot widen its openings to fix this. Its macros, halos and
+edge channels leave 7.4 um of the core's width beyond the planned openings,
+while the middle opening alone would need about 43 um more to come down to
+60%, because its tracks grow with its width. The outline is fixed, so the
+demand has to come off the centre row, and no census of this plan yet has
+every boundary at 60% or less.
+
+Placed mode is worse than plan mode, because placement does not hold the
+units to their areas (`Areas of the plan`_). In plan mode each unit's end of a
+net is put inside its area, so with the areas overfull the plan mode is
+optimistic. Placement regions on the units' registers fenced the rest of the
+logic out and made routing worse. Routing therefore stays open on this plan.
+Detailed routing of the revised data paths in this floorplan, where global
+routing asked 101.4% of the tracks, left 228,296 violations, against 296,493
+on the first floorplan (run record "Three macro rows around the lane band").
 
 Pins
 ~~~~
 
 Signal pins are on met3, on the west and east edges, four met3 tracks
-(2.72 um) apart.
+(2.72 um) apart. The floorplan script centres each group on the band or
+region that it serves, so a group longer than its band runs on beside the
+macros above and below it, in the edge channel of 20 um between the macro
+halos and the core edge. The ranges are the pin centres, measured from the
+die's south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 22 10 22 46
 
-   * - Edge
-     - Pins
-   * - West, at the south band
-     - s_axis_*, beside ingress and u_evb port 0
-   * - West, at the lane band
-     - clk_core, rst_core_n, scan_en, scan_mode
-   * - West, above s_axis
-     - scan_in[i] and scan_out[i], each chain's pair together
-   * - East, at the south band
-     - m_axis_*, clk_host, rst_host_n, beside u_rbf port 1
-   * - met5 straps
-     - VPWR, VGND
+   * - Pins
+     - Edge
+     - Range (um)
+     - Beside
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tready (35)
+     - West
+     - 430.8 to 523.3
+     - The south band (454.3 to 497.0) and ingress, running on beside u_evb
+       below and u_fac0 above
+   * - scan_en, clk_core, rst_core_n, scan_mode (4)
+     - West
+     - 983.6 to 991.8
+     - The middle of the lane band (923.5 to 1,049.0)
+   * - scan_in[i] and scan_out[i] (16)
+     - West
+     - 600.1 to 1,418.8
+     - Each chain's pair together, the pairs about 117 um apart, beside
+       u_fac0, the lane band and u_spc0
+   * - rst_host_n, clk_host, m_axis_tready, m_axis_tlast, m_axis_tvalid,
+       m_axis_tdata (69)
+     - East
+     - 384.5 to 569.5
+     - The south band under u_rbf (454.3 to 516.0) and the host side, running
+       on beside u_fac2 below and u_rbf above
+   * - VPWR, VGND
+     - met5
+     - whole block
+     - The met5 straps (`Power grid`_)
 
 Clock trees
 -----------
@@ -1147,6 +1230,7 @@ The cycle and block counts are those of the algorithm document's schedule,
 produced by model/schedule.py. The cell
 counts come from the trial synthesis at each lane count on commit c3279af,
 recorded in runs/lanes_trial.rst. Six lanes come nearest the planned 38,000
-cells but miss the limit of 5,000 cycles. Eight lanes meet it with 17%
-margin, above the 10% that the plan asks of the schedule. Ten lanes gain less
-than 1% for two more lanes, because both need 22 blocks.
+cells but miss the limit of 5,000 cycles. Eight lanes meet it with 16%
+margin (4,176 cycles in the model, 4,195 at the bench), above the 10% that
+the plan asks of the schedule. Ten lanes gain less than 1% for two more
+lanes, because both need 22 blocks.
