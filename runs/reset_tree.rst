@@ -189,3 +189,29 @@ The shift mode holds both resets high, so its timing has no recovery or
 removal check of the trees. Only one placement was tried, and the tree's
 shape (24 pins and 300 um to a leaf, 6 buffers to a branch, 350 um of reach)
 was set from the placed slews of two trials, not swept.
+
+Inverted resets
+---------------
+
+On the revised data paths (commit e571eb8 and after) synthesis drives the core
+reset's flops through one inverter behind the synchronizer's bypass
+multiplexer, and the first script stopped there:
+
+.. code-block:: text
+
+   reset tree: u_mac_array.lanes\[7\].u_lane.acc\[22\]$_DFF_PP0_/RESET_B sees _10255_ inverted
+
+Each tree now stops at an inverter, which becomes one of its loads, and the
+inverted reset behind it gets a tree of its own (commit fcbfcc9). On the
+placed design of the checkout's own build of that commit:
+
+.. code-block:: text
+
+   reset tree: core (_10255_), 1 sinks behind 0 repeaters, 0 deep
+   reset tree: core_inverted0 (_10256_), 1326 sinks behind 112 repeaters, 22 deep
+   reset tree: core_inverted0 built, 166 buffers, 13 deep, 1326 sinks, nets held from repair
+   reset tree: core  slow insertion 3.381 to 5.590 ns, recovery 5.667, removal 3.782, on 1325 pins
+   reset tree: core  fast insertion 1.285 to 2.144 ns, recovery 9.696, removal 1.393, on 1325 pins
+
+The repair's chain in front of the tree was 22 deep; the tree is 13 deep.
+These are placed figures, before the clock trees and routing.
