@@ -58,6 +58,18 @@ detailed_placement
 # case analysis, which the command skips, and are buffered by repair as high-fanout nets.
 buffer_ports -inputs -outputs
 
+# Hold the port nets, so that timing repair keeps a buffer between each port and the logic. Where it found
+# slack, setup repair took out rst_host_n's buffer and the port met logic. scan_en and scan_mode stay free for
+# repair's buffer trees.
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_full_name $port] in {scan_en scan_mode}} {
+        continue
+    }
+    lappend port_nets [get_nets -of_objects $port]
+}
+set_dont_touch $port_nets
+
 # Buffer long and heavy nets, scan_en's tree and the SRAM address pins among them
 estimate_parasitics -placement
 repair_design
