@@ -52,7 +52,7 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS M
 
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/padding.tcl $(ROUTER_OPTIONS_TCL) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
+.PHONY: all synth floorplan place cts groute groute-gate route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
 all: place
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when one of them changes
@@ -290,7 +290,15 @@ signoff: gds $(ROUTED_SPEF_SLOW) $(ROUTED_SPEF_FAST)
 	@failed=0; \
 	signoff run signoff/$(TOP).toml || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory groute-gate || failed=1; \
 	test $$failed -eq 0
+
+# The global-route gate: no gcell over capacity and setup within 2% of the period, the condition for
+# detailed routing to be worth its time
+groute-gate: $(FLOW)/9_groute.odb
+	@test -s $(FLOW)/9_groute.gate || { echo "groute gate: no verdict in $(FLOW)/9_groute.gate"; exit 1; }
+	@cat $(FLOW)/9_groute.gate
+	@grep -q '^groute gate: PASS' $(FLOW)/9_groute.gate
 
 # Draw the placed and the routed layout with OpenROAD, the routed one small enough for runs/
 picture: $(FLOW)/7_place.png $(FINAL).png

@@ -55,4 +55,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Judge the layout before detailed routing: no gcell over its capacity after the repairs, and setup within 2%
+# of the clock period. The congestion report lists every gcell over its capacity. The stage still saves its
+# database, so that make can go on to a routed layout that the sign-off judges, and the make target
+# groute-gate fails on this verdict.
+set overflow 0
+set report [open $::env(STAGE_OUT).congestion.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr overflow
+    }
+}
+close $report
+set setup [worst_slack -max]
+set setup_floor [expr {-0.02 * [get_property [get_clocks clk_core] period]}]
+set verdict [expr {$overflow == 0 && $setup >= $setup_floor ? "PASS" : "FAIL"}]
+set gate [open $::env(STAGE_OUT).gate w]
+puts $gate [format "groute gate: %s, %d gcells over capacity in the congestion report, worst setup %.3f ns (at least %.3f)" \
+                $verdict $overflow $setup $setup_floor]
+close $gate
+
 source flow/save.tcl
