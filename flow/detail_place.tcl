@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set um [expr {double([$block getDbUnitsPerMicron])}]
 set moved 0
 set found 0
+set followers 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -31,27 +32,63 @@ foreach macro [$block getInsts] {
         set y [$pin yCenter]
         lassign [$register getLocation] register_x register_y
         if {abs($register_x - $x) + abs($register_y - $y) < 30 * $um} {
-            continue
+            set x $register_x
+            set y $register_y
+        } else {
+            # Step out of the macro across its nearest edge
+            set reach [expr {round(8 * $um)}]
+            set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
+                          [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
+            switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+                west { set x [expr {[$outline xMin] - $reach - [[$register getMaster] getWidth]}] }
+                east { set x [expr {[$outline xMax] + $reach}] }
+                south { set y [expr {[$outline yMin] - $reach - [[$register getMaster] getHeight]}] }
+                north { set y [expr {[$outline yMax] + $reach}] }
+            }
+            $register setLocation $x $y
+            incr moved
         }
 
-        # Step out of the macro across its nearest edge
-        set reach [expr {round(8 * $um)}]
-        set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
-                      [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
-        switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
-            west { set x [expr {[$outline xMin] - $reach - [[$register getMaster] getWidth]}] }
-            east { set x [expr {[$outline xMax] + $reach}] }
-            south { set y [expr {[$outline yMin] - $reach - [[$register getMaster] getHeight]}] }
-            north { set y [expr {[$outline yMax] + $reach}] }
+        # Take the register's enable mux and any buffers between it and D along. Left where global placement
+        # put it, beside the staged register across the macro row, the mux made both the SRAM pin's net and
+        # the register's own feedback hundreds of microns long.
+        set cluster [list $register]
+        set queue [list $register]
+        while {[llength $queue]} {
+            set queue [lassign $queue cell]
+            foreach input [$cell getITerms] {
+                if {![$input isInputSignal] || [[$input getMTerm] getName] in {CLK SCD SCE}} {
+                    continue
+                }
+                set net [$input getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set source_cell ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set source_cell [$other getInst]
+                    }
+                }
+                if {$source_cell eq "" || $source_cell in $cluster} {
+                    continue
+                }
+                set master [$source_cell getMaster]
+                if {[$master isBlock] || [$master isSequential] || [llength [$net getITerms]] != 2} {
+                    continue
+                }
+                $source_cell setLocation $x $y
+                lappend cluster $source_cell
+                lappend queue $source_cell
+                incr followers
+            }
         }
-        $register setLocation $x $y
-        incr moved
     }
 }
 if {!$found} {
     error "place: no SRAM capture register found by its name"
 }
-puts "place: $moved of $found capture registers moved to their dout pins"
+puts "place: $moved of $found capture registers moved to their dout pins, with $followers cells of their inputs"
 detailed_placement
 
 # Put a buffer at each port that switches, between the port and the logic. scan_en and scan_mode are held by
