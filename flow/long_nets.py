@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-SEQUENTIAL = re.compile(r"__(s?df|s?edf|dl|sdl)")
+SEQUENTIAL = re.compile(r"__(s?e?df|dlx|dlr|dlclkp|sdlclkp)")
 CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
 RESET_PINS = {"RESET_B", "SET_B"}
@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--length", type=float, default=200.0)
     parser.add_argument("--top", type=int, default=40)
+    parser.add_argument("--across", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="count only nets with pins both below LOW and above HIGH (um), such as those crossing a macro row")
     arguments = parser.parse_args()
 
     print("long nets: reading LEF and DEF", flush=True)
@@ -281,6 +283,10 @@ def main():
 
     # Sort every long net into a class
     long_nets = [net for net in nets if hpwl(position[net]) >= arguments.length]
+    if arguments.across:
+        low, high = arguments.across
+        long_nets = [net for net in long_nets if min(point[1] for point in position[net]) < low
+                     and max(point[1] for point in position[net]) > high]
     total_wire = sum(hpwl(points) for points in position.values())
     print(f"long nets: {len(long_nets)} of {arguments.length:.0f} um or longer", flush=True)
     classes = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
