@@ -183,8 +183,8 @@ def main():
         ys = [point[1] for point in points]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
-    # Give the pins of a net less its scan loads; a chain link that also feeds logic counts as scan only where
-    # the logic alone is short
+    # Give the pins of a net without its scan loads. A chain link that also feeds logic counts as scan only
+    # where the logic alone is short.
     def functional_points(net):
         points = []
         for point, (inst, pin) in zip(position[net], nets_by_pin[net]):
