@@ -412,6 +412,109 @@ Two more starts ran on dbd5545 with the capture muxes moved:
      - -0.12 / +0.10
      - 60,491
 
+The edge-channel blockages and a second repair on the global routes ran
+again on commit f3345ec, which holds the moved capture muxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Seed
+     - met1 / met2 / met3 / met4 (%)
+     - Total
+     - Overflow
+     - Worst gcells
+     - Setup / hold (ns)
+     - Cells
+   * - Flow as it stands
+     - 1
+     - 111.6 / 101.4 / 89.8 / 74.6
+     - 95.40%
+     - 152,289
+     - 24 / 50, 1042%
+     - -0.21 / +0.10
+     - 57,232
+   * - Flow as it stands
+     - 2
+     - 108.8 / 99.8 / 89.3 / 74.1
+     - 94.04%
+     - 148,443
+     - 21 / 53, 1249%
+     - +0.38 / +0.00
+     - 58,805
+   * - Flow as it stands
+     - 3
+     - 113.3 / 102.7 / 90.9 / 75.4
+     - 96.59%
+     - 158,859
+     - 30 / 50, 1143%
+     - -0.52 / +0.09
+     - 57,214
+   * - E: soft blockages on every edge channel beside a macro
+     - 1
+     - 91.4 / 88.6 / 78.7 / 67.1
+     - 82.38%
+     - 127,496
+     - 21 / 22, 1179%
+     - -1.45 / +0.06
+     - 55,843
+   * - E
+     - 2
+     - 91.8 / 86.2 / 78.0 / 64.6
+     - 81.05%
+     - 114,037
+     - 20 / 21, 725%
+     - -1.23 / +0.06
+     - 54,542
+   * - E without the south edge channel
+     - 1
+     - 104.0 / 92.2 / 85.5 / 68.3
+     - 88.50%
+     - 140,217
+     - 24 / 22, 762%
+     - -0.91 / +0.08
+     - 62,090
+   * - E without the south edge channel
+     - 2
+     - 98.4 / 90.8 / 83.9 / 66.7
+     - 86.02%
+     - 118,217
+     - 20 / 27, 610%
+     - -0.98 / +0.03
+     - 55,285
+   * - E and a second repair after the antenna repair
+     - 1
+     - 91.4 / 88.6 / 78.7 / 67.1
+     - 82.38%
+     - 127,496
+     - 21 / 22, 1179%
+     - -1.35 / -0.18
+     - 56,097
+   * - A second repair after the antenna repair
+     - 1
+     - 111.6 / 101.4 / 89.8 / 74.6
+     - 95.40%
+     - 152,289
+     - 24 / 50, 1042%
+     - +0.12 / +0.10
+     - 57,363
+   * - A second repair after the antenna repair
+     - 2
+     - 108.8 / 99.8 / 89.3 / 74.1
+     - 94.04%
+     - 148,443
+     - 21 / 53, 1249%
+     - +0.07 / +0.01
+     - 59,611
+   * - A second repair after the antenna repair
+     - 3
+     - 113.3 / 102.7 / 90.9 / 75.4
+     - 96.59%
+     - 158,859
+     - 30 / 50, 1143%
+     - -0.24 / +0.02
+     - 57,358
+
 The settings that were not kept, and why:
 
 * Without the placer's own repairs (B, ``-keep_resize_below_overflow 0``),
@@ -420,15 +523,23 @@ The settings that were not kept, and why:
   -0.82 ns with A). Keeping only the second pass (at overflow 0.18) lowered
   the total but made the worst horizontal gcell 36 tracks over.
 * The soft blockages on the edge channels (E) gave the largest gain, 13 to
-  14 points at both seeds. A 25 um strip beside a macro has wires on one
-  side only, and with A at seed 1 about 1,300 cells, mostly the reciprocal
-  unit's logic and its buffers, packed the strip west of u_spc0 and made the
-  worst gcells there. Without the strips the cells need a density of 0.73
-  against 0.64, and the repair on the global routes ended at -0.37 ns and
-  -1.16 ns, with the worst paths in the sequencer. The west strips alone
-  missed at seed 2. Partial blockages (``-max_density 30``) in place of soft
-  ones stopped placement, because ``check_placement`` then fails on the taps
-  under them (DPL-0033).
+  14 points at every seed on both commits. A 25 um strip beside a macro has
+  wires on one side only, and with A at seed 1 about 1,300 cells, mostly the
+  reciprocal unit's logic and its buffers, packed the strip west of u_spc0
+  and made the worst gcells there. Without the strips the cells need a
+  density of 0.73 against 0.64, and setup after the repair ended between
+  -0.37 and -1.45 ns in four runs. The worst paths run from the sequencer to
+  the weight unit, and some of their nets are detoured by the router, such
+  as 0.63 pF on a net of 572 um through the west opening. Leaving the south
+  channel open, or blocking the west channels alone, did not recover setup
+  at both seeds.
+  Partial blockages (``-max_density 30``) in place of soft ones stopped
+  placement, because ``check_placement`` then fails on the taps under them
+  (DPL-0033).
+* A second repair of slew, load and setup on the global routes, after the
+  antenna repair, changed setup by +0.33, -0.31 and +0.28 ns at seeds 1 to
+  3, with 130 to 800 more cells, and left hold at +0.01 ns or more. It does
+  not help at every seed, and it did not recover E.
 * The placer's room for routes (routability-driven, with the swelling capped
   at a density of 0.75 or 0.70, since without the cap it packs channels to
   0.99) lowered the overflow at seed 1 and raised it at seed 2 (165,131
@@ -477,7 +588,9 @@ What failed or was not checked
 ------------------------------
 
 * No run with the kept change reaches 100% or less on met1, and 45% to 47%
-  of the die still asks for more than detailed routing can fill. Detailed routing was not run.
+  of the die still asks for more than detailed routing can fill. The
+  congestion report holds at most 20,000 entries, so the stage's gate counts
+  20,000 gcells over capacity while about 55,000 gcell edges are short. Detailed routing was not run.
 * Setup after the repair misses the -0.25 ns gate at seed 3 with and without
   the moved muxes (-0.87 and -0.70 ns on dbd5545), and at seed 1 without
   them on 6120788 (-0.52 ns). The gate was read as -0.25 ns, not against the
