@@ -272,13 +272,13 @@ Results
 -------
 
 The figures below are from ``make signoff`` on a clean checkout of commit
-af14799 (run record "Fifth and sixth full sign-off"), which judged its final
-database ``build/flow/14_eco.odb`` and netlist ``build/flow/14_eco.v``.
-Detailed routing of this database did not close: the router left 297,439
-violations after the last ECO round. The clock trunk and reserved-track
-figures therefore judge unfinished wiring. The SRAM hold margins rest on the
-extracted wires of the hand-off SPEF files, with the SRAMs' typical-only
-model.
+f3345ec (run record "Seventh full sign-off: the revised plan"), which judged
+its final database ``build/flow/14_eco.odb`` and netlist
+``build/flow/14_eco.v``. Detailed routing of this database did not close: the
+router left 326,578 violations after the last ECO round. The clock trunk and
+reserved-track figures therefore judge unfinished wiring. The SRAM hold
+margins rest on the extracted wires of the hand-off SPEF files, with the
+SRAMs' typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -288,30 +288,33 @@ model.
      - Figures
      - Result
    * - Clock trunk layers
-     - 1,074 trunk nets and 844 leaf nets. 377 exceptions, short met1 and
-       met2 pieces where trunk nets enter cell pins. The tree before the
-       bound on the clock pins' slew (commit 8e52e9f) had 588 trunk nets and
-       143 exceptions, and the run before the detailed router held the trunks
-       to met3 and met4 (commit 909849e) had 4,258, up to 196 um of met2
+     - 762 trunk nets and 844 leaf nets. 206 exceptions, short met1 and met2
+       pieces where trunk nets enter cell pins (377 on the first plan's
+       layout, commit 67ae0ea)
      - fail
    * - Cell padding
-     - 18,184 cells with five or more signal pins, 0 exceptions
+     - 18,951 cells with five or more signal pins, 0 exceptions
      - pass
    * - Reserved met4 tracks
-     - 652 tracks, 115,860 met4 shapes, 1,022 exceptions
+     - 652 tracks, 131,118 met4 shapes, 393 exceptions (1,022 on the first
+       plan's layout)
      - fail
    * - SRAM read-data hold
-     - Worst margin 0.837 ns at the slow corner and 0.889 ns at the fast
+     - Worst margin 0.722 ns at the slow corner and 0.889 ns at the fast
        corner, estimates (see the table below)
      - pass
    * - Scan shift
-     - 8 chains of 910 and 911 flops (7,285 flops), 6 lockup latches, every
+     - 8 chains of 954 and 955 flops (7,633 flops), 6 lockup latches, every
        chain right in all three runs
      - pass
    * - Reset state
      - All 30 controls known from 13 ns, during reset, and in all 325 samples
        after it
      - pass
+   * - Global-route gate (``make groute-gate``)
+     - met1 and met2 over capacity after the repairs (the congestion report
+       stops at 20,000 gcells); setup -0.214 ns against -0.25 ns
+     - fail
 
 Worst SRAM read-data hold margin of each macro, in ns (estimates):
 
@@ -323,35 +326,36 @@ Worst SRAM read-data hold margin of each macro, in ns (estimates):
      - ss_100C_1v60
      - ff_n40C_1v95
    * - u_evb
-     - 0.898
-     - 0.889
+     - 1.038
+     - 0.964
    * - u_spc0
-     - 1.159
-     - 1.012
+     - 1.034
+     - 0.945
    * - u_spc1
-     - 0.837
-     - 0.896
+     - 0.913
+     - 0.899
    * - u_fac0
-     - 1.149
-     - 0.991
+     - 1.024
+     - 0.951
    * - u_fac1
-     - 0.922
-     - 0.910
+     - 0.722
+     - 0.946
    * - u_fac2
-     - 0.980
-     - 0.920
+     - 0.723
+     - 0.889
    * - u_wkn
-     - 0.859
-     - 0.906
+     - 0.935
+     - 0.898
    * - u_wkl
-     - 0.965
-     - 0.928
+     - 0.992
+     - 0.942
    * - u_rbf
-     - 1.466
-     - 1.099
+     - 1.342
+     - 1.074
 
-An earlier placed database ``build/flow/7_place.odb``, of commit 1d49695 with
-uncommitted flow changes, met all three rules with 0 exceptions (18,392
-padded cells, no signal wiring yet), and its netlist passed the scan shift and
-reset state checks.
-
+The global-route gate was seen to fail on this layout. No layout of the
+project has yet passed it, so its pass has not been seen. An earlier placed
+database ``build/flow/7_place.odb``, of commit 1d49695 with uncommitted flow
+changes, met all three rules with 0 exceptions (18,392 padded cells, no
+signal wiring yet), and its netlist passed the scan shift and reset state
+checks.

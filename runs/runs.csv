@@ -28,3 +28,4 @@ eco_dout_loads_moved,af14799 with SRAM read-data loads moved (not kept),14_eco a
 signoff_fifth,af14799 (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
 signoff_sixth,67ae0ea (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
 three_rows_route,e571eb8 (build of the lead's checkout),10_route (detailed routing stopped),-0.12,-0.81,+0.09,101.4%,228296,,floorplan_three_rows.rst
+signoff_seventh,f3345ec (make signoff on a clean clone),GDS and full sign-off,-2.112,-16.87,+0.053,95.4%,71920,571265,signoff_seventh.rst

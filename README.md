@@ -10,67 +10,80 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout, commit 67ae0ea](runs/routed_layout.png)
+![Routed layout, commit f3345ec](runs/routed_layout.png)
 
 **Status: not signed off.** `make signoff` runs from a clean checkout to a GDS
-and the full sign-off, but the routed layout does not close. Global routing
-asks for 117% of the capacity of met1 to met4. The nine SRAMs take two thirds
-of the die and block those layers, and the four macros of the centre band leave
-only 266 um between the north and south halves, so the nets between the units
-crowd the narrow channels. The unclosed route is the cause of most open items
-below. No layout setting tried reaches 100%, and a lower starting utilization
-alone does not cure it (176,024 router violations are left even at 25.9%), so
-the cure is a change of the floorplan plan, which is open in the review table.
-Three ECO rounds on the extracted wires of the routed layout close setup, hold,
-clock slew and data slew at sign-off, and leave one SRAM read-data pin over its
-load limit. The RTL is frozen at commit c3279af, and the outline was fixed then
-at 2,399.36 x 1,501.44 um (specification, section "Die size"). Every miss
-stands in `signoff/pending` with its figure and cause. The figures below come
-from `make signoff` on a clean checkout of commit 67ae0ea
-(`runs/signoff_fifth.rst`) unless the table says otherwise.
+and the full sign-off, but the routed layout does not close. The first plan
+put four macros across the centre band and sent all 448 read-data bits to
+every lane; global routing asked 116% of the tracks of met1 to met4. The
+revised plan (specification, sections "Floorplan" and "Routing census")
+drains the lanes through a result chain, feeds them from a shared operand bus
+of six words, stages every read word beside its SRAM, and puts the macros in
+three rows around one lane band. With it global routing asks 95.4% and the
+router's violations after detailed routing fall from 296,493 to 189,029, but
+met1 and met2 still overflow, so the routing, DRC, LVS and antenna checks,
+the manufacturability rules and the global-route gate stay open. The units do
+not stand where the plan puts them, and the plan's lane band cannot hold the
+lanes at the placed utilization (review table, rows 16, 22 and 23), so the
+next change is the arrangement of the units or the sequencer's structure, not
+a layout setting (run records "Three macro rows around the lane band" and
+"Routing demand"). The ECO rounds then reroute over the same overflow, and
+their repeaters are where setup, slew and load fail. The RTL was frozen at
+commit c3279af and has since changed only for the routing finding and for the
+close-pair review case; the outline stays fixed at 2,399.36 x 1,501.44 um.
+Every miss stands in `signoff/pending` with its figure and cause. The figures
+below come from `make signoff` on a clean checkout of commit f3345ec
+(`runs/signoff_seventh.rst`) unless the table says otherwise.
 
 ## Targets and measured results
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL; the 10 runs before the close_pair run also on the synthesized and final netlists of 67ae0ea | sign-off bench, gatesim | closed |
-| Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events with nothing left over, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
+| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
+| Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
 | Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
-| Pivot latency | at most 16 cycles | 15 cycles at most, every column | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 40,583 at synthesis (LANES = 8); 6 lanes give 37,616 but 5,784 cycles | `runs/lanes_trial.rst`, commit c3279af | closed (estimate) |
+| Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
+| Instances | about 38,000 | 42,437 at synthesis (LANES = 8) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.114 ns (u_seq.fitted_detector to u_weight.gain_product); placed +1.20 ns | sign-off slack; `make place` | closed |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.021 ns | sign-off slack | closed |
-| Shift mode, 40 ns | setup and hold met | +12.53 ns and +0.021 ns | sign-off slack | closed |
+| Mutants | the sign-off's rates | 28 of 30 (the two survivors change no port; verification document), control 20 of 20 | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -2.112 ns on 12 endpoints of the reciprocal unit after the ECO rounds; -0.214 ns at global routing; placed +1.40 ns | sign-off slack | open |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.053 ns | sign-off slack | closed |
+| Shift mode, 40 ns | setup and hold met | +13.35 ns and +0.053 ns | sign-off slack | closed |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the free area | 42.9%: the die comes from the formula at 45% and is then widened by 35 um so that the plan's channels fit | `make check-floorplan` | closed |
-| Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), fixed at the freeze of c3279af | `make floorplan` in the clean runs of 8e52e9f and 67ae0ea; `make check-floorplan` | closed |
-| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none placed, no wire in the routed picture | check-floorplan; `runs/routed_layout.png` | closed |
-| Routing | met1 to met4, no violation | 34,066 markers of the router's checker, 187,352 shorts; global route at 117% | sign-off routing | open |
-| DRC, LVS, antennas | clean | 51,040 DRC results; 396 shorts; 951 antenna nets | sign-off drc, lvs, antenna | open |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode | all written, from the unclosed route; the views give setup +0.11 ns at ss and hold +0.02 ns at ff | `make views` in the clean clone of 67ae0ea | closed (views of a layout that is not signed off) |
-| Static IR drop | at most 3% a rail | 0.047% (fed at the block's met5 pins; SRAMs at 5 mW each, estimate) | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | slew 132.1 ps at tt (limit 150 ps); port skew 0.16 ns (limit 0.5) | sign-off clocks | closed |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | slew and fanout met; u_fac2 dout0[11] drives 30.14 fF against 27.56 fF | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 377 (short met1 and met2 pieces at pins), reserved met4 tracks 1,022, padding 0 | `make manufacturability-rules` | open |
-| Scan | 8 chains balanced within a few flops, lockup latches | 910 to 911 flops, 6 lockup latches, shift passes through every chain | check-floorplan, `make scan-shift` | closed |
+| Starting utilization | 45% of the free area | 42.9%: the die comes from the formula at 45% and was widened by 35 um for the first plan's channels | `make check-floorplan` | closed |
+| Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
+| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; the abstract check found met4 wires of 21 nets in it on the first plan's routed layout, not checked on this one | check-floorplan; `make views-check-abstract` (run record "Hand-off views") | open |
+| Routing | met1 to met4, no violation | 142,496 shorts and 27,782 checker markers; global routing at 95.4% | sign-off routing | open |
+| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2 (152,289 congestion total); setup -0.214 ns | `make groute-gate` | open |
+| DRC, LVS, antennas | clean | 71,920 DRC results; 330 shorts and 3,887 SRAM-edge faults; 829 antenna nets | sign-off drc, lvs, antenna | open |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | scripts and loading checks in place (`make views`, `make views-check`); the timing models leave out the derates (run record "Hand-off views", on 67ae0ea) | `make views` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.090% (1.61 mV), 15 met4 strap pairs; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | slew 134.8 ps at tt (limit 150 ps); port skew 0.34 ns (limit 0.5) | sign-off clocks | closed |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 44 pins over 1 ns and 8 over their load at ss, on the ECO rounds' repeaters; fanout met | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 206 (short met1 and met2 pieces at pins), reserved met4 tracks 393, padding 0 | `make manufacturability-rules` | open |
+| Reset trees | recovery and removal met | core reset: 166-buffer tree, 13 deep; recovery +3.10 ns at ss | sign-off slack; run record "Reset trees" | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | longest chain 955 flops, shift passes through every chain at three clock skews | check-floorplan, `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.837 ns at ss, +0.889 ns at ff, on extracted wires (estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 125.0 mW, of which 80.5 mW in the SRAMs and 13.7 mW in the clock (estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.722 ns at ss and +0.889 ns at ff, on extracted wires (estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 124.2 mW, of which 80.4 mW in the SRAMs and 13.0 mW in the clock (estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
 - The route does not close, so the routing, DRC, LVS and antenna checks and the
-  manufacturability rules judge unfinished wiring (see the status above).
-- rst_core_n reaches the ingress and lane registers through a chain of about
-  40 buffers from its synchronizer, which meets recovery at ss with 0.33 ns of
-  a 12.5 ns period.
-- The ECO reroutes the nets that it changes round the same overflow, so each
-  round can break a limit that the one before had met. The last round leaves
-  one SRAM read-data pin over its load limit.
+  manufacturability rules judge unfinished wiring, and the ECO rounds, which
+  reroute over the same overflow, leave setup, slew and load misses on their
+  own repeaters (see the status above).
+- The placement does not hold the units to the plan's areas: the lanes gather
+  east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
+  the whole block. Placement regions on the units made it worse.
+- The hand-off Liberty leaves out the 5% OCV derates, so its port arcs are up to
+  0.5 ns better than the layout's at ss (run record "Hand-off views").
+- The close-pair fix stores 8-bit low parts of the candidate basis, since the
+  factor banks have no room for 16; closer pairs can still be resolved wrongly.
 - The SRAM figures rest on the kit's typical-only SRAM views and are
-  estimates.
+  estimates. The SRAM address and mask pins are signed off at the constraints'
+  1 ns slew, not the 80 ps that the flow designs for (review table, row 29).
 
 ## Building
 
@@ -85,8 +98,11 @@ versions and the steps they run. The process kit is read from `$PDK_ROOT`
 | `make ci` | The continuous-integration set (`.ci/run` calls `make -k ci`): the sign-off's lock, design, bench, coverage and mutant checks, the unit benches, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed design, the floorplan and scan check and the review-case checks. `.ci/run` installs what it needs first. |
 | `make place` | Synthesis, floorplan, scan flop swap, power grid, placement, scan stitching and detailed placement, a database after each stage |
 | `make gds`, `make views` | The rest of the flow to GDS (clock trees, routing, fill, and three ECO rounds on the extracted wires), and the hand-off views (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
-| `make signoff` | Everything from a clean checkout to GDS, then the full sign-off and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then the full sign-off, the project's own checks and the global-route gate |
 | `make own-checks` | The project's own checks on the final database: manufacturability rules, SRAM read-data hold, scan shift, reset state |
+| `make groute-gate` | The global-route gate: no overflow after repair and setup within 2% of the period |
+| `make census` | The routing census of the floorplan and of the placed design |
+| `make views-check`, `make clock-insertion` | Each hand-off view loaded as the chip would load it, and the clock insertion at the ports |
 | `make review-cases` | Directed checks of the review cases on the reference model |
 | `make unit-benches` | The unit benches |
 
