@@ -753,11 +753,14 @@ The centre row holds 683 + 3 x 480 = 2,123 um of macros in a core 2,388 um
 wide. After the two edge channels, the rest forms three openings, sized from
 the routing census of the placed design. In the census of the earlier
 arrangement, 55 and 89 nets crossed between the working banks and west of
-u_rbf, and 7 west of u_wkn. The openings have 50 um of rows west of u_wkn, 70 um between
-u_wkn and u_wkl and 58.5 um west of u_rbf. An opening narrower than about
-44 um of rows gets the soft blockage of a side channel and holds no cells, and
-global routing was worse with the west opening at that width, so it keeps
-50 um. The spectra channel keeps 40 um of rows, since its opening and mouths
+u_rbf, and 7 west of u_wkn. The openings have 54 um of rows west of u_wkn
+(55.9 um as placed), 70 um between u_wkn and u_wkl (73.3 um) and the rest,
+54.9 um, west of u_rbf. An opening narrower than about 44 um of rows gets the
+soft blockage of a side channel and holds no cells, and global routing was
+worse with the west opening at that width. The west opening also holds the
+capture registers of u_fac0 and u_wkn with their muxes, which filled 68.3% of
+its rows at 50 um against the floorplan check's 68%, so it takes 4 um from the
+east opening. The spectra channel keeps 40 um of rows, since its opening and mouths
 take at most 45% of their tracks.
 
 u_fac1 stands midway between u_evb and u_fac2, which leaves 132 um of rows in
@@ -852,7 +855,7 @@ of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns.
      - u_seq, u_weight, u_recip
    * - opening_west, opening_middle, opening_east
      - The centre row's openings, from the south band's top to the lane band
-     - 22,173, 31,199 and 24,921
+     - 23,743, 31,199 and 23,351
      - crossing traffic, sequencer
    * - south_band
      - Between the centre and south rows

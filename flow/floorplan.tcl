@@ -28,7 +28,7 @@ set edge_channel 20.0
 set side_channel 20.0
 set south_band 40.0
 set spectra_channel 40.0
-set opening_west 50.0
+set opening_west 54.0
 set opening_middle 70.0
 
 # Find the SRAMs by their wrappers
@@ -216,7 +216,9 @@ put $result_buffer MX [expr {$core_x1 - $clear - $width}] [expr {$centre_top - $
 # Place the working banks between them with three openings of the centre row, sized from the routing
 # census of the placed design. The crossing traffic between the lane band and the south band goes mostly
 # through the opening between the working banks and the one west of u_rbf, and little west of u_wkn, so
-# the west opening is the narrowest and the east one takes the rest of the row.
+# the west opening is the narrowest and the east one takes the rest of the row. The west opening also holds
+# the capture registers and their muxes of u_fac0 and u_wkn, which placed it at 68.3% of its rows at 50 um
+# (the floorplan check allows 68%), so it takes 4 um more from the east opening, which was at 59%.
 lassign [macro_size $working_matrix] matrix_width height
 set x [put $working_matrix MX [expr {[place_x1 $factor0] + 2 * $halo + $opening_west}] [expr {$centre_top - $height}] 1]
 set height [lindex [macro_size $working_factor] 1]
