@@ -5,27 +5,47 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set um [expr {double([$tech getDbUnitsPerMicron])}]
 
-# Find a scan flop and the nearest cell east of it in its row that is not fill
-set flop NULL
+# Find a scan flop with a cell east of it in its row that is not fill, and the nearest such cell. A flop at
+# the east end of a row piece has none, so the search goes on to the next flop.
+set rows {}
 foreach inst [$block getInsts] {
-    if {[string match *__sdfxtp_1 [[$inst getMaster] getName]]} {
-        set flop $inst
-        break
+    if {[[$inst getMaster] isBlock]} {
+        continue
     }
+    dict lappend rows [[$inst getBBox] yMin] $inst
 }
-set flop_box [$flop getBBox]
+set flop NULL
 set neighbour NULL
 set fills {}
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box yMin] != [$flop_box yMin] || [$box xMin] < [$flop_box xMax] || [[$inst getMaster] isBlock]} {
+    if {![string match *__sdfxtp_1 [[$inst getMaster] getName]]} {
         continue
     }
-    if {[regexp {__(fill|decap)_[0-9]+$} [[$inst getMaster] getName]]} {
-        lappend fills $inst
-    } elseif {$neighbour eq "NULL" || [$box xMin] < [[$neighbour getBBox] xMin]} {
-        set neighbour $inst
+    set flop_box [$inst getBBox]
+    set candidate NULL
+    set row_fills {}
+    foreach other [dict get $rows [$flop_box yMin]] {
+        set box [$other getBBox]
+        if {[$box xMin] < [$flop_box xMax]} {
+            continue
+        }
+        if {[regexp {__(fill|decap)_[0-9]+$} [[$other getMaster] getName]]} {
+            lappend row_fills $other
+        } elseif {[$other getPlacementStatus] ne "PLACED"} {
+            continue
+        } elseif {$candidate eq "NULL" || [$box xMin] < [[$candidate getBBox] xMin]} {
+            set candidate $other
+        }
     }
+    if {$candidate ne "NULL" && [[$candidate getBBox] xMin] - [$flop_box xMax] < 20 * $um} {
+        set flop $inst
+        set neighbour $candidate
+        set fills $row_fills
+        break
+    }
+}
+if {$flop eq "NULL"} {
+    error "fault: no scan flop with a cell east of it in its row"
 }
 
 # Move it west against the flop, taking out any fill that it then covers
