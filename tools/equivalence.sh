@@ -59,5 +59,19 @@ fi
 } > "$out/job.yaml"
 echo "equivalence: checking $(basename "$netlist")"
 cd "$out"
-eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-tail -3 run.log
+
+# Name the outcome in the project's words: equal, not equal, or undecided where the run gave no verdict
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+if [ $status -eq 0 ]; then
+    tail -3 run.log
+    echo "equivalence: equal"
+    exit 0
+fi
+tail -20 run.log
+if grep -q 'Verdict: NOT-EQUIVALENT' run.log; then
+    echo "equivalence: not equal"
+else
+    echo "equivalence: undecided (exit $status)"
+fi
+exit 1
