@@ -92,7 +92,7 @@ clock-insertion: $(FINAL).odb $(INSERTION_CORNERS:%=$(HANDOFF)/$(TOP)_%.spef) $(
 
 # Judge damaged copies of the views: an obstruction on a reserved track, a moved pin, a longer setup arc
 # and a changed gate. Each check must fail on its copy and name the damage, and the target fails if one
-# does not.
+# does not. A netlist check that ends without a verdict counts as missed, not as caught.
 FAULTS := $(VIEWS_CHECK)/faults
 views-check-faults: views
 	@python3 checks/view_faults.py --lef $(HANDOFF)/$(TOP).lef --lib-dir $(HANDOFF) --netlist $(HANDOFF)/$(TOP).v \
@@ -101,7 +101,7 @@ views-check-faults: views
 	echo "faults: abstract with an obstruction on a reserved track"; \
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-abstract VIEW_LEF=$(FAULTS)/track.lef \
 	    VIEWS_CHECK=$(FAULTS)/track > $(FAULTS)/track.log 2>&1 && \
-	    grep -q 'obstruction (76.670 500.000) (76.970 510.000)' $(FAULTS)/track/abstract.rpt || missed=$$((missed + 1)); \
+	    grep -qF "$$(cat $(FAULTS)/track.txt)" $(FAULTS)/track/abstract.rpt || missed=$$((missed + 1)); \
 	grep -E 'reserved met4 tracks free|obstructions on' $(FAULTS)/track.log; \
 	echo "faults: abstract with a moved pin"; \
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-abstract VIEW_LEF=$(FAULTS)/pin.lef \
@@ -115,8 +115,9 @@ views-check-faults: views
 	grep -hE '^s_axis_in +max' $(FAULTS)/timing/timing/model_func_*_plain.txt; \
 	echo "faults: netlist with a changed gate"; \
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-netlist VIEW_NETLIST=$(FAULTS)/netlist.v \
-	    VIEWS_CHECK=$(FAULTS)/netlist > $(FAULTS)/netlist.log 2>&1 || missed=$$((missed + 1)); \
-	grep -iE 'verdict|equivalence:' $(FAULTS)/netlist.log | tail -2; \
+	    VIEWS_CHECK=$(FAULTS)/netlist > $(FAULTS)/netlist.log 2>&1 && grep -q '^equivalence: not equal' $(FAULTS)/netlist.log || \
+	    missed=$$((missed + 1)); \
+	grep -E '^equivalence: (equal|not equal|undecided)' $(FAULTS)/netlist.log; \
 	echo "faults: $$missed of 4 damaged views passed their check"; \
 	test $$missed -eq 0
 

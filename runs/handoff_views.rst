@@ -125,13 +125,13 @@ Damaged views
 ``make views-check-faults`` plants an obstruction on a reserved track in a
 stretch that the layout leaves free, moves s_axis_tvalid by one row, makes
 its setup arc 1 ns longer at every corner and turns one AND gate into an OR.
-Each check failed on its copy and named the damage::
+Each check failed on its copy and named the damage (the netlist check with
+the verdict "not equivalent", in tools/log_excerpts.rst)::
 
    abstract check:   1052 obstructions on 234 of 652 reserved tracks, 799.1 um of track length
    abstract check: pins: FAIL, 126 pins by name and shape
    abstract check:   met3: pin shapes differ over 0.300 um2
    s_axis_in      max      4.0838     3.0522  -1.0316 OFF     (plain comparison at ss)
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
    faults: 0 of 4 damaged views passed their check
 
 The planted obstruction is listed in the report among the 1,052, one more
