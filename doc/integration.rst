@@ -9,11 +9,10 @@ you need to place, connect, power, clock and test the block. The ports and
 packet formats are specified in the interface document, and the block's own
 plan in the specification.
 
-The figures below come from the routed database of commit 67ae0ea (run record
-"Fifth and sixth full sign-off" for the sign-off figures, run record "Hand-off
-views" for the views and their checks). That database is not signed off, and
-the release will replace it. Every figure is renewed by these targets on the
-release build:
+The figures below come from release 1.0, the routed database of commit
+37a44ee, built, signed off and handed off by one run on a clean checkout (run
+record "Release 1.0 sign-off"). That database is not signed off. You renew
+every figure on a later build with:
 
 .. code-block:: sh
 
@@ -31,7 +30,7 @@ loads each of them as you would and judges it against the layout.
 
    * - File
      - Content
-     - Loading check on 67ae0ea
+     - Loading check on 37a44ee
    * - ``kyanite_sue.gds``
      - The routed layout with the cells' and SRAMs' layouts
      - Read as the reference of the abstract check
@@ -54,7 +53,7 @@ loads each of them as you would and judges it against the layout.
      - Proved equal to the RTL in func mode
    * - ``kyanite_sue_manufacturability.rpt``
      - Every exception to the three manufacturability rules
-     - 1,399 exceptions (377 clock trunk, 0 padding, 1,022 reserved track)
+     - 477 exceptions (134 clock trunk, 0 padding, 343 reserved track)
 
 Outline and placement
 ---------------------
@@ -79,10 +78,10 @@ nets into the corner from the north and east. The LEF outline cannot be
 notched, so your placer sees the PLL overlap the block's outline. Place the
 PLL as a fixed instance and let the overlap stand there.
 
-On 67ae0ea the keep-out is not clean. 21 nets of the unclosed route run met4
-wires up to 70 um into it from the south (410 um2 of metal). The abstract
-shows each of these wires as an obstruction, so your router will not short to
-them, but the keep-out check fails until the route closes.
+On 37a44ee the keep-out is not clean. The unclosed route leaves 3.4 um2 of
+met4 in it. The abstract shows each of these pieces as an obstruction, so your
+router will not short to them, but the keep-out check fails until the route
+closes.
 
 Reserved met4 tracks
 ~~~~~~~~~~~~~~~~~~~~
@@ -97,9 +96,9 @@ a macro outline the macro's own met4 may cross the track, so a net of yours on
 a reserved track must not pass over a macro. The macro outlines are the
 abstract's met4 obstructions of the three macro rows.
 
-On 67ae0ea the strips are not all free. The unclosed route leaves met4 within
-the strips of 233 of the 652 tracks (1,051 pieces over 789 um of track, 490 of
-them on the 0.30 um footprint itself, which the rule script counts as 1,022
+On 37a44ee the strips are not all free. The unclosed route leaves met4 within
+the strips of 132 of the 652 tracks (380 pieces over 158 um of track, 164 of
+them on the 0.30 um footprint itself; the rule script counts 343
 exceptions). The abstract obstructs each piece where it lies, so your router
 sees them. A reserved track is usable wherever the abstract shows no
 obstruction on it.
@@ -110,9 +109,12 @@ Pins
 Signal pins are on met3 at the west and east edges, 1.00 x 0.30 um, four met3
 tracks (2.72 um) apart. The supply pins are the met5 straps. The tables are
 written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
+The sides and layers are fixed. The positions along each edge follow the
+floorplan's bands and can still move until the route closes: the east group
+moved 251 um south with the three-row floorplan.
 
 .. pin-table-begin
-.. Written by checks/pin_table.py from the abstract of the routed database of 67ae0ea.
+.. Written by checks/pin_table.py from the abstract of the build of 37a44ee.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +133,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 64
-     - 649.06 to 820.42
+     - 398.14 to 569.50
      - 2.72
      - 1.00 x 0.30
    * - m_axis_tvalid
@@ -139,7 +141,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 1
-     - 646.34
+     - 395.42
      - 
      - 1.00 x 0.30
    * - m_axis_tlast
@@ -147,7 +149,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 1
-     - 643.62
+     - 392.70
      - 
      - 1.00 x 0.30
    * - m_axis_tready
@@ -155,7 +157,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 1
-     - 640.90
+     - 389.98
      - 
      - 1.00 x 0.30
    * - clk_host
@@ -163,7 +165,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 1
-     - 638.18
+     - 387.26
      - 
      - 1.00 x 0.30
    * - rst_host_n
@@ -171,39 +173,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - east
      - met3
      - 1
-     - 635.46
-     - 
-     - 1.00 x 0.30
-   * - s_axis_tdata[31:0]
-     - input
-     - west
-     - met3
-     - 32
-     - 1197.82 to 1282.14
-     - 2.72
-     - 1.00 x 0.30
-   * - s_axis_tvalid
-     - input
-     - west
-     - met3
-     - 1
-     - 1195.10
-     - 
-     - 1.00 x 0.30
-   * - s_axis_tlast
-     - input
-     - west
-     - met3
-     - 1
-     - 1192.38
-     - 
-     - 1.00 x 0.30
-   * - s_axis_tready
-     - output
-     - west
-     - met3
-     - 1
-     - 1189.66
+     - 384.54
      - 
      - 1.00 x 0.30
    * - scan_out[7:0]
@@ -211,23 +181,23 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - west
      - met3
      - 8
-     - 98.26 to 1097.18
-     - 142.12 to 142.80
+     - 602.82 to 1418.82
+     - 116.28 to 116.96
      - 1.00 x 0.30
    * - scan_in[7:0]
      - input
      - west
      - met3
      - 8
-     - 95.54 to 1094.46
-     - 142.12 to 142.80
+     - 600.10 to 1416.10
+     - 116.28 to 116.96
      - 1.00 x 0.30
    * - scan_mode
      - input
      - west
      - met3
      - 1
-     - 756.50
+     - 991.78
      - 
      - 1.00 x 0.30
    * - rst_core_n
@@ -235,7 +205,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - west
      - met3
      - 1
-     - 753.78
+     - 989.06
      - 
      - 1.00 x 0.30
    * - clk_core
@@ -243,7 +213,7 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - west
      - met3
      - 1
-     - 751.06
+     - 986.34
      - 
      - 1.00 x 0.30
    * - scan_en
@@ -251,7 +221,39 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - west
      - met3
      - 1
-     - 748.34
+     - 983.62
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tdata[31:0]
+     - input
+     - west
+     - met3
+     - 32
+     - 438.94 to 523.26
+     - 2.72
+     - 1.00 x 0.30
+   * - s_axis_tvalid
+     - input
+     - west
+     - met3
+     - 1
+     - 436.22
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tlast
+     - input
+     - west
+     - met3
+     - 1
+     - 433.50
+     - 
+     - 1.00 x 0.30
+   * - s_axis_tready
+     - output
+     - west
+     - met3
+     - 1
+     - 430.78
      - 
      - 1.00 x 0.30
 
@@ -267,14 +269,14 @@ written by ``checks/pin_table.py`` from the abstract (``make pin-table``).
      - Extent in x (um)
    * - VPWR
      - met5
-     - 54
-     - 32.64 to 1474.24
+     - 55
+     - 19.84 to 1488.64
      - 27.20
      - 5.52 to 1677.86; 5.52 to 2393.84
    * - VGND
      - met5
      - 55
-     - 19.04 to 1487.84
+     - 6.24 to 1475.04
      - 27.20
      - 5.52 to 1677.86; 5.52 to 2393.84
 
@@ -308,11 +310,11 @@ workload run (125 mW, about 78 mA at 1.60 V).
      - Value
      - Produced by
    * - Block power in the workload run
-     - 125.0 mW, of which 80.5 mW in the SRAMs (estimate)
-     - sign-off power, 67ae0ea
+     - 125.5 mW, of which 80.4 mW in the SRAMs (estimate)
+     - sign-off power, 37a44ee
    * - Block IR drop from the met5 pins, worst rail
-     - 0.047% (0.84 mV) of 1.8 V (estimate)
-     - sign-off ir, 67ae0ea
+     - 0.101% (1.81 mV) of 1.8 V (estimate)
+     - sign-off ir, 37a44ee
    * - Block's share of the limit
      - 24 mV a rail (1.5% of 1.60 V)
      - specification, section "Power grid"
@@ -322,8 +324,7 @@ workload run (125 mW, about 78 mA at 1.60 V).
 
 Hold your grid to its 24 mV whatever the block measures. The block's sign-off
 limit is still the whole 3% a rail, so the block's 24 mV is its design figure
-and is not yet enforced by sign-off. The 0.047% above was measured on the
-first, denser grid and is not a figure of the present one.
+and is not yet enforced by sign-off. The 0.101% above was measured on the present grid of 15 met4 strap pairs.
 
 Clocks
 ------
@@ -362,7 +363,7 @@ ahead of s_axis_tready on clk_core, and those ahead of the m_axis outputs and
 behind m_axis_tready on clk_host. Clock gates and SRAMs are not counted.
 
 .. clock-table-begin
-.. Figures of make clock-insertion on the routed database of 67ae0ea.
+.. Figures of make clock-insertion on the routed database of 37a44ee (release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -378,66 +379,70 @@ behind m_axis_tready on clk_host. Clock gates and SRAMs are not counted.
    * - ss_100C_1v60
      - clk_core
      - every register
-     - 7,161
-     - 5.236
-     - 1.383 to 6.053
-     - 4.670
+     - 7,509
+     - 5.347
+     - 1.918 to 6.334
+     - 4.415
    * - ss_100C_1v60
      - clk_core
      - s_axis
      - 37
-     - 5.094
-     - 5.077 to 5.104
-     - 0.027
+     - 5.069
+     - 5.045 to 5.089
+     - 0.044
    * - ss_100C_1v60
      - clk_host
      - every register
      - 150
-     - 0.974
-     - 0.879 to 4.948
-     - 4.069
+     - 1.579
+     - 1.451 to 5.229
+     - 3.778
    * - ss_100C_1v60
      - clk_host
      - m_axis
      - 99
-     - 0.933
-     - 0.912 to 1.001
-     - 0.089
+     - 1.551
+     - 1.514 to 1.580
+     - 0.066
    * - ff_n40C_1v95
      - clk_core
      - every register
-     - 7,161
-     - 1.859
-     - 0.533 to 2.154
-     - 1.620
+     - 7,509
+     - 1.895
+     - 0.722 to 2.222
+     - 1.499
    * - ff_n40C_1v95
      - clk_core
      - s_axis
      - 37
-     - 1.815
-     - 1.809 to 1.819
-     - 0.009
+     - 1.812
+     - 1.802 to 1.818
+     - 0.016
    * - ff_n40C_1v95
      - clk_host
      - every register
      - 150
-     - 0.380
-     - 0.339 to 1.765
-     - 1.426
+     - 0.590
+     - 0.539 to 1.841
+     - 1.301
    * - ff_n40C_1v95
      - clk_host
      - m_axis
      - 99
-     - 0.366
-     - 0.351 to 0.388
-     - 0.038
+     - 0.580
+     - 0.567 to 0.591
+     - 0.024
 
-The port registers of each interface lie within 0.09 ns of each other, so
+The port registers of each interface lie within 0.07 ns of each other, so
 their mean is the insertion delay that the port budgets count from. Over every
 register the spread is several nanoseconds, and the registers at its ends
-were not identified in this run. The sign-off measures the same clk_core mean
-(5.236 ns at ss) and 0.945 ns for clk_host. The 0.03 ns between its clk_host
-mean and this one was not traced.
+were not identified in this run. The sign-off's clock check takes 49 port
+registers on clk_core, where this script takes 37, and reads their mean at
+5.346 ns at ss, close to the mean over every register here (5.347 ns) and
+not to the s_axis registers' 5.069 ns. On clk_host it reads 1.553 ns, 2 ps
+from the m_axis registers' mean here. The clk_core difference was not
+traced, so allow 0.28 ns of uncertainty on the s_axis figure when you
+budget the inputs.
 .. clock-table-end
 
 Port budgets, drivers and loads
@@ -465,37 +470,37 @@ Transitions at the ports must stay within 1.0 ns.
      - clk_core
      - 5.0 ns input delay
      - sky130_fd_sc_hd__buf_4
-     - setup 3.444, hold 0.084
+     - setup 1.241, hold 0.371
    * - s_axis_tready
      - west
      - clk_core
      - 5.0 ns output delay
      - 17 fF
-     - setup 5.151, hold 0.499
+     - setup 5.741, hold 0.314
    * - m_axis_tdata, m_axis_tvalid, m_axis_tlast
      - east
      - clk_host
      - 10.0 ns output delay
      - 32 fF
-     - setup 7.166, hold 0.245
+     - setup 6.862, hold 0.351
    * - m_axis_tready
      - east
      - clk_host
      - 10.0 ns input delay
      - sky130_fd_sc_hd__buf_4
-     - setup 5.568, hold 0.298
+     - setup 4.772, hold 0.293
    * - scan_in, scan_out
      - west
      - clk_core in shift
      - 16.0 ns each way
      - buf_4, 32 fF
-     - shift: setup 20.122, hold 0.081
+     - shift: setup 19.017, hold 0.258
    * - rst_core_n, rst_host_n
      - west, east
      - none
      - 12.5 ns to every flop they clear
      - sky130_fd_sc_hd__buf_4
-     - 4.602
+     - 4.155
    * - scan_en, scan_mode
      - west
      - none
@@ -522,18 +527,17 @@ Timing models
 
 The Liberty view of each corner is a timing model of the block in func mode.
 Its timing of the whole block agrees with the sign-off: the layout timing of
-``make views-check`` reproduces the sign-off's worst setup slack (+0.1135 ns
-at ss) and worst hold slack (+0.0206 ns at ff) in both modes. The model
-itself does not yet reproduce the port timing, and you should not close the
+``make views-check`` reproduces the sign-off's worst setup slack (-5.825 ns
+at ss) and worst hold slack (+0.046 ns at ff) in both modes. The model
+itself does not reproduce the port timing, and you should not close the
 chip's boundary paths on it alone:
 
 - The model carries no on-chip variation. The model writer leaves out the
-  5% derates, so every port group's slack on the model is 0.08 to 0.53 ns
-  better than on the layout at ss, and the reset ports' 1.0 ns better.
-- Without the derates on either side, the s_axis and scan inputs agree
-  within 0.035 ns, but m_axis_tready is 0.10 ns off at ss and the outputs'
-  clock-to-output arcs are 0.06 to 0.30 ns longer than the layout's paths
-  (scan_out the most), pessimistic for setup and optimistic for hold.
+  5% derates, so at ss in func every port group's slack on the model is 0.11
+  to 0.47 ns better than on the layout, and the reset ports' 1.78 ns better.
+- Without the derates on either side, the port groups still differ by up to
+  0.13 ns at ss in both directions (s_axis inputs 0.13 ns pessimistic for
+  setup and 0.13 ns optimistic for hold), and the reset arcs by 1.37 ns.
 
 Until the models are corrected, time the boundary flat. Read the final netlist
 with the SPEF of the corner and the SDC of the mode, which name the block's

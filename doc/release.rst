@@ -2,10 +2,14 @@ Release
 =======
 
 A release of KYANITE-SUE is one commit of this repository and the hand-off
-views that ``make`` builds from a clean checkout of it. This page is the
-draft of release 1.0. Its figures are those of the build of commit 67ae0ea,
-the best routed database so far, and are marked as such. The release commit
-and its own build will replace them.
+views that ``make`` builds from a clean checkout of it. Release 1.0 is commit
+37a44ee. It is not signed off: its routed layout does not close, and
+the views are those of the best routed database so far, built and loaded as
+the chip would load them, so that integration can start on the outline, the
+keep-out, the supply and the port budgets, which the specification fixes. Pin
+positions follow the floorplan and can still move until the route closes:
+the east pins moved 251 um south between the first plan's layout and this
+one.
 
 Contents
 --------
@@ -17,15 +21,17 @@ Contents
    * - Item
      - Content
    * - Commit
-     - The tagged commit of this repository (draft: 67ae0ea)
+     - 37a44ee, tagged v1.0
    * - GDS
      - ``kyanite_sue.gds``, the routed layout with the cells' and SRAMs'
        layouts
    * - Abstract
-     - ``kyanite_sue.lef``
+     - ``kyanite_sue.lef``, with the reserved met4 tracks left open outside
+       the macro outlines
    * - Timing views
      - ``kyanite_sue_CORNER.lib`` and ``kyanite_sue_CORNER.spef`` for
-       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+       ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each Liberty written in
+       a session with one corner loaded
    * - Constraints
      - ``kyanite_sue_func.sdc`` and ``kyanite_sue_shift.sdc``
    * - Netlist
@@ -33,89 +39,101 @@ Contents
    * - Manufacturability-rule report
      - ``kyanite_sue_manufacturability.rpt``
    * - Sign-off record
-     - ``build/signoff/kyanite_sue/report.json`` and the run record of the
-       release's ``make signoff``
+     - ``build/signoff/kyanite_sue/report.json`` and the run record
+       "Release 1.0 sign-off"
    * - Integration notes
-     - The integration document, with its figures renewed on the release
-       build
+     - The integration document
+
+No view is committed. Every view lies under ``build/handoff/`` after the
+command below.
 
 Rebuilding
 ----------
 
-You rebuild a release from a clean checkout of its commit with one command,
-which runs every stage to the GDS, the full sign-off and the project's own
-checks, then writes the views, loads each of them as the chip would, and
-measures the clock insertion:
+You rebuild the release from a clean checkout of its commit with one
+command, which runs every stage to the GDS, the full sign-off, the project's
+own checks and the global-route gate, then writes the views, loads each of
+them as the chip would, and measures the clock insertion:
 
 .. code-block:: sh
 
-   make signoff views views-check views-check-faults clock-insertion pin-table
+   git checkout v1.0
+   make -k signoff views views-check views-check-faults clock-insertion pin-table
 
-It needs the installed tools that the README lists and ``$PDK_ROOT``. Every
-output goes under ``build/``, and ``make pin-table`` rewrites the pin table of
-the integration document from the new abstract, to be committed with the
-release.
+It needs the installed tools that the README lists and ``$PDK_ROOT``, and
+takes about two hours on 8 threads (the release run took 2 hours 7 minutes).
+``-k`` lets the views follow a sign-off that is not clean.
 
 Verdict
 -------
 
-The release is signed off only when ``make signoff`` gives SIGNOFF PASS and
-the own checks and ``make views-check`` pass on the same build. The draft is
-not signed off.
+The release is not signed off. Figures are from ``make -k signoff views
+views-check views-check-faults clock-insertion pin-table`` on a clean
+checkout of 37a44ee (run record "Release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Check
-     - Draft (67ae0ea)
+     - Release 1.0
      - Source
    * - Sign-off verdict
-     - SIGNOFF OPEN, 26 checks passed; open: routing, antenna, drc, lvs,
-       electrical
-     - ``make signoff``, run record "Fifth and sixth full sign-off"
+     - SIGNOFF OPEN: 25 checks passed; open: routing, antenna, drc, lvs,
+       slack, electrical
+     - ``make signoff``
    * - Own checks
-     - 3 passed, 1 failed (manufacturability rules)
+     - 3 passed, 1 failed (manufacturability rules: 134 clock trunk, 343
+       reserved track, 0 padding exceptions)
      - same run
-   * - Setup and hold, every mode and corner
-     - +0.114 ns at ss, +0.021 ns at ff
-     - sign-off slack, and the views' layout timing
-   * - Manufacturability rules
-     - 1,399 exceptions: 377 clock trunk, 0 padding, 1,022 reserved track
-     - ``make views`` (the rule report)
+   * - Global-route gate
+     - fails: met1 and met2 over capacity (95.1% of the tracks of met1 to
+       met4); setup +0.065 ns
+     - ``make groute-gate``
+   * - Setup, func, ss, after the ECO rounds
+     - -5.825 ns on 20 endpoints of the reciprocal unit
+     - sign-off slack
+   * - Hold, worst of all corners and modes
+     - +0.046 ns
+     - sign-off slack
+   * - Routing, DRC, LVS, antennas
+     - 146,459 shorts and 28,156 checker markers; 72,963 DRC results; 296
+       shorts and 3,195 SRAM-edge faults; 831 antenna nets
+     - sign-off routing, drc, lvs, antenna
+   * - Static IR drop, power
+     - 0.101% (1.81 mV); 125.5 mW, estimates
+     - sign-off ir, power
    * - View loading checks
-     - 1 of 3 passed: netlist equivalence passes; abstract fails on the
-       keep-out and the reserved tracks; timing models fail against the
-       layout
-     - ``make views-check``, run record "Hand-off views"
+     - 1 of 3 passed: the netlist is equal to the RTL; the abstract fails on
+       the route's met4 in the keep-out (3.4 um2) and on 132 reserved tracks;
+       the timing models fail at every corner (no derates)
+     - ``make views-check``, run record "Release 1.0 sign-off"
    * - Damaged views
-     - every check fails on its damaged copy
-     - ``make views-check-faults``, same run record
+     - all 4 caught with the damaged-view harness of afcdf50, on the release
+       build; the release run's own harness missed one and counted an
+       undecided netlist check as caught (run record "Release 1.0 sign-off")
+     - ``make views-check-faults``
 
 Known weaknesses
 ----------------
 
-- The route does not close (global routing at 117% of the met1 to met4
-  capacity, 34,066 router markers, 51,040 DRC results), so routing, DRC, LVS
-  and antenna checks judge unfinished wiring.
-- 21 nets run met4 wires into the PLL keep-out, and 233 of the 652 reserved
-  met4 tracks carry block metal within their strips. The abstract shows both
-  truthfully, and the chip loses those stretches of track.
-- The timing models carry no on-chip variation and their output arcs differ
-  from the layout by up to 0.30 ns, so the boundary must be timed flat on the
-  netlist, SPEF and SDC.
-- The timing models hold func mode only.
-- One SRAM read-data pin (u_fac2 dout0[11]) drives 30.14 fF against its
-  27.56 fF limit.
+- The route does not close: global routing asks 95% of the tracks of met1 to
+  met4, the router stops with about 194,000 violations, and the ECO rounds,
+  which reroute over the same overflow, leave setup, slew and load misses on
+  their own repeaters. Routing, DRC, LVS and antenna checks judge unfinished
+  wiring, and so do the manufacturability rules.
+- The units do not stand where the plan puts them, and the plan's lane band
+  cannot hold the lanes at the placed utilization (review table, rows 16, 22
+  and 23).
+- The timing models carry no on-chip variation, and some of their output arcs
+  differ from the layout, so the boundary should be timed flat on the netlist,
+  SPEF and SDC. They hold func mode only.
 - Every SRAM figure rests on the kit's typical-only SRAM views and is an
   estimate.
 
 Open items
 ----------
 
-- Close the route, which needs the floorplan change that the review table
-  holds open, then rebuild and renew every figure here.
-- Write timing models that carry the derates, or an early and a late model
-  per corner, and bring the output arcs to the layout's timing.
-- Write a shift-mode timing model, or state that the chip times shift flat.
-- Tag the release commit and replace "draft" and 67ae0ea throughout.
+Every open item stands in ``signoff/pending`` with its figure and cause. The
+next change is the arrangement of the units or the sequencer's structure
+(run record "Routing demand"), then a rebuild that renews every figure here.

@@ -10,30 +10,33 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout, commit f3345ec](runs/routed_layout.png)
+![Routed layout of release 1.0, commit 37a44ee](runs/routed_layout.png)
 
-**Status: not signed off.** `make signoff` runs from a clean checkout to a GDS
-and the full sign-off, but the routed layout does not close. The first plan
-put four macros across the centre band and sent all 448 read-data bits to
-every lane; global routing asked 116% of the tracks of met1 to met4. The
-revised plan (specification, sections "Floorplan" and "Routing census")
-drains the lanes through a result chain, feeds them from a shared operand bus
-of six words, stages every read word beside its SRAM, and puts the macros in
-three rows around one lane band. With it global routing asks 95.4% and the
-router's violations after detailed routing fall from 296,493 to 189,029, but
-met1 and met2 still overflow, so the routing, DRC, LVS and antenna checks,
-the manufacturability rules and the global-route gate stay open. The units do
-not stand where the plan puts them, and the plan's lane band cannot hold the
-lanes at the placed utilization (review table, rows 16, 22 and 23), so the
-next change is the arrangement of the units or the sequencer's structure, not
-a layout setting (run records "Three macro rows around the lane band" and
-"Routing demand"). The ECO rounds then reroute over the same overflow, and
-their repeaters are where setup, slew and load fail. The RTL was frozen at
-commit c3279af and has since changed only for the routing finding and for the
-close-pair review case; the outline stays fixed at 2,399.36 x 1,501.44 um.
-Every miss stands in `signoff/pending` with its figure and cause. The figures
-below come from `make signoff` on a clean checkout of commit f3345ec
-(`runs/signoff_seventh.rst`) unless the table says otherwise.
+**Status: release 1.0 (commit 37a44ee, tag v1.0), not signed off.** `make
+signoff` runs from a clean checkout to a GDS and the full sign-off, and
+`make views` builds the hand-off views from the same database, but the routed
+layout does not close. The first plan put four macros across the centre band
+and sent all 448 read-data bits to every lane; global routing asked 116% of
+the tracks of met1 to met4. The revised plan (specification, sections
+"Floorplan" and "Routing census") drains the lanes through a result chain,
+feeds them from a shared operand bus of six words, stages every read word
+beside its SRAM, and puts the macros in three rows around one lane band. With
+it global routing asks 95.1% and the router's violations after detailed
+routing fall from 296,493 to 194,052, but met1 and met2 still overflow, so
+the routing, DRC, LVS and antenna checks, the manufacturability rules and the
+global-route gate stay open. The units do not stand where the plan puts them,
+and the plan's lane band cannot hold the lanes at the placed utilization
+(review table, rows 16, 22 and 23), so the next change is the arrangement of
+the units or the sequencer's structure, not a layout setting (run records
+"Three macro rows around the lane band" and "Routing demand"). The ECO rounds
+then reroute over the same overflow, and their repeaters are where setup,
+slew and load fail. The RTL was frozen at commit c3279af and has since
+changed only for the routing finding and for the close-pair review case; the
+outline stays fixed at 2,399.36 x 1,501.44 um. Every miss stands in
+`signoff/pending` with its figure and cause. The figures below come from
+`make -k signoff views views-check views-check-faults clock-insertion
+pin-table` on a clean checkout of commit 37a44ee (`runs/release_1_0.rst`)
+unless the table says otherwise; `doc/release.rst` describes the release.
 
 ## Targets and measured results
 
@@ -46,27 +49,27 @@ below come from `make signoff` on a clean checkout of commit f3345ec
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
 | Instances | about 38,000 | 42,437 at synthesis (LANES = 8) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | 28 of 30 (the two survivors change no port; verification document), control 20 of 20 | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -2.112 ns on 12 endpoints of the reciprocal unit after the ECO rounds; -0.214 ns at global routing; placed +1.40 ns | sign-off slack | open |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.053 ns | sign-off slack | closed |
-| Shift mode, 40 ns | setup and hold met | +13.35 ns and +0.053 ns | sign-off slack | closed |
+| Mutants | the sign-off's rates | 28 of 30 (93.3%; the two survivors change no port, verification document), control 20 of 20 | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -5.825 ns on 20 endpoints of the reciprocal unit after the ECO rounds; +0.065 ns at global routing; placed +1.30 ns | sign-off slack | open |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.046 ns | sign-off slack | closed |
+| Shift mode, 40 ns | setup and hold met | +12.67 ns and +0.046 ns | sign-off slack | closed |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the free area | 42.9%: the die comes from the formula at 45% and was widened by 35 um for the first plan's channels | `make check-floorplan` | closed |
+| Starting utilization | 45% of the free area | 44.7% of the free area; placed 57.4% with scan, taps and buffers | `make check-floorplan` (CI run of afcdf50, whose layout is the release's) | closed |
 | Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
-| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; the abstract check found met4 wires of 21 nets in it on the first plan's routed layout, not checked on this one | check-floorplan; `make views-check-abstract` (run record "Hand-off views") | open |
-| Routing | met1 to met4, no violation | 142,496 shorts and 27,782 checker markers; global routing at 95.4% | sign-off routing | open |
-| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2 (152,289 congestion total); setup -0.214 ns | `make groute-gate` | open |
-| DRC, LVS, antennas | clean | 71,920 DRC results; 330 shorts and 3,887 SRAM-edge faults; 829 antenna nets | sign-off drc, lvs, antenna | open |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | scripts and loading checks in place (`make views`, `make views-check`); the timing models leave out the derates (run record "Hand-off views", on 67ae0ea) | `make views` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.090% (1.61 mV), 15 met4 strap pairs; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | slew 134.8 ps at tt (limit 150 ps); port skew 0.34 ns (limit 0.5) | sign-off clocks | closed |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 44 pins over 1 ns and 8 over their load at ss, on the ECO rounds' repeaters; fanout met | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 206 (short met1 and met2 pieces at pins), reserved met4 tracks 393, padding 0 | `make manufacturability-rules` | open |
-| Reset trees | recovery and removal met | core reset: 166-buffer tree, 13 deep; recovery +3.10 ns at ss | sign-off slack; run record "Reset trees" | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | longest chain 955 flops, shift passes through every chain at three clock skews | check-floorplan, `make scan-shift` | closed |
+| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
+| Routing | met1 to met4, no violation | 146,459 shorts and 28,156 checker markers; global routing at 95.1% | sign-off routing | open |
+| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2 (148,206 congestion total); setup +0.065 ns | `make groute-gate` | open |
+| DRC, LVS, antennas | clean | 72,963 DRC results; 296 shorts and 3,195 SRAM-edge faults; 831 antenna nets | sign-off drc, lvs, antenna | open |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.101% (1.81 mV), 15 met4 strap pairs; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | slew 148.6 ps at tt (limit 150 ps); port skew 0.30 ns (limit 0.5) | sign-off clocks | closed |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 96 pins over 1 ns and 17 over their load at ss, on the ECO rounds' repeaters; fanout met | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 134 (short met1 and met2 pieces at pins), reserved met4 tracks 343, padding 0 | `make manufacturability-rules` | open |
+| Reset trees | recovery and removal met | recovery +1.79 ns at ss (core reset), removal +0.15 ns at ff (host reset) | sign-off slack; run record "Reset trees" | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,633 flops in 8 chains of 954 and 955 flops; shift passes through every chain at three clock skews | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.722 ns at ss and +0.889 ns at ff, on extracted wires (estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 124.2 mW, of which 80.4 mW in the SRAMs and 13.0 mW in the clock (estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.747 ns at ss and +0.846 ns at ff, on extracted wires (estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 125.5 mW, of which 80.4 mW in the SRAMs and 14.4 mW in the clock (estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
@@ -77,8 +80,10 @@ below come from `make signoff` on a clean checkout of commit f3345ec
 - The placement does not hold the units to the plan's areas: the lanes gather
   east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
   the whole block. Placement regions on the units made it worse.
-- The hand-off Liberty leaves out the 5% OCV derates, so its port arcs are up to
-  0.5 ns better than the layout's at ss (run record "Hand-off views").
+- The hand-off Liberty leaves out the 5% OCV derates, so its port slacks are
+  0.11 to 0.47 ns better than the layout's at ss, and its reset arcs 1.78 ns
+  better (run record "Release 1.0 sign-off"). Time the boundary flat on the
+  netlist, SPEF and SDC.
 - The close-pair fix stores 8-bit low parts of the candidate basis, since the
   factor banks have no room for 16; closer pairs can still be resolved wrongly.
 - The SRAM figures rest on the kit's typical-only SRAM views and are
