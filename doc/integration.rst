@@ -589,9 +589,9 @@ Test
 ----
 
 Every flip-flop of the block is a scan flop. The block has 8 scan chains of
-910 or 911 flops (7,285 in all), from scan_in[i] to scan_out[i], each starting
-and ending on a clk_core flop, with 6 lockup latches where chains 1, 3 and 4
-change clock. The clock gates open in shift. With scan_mode high each
+954 or 955 flops (7,633 in all, release 1.0), from scan_in[i] to scan_out[i],
+each starting and ending on a clk_core flop, with 6 lockup latches where
+chains 0, 1 and 2 change clock. The clock gates open in shift. With scan_mode high each
 internal reset follows its reset port, so the tester controls it.
 
 .. list-table::
@@ -621,7 +621,8 @@ Estimates
 The SRAM macros have a typical view only, which serves every corner with a
 10% derate. These figures rest on it and are estimates: the power and IR drop
 above (each SRAM counted at 5 mW for IR), every timing figure of a path that
-starts or ends at an SRAM, which includes the block's worst setup slack, and
-the SRAM clock pins' share of the tree's load. The port paths themselves
+starts or ends at an SRAM, and the SRAM clock pins' share of the tree's
+load. The block's worst setup slack of release 1.0 lies in the reciprocal unit
+and does not rest on them. The port paths themselves
 start and end at registers and the ports, so the port slacks above do not
 rest on the SRAM views.
