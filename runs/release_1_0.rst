@@ -184,7 +184,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` with an empty environment (``env -i HOME=/nonexistent CI=true``)
-on a clean clone of afcdf50 passed in 10.5 minutes: the sign-off's lock,
+on clean clones of afcdf50 and of ec885a2, the commit of this record, passed
+in 10.5 and 10 minutes: the sign-off's lock,
 design, bench, coverage and mutant checks, the unit benches, the flow through
 placement, equivalence of the placed netlist, the early sign-off, the
 floorplan check (starting utilization 44.7%, placed 57.4%) and the review
