@@ -108,10 +108,11 @@ Plan review
        host logic.
      - make check-floorplan (pin edges facing 40 um channels, the distance
        to the keep-out), and the sign-off electrical check. On the routed
-       layout of the fifth and sixth sign-off every macro pin meets its slew
-       limit, and one dout pin fails its load limit (u_fac2 dout0[11],
-       30.14 fF against 27.56 fF, after a detour of the unclosed route),
-       listed in signoff/pending
+       layout of commits af14799 and 67ae0ea (run record "Fifth and sixth
+       full sign-off") every macro pin meets its slew limit, and one dout
+       pin fails its load limit (u_fac2 dout0[11], 30.14 fF against
+       27.56 fF, after a detour of the unclosed route), listed in
+       signoff/pending
    * - 8
      - With a reserved met4 track every 3.68 um, every offset of every macro,
        swept in 5 nm steps, left at least two of its met4 pins under a
@@ -125,8 +126,9 @@ Plan review
        script checks/manufacturability_rules.tcl on the routed database, seen
        to fail on a database with a met4 wire on a reserved track. The
        routed database is not clean (see row 16), and the rule script finds
-       1,022 met4 shapes on reserved tracks in the fifth and sixth sign-off,
-       so zero exceptions is not yet shown
+       1,022 met4 shapes on reserved tracks on commits af14799 and 67ae0ea
+       (run record "Fifth and sixth full sign-off"), so zero exceptions is
+       not yet shown
    * - 9
      - rst_core_n fell during a configuration write to u_fac0. The address
        registers, cleared by the reset, fell over about 0.3 ns while the
@@ -212,7 +214,7 @@ Review of the revised plan
        u_fac2, so the lanes read six spectra words a cycle.
      - The schedule check of tests/review_cases.py (4,176 cycles against the
        4,500-cycle margin), and the cycles per event of bench run workload
-       (4,195)
+       (4,195 in run record "Release 1.0 sign-off", commit 37a44ee)
    * - 15
      - With the SRAM clocks 0.5 ns early, the old read data is valid until
        1 ns after the SRAM's rising edge (the kit model's value), only 0.5 ns
@@ -228,7 +230,8 @@ Review of the revised plan
        final database.
      - checks/sram_read_hold.tcl: worst margin +1.008 ns at the slow corner
        and +0.927 ns at the fast one on the routed database of commit
-       56b74df, with placement parasitics (an estimate), seen to fail with the
+       56b74df (run record "Second full sign-off"), with placement
+       parasitics (an estimate), seen to fail with the
        SRAM clocks moved early (the early_sram_clock fault of the sign-off
        configuration)
 
@@ -249,26 +252,35 @@ Work after the reviews found two more faults of the plan, each with its case.
      - Covered by
    * - 16
      - The die that the formula gives for 45% starting utilization
-       (2,399 x 1,501 um for 40,583 cells) leaves about 0.9 mm2 of rows
+       (2,399 x 1,501 um for the 40,583 cells of commit c3279af, run record
+       "Lane count from trial synthesis") leaves about 0.9 mm2 of rows
        around 2.28 mm2 of macros, which block met1 to met4 over their whole
        area. In the centre band the four macros take 2,123 um of the 2,389 um
        core width, so the north and south halves meet through 266 um of
        openings, about 585 vertical tracks, while 1,319 nets cross there. The
        lanes and the sequencer need about 650,000 um2 of rows, which neither
        half holds, and the 448 operand bits travel from seven banks round the
-       die. Global routing asks 137% of the tracks.
+       die. Global routing asks 137% of the tracks. The crossing and routing
+       figures are those of commit 5dbc09a (run record "Global routing in
+       the macro channels").
      - serious
      - open
      - A larger die breaks the utilization target, fences for the lanes made
        it worse (168 to 188%), and a lower utilization alone still left
-       176,024 violations at 25.9%. The data paths were then revised (a
-       shared operand bus of six words, a result chain with two exits) and
-       the macros set in three rows around a lane band, with the centre
-       row's openings sized from the routing census. Global routing fell
-       from 116% of the tracks to between 92% and 101%, and the router's
-       violations from 296,493 to 228,296. Routing is still open. The lane
-       band cannot hold the lanes, and the crossing demand exceeds the
-       centre row's openings in this outline (rows 22 and 23).
+       176,024 violations at 25.9% (run record "Starting utilization and
+       detailed routing", commit e5debba). The data paths were then revised (a
+       shared operand bus of six words, a result chain with two exits) and the
+       macros set in three rows around a lane band, with the centre row's
+       openings sized from the routing census. Global routing fell from 116%
+       of the tracks to between 92% and 101%, and the router's violations from
+       296,493 to 228,296. The first figures are those of commit 67ae0ea (run
+       record "Fifth and sixth full sign-off"), the second those of commits
+       77ec26a and e571eb8 (run record "Three macro rows around the lane
+       band"). Release 1.0 (run record "Release 1.0 sign-off", commit
+       37a44ee) asks 95.1% and leaves 194,052. Routing is still open. The lane
+       band cannot hold the lanes, and
+       the crossing demand exceeds the centre row's openings in this outline
+       (rows 22 and 23).
      - Run records "Routing congestion", "Global routing in the macro
        channels", "Starting utilization and detailed routing" and "Three
        macro rows around the lane band", and make census
@@ -285,7 +297,8 @@ Work after the reviews found two more faults of the plan, each with its case.
        words, and a low block ahead of the forward sums adds each
        candidate's low sum, rounded by 2^-8, to its sum before the
        comparison and z(16). The block adds 48 cycles an event (4,176 in
-       the schedule, 4,195 at the bench). The factor banks have 116 free
+       the schedule, 4,195 at the bench in run record "Release 1.0
+       sign-off", commit 37a44ee). The factor banks have 116 free
        words, too few for 16-bit low parts. The 8-bit part leaves little
        margin: a pair that needs a finer basis, or whose difference the
        rounding of the areas hides, can still be selected wrongly.
@@ -328,7 +341,8 @@ Review of the floorplan revision
        cycle. The schedule was recounted with the write-port cycles: 532
        cycles a Cholesky, 4,176 an event.
      - The schedule check of tests/review_cases.py, unit bench sequencer_tb
-       at 6, 8 and 10 lanes, and bench run workload (4,195 cycles)
+       at 6, 8 and 10 lanes, and bench run workload (4,195 cycles in run
+       record "Release 1.0 sign-off", commit 37a44ee)
    * - 20
      - The lanes (about 254,200 um2 at 45%) needed a band about 152 um high,
        and the sequencer (302,700 um2) fitted neither the east region of
@@ -379,17 +393,18 @@ Review of the revised data paths and floorplan
        acceptance figure.
      - make census, run record "Three macro rows around the lane band"
    * - 23
-     - The areas of the plan (687,033 um2, 639,785 um2 of distinct rows)
-       would be placed at 73% or more with the 512,100 um2 of placed cells
-       at freeze, above the floorplan check's 68%. The eight lanes alone
-       take about 133,600 um2 placed, 75% of the lane band, before the result
-       chain, the b delay and the capture registers. The band cannot grow.
+     - The areas of the plan (687,033 um2, 639,785 um2 of distinct rows) would
+       be placed at 73% or more with the 512,100 um2 of placed cells at freeze
+       (make check-floorplan on commit 8cd72a4), above the floorplan check's
+       68%. The eight lanes alone take about 133,600 um2 placed, 75% of the
+       lane band, before the result chain, the b delay and the capture
+       registers. The band cannot grow.
      - serious
      - open
-     - None yet. The areas pass the check (54% to 64%) only because the
-       lanes spill east of u_spc1 and the sequencer into the lane band, which
-       the specification states. A lane band sized from the lane area, or
-       part of the array east of u_spc1, needs another plan.
+     - None yet. The areas pass the check (54% to 64% on commit 77ec26a) only
+       because the lanes spill east of u_spc1 and the sequencer into the lane
+       band, which the specification states. A lane band sized from the lane
+       area, or part of the array east of u_spc1, needs another plan.
      - make check-floorplan, run record "Three macro rows around the lane
        band"
    * - 24
@@ -460,8 +475,9 @@ Review of the revised data paths and floorplan
        flow's SRAM views with 80 ps as their Liberty.
      - Sign-off electrical, at 1.0 ns
    * - 30
-     - The model gave 4,176 cycles an event, the bench 4,195 and the pivot
-       testbench 4,194, with the difference unexplained. The margin was 17%
+     - The model gave 4,176 cycles an event, the bench 4,195 (run record
+       "Release 1.0 sign-off", commit 37a44ee) and the pivot testbench
+       4,194, with the difference unexplained. The margin was 17%
        in one document and 16% in the other, and not every broadcast column
        filled its blocks exactly.
      - minor

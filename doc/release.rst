@@ -136,4 +136,4 @@ Open items
 
 Every open item stands in ``signoff/pending`` with its figure and cause. The
 next change is the arrangement of the units or the sequencer's structure
-(run record "Routing demand"), then a rebuild that renews every figure here.
+(run record "Global routing demand of the three-row plan"), then a rebuild that renews every figure here.

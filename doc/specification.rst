@@ -16,11 +16,10 @@ detector from the Poisson variance (gain times fitted signal, plus read noise),
 rebuilds the 17 x 17 normal matrix, factors it by Cholesky and solves again.
 
 What you see at the ports, the packet formats and the configuration registers
-are specified in the interface document (interface.rst). The algorithm, the
-number formats, the memory maps and the cycle schedule are in the algorithm
-document (algorithm.rst), and the multiply-accumulate lane and the reciprocal
-unit in the arithmetic document (arithmetic.rst). How the layout is built is in
-the implementation document (implementation.rst).
+are specified in the interface document. The algorithm, the number formats,
+the memory maps and the cycle schedule are in the algorithm document, and the
+multiply-accumulate lane and the reciprocal unit in the arithmetic document.
+How the layout is built is in the implementation document.
 
 Targets
 -------
@@ -364,8 +363,9 @@ sections "Schedule" and "Pivot latency", and the reference model counts them
 The RTL takes 4,194 cycles from the start of the load to idle, because the
 sequencer decides each read a cycle before its port presents it and waits for
 the last drain of some phases, which the model does not count. The bench's
-workload run measures 4,195 cycles from one result to the next, the RTL's
-4,194 and one idle cycle between events. The algorithm document gives the
+workload run measures 4,195 cycles from one result to the next (run record
+"Release 1.0 sign-off", commit 37a44ee), the RTL's 4,194 and one idle cycle
+between events. The algorithm document gives the
 difference phase by phase (section "Cycles of the RTL"). A final pivot
 reaches the last scaled entry of its column j in 6 + ceil((17 - j) / 2)
 cycles, 15 at most, and no cycle of the difference lies in that window.
@@ -613,7 +613,8 @@ buffer across the centre band, which left 266 um of openings between the
 north and south halves, and it spread the lanes and the sequencer along
 channels of 45 to 70 um. With every lane selecting its operand from all 448
 read-data bits, global routing asked 116% of the tracks and the router stopped
-with about 297,000 violations (run record "Fifth and sixth full sign-off").
+with about 297,000 violations (run record "Fifth and sixth full sign-off",
+commits af14799 and 67ae0ea).
 The arrangement below, with the data paths of `Multiply-accumulate array`_,
 gave the lowest figures of the arrangements counted by the routing census,
 but it does not meet the census's own acceptance figure and does not route
@@ -752,22 +753,25 @@ band can grow unless another gives up height.
 The centre row holds 683 + 3 x 480 = 2,123 um of macros in a core 2,388 um
 wide. After the two edge channels, the rest forms three openings, sized from
 the routing census of the placed design. In the census of the earlier
-arrangement, 55 and 89 nets crossed between the working banks and west of
-u_rbf, and 7 west of u_wkn. The openings have 54 um of rows west of u_wkn
+arrangement on commit 33608bc (run record "Three macro rows around the lane
+band"), 55 and 89 nets crossed between the working banks and west of u_rbf,
+and 7 west of u_wkn. The openings have 54 um of rows west of u_wkn
 (55.9 um as placed), 70 um between u_wkn and u_wkl (73.3 um) and the rest,
 54.9 um, west of u_rbf. An opening narrower than about 44 um of rows gets the
 soft blockage of a side channel and holds no cells, and global routing was
 worse with the west opening at that width. The west opening also holds the
 capture registers of u_fac0 and u_wkn with their muxes, which filled 68.3% of
 its rows at 50 um against the floorplan check's 68%, so it takes 4 um from the
-east opening. The spectra channel keeps 40 um of rows, since its opening and mouths
-take at most 45% of their tracks.
+east opening. The spectra channel keeps 40 um of rows, since its opening and
+mouths take at most 45% of their tracks in every census of that run record,
+from commit 963628f on.
 
 u_fac1 stands midway between u_evb and u_fac2, which leaves 132 um of rows in
 each gap of the south row. Each gap lifts the port-1 words of the banks beside
 it to the south band, and the west gap lies under the west opening of the
-centre row. The census puts the two gaps at 24% and 31% of their tracks. With
-u_fac1 moved beside either neighbour, the 20 um channel left there reaches
+centre row. The census of commit 1c72512 (run record "Three macro rows around
+the lane band") puts the two gaps at 24% and 31% of their tracks. With u_fac1
+moved beside either neighbour, the 20 um channel left there reaches
 120% to 130%.
 
 Macro placement
@@ -835,7 +839,9 @@ reports the placed utilization of each and fails above 68%. The unit names
 give where each unit is meant to stand. Placement does not hold the units to
 them. Inclusive regions on each unit's registers, given to global placement
 alone and removed before legalization, fenced the other cells into the rest
-of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns.
+of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns (run record
+"Three macro rows around the lane band", build v0r on the RTL of commit
+963628f).
 
 .. list-table::
    :header-rows: 1
@@ -874,8 +880,9 @@ The lanes are meant to stand in lane order from east to west, because the
 exits of the result chain, lanes 0 and 1, and the pivot lane 0 must be next
 to the sequencer. Placement does not hold that order either.
 
-The areas of the plan cannot hold the placed logic. At RTL freeze the rows
-are 901,600 um2 and the placed cells with scan, taps and buffers 56.8% of
+The areas of the plan cannot hold the placed logic. At RTL freeze
+(``make check-floorplan`` on commit 8cd72a4, `Die size`_) the rows are
+901,600 um2 and the placed cells with scan, taps and buffers 56.8% of
 them, 512,100 um2. The areas add up to 687,033 um2, and because ingress lies
 in the south band and the host area overlaps it, they cover 639,785 um2 of
 distinct rows. The rest are the edge channels, the spectra channel, the side
@@ -896,11 +903,11 @@ The placed design passes the floorplan check only because placement spreads
 the units beyond their areas. Every area is placed at 54% to 64% of its rows
 (55.5% over all rows), while the lanes' registers gather east of u_spc1 in the
 sequencer region and the sequencer's fill the lane band and the channels of
-the south row (run record "Three macro rows around the lane band"). The
-figures above are recomputed from the plan's own numbers (design review, row
-23). A fix needs either a lane band sized from the lane area or part of the
-array placed east of u_spc1, with its effect on the operand bus and the
-drain, and is open.
+the south row (run record "Three macro rows around the lane band", commit
+77ec26a). The figures above are recomputed from the plan's own numbers (design
+review, row 23). A fix needs either a lane band sized from the lane area or
+part of the array placed east of u_spc1, with its effect on the operand bus
+and the drain, and is open.
 
 Routing census
 ~~~~~~~~~~~~~~
@@ -920,8 +927,14 @@ accepted when no boundary asks for more than 60% of its tracks.
 The census has two modes. In plan mode it counts only the nets between units,
 from a netlist synthesized with the units kept as modules, and puts each
 unit's end of a net in that unit's area. In placed mode it counts every net
-of a placed design at its cells. The placed mode's three worst boundaries on
-the first floorplan were global routing's three worst, in the same order.
+of a placed design at its cells. On the layout of the first floorplan at
+commit 67ae0ea, the placed mode's three worst boundaries were global routing's
+three worst, in the same order.
+
+The census figures below come from ``make census`` on the commits named.
+Global routing's figures are those of run record "Fifth and sixth full
+sign-off" for 67ae0ea and of run record "Three macro rows around the lane
+band" for 77ec26a.
 
 .. list-table::
    :header-rows: 1
@@ -940,19 +953,21 @@ the first floorplan were global routing's three worst, in the same order.
      - 348%, 82 of 98 above 60%
      - 92.2% to 96.1% over three seeds
 
-The revised plan does not meet its own acceptance figure. In plan mode 6 of
-the 98 boundaries are above 60%, the worst the opening between u_wkn and
-u_wkl at 92%, and the lane band's cross-sections are at 63% to 66%. In placed
-mode 82 boundaries are above 60%, and global routing asks 92.2% to 96.1% of
-the tracks. The revised data paths took the memory words off the lane band's
-boundaries in plan mode, where the worst band cross-section fell from 150% to
-66%, but the band still fails. Counted by hand, at least 299 nets must cross
-the band at u_spc1's east edge, where the sequencer region begins, against
-about 413 tracks (72%, an estimate, design review row 22): 56 lane controls,
-54 common and product wires, 9 array controls, the 80 drain wires, 25 bits of
-u_wkn's port-0 word to the sequencer, 43 address and control nets of the
-facing ports of u_spc0, u_spc1, u_fac0 and u_wkn, and 32 bits of u_wkn's write
-data. With the tap and the bus selects it is about 320 (77%).
+The revised plan does not meet its own acceptance figure. In the census of
+commit 77ec26a (run record "Three macro rows around the lane band"), 6 of the
+98 boundaries are above 60% in plan mode, the worst the opening between u_wkn
+and u_wkl at 92%, and the lane band's cross-sections are at 63% to 66%. In
+placed mode 82 boundaries are above 60%, and global routing asks 92.2% to
+96.1% of the tracks. The revised data paths took the memory words off the lane
+band's boundaries in plan mode, where the worst band cross-section fell from
+150% on commit 67ae0ea to 66%, but the band still fails. Counted by hand, at
+least 299 nets must cross the band at u_spc1's east edge, where the sequencer
+region begins, against about 413 tracks (72%, an estimate, design review row
+22): 56 lane controls, 54 common and product wires, 9 array controls, the 80
+drain wires, 25 bits of u_wkn's port-0 word to the sequencer, 43 address and
+control nets of the facing ports of u_spc0, u_spc1, u_fac0 and u_wkn, and 32
+bits of u_wkn's write data. With the tap and the bus selects it is about 320
+(77%).
 
 The centre row cannot widen its openings to fix this. Its macros, halos and
 edge channels leave 7.4 um of the core's width beyond the planned openings,
@@ -966,9 +981,11 @@ units to their areas (`Areas of the plan`_). In plan mode each unit's end of a
 net is put inside its area, so with the areas overfull the plan mode is
 optimistic. Placement regions on the units' registers fenced the rest of the
 logic out and made routing worse. Routing therefore stays open on this plan.
-Detailed routing of the revised data paths in this floorplan, where global
-routing asked 101.4% of the tracks, left 228,296 violations, against 296,493
-on the first floorplan (run record "Three macro rows around the lane band").
+Detailed routing of the revised data paths in this floorplan on commit e571eb8
+(run record "Three macro rows around the lane band"), where global routing
+asked 101.4% of the tracks, left 228,296 violations, against 296,493 on the
+first floorplan at commit 67ae0ea (run record "Fifth and sixth full
+sign-off").
 
 Pins
 ~~~~
@@ -1123,8 +1140,8 @@ At 1.60 V the same power draws 1.125 times the current, so a span drops about
 28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV.
 The 24 mV less those leaves 17.45 mV, which a span of 243.5 um reaches, so the
 pitch is 66 reserved-track periods. The first grid, a pair every 8 periods,
-gave 0.047% in sign-off while its straps took about a fifth of the free met4
-tracks.
+gave 0.047% in sign-off (run record "Fifth and sixth full sign-off", commit
+67ae0ea) while its straps took about a fifth of the free met4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -1135,11 +1152,10 @@ tracks.
      - Produced by
    * - Static IR drop, grid of 77 periods, VPWR and VGND
      - 1.36% and 1.45% of 1.8 V (estimate: cells' power spread by area)
-     - analyze_power_grid on a placed design (run record "Three-row
-       floorplan")
+     - analyze_power_grid on the placed design of commit 9589ebd
    * - Static IR drop, grid of 66 periods
-     - see the sign-off's ir figure in the README
-     - sign-off ir
+     - 0.101% (1.81 mV), an estimate
+     - sign-off ir (run record "Release 1.0 sign-off", commit 37a44ee)
 
 Manufacturability rules
 -----------------------
@@ -1230,10 +1246,10 @@ the lane count.
      - 44,171
 
 The cycle and block counts are those of the algorithm document's schedule,
-produced by model/schedule.py. The cell
-counts come from the trial synthesis at each lane count on commit c3279af,
-recorded in runs/lanes_trial.rst. Six lanes come nearest the planned 38,000
-cells but miss the limit of 5,000 cycles. Eight lanes meet it with 16%
-margin (4,176 cycles in the model, 4,195 at the bench), above the 10% that
-the plan asks of the schedule. Ten lanes gain less than 1% for two more
-lanes, because both need 22 blocks.
+produced by model/schedule.py. The cell counts come from the trial synthesis
+at each lane count on commit c3279af (run record "Lane count from trial
+synthesis"). Six lanes come nearest the planned 38,000 cells but miss the
+limit of 5,000 cycles. Eight lanes meet it with 16% margin (4,176 cycles in
+the model, 4,195 in the bench's workload run of run record "Release 1.0
+sign-off", commit 37a44ee), above the 10% that the plan asks of the schedule.
+Ten lanes gain less than 1% for two more lanes, because both need 22 blocks.

@@ -25,7 +25,7 @@ renewed from this layout by ``--record`` (size, slack, clocks, power, ir and
 goals on the same build), so that the next run of the same commit is judged
 against them. The congestion report stops at 20,000 gcells, so the gate's
 count is a floor: the layout lacks about 55,000 gcell edges of capacity
-(run record "Routing demand").
+(run record "Global routing demand of the three-row plan").
 
 Global and detailed routing
 ---------------------------

@@ -28,7 +28,7 @@ global-route gate stay open. The units do not stand where the plan puts them,
 and the plan's lane band cannot hold the lanes at the placed utilization
 (review table, rows 16, 22 and 23), so the next change is the arrangement of
 the units or the sequencer's structure, not a layout setting (run records
-"Three macro rows around the lane band" and "Routing demand"). The ECO rounds
+"Three macro rows around the lane band" and "Global routing demand of the three-row plan"). The ECO rounds
 then reroute over the same overflow, and their repeaters are where setup,
 slew and load fail. The RTL was frozen at commit c3279af and has since
 changed only for the routing finding and for the close-pair review case; the
