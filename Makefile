@@ -147,6 +147,8 @@ $(FLOW)/9_groute.inputs: $(FLOW)/8_cts.odb flow/global_route.tcl flow/sram_clock
 	$(call stamp,)
 $(FLOW)/9_groute.odb: $(FLOW)/9_groute.inputs
 	$(call stage,global_route,$(FLOW)/8_cts.odb)
+$(FLOW)/9_groute.gate: $(FLOW)/9_groute.odb
+	@test -s $@
 
 # Detailed routing
 route: $(FLOW)/10_route.odb
@@ -175,15 +177,17 @@ $(FLOW)/$(1)_$(2).spef: $(FLOW)/$(1).odb flow/extract.tcl
 endef
 
 # Repair slew, capacitance, setup, hold and clock slew on the extracted wires, and route what changed. Each
-# later round mends what the round before's new wires broke.
+# later round mends what the round before's new wires broke. A round passes the layout on unchanged where
+# global routing failed its gate.
 define eco
 $(FLOW)/$(2).inputs: $(FLOW)/$(1).odb $(FLOW)/$(1)_ss_100C_1v60.spef $(FLOW)/$(1)_tt_025C_1v80.spef \
                      $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_DETAIL_ROUTE_TCL) \
-                     $(FLOW_COMMON) FORCE
+                     $(FLOW)/9_groute.gate $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(FLOW)/$(2).odb: $(FLOW)/$(2).inputs
 	$$(call stage,eco,$(FLOW)/$(1).odb,LIB_TYPICAL=$(LIB_TYPICAL) SPEF_SLOW=$(FLOW)/$(1)_ss_100C_1v60.spef \
-	    SPEF_TYPICAL=$(FLOW)/$(1)_tt_025C_1v80.spef SPEF_FAST=$(FLOW)/$(1)_ff_n40C_1v95.spef)
+	    SPEF_TYPICAL=$(FLOW)/$(1)_tt_025C_1v80.spef SPEF_FAST=$(FLOW)/$(1)_ff_n40C_1v95.spef \
+	    GROUTE_GATE=$(FLOW)/9_groute.gate)
 endef
 $(foreach stage,11_final 12_eco 13_eco,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(eval $(call extract,$(stage),$(corner)))))
 $(eval $(call eco,11_final,12_eco))
