@@ -7,11 +7,11 @@ kyanite_sue,core_area_um2,3.55993e+06
 kyanite_sue,die_area_um2,3.6025e+06
 kyanite_sue,excepted_endpoints,138
 kyanite_sue,exceptions,16
-kyanite_sue,hold_slack_ns,0.046455
+kyanite_sue,hold_slack_ns,0.052786
 kyanite_sue,max_delays_ns,18.75
 kyanite_sue,period_ns,12.5
-kyanite_sue,power_mw,125.464
-kyanite_sue,setup_slack_ns,-5.8254
+kyanite_sue,power_mw,124.343
+kyanite_sue,setup_slack_ns,-0.014477
 kyanite_sue,synth_cells,42437
 kyanite_sue,timed_endpoints,33309
-kyanite_sue,wire_length_um,4.52837e+06
+kyanite_sue,wire_length_um,4.31688e+06

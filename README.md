@@ -28,9 +28,13 @@ global-route gate stay open. The units do not stand where the plan puts them,
 and the plan's lane band cannot hold the lanes at the placed utilization
 (review table, rows 16, 22 and 23), so the next change is the arrangement of
 the units or the sequencer's structure, not a layout setting (run records
-"Three macro rows around the lane band" and "Global routing demand of the three-row plan"). The ECO rounds
-then reroute over the same overflow, and their repeaters are where setup,
-slew and load fail. The RTL was frozen at commit c3279af and has since
+"Three macro rows around the lane band" and "Global routing demand of the three-row plan"). In the release
+the ECO rounds rerouted over the same overflow, and their repeaters were
+where setup, slew and load failed. Since commit fdc72f9 the rounds pass over
+a layout whose global routing fails its gate: on the release's layout that
+leaves setup at -0.014 ns, 46 slew and 4 load misses and 35,360 DRC results,
+with one register clock pin at 155 ps against 150 ps (run record "ECO rounds
+on an unclosed route"), and `signoff/pending` holds those figures. The RTL was frozen at commit c3279af and has since
 changed only for the routing finding and for the close-pair review case; the
 outline stays fixed at 2,399.36 x 1,501.44 um. Every miss stands in
 `signoff/pending` with its figure and cause. The figures below come from
@@ -62,7 +66,7 @@ unless the table says otherwise; `doc/release.rst` describes the release.
 | DRC, LVS, antennas | clean | 72,963 DRC results; 296 shorts and 3,195 SRAM-edge faults; 831 antenna nets | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
 | Static IR drop | at most 3% a rail (1.5% the block's share) | 0.101% (1.81 mV), 15 met4 strap pairs; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | slew 148.6 ps at tt (limit 150 ps); port skew 0.30 ns (limit 0.5) | sign-off clocks | closed |
+| Clock slew and port skew | as the sign-off limits | slew 148.6 ps at tt (limit 150 ps); port skew 0.30 ns (limit 0.5). With the ECO rounds passed over (fdc72f9): 155.0 ps on one pin, skew 0.21 ns | sign-off clocks | closed in the release, open since fdc72f9 |
 | Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 96 pins over 1 ns and 17 over their load at ss, on the ECO rounds' repeaters; fanout met | sign-off electrical | open |
 | Manufacturability rules | 0 exceptions | clock trunks 134 (short met1 and met2 pieces at pins), reserved met4 tracks 343, padding 0 | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | recovery +1.79 ns at ss (core reset), removal +0.15 ns at ff (host reset) | sign-off slack; run record "Reset trees" | closed |
@@ -74,9 +78,10 @@ unless the table says otherwise; `doc/release.rst` describes the release.
 ## Known weaknesses
 
 - The route does not close, so the routing, DRC, LVS and antenna checks and the
-  manufacturability rules judge unfinished wiring, and the ECO rounds, which
-  reroute over the same overflow, leave setup, slew and load misses on their
-  own repeaters (see the status above).
+  manufacturability rules judge unfinished wiring. The ECO rounds cannot mend
+  it, because their detailed routing works the whole overflowed layout again,
+  so they now pass over it and one register clock pin stays 5 ps over its
+  slew limit (see the status above).
 - The placement does not hold the units to the plan's areas: the lanes gather
   east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
   the whole block. Placement regions on the units made it worse.
