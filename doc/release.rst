@@ -134,6 +134,11 @@ Known weaknesses
 Open items
 ----------
 
-Every open item stands in ``signoff/pending`` with its figure and cause. The
-next change is the arrangement of the units or the sequencer's structure
-(run record "Global routing demand of the three-row plan"), then a rebuild that renews every figure here.
+Every open item stands in ``signoff/pending`` with its figure and cause.
+After the release, the ECO rounds were made to pass over a layout whose
+global routing fails its gate (commit fdc72f9, run record "ECO rounds on an
+unclosed route"), so the pending list now holds the figures of the release's
+layout without them, and this document's table those of the release itself.
+The next change is the arrangement of the units or the sequencer's structure
+(run record "Global routing demand of the three-row plan"), then a rebuild
+that renews every figure here.
