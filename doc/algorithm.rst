@@ -581,8 +581,8 @@ The sequencer runs one event at a time through fixed phases. Every phase is
 pipelined to one operand set a lane a cycle, and the counts below follow from
 the read latency of three cycles, the lane latency of three, the weight unit's
 two-cycle product and variance, and the reciprocal unit's five cycles. The
-table was produced by model/schedule.py (python3 model/schedule.py), which the
-model's cycles_per_event() returns phase by phase.
+table was produced by model/schedule.py (python3 model/schedule.py on commit
+75e1d3e), which the model's cycles_per_event() returns phase by phase.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +666,7 @@ belongs to the phase in the RTL. At the end of some phases the sequencer also
 waits a cycle or two for the last drain, write or register (q in the load)
 before it starts the next phase. The phases below are those that the pivot
 latency testbench prints for one event with eight lanes, from the start of
-the load to idle.
+the load to idle (``make unit-benches`` on commit 75e1d3e).
 
 .. list-table::
    :header-rows: 1
@@ -717,18 +717,18 @@ the load to idle.
      - 4,194
      - +18
 
-With six and ten lanes the RTL takes 5,979 and 4,161 cycles, 18 and 12 more
-than the model. The extra cycle of the Cholesky is the one in which the
-sequencer decides its first prefetch read. Every pivot and every last write
-of a column, in both passes and at 6, 8 and 10 lanes, comes exactly one cycle
-later after the start of the phase than in the model, so the pivot latency is
-the model's on every column.
+In the same run with six and ten lanes the RTL takes 5,979 and 4,161 cycles,
+18 and 12 more than the model. The extra cycle of the Cholesky is the one in
+which the sequencer decides its first prefetch read. Every pivot and every
+last write of a column, in both passes and at 6, 8 and 10 lanes, comes exactly
+one cycle later after the start of the phase than in the model, so the pivot
+latency is the model's on every column.
 
 The bench's workload run measures 4,195 cycles from one result to the next
-(FIGURE cycles_per_event), with events queued in the event buffer. That is the
-RTL's 4,194 and the one idle cycle in which the sequencer takes the next event
-after the last result word. With 4,195 cycles an event the margin to 5,000 is
-16.1%.
+(FIGURE cycles_per_event, run record "Release 1.0 sign-off", commit 37a44ee),
+with events queued in the event buffer. That is the RTL's 4,194 and the one
+idle cycle in which the sequencer takes the next event after the last result
+word. With 4,195 cycles an event the margin to 5,000 is 16.1%.
 
 Phases
 ~~~~~~

@@ -477,9 +477,9 @@ Review of the revised data paths and floorplan
    * - 30
      - The model gave 4,176 cycles an event, the bench 4,195 (run record
        "Release 1.0 sign-off", commit 37a44ee) and the pivot testbench
-       4,194, with the difference unexplained. The margin was 17%
-       in one document and 16% in the other, and not every broadcast column
-       filled its blocks exactly.
+       4,194 (``make unit-benches`` on commit 75e1d3e), with the difference
+       unexplained. The margin was 17% in one document and 16% in the other,
+       and not every broadcast column filled its blocks exactly.
      - minor
      - fixed
      - The RTL spends 18 cycles more than the model, in the cycle that

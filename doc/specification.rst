@@ -360,7 +360,8 @@ and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
 (cycles_per_event in model/schedule.py). With eight lanes the model gives
 4,176 cycles an event, of which the two weighted normal matrices take 2,144.
-The RTL takes 4,194 cycles from the start of the load to idle, because the
+The RTL takes 4,194 cycles from the start of the load to idle in the pivot
+latency testbench (``make unit-benches`` on commit 75e1d3e), because the
 sequencer decides each read a cycle before its port presents it and waits for
 the last drain of some phases, which the model does not count. The bench's
 workload run measures 4,195 cycles from one result to the next (run record
