@@ -204,9 +204,12 @@ port 0 of the spectra and factor banks while it is idle.
 The sequencer stands at the east end of the lane band and takes only the read
 data that it uses itself. Its ports take 123 bank read bits, of which
 synthesis keeps 119, where it kept 284 of the 448 bits of the whole bank read
-data before. Every word comes from a read stage. The spectra value of the
-weight unit's broadcast operand and the factor header share the operand bus:
-the sequencer names a slot and a half, and the bus returns that half.
+data before (synthesis before and after commit 20dee1d, whose message gives
+both figures). The netlist with the units kept that ``make census``
+synthesized on commit 37a44ee also keeps 119. Every word comes from a read
+stage. The spectra value of the weight unit's broadcast operand and the
+factor header share the operand bus: the sequencer names a slot and a half,
+and the bus returns that half.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +239,8 @@ the sequencer names a slot and a half, and the bus returns that half.
      - Spectra value of the broadcast operand, factor header (u_fac0 port 1
        in slot 1 during the load)
 
-The event buffer's port 1 (28 of its 32 bits) also ends at the sequencer.
+The event buffer's port 1 also ends at the sequencer, where the same netlist
+keeps 28 of its 32 bits.
 
 Result formatter
 ~~~~~~~~~~~~~~~~
