@@ -760,14 +760,16 @@ wide. After the two edge channels, the rest forms three openings, sized from
 the routing census of the placed design. In the census of the earlier
 arrangement on commit 33608bc (run record "Three macro rows around the lane
 band"), 55 and 89 nets crossed between the working banks and west of u_rbf,
-and 7 west of u_wkn. The openings have 54 um of rows west of u_wkn
-(55.9 um as placed), 70 um between u_wkn and u_wkl (73.3 um) and the rest,
-54.9 um, west of u_rbf. An opening narrower than about 44 um of rows gets the
-soft blockage of a side channel and holds no cells, and global routing was
-worse with the west opening at that width. The west opening also holds the
-capture registers of u_fac0 and u_wkn with their muxes, which filled 68.3% of
-its rows at 50 um against the floorplan check's 68%, so it takes 4 um from the
-east opening. The spectra channel keeps 40 um of rows, since its opening and
+and 7 west of u_wkn. The openings have 54 um of rows west of u_wkn, 70 um
+between u_wkn and u_wkl and the rest west of u_rbf. The floorplan of commit
+37a44ee (run record "Release 1.0 sign-off") places them at 55.9, 73.3 and
+54.9 um of rows. An opening narrower than about 44 um of rows gets the soft
+blockage of a side channel and holds no cells, and global routing was worse
+with the west opening at that width. The west opening also holds the capture
+registers of u_fac0 and u_wkn with their muxes, which filled 68.3% of its rows
+at 50 um against the floorplan check's 68% (the placed design before commit
+09c651e, whose message gives the figure), so it takes 4 um from the east
+opening. The spectra channel keeps 40 um of rows, since its opening and
 mouths take at most 45% of their tracks in every census of that run record,
 from commit 963628f on.
 
@@ -819,7 +821,8 @@ Macro placement
 Only R0 and MX are used, so that each macro's met4 supply rings stay vertical
 under the met5 straps. Within one reserved-track period each macro is moved
 in 5 nm steps to the offset with the fewest met4 pins under a reserved track,
-which is two pins for every macro. Every pin edge faces a channel of at least
+which is two pins for every macro in the floorplan of commit 37a44ee (run
+record "Release 1.0 sign-off"). Every pin edge faces a channel of at least
 20 um of rows beyond its 5 um halo, except at the north edge. A channel across
 rows holds whole rows, and the stack leaves the north edge channel 7 rows
 (19.04 um), because an eighth row would come out of the lane band. The
@@ -846,7 +849,8 @@ them. Inclusive regions on each unit's registers, given to global placement
 alone and removed before legalization, fenced the other cells into the rest
 of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns (run record
 "Three macro rows around the lane band", build v0r on the RTL of commit
-963628f).
+963628f). The rows of each area below are those that the floorplan of commit
+37a44ee reports (run record "Release 1.0 sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -858,11 +862,11 @@ of the rows at 85%, and placed setup fell from +1.1 ns to -12.5 ns (run record
      - Unit
    * - lane_band
      - Lane band west of u_spc1's east edge
-     - 177,404
+     - 177,433
      - the lanes, from lane 0 at the east end westwards
    * - sequencer
      - East of u_spc1, below and beside the keep-out
-     - 271,142
+     - 271,113
      - u_seq, u_weight, u_recip
    * - opening_west, opening_middle, opening_east
      - The centre row's openings, from the south band's top to the lane band
@@ -999,8 +1003,9 @@ Signal pins are on met3, on the west and east edges, four met3 tracks
 (2.72 um) apart. The floorplan script centres each group on the band or
 region that it serves, so a group longer than its band runs on beside the
 macros above and below it, in the edge channel of 20 um between the macro
-halos and the core edge. The ranges are the pin centres, measured from the
-die's south edge.
+halos and the core edge. The ranges are the pin centres in the floorplan of
+commit 37a44ee (run record "Release 1.0 sign-off"), measured from the die's
+south edge.
 
 .. list-table::
    :header-rows: 1
@@ -1115,7 +1120,8 @@ which excludes the keep-out.
        (14.72 um) apart, one pair every 66 periods (242.88 um), each strap
        centred between two reserved tracks. A row piece between macros that
        this pitch leaves more than half a pitch from a strap of either net
-       gets a pair of its own. The grid has 15 pairs.
+       gets a pair of its own. The grid of commit 37a44ee has 15 pairs,
+       5 of them for such row pieces (run record "Release 1.0 sign-off").
    * - met5
      - horizontal
      - Straps 1.6 um wide, VPWR and VGND alternating 13.6 um apart, with an
