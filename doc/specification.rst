@@ -1143,11 +1143,13 @@ block's, so the limit is shared: the block is designed for half of it, 1.5%
 of the slow corner's 1.60 V (24 mV), and the chip's grid up to the block's
 met5 pins has the other 24 mV (see the integration document).
 
-The met4 strap pitch follows from that share. On a placed design at 1.8 V,
-analyze_power_grid found 29.8 mV midway along a 309 um span of met1 rail
-between straps of its net, 5 mV of it at the straps' junctions and 0.84 mV in
-the SRAMs, with 125 mW, each SRAM at 5 mW and the rest over the cells by area.
-At 1.60 V the same power draws 1.125 times the current, so a span drops about
+The met4 strap pitch follows from that share. On the placed design with the
+sparse grid of commit 5e63a96, at 1.8 V, analyze_power_grid found 29.8 mV
+(1.66%) midway along a 309 um span of met1 rail between straps of its net,
+5 mV of it at the straps' junctions and 0.84 mV in the SRAMs, with 125 mW,
+each SRAM at 5 mW and the rest over the cells by area. Commit 9589ebd gives
+these figures and set the earlier pitch of 77 periods from them. At 1.60 V the
+same power draws 1.125 times the current, so a span drops about
 28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV.
 The 24 mV less those leaves 17.45 mV, which a span of 243.5 um reaches, so the
 pitch is 66 reserved-track periods. The first grid, a pair every 8 periods,
