@@ -382,10 +382,11 @@ Review of the revised data paths and floorplan
    * - 22
      - The plan accepts a floorplan only when no boundary asks for more than
        60% of its tracks. The census of 77ec26a finds 92% between u_wkn and
-       u_wkl and 6 of 98 boundaries above 60% in plan mode, and 82 of 98 in
-       placed mode. At least 299 nets must cross the lane band at u_spc1's
-       east edge, about 72% of 413 tracks (estimate). The middle opening
-       would need about 43 um more width, and the centre row has 7.4 um.
+       u_wkl and its five worst boundaries at 66% to 92% in plan mode, and
+       82 of 98 above 60% in placed mode. At least 299 nets must cross the
+       lane band at u_spc1's east edge, about 72% of 413 tracks (estimate).
+       The middle opening would need about 43 um more width, and the centre
+       row has 7.4 um.
      - serious
      - open
      - None in this outline, which is fixed. The demand has to come off the

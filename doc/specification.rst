@@ -940,10 +940,11 @@ of a placed design at its cells. On the layout of the first floorplan at
 commit 67ae0ea, the placed mode's three worst boundaries were global routing's
 three worst, in the same order.
 
-The census figures below come from ``make census`` on the commits named.
-Global routing's figures are those of run record "Fifth and sixth full
-sign-off" for 67ae0ea and of run record "Three macro rows around the lane
-band" for 77ec26a.
+The census figures below come from ``make census``: on the layout of 67ae0ea
+as the message of commit 1b0d294 gives them, where no plan-mode figure was
+recorded, and on 77ec26a as run record "Three macro rows around the lane band"
+gives them. Global routing's figures are those of run record "Fifth and sixth
+full sign-off" for 67ae0ea and of the same three-row record for 77ec26a.
 
 .. list-table::
    :header-rows: 1
@@ -954,29 +955,28 @@ band" for 77ec26a.
      - Placed mode, worst
      - Global routing
    * - First floorplan, first data paths (67ae0ea)
-     - 150%, 10 of 98 boundaries above 60%
-     - 306%, 95 of 98 above 60%
+     - not recorded
+     - 306% (band north of the centre row)
      - 116.3% of the tracks
    * - Three rows, revised data paths (77ec26a)
-     - 92% (opening between u_wkn and u_wkl), 6 of 98 above 60%
+     - 92% (opening between u_wkn and u_wkl), the five worst 66% to 92%
      - 348%, 82 of 98 above 60%
      - 92.2% to 96.1% over three seeds
 
 The revised plan does not meet its own acceptance figure. In the census of
-commit 77ec26a (run record "Three macro rows around the lane band"), 6 of the
-98 boundaries are above 60% in plan mode, the worst the opening between u_wkn
-and u_wkl at 92%, and the lane band's cross-sections are at 63% to 66%. In
-placed mode 82 boundaries are above 60%, and global routing asks 92.2% to
-96.1% of the tracks. The revised data paths took the memory words off the lane
-band's boundaries in plan mode, where the worst band cross-section fell from
-150% on commit 67ae0ea to 66%, but the band still fails. Counted by hand, at
-least 299 nets must cross the band at u_spc1's east edge, where the sequencer
-region begins, against about 413 tracks (72%, an estimate, design review row
-22): 56 lane controls, 54 common and product wires, 9 array controls, the 80
-drain wires, 25 bits of u_wkn's port-0 word to the sequencer, 43 address and
-control nets of the facing ports of u_spc0, u_spc1, u_fac0 and u_wkn, and 32
-bits of u_wkn's write data. With the tap and the bus selects it is about 320
-(77%).
+commit 77ec26a (run record "Three macro rows around the lane band"), the five
+worst boundaries in plan mode are at 66% to 92%, the worst the opening between
+u_wkn and u_wkl, and the lane band's cross-sections are at 63% to 66%. In
+placed mode 82 of the 98 boundaries are above 60%, and global routing asks
+92.2% to 96.1% of the tracks. The revised data paths took the memory words off
+the lane band's boundaries, but the band still fails in plan mode. Counted by
+hand, at least 299 nets must cross the band at u_spc1's east edge, where the
+sequencer region begins, against about 413 tracks (72%, an estimate, design
+review row 22): 56 lane controls, 54 common and product wires, 9 array
+controls, the 80 drain wires, 25 bits of u_wkn's port-0 word to the
+sequencer, 43 address and control nets of the facing ports of u_spc0, u_spc1,
+u_fac0 and u_wkn, and 32 bits of u_wkn's write data. With the tap and the
+bus selects it is about 320 (77%).
 
 The centre row cannot widen its openings to fix this. Its macros, halos and
 edge channels leave 7.4 um of the core's width beyond the planned openings,
