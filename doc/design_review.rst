@@ -174,8 +174,9 @@ Review of the revised plan
        event's scale with 8 fraction bits kept, and the algorithm document
        states the units of every term.
      - The noise-scale check of tests/review_cases.py, which reproduces the
-       case (a weight ratio of 631 where the raw variances give 14,926) on a
-       planted fault and passes on the design. Unit bench weight_unit_tb
+       case (a weight ratio of 631 where the raw variances give 14,926, commit
+       7516b2c) on a planted fault and passes on the design (14,926 with
+       ``make review-cases`` on commit 75e1d3e). Unit bench weight_unit_tb
        (the RTL equals the model bit for bit), bench runs limits and range,
        and the accuracy study model/accuracy.py
    * - 12
@@ -266,31 +267,32 @@ Work after the reviews found two more faults of the plan, each with its case.
      - serious
      - open
      - A larger die breaks the utilization target, fences for the lanes made
-       it worse (168 to 188%), and a lower utilization alone still left
-       176,024 violations at 25.9% (run record "Starting utilization and
-       detailed routing", commit e5debba). The data paths were then revised (a
-       shared operand bus of six words, a result chain with two exits) and the
-       macros set in three rows around a lane band, with the centre row's
-       openings sized from the routing census. Global routing fell from 116%
-       of the tracks to between 92% and 101%, and the router's violations from
-       296,493 to 228,296. The first figures are those of commit 67ae0ea (run
-       record "Fifth and sixth full sign-off"), the second those of commits
-       77ec26a and e571eb8 (run record "Three macro rows around the lane
-       band"). Release 1.0 (run record "Release 1.0 sign-off", commit
-       37a44ee) asks 95.1% and leaves 194,052. Routing is still open. The lane
-       band cannot hold the lanes, and
-       the crossing demand exceeds the centre row's openings in this outline
-       (rows 22 and 23).
+       it worse (188%, run record "Global routing in the macro channels"), and
+       a lower utilization alone still left 176,024 violations at 25.9% (run
+       record "Starting utilization and detailed routing", commit e5debba).
+       The data paths were then revised (a shared operand bus of six words, a
+       result chain with two exits) and the macros set in three rows around a
+       lane band, with the centre row's openings sized from the routing
+       census. Global routing fell from 116% of the tracks to between 92% and
+       101%, and the router's violations from 296,493 to 228,296. The first
+       figures are those of commit 67ae0ea (run record "Fifth and sixth full
+       sign-off"), the second those of commits 77ec26a and e571eb8 (run record
+       "Three macro rows around the lane band"). Release 1.0 (run record
+       "Release 1.0 sign-off", commit 37a44ee) asks 95.1% and leaves 194,052.
+       Routing is still open. The lane band cannot hold the lanes, and the
+       crossing demand exceeds the centre row's openings in this outline (rows
+       22 and 23).
      - Run records "Routing congestion", "Global routing in the macro
        channels", "Starting utilization and detailed routing" and "Three
        macro rows around the lane band", and make census
    * - 17
-     - Two candidates whose residuals differ by 1% in a noise-free event
-       with nothing left over (residuals 2.638e8 and 2.665e8 area units
-       squared): the engine selected the worse. In the model's forward sums
-       the 16-bit rounding of the candidate basis decides it. With the basis
-       unrounded and the areas as stored, the pair is resolved, and with the
-       areas unrounded and the basis as stored, it is not.
+     - Two candidates whose residuals differ by 1% in a noise-free event with
+       nothing left over (residuals 2.638e8 and 2.665e8 area units squared,
+       the second event of bench run close_pair as its case generator reports
+       it on commit 75e1d3e): the engine selected the worse. In the model's
+       forward sums the 16-bit rounding of the candidate basis decides it.
+       With the basis unrounded and the areas as stored, the pair is resolved,
+       and with the areas unrounded and the basis as stored, it is not.
      - serious
      - closed
      - Each candidate basis value has an 8-bit low part in free factor
