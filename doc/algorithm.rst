@@ -1202,7 +1202,7 @@ dyes present with exponential abundances and one candidate, at a level drawn
 log-uniformly between 10^1.5 and 10^6.8 area units, with Poisson photon
 noise and Gaussian read noise. Events with a peak below 4,096 area units
 count as dim, above 262,144 as bright. The script prints these figures
-(python3 model/accuracy.py):
+(python3 model/accuracy.py on commit 75e1d3e):
 
 .. list-table::
    :header-rows: 1
@@ -1212,28 +1212,27 @@ count as dim, above 262,144 as bright. The script prints these figures
      - Median
      - 99%
    * - Abundance error in standard errors of the fit, all events
-     - 0.064
-     - 4.9
+     - 0.063
+     - 5.0
    * - Dim events
      - 0.010
-     - 0.12
+     - 0.10
    * - Medium events
-     - 0.056
-     - 0.82
+     - 0.055
+     - 0.80
    * - Bright events
-     - 0.58
-     - 6.8
+     - 0.53
+     - 6.6
    * - Relative abundance error, abundances above 10 standard errors
-     - 2.8e-3
-     - 0.14
+     - 2.65e-3
+     - 0.15
    * - Relative residual error
-     - 2.7e-3
+     - 2.8e-3
      - 2.3
 
-The candidate matches the double-precision choice in 592 of 600 events, and
-the misses are candidates whose residuals differ by less than the rounding of
-y. The largest abundance error is 9.1 standard errors, in a bright event.
-For bright events the 18-bit operands, not the photon noise, limit the
-precision. The rounding of the broadcast operand P and of the equilibrated
-matrix, amplified by a condition number of about 3,000, accounts for most of
-it. Dim and medium events stay well inside one standard error.
+The candidate matches the double-precision choice in all 600 events. The
+largest abundance error is 9.1 standard errors, in a bright event. For bright
+events the 18-bit operands, not the photon noise, limit the precision. The
+rounding of the broadcast operand P and of the equilibrated matrix, amplified
+by the conditioning of the normal matrix, accounts for most of it. Dim and
+medium events stay well inside one standard error.
