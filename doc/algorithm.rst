@@ -1050,8 +1050,8 @@ the Cholesky and the back substitution set both. The fitted signal, the
 residual and the normal matrix set neither. Six words is the least width
 that keeps the schedule: the normal matrix reads six spectra words a cycle,
 and with its orientation table fixed (the numerics depend on it) the best
-grouping into blocks needs 30 blocks at five words and 39 at four, against
-22 at six, which would add 768 or 1,632 cycles an event.
+grouping into blocks needs 30 blocks at five words and 39 at four (commit
+25fa7cc), against 22 at six, which would add 768 or 1,632 cycles an event.
 
 The bus also has a tap for the sequencer, which returns bits [15:0] or
 [31:16] (tap_high) of slot tap_slot as tap_half in the same cycle, and zero
