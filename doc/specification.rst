@@ -899,14 +899,14 @@ channels and the south row's gaps. If every unit stood in its area and about
 10,000 um2 of capture registers and drivers stood outside, the areas would be
 placed at 73% on their sum, or 78% on their distinct rows, above the 68% at
 which the floorplan check fails and before any padding site. The lane band is
-the worst. The eight mac_lane instances alone (1,323 cells each, arithmetic
-document) take 100,900 um2 at the block's mean of 9.53 um2 a cell, 57% of the
-band, and 133,600 um2 (75%) with the growth from synthesis to placement
-(56.8 / 42.9). The result chain (320 flops), the b delay (288 flops), the
-selects and the 320 capture and stage registers of the five ports that face
-the band come on top. The band would need about 230,000 um2 of rows to hold
-the lanes at 68%, and the stack of rows and bands cannot give it more height
-(`Rows and bands`_).
+the worst. The eight mac_lane instances alone (1,323 cells each in the lane's
+own synthesis, arithmetic document, commit 91f3581) take 100,900 um2 at the
+block's mean of 9.53 um2 a cell, 57% of the band, and 133,600 um2 (75%) with
+the growth from synthesis to placement (56.8 / 42.9). The result chain
+(320 flops), the b delay (288 flops), the selects and the 320 capture and
+stage registers of the five ports that face the band come on top. The band
+would need about 230,000 um2 of rows to hold the lanes at 68%, and the stack
+of rows and bands cannot give it more height (`Rows and bands`_).
 
 The placed design passes the floorplan check only because placement spreads
 the units beyond their areas. Every area is placed at 54% to 64% of its rows
