@@ -27,7 +27,7 @@ eco_margin_20,af14799 with repair margins of 20% (not kept),14_eco and sign-off 
 eco_dout_loads_moved,af14799 with SRAM read-data loads moved (not kept),14_eco and sign-off slack/clocks/electrical,-0.117,-0.117,,116.3%,,,eco_rounds.rst
 signoff_fifth,af14799 (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
 signoff_sixth,67ae0ea (make signoff on a clean clone),GDS and full sign-off,+0.114,0,+0.021,116.3%,51040,577136,signoff_fifth.rst
-three_rows_route,e571eb8 (build of the lead's checkout),10_route (detailed routing stopped),-0.12,-0.81,+0.09,101.4%,228296,,floorplan_three_rows.rst
+three_rows_route,e571eb8 (build of a checkout of that commit),10_route (detailed routing stopped),-0.12,-0.81,+0.09,101.4%,228296,,floorplan_three_rows.rst
 signoff_seventh,f3345ec (make signoff on a clean clone),GDS and full sign-off,-2.112,-16.87,+0.053,95.4%,71920,571265,signoff_seventh.rst
 release_1_0,37a44ee (make signoff and the views on a clean clone; tag v1.0),GDS and full sign-off,-5.825,-44.41,+0.046,95.1%,72963,571375,release_1_0.rst
 eco_unclosed_route,fdc72f9 on a copy of the release build (ECO rounds passed over),GDS and full sign-off,-0.014,-0.014,+0.053,95.1%,35360,569235,eco_unclosed_route.rst
