@@ -279,12 +279,20 @@ Work after the reviews found two more faults of the plan, each with its case.
        sign-off"), the second those of commits 77ec26a and e571eb8 (run record
        "Three macro rows around the lane band"). Release 1.0 (run record
        "Release 1.0 sign-off", commit 37a44ee) asks 95.1% and leaves 194,052.
-       Routing is still open. The lane band cannot hold the lanes, and the
-       crossing demand exceeds the centre row's openings in this outline (rows
-       22 and 23).
+       A third attempt (capture muxes with their registers, edge-channel
+       blockages, a second repair, placement regions and starts) cut the
+       overflow by at most a quarter. Routing stays open after these three
+       attempts, with its best figures in the pending list: the channels'
+       horizontal tracks are 99.3% asked for, and the census of the same
+       layout is at 76% in plan mode with the units where placement puts them
+       and at 170% with the plan's own areas (run record "Closure of the
+       three-row plan", build of commit 75e1d3e). The lane band cannot hold
+       the lanes, and the horizontal demand has to fall by about a quarter in
+       this outline (rows 22 and 23). The block is not signed off.
      - Run records "Routing congestion", "Global routing in the macro
-       channels", "Starting utilization and detailed routing" and "Three
-       macro rows around the lane band", and make census
+       channels", "Starting utilization and detailed routing", "Three macro
+       rows around the lane band", "Global routing demand of the three-row
+       plan" and "Closure of the three-row plan", and make census
    * - 17
      - Two candidates whose residuals differ by 1% in a noise-free event with
        nothing left over (residuals 2.638e8 and 2.665e8 area units squared,

@@ -139,6 +139,9 @@ After the release, the ECO rounds were made to pass over a layout whose
 global routing fails its gate (commit fdc72f9, run record "ECO rounds on an
 unclosed route"), so the pending list now holds the figures of the release's
 layout without them, and this document's table those of the release itself.
-The next change is the arrangement of the units or the sequencer's structure
-(run record "Global routing demand of the three-row plan"), then a rebuild
-that renews every figure here.
+A clean ``make signoff`` of commit 75e1d3e repeats that layout exactly (run
+record "Closure of the three-row plan"). Routing, the routing census, setup,
+slew and load and one clock pin have each missed three attempts there and
+stay open with their best figures, so the block is not signed off. A
+routable block needs about a quarter less east-west wiring in this outline:
+a new arrangement of the units or a new structure of the sequencer.

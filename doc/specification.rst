@@ -942,9 +942,11 @@ three worst, in the same order.
 
 The census figures below come from ``make census``: on the layout of 67ae0ea
 as the message of commit 1b0d294 gives them, where no plan-mode figure was
-recorded, and on 77ec26a as run record "Three macro rows around the lane band"
-gives them. Global routing's figures are those of run record "Fifth and sixth
-full sign-off" for 67ae0ea and of the same three-row record for 77ec26a.
+recorded, on 77ec26a as run record "Three macro rows around the lane band"
+gives them, and on the build of 75e1d3e as run record "Closure of the
+three-row plan" gives them. Global routing's figures are those of run record
+"Fifth and sixth full sign-off" for 67ae0ea, of the same three-row record for
+77ec26a and of run record "Release 1.0 sign-off" for the last layout.
 
 .. list-table::
    :header-rows: 1
@@ -962,6 +964,12 @@ full sign-off" for 67ae0ea and of the same three-row record for 77ec26a.
      - 92% (opening between u_wkn and u_wkl), the five worst 66% to 92%
      - 348%, 82 of 98 above 60%
      - 92.2% to 96.1% over three seeds
+   * - Three rows, openings from the census, capture muxes moved (layout
+       of 37a44ee, rebuilt by 75e1d3e)
+     - 76% (south band mouth east of u_rbf), 1 of 98 above 60%; with the
+       plan's areas 170%, 12 of 98
+     - 414%, 80 of 98 above 60%
+     - 95.1% of the tracks
 
 The revised plan does not meet its own acceptance figure. In the census of
 commit 77ec26a (run record "Three macro rows around the lane band"), the five
@@ -981,9 +989,21 @@ bus selects it is about 320 (77%).
 The centre row cannot widen its openings to fix this. Its macros, halos and
 edge channels leave 7.4 um of the core's width beyond the planned openings,
 while the middle opening alone would need about 43 um more to come down to
-60%, because its tracks grow with its width. The outline is fixed, so the
-demand has to come off the centre row, and no census of this plan yet has
-every boundary at 60% or less.
+60%, because its tracks grow with its width (census of 77ec26a). The outline
+is fixed, so the demand has to come off the centre row, and no census of this
+plan yet has every boundary at 60% or less.
+
+On the last layout, the census's plan mode with the units where placement puts
+them has one boundary above 60%: the mouth of the south band east of u_rbf at
+76%, where the formatter's write data to u_rbf (26 bits) and m_axis cross,
+because placement spread the formatter along the east edge channel. With the
+plan's own areas (``make census
+CENSUS_REGIONS=tests/cases/census_plan_areas.txt``), 12 boundaries are above
+60%, the worst the lane band at u_fac0's east edge at 170%, since the
+sequencer's traffic to the lanes then runs the length of the band. Placed mode
+has 80 of the 98 above 60%, and global routing asks 99.3% of the channels'
+horizontal tracks on met1 and met3 (run record "Closure of the three-row
+plan").
 
 Placed mode is worse than plan mode, because placement does not hold the
 units to their areas (`Areas of the plan`_). In plan mode each unit's end of a
@@ -1089,14 +1109,15 @@ path still has ample slack:
 
 The figures rest on the typical-only SRAM view, so they are estimates.
 
-A check of dout hold from the SRAM's rising edge is part of the plan. It runs
-on the routed database, with extracted parasitics, at the fast and slow
-corners. For every capture register, the SRAM clock pin's earliest arrival
+The SRAM read-data hold check (``make sram-read-hold``) measures dout hold
+from the SRAM's rising edge. It runs on the routed database, with extracted
+parasitics, at the fast and slow corners. For every capture register, the SRAM clock pin's earliest arrival
 plus 1 ns, the data-valid time of the kit's model and a stated estimate, must
 come later than the capture register's latest clock arrival plus its hold
 time, with 5% on-chip variation on both clock paths and the 50 ps hold
-uncertainty. A negative margin fails the check. The check is not built yet,
-because the flow does not yet reach a routed database.
+uncertainty. A negative margin fails the check. In release 1.0 (run record
+"Release 1.0 sign-off", commit 37a44ee) the smallest margin was +0.747 ns at
+ss and +0.846 ns at ff, on the wires of the unclosed route (estimates).
 
 Power grid
 ----------

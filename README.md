@@ -10,9 +10,18 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of release 1.0, commit 37a44ee](runs/routed_layout.png)
+![Routed layout of the clean build of commit 75e1d3e, the layout of release 1.0 before its ECO rounds](runs/routed_layout.png)
 
-**Status: release 1.0 (commit 37a44ee, tag v1.0), not signed off.** `make
+**Status: not signed off.** Routing (with DRC, LVS, antennas and the
+manufacturability rules), the plan's routing census, setup at ss, slew and
+load, and one register clock pin have each missed three different attempts
+and stand in `signoff/pending` with their best figures, from `make signoff` on
+a clean clone of commit 75e1d3e: SIGNOFF OPEN, 24 checks passed, setup
+-0.014 ns on one endpoint, 123,518 routing shorts, 35,360 DRC results, the
+clock pin at 155.0 ps against 150, census 76% in plan mode (run record
+"Closure of the three-row plan"). The channels' horizontal tracks are 99.3%
+asked for in this fixed outline, so a routable block needs about a quarter
+less east-west wiring. Release 1.0 is commit 37a44ee (tag v1.0). `make
 signoff` runs from a clean checkout to a GDS and the full sign-off, and
 `make views` builds the hand-off views from the same database, but the routed
 layout does not close. The first plan put four macros across the centre band
