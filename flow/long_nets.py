@@ -124,58 +124,52 @@ def port_unit(name):
     return "port." + base
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--length", type=float, default=200.0)
-    parser.add_argument("--top", type=int, default=40)
-    parser.add_argument("--across", type=float, nargs=2, metavar=("LOW", "HIGH"),
-                        help="count only nets with pins both below LOW and above HIGH (um), such as those crossing a macro row")
-    arguments = parser.parse_args()
+class NetCensus:
+    """Drivers, loads and pin positions of every net, with the units that each net joins"""
 
-    print("long nets: reading LEF and DEF", flush=True)
-    masters = parse_lef(arguments.lef)
-    components, ports, nets = parse_def(arguments.def_path)
-    print(f"long nets: {len(components)} components, {len(nets)} nets", flush=True)
+    def __init__(self, masters, components, ports, nets):
+        self.components = components
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        self.cell_inputs = collections.defaultdict(list)
+        self.cell_outputs = collections.defaultdict(list)
+        self.position = {}
+        self.nets_by_pin = {}
+        self.sources = {}
+        self.sinks = {}
 
-    # Find each net's driver and loads, and each cell's nets by pin
-    driver = {}
-    loads = collections.defaultdict(list)
-    cell_inputs = collections.defaultdict(list)
-    cell_outputs = collections.defaultdict(list)
-    position = {}
-    nets_by_pin = {}
-    for net, pins in nets.items():
-        points = []
-        kept = []
-        for inst, pin in pins:
-            if pin in POWER_PINS:
-                continue
-            if inst == "PIN":
-                direction, x, y = ports.get(pin, ("INPUT", 0.0, 0.0))
-                points.append((x, y))
+        # Find each net's driver and loads, and each cell's nets by pin
+        for net, pins in nets.items():
+            points = []
+            kept = []
+            for inst, pin in pins:
+                if pin in POWER_PINS:
+                    continue
+                if inst == "PIN":
+                    direction, x, y = ports.get(pin, ("INPUT", 0.0, 0.0))
+                    points.append((x, y))
+                    kept.append((inst, pin))
+                    if direction == "INPUT":
+                        self.driver[net] = (inst, pin)
+                    else:
+                        self.loads[net].append((inst, pin))
+                    continue
+                master_name, x, y, orientation = components[inst]
+                master = masters[master_name]
+                info = master["pins"].get(pin, {"direction": "INPUT", "centre": (0.0, 0.0)})
+                dx, dy = orient(*info["centre"], *master["size"], orientation)
+                points.append((x + dx, y + dy))
                 kept.append((inst, pin))
-                if direction == "INPUT":
-                    driver[net] = (inst, pin)
+                if info["direction"] == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                    self.cell_outputs[inst].append(net)
                 else:
-                    loads[net].append((inst, pin))
-                continue
-            master_name, x, y, orientation = components[inst]
-            master = masters[master_name]
-            info = master["pins"].get(pin, {"direction": "INPUT", "centre": (0.0, 0.0)})
-            dx, dy = orient(*info["centre"], *master["size"], orientation)
-            points.append((x + dx, y + dy))
-            kept.append((inst, pin))
-            if info["direction"] == "OUTPUT":
-                driver[net] = (inst, pin)
-                cell_outputs[inst].append(net)
-            else:
-                loads[net].append((inst, pin))
-                cell_inputs[inst].append(net)
-        position[net] = points
-        nets_by_pin[net] = kept
+                    self.loads[net].append((inst, pin))
+                    self.cell_inputs[inst].append(net)
+            self.position[net] = points
+            self.nets_by_pin[net] = kept
 
+    @staticmethod
     def hpwl(points):
         if len(points) < 2:
             return 0.0
@@ -185,27 +179,26 @@ def main():
 
     # Give the pins of a net without its scan loads. A chain link that also feeds logic counts as scan only
     # where the logic alone is short.
-    def functional_points(net):
+    def functional_points(self, net):
         points = []
-        for point, (inst, pin) in zip(position[net], nets_by_pin[net]):
+        for point, (inst, pin) in zip(self.position[net], self.nets_by_pin[net]):
             if pin not in SCAN_PINS:
                 points.append(point)
         return points
 
-    def is_boundary(inst):
+    def is_boundary(self, inst):
         if inst == "PIN":
             return True
-        master = components[inst][0]
+        master = self.components[inst][0]
         return bool(SEQUENTIAL.search(master)) or master.startswith("sky130_sram")
 
+    @staticmethod
     def unit(inst, pin):
         return port_unit(pin) if inst == "PIN" else unit_of(inst)
 
     # Trace each net back to the registers, macros and ports that feed it, and on to those that it feeds
-    sources = {}
-    sinks = {}
-
-    def trace_sources(start):
+    def trace_sources(self, start):
+        sources = self.sources
         stack = [start]
         visiting = set()
         while stack:
@@ -213,22 +206,23 @@ def main():
             if net in sources:
                 stack.pop()
                 continue
-            inst, pin = driver.get(net, (None, None))
-            if inst is None or is_boundary(inst):
-                sources[net] = frozenset([unit(inst, pin)]) if inst else frozenset()
+            inst, pin = self.driver.get(net, (None, None))
+            if inst is None or self.is_boundary(inst):
+                sources[net] = frozenset([self.unit(inst, pin)]) if inst else frozenset()
                 stack.pop()
                 continue
-            pending = [inner for inner in cell_inputs[inst] if inner not in sources and inner not in visiting]
+            pending = [inner for inner in self.cell_inputs[inst] if inner not in sources and inner not in visiting]
             if pending and net not in visiting:
                 visiting.add(net)
                 stack.extend(pending)
                 continue
-            sources[net] = frozenset().union(*(sources.get(inner, frozenset()) for inner in cell_inputs[inst]))
+            sources[net] = frozenset().union(*(sources.get(inner, frozenset()) for inner in self.cell_inputs[inst]))
             visiting.discard(net)
             stack.pop()
         return sources[start]
 
-    def trace_sinks(start):
+    def trace_sinks(self, start):
+        sinks = self.sinks
         stack = [start]
         visiting = set()
         while stack:
@@ -238,20 +232,20 @@ def main():
                 continue
             pending = []
             if net not in visiting:
-                for inst, pin in loads[net]:
-                    if not is_boundary(inst):
-                        pending += [outer for outer in cell_outputs[inst] if outer not in sinks and outer not in visiting]
+                for inst, pin in self.loads[net]:
+                    if not self.is_boundary(inst):
+                        pending += [outer for outer in self.cell_outputs[inst] if outer not in sinks and outer not in visiting]
             if pending:
                 visiting.add(net)
                 stack.extend(pending)
                 continue
             result = set()
-            for inst, pin in loads[net]:
-                if is_boundary(inst):
+            for inst, pin in self.loads[net]:
+                if self.is_boundary(inst):
                     if pin not in CLOCK_PINS | SCAN_PINS | RESET_PINS:
-                        result.add(unit(inst, pin))
+                        result.add(self.unit(inst, pin))
                 else:
-                    for outer in cell_outputs[inst]:
+                    for outer in self.cell_outputs[inst]:
                         result |= sinks.get(outer, frozenset())
             sinks[net] = frozenset(result)
             visiting.discard(net)
@@ -259,6 +253,7 @@ def main():
         return sinks[start]
 
     # Name a set of units, folding the banks' own registers and pins where many are joined
+    @staticmethod
     def names(units):
         if len(units) > 3:
             units = {name.split(".")[0] if name.startswith(("capture", "stage", "sram")) else name for name in units}
@@ -266,6 +261,7 @@ def main():
 
     # Fold a class into groups of units: the banks with their capture and staging registers, the lanes with
     # their result chain
+    @staticmethod
     def coarse(label):
         if " -> " not in label:
             return label
@@ -281,6 +277,41 @@ def main():
             sides.append(",".join(sorted(found)))
         return " -> ".join(sides)
 
+    def repaired(self, net):
+        inst, pin = self.driver.get(net, (None, None))
+        found = inst is not None and inst != "PIN" and inst.startswith(REPAIR_PREFIXES)
+        return found or any(load.startswith(REPAIR_PREFIXES) for load, _ in self.loads[net])
+
+    # Sort a net into its class: clock, scan, reset, or the units at both ends
+    def classify(self, net, length):
+        load_pins = {load_pin for _, load_pin in self.loads[net]}
+        if net.startswith("clknet") or net in {"clk_core", "clk_host"} or load_pins & CLOCK_PINS:
+            return "clock"
+        if load_pins & SCAN_PINS and self.hpwl(self.functional_points(net)) < length:
+            return "scan"
+        if load_pins & RESET_PINS:
+            return "reset"
+        return f"{self.names(self.trace_sources(net))} -> {self.names(self.trace_sinks(net))}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--length", type=float, default=200.0)
+    parser.add_argument("--top", type=int, default=40)
+    parser.add_argument("--across", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="count only nets with pins both below LOW and above HIGH (um), such as those crossing a macro row")
+    arguments = parser.parse_args()
+
+    print("long nets: reading LEF and DEF", flush=True)
+    masters = parse_lef(arguments.lef)
+    components, ports, nets = parse_def(arguments.def_path)
+    print(f"long nets: {len(components)} components, {len(nets)} nets", flush=True)
+    census = NetCensus(masters, components, ports, nets)
+    position = census.position
+    hpwl = census.hpwl
+
     # Sort every long net into a class
     long_nets = [net for net in nets if hpwl(position[net]) >= arguments.length]
     if arguments.across:
@@ -294,27 +325,15 @@ def main():
     examples = {}
     for net in long_nets:
         length = hpwl(position[net])
-        inst, pin = driver.get(net, (None, None))
-        load_pins = {load_pin for _, load_pin in loads[net]}
-        repaired = inst is not None and inst != "PIN" and inst.startswith(REPAIR_PREFIXES)
-        repaired = repaired or any(load.startswith(REPAIR_PREFIXES) for load, _ in loads[net])
-        if net.startswith("clknet") or net in {"clk_core", "clk_host"} or load_pins & CLOCK_PINS:
-            label = "clock"
-        elif load_pins & SCAN_PINS and hpwl(functional_points(net)) < arguments.length:
-            label = "scan"
-        elif load_pins & RESET_PINS:
-            label = "reset"
-        else:
-            source = trace_sources(net)
-            sink = trace_sinks(net)
-            label = f"{names(source)} -> {names(sink)}"
+        repaired = census.repaired(net)
+        label = census.classify(net, arguments.length)
         entry = classes[label]
         entry[0] += 1
         entry[1] += length
         entry[2] = max(entry[2], length)
         entry[3] += length if repaired else 0.0
         examples.setdefault(label, net)
-        group = groups[coarse(label)]
+        group = groups[census.coarse(label)]
         group[0] += 1
         group[1] += length
         group[2] += length if repaired else 0.0
@@ -338,6 +357,7 @@ def main():
     if rest:
         print(f"{'(' + str(len(rest)) + ' more classes)':70s} {sum(e[0] for _, e in rest):6d} {sum(e[1] for _, e in rest) / 1e3:8.1f}")
     return 0
+
 
 
 if __name__ == "__main__":
