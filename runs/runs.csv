@@ -32,3 +32,4 @@ signoff_seventh,f3345ec (make signoff on a clean clone),GDS and full sign-off,-2
 release_1_0,37a44ee (make signoff and the views on a clean clone; tag v1.0),GDS and full sign-off,-5.825,-44.41,+0.046,95.1%,72963,571375,release_1_0.rst
 eco_unclosed_route,fdc72f9 on a copy of the release build (ECO rounds passed over),GDS and full sign-off,-0.014,-0.014,+0.053,95.1%,35360,569235,eco_unclosed_route.rst
 closure_three_row_plan,75e1d3e (make signoff on a clean clone; ECO rounds passed over),GDS and full sign-off,-0.014,-0.014,+0.053,95.1%,35360,569235,closure_three_row_plan.rst
+wiring_accounting,ccc3cf8 (make accounting on the placement and global routes of the main build; no layout run),7_place and 9_groute read,,,,95.1%,,,wiring_accounting.rst
