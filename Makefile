@@ -259,6 +259,7 @@ ROUTED_SPEF_FAST := $(HANDOFF)/$(TOP)_ff_n40C_1v95.spef
 include handoff.mk
 -include tb/unit/unit.mk
 include census.mk
+include accounting.mk
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW)/7_place.odb
