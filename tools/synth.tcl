@@ -43,9 +43,15 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 }
 read_rtl -top $top {*}$include_options {*}$parameter_options {*}$rtl_files
 
-# Keep the units as modules, so that their cells keep the unit's name for the placement regions
+# Keep the named units as modules for the census and the accounting. Else optimise over every module border
+# and write one flat module in which each made-up cell name begins with its module's path (u_seq.u_column._12_),
+# so that layout scripts find every cell of a unit by name, as they find its registers.
+set netlist_options {}
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY) ne ""} {
     set_keep_hierarchy {*}$::env(SYNTH_KEEP_HIERARCHY)
+} else {
+    set_keep_hierarchy -all -across
+    set netlist_options {-flat -paths}
 }
 link_design $top
 
@@ -65,7 +71,7 @@ flow_source $::env(PLATFORM_DIR)/setRC.tcl
 synthesize -stages $out_dir/stages
 
 # Write the netlist and the reports
-write_netlist $out_dir/$top.v
+write_netlist {*}$netlist_options $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_design_area > $out_dir/area.txt
