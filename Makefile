@@ -37,8 +37,8 @@ DONT_USE := *probe* *lpflow* *macro_sparecell* sky130_fd_sc_hd__dlx* sky130_fd_s
 # Synthesis also leaves scan flops to the scan swap, enable flops to plain muxes, and delay and clock cells to layout
 SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dly* sky130_fd_sc_hd__clk*
 
-# Modules kept through synthesis: none in the flow, whose constraints and sign-off name the flat registers;
-# the routing census sets the units here for its own netlist
+# Modules kept through synthesis: none in the flow, whose netlist is flat with every cell named by its unit's
+# path; the routing census and the accounting set the units here for netlists of their own
 SYNTH_KEEP_HIERARCHY ?=
 
 # Constraints of the functional mode, which synthesis and the layout close
