@@ -115,9 +115,15 @@ $(FLOW)/4_pdn.inputs: $(FLOW)/3_scan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 $(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.inputs
 	$(call stage,pdn,$(FLOW)/3_scan.odb)
 
-# First global placement
-$(FLOW)/5_global.inputs: $(FLOW)/4_pdn.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,)
+# First global placement, with the units held to areas of the plan where a region table is given
+# (make groute PLACE_REGIONS=flow/regions/NAME.txt); the flow gives none
+PLACE_REGIONS ?=
+# Trials at another placement seed, and without the placer's own timing repair (PLACE_REPAIR=0)
+PLACE_SEED ?=
+PLACE_REPAIR ?= 1
+export PLACE_REGIONS PLACE_SEED PLACE_REPAIR
+$(FLOW)/5_global.inputs: $(FLOW)/4_pdn.odb flow/global_place.tcl $(PLACE_REGIONS) $(FLOW_COMMON) FORCE
+	$(call stamp,$(PLACE_REGIONS) | $(PLACE_SEED) | $(PLACE_REPAIR))
 $(FLOW)/5_global.odb: $(FLOW)/5_global.inputs
 	$(call stage,global_place,$(FLOW)/4_pdn.odb)
 
