@@ -11,6 +11,8 @@
     "rtl/carry_save_adder.sv",
     "rtl/prefix_adder.sv",
     "rtl/mac_lane.sv",
+    "rtl/array_lane.sv",
+    "rtl/lane_operands.sv",
     "rtl/operand_bus.sv",
     "rtl/mac_array.sv",
     "rtl/recip_unit.sv",

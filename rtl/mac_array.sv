@@ -23,119 +23,28 @@ module mac_array #(
   output logic [1:0][39:0]       drain
 );
 
-  localparam logic [1:0] A_COMMON = 2'd0;
-  localparam logic [1:0] A_PARITY = 2'd1;
-  localparam logic [1:0] A_PRODUCT = 2'd2;
-  localparam int WORDS = 6;
-  localparam logic [1:0] FORM_ENTRY = 2'd2;
-  localparam logic [1:0] FORM_OTHER = 2'd3;
-
+  logic [1:0][17:0]       a_parity;
+  logic [LANES-1:0][17:0] b_lane;
   logic [LANES-1:0][39:0] acc;
   logic [LANES-1:0][39:0] result;
 
+  // Form the two a words and each lane's b once, at the source
+  lane_operands #(
+    .LANES(LANES)
+  ) u_operands (
+    .operand_word(operand_word),
+    .common(common),
+    .product(product),
+    .a_mode(a_mode),
+    .select_b(select_b),
+    .signed_halves(signed_halves),
+    .byte_mode(byte_mode),
+    .a_parity(a_parity),
+    .b_lane(b_lane)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    logic [1:0]  form;
-    logic [2:0]  word_number;
-    logic [31:0] word;
-    logic [15:0] half;
-    logic [7:0]  half_byte;
-    logic [17:0] a_selected;
-    logic [17:0] b_selected;
-    logic [17:0] b_first_delay;
-    logic [17:0] b_second_delay;
-    logic [17:0] b_operand;
-    logic        lane_request;
-    logic        input_busy;
-    logic        row_busy;
-    logic        lane_enable;
-    logic        lane_clock;
-    logic        result_clock;
     logic [39:0] result_next;
-
-    // Select the a operand, shared by every lane: common[0], the common operand of the lane's parity, or product
-    always_comb begin
-      case (a_mode)
-        A_COMMON: a_selected = common[0];
-        A_PARITY: a_selected = common[lane % 2];
-        A_PRODUCT: a_selected = product;
-        default: a_selected = '0;
-      endcase
-    end
-
-    // Select the slot of the operand bus, zero for slots 6 and 7, then its half or entry
-    assign form = select_b[lane][4:3];
-    assign word_number = select_b[lane][2:0];
-    assign word = word_number < 3'(WORDS) ? operand_word[word_number] : '0;
-    assign half = form[0] ? word[31:16] : word[15:0];
-
-    // Take the byte of the half that matches the lane's parity, for the low parts of the candidate basis
-    assign half_byte = (lane % 2 == 1) ? half[15:8] : half[7:0];
-
-    // Select the b operand by form: a half, an entry, or common[0] and common[1]
-    always_comb begin
-      case (form)
-        FORM_ENTRY: b_selected = word[17:0];
-        FORM_OTHER: begin
-          case (word_number)
-            3'd0: b_selected = common[0];
-            3'd1: b_selected = common[1];
-            default: b_selected = '0;
-          endcase
-        end
-        default: b_selected = byte_mode ? {{10{half_byte[7]}}, half_byte} : {{2{signed_halves & half[15]}}, half};
-      endcase
-    end
-
-    // Keep b for two cycles, for the broadcast operand that arrives two cycles after its words
-    always_ff @(posedge clk) begin
-      b_first_delay <= b_selected;
-      b_second_delay <= b_first_delay;
-    end
-
-    assign b_operand = delay_b ? b_second_delay : b_selected;
-
-    // Run the lane's clock from a request until its rows have reached the accumulator.
-    // An idle lane adds a zero product to its held value, so stopping its clock changes no output.
-    assign lane_request = en[lane] | clr[lane];
-    assign lane_enable = lane_request | input_busy | row_busy;
-
-    // Follow the request through the input and row registers
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        input_busy <= 1'b0;
-        row_busy <= 1'b0;
-      end else begin
-        input_busy <= lane_request;
-        row_busy <= input_busy;
-      end
-    end
-
-    // Gate the lane's clock
-    clock_gate u_lane_gate (
-      .clk(clk),
-      .en(lane_enable),
-      .test_en(test_en),
-      .gclk(lane_clock)
-    );
-
-    mac_lane u_lane (
-      .clk(lane_clock),
-      .rst_n(rst_n),
-      .a(a_selected),
-      .b(b_operand),
-      .en(en[lane]),
-      .neg(neg),
-      .clr(clr[lane]),
-      .acc(acc[lane])
-    );
-
-    // Copy the accumulator on capture, else move the result two lanes towards the exit
-    clock_gate u_result_gate (
-      .clk(clk),
-      .en(capture | shift),
-      .test_en(test_en),
-      .gclk(result_clock)
-    );
 
     // Feed zero into the far end of the chain
     if (lane + 2 < LANES) begin : g_link
@@ -144,9 +53,22 @@ module mac_array #(
       assign result_next = '0;
     end
 
-    always_ff @(posedge result_clock) begin
-      result[lane] <= capture ? acc[lane] : result_next;
-    end
+    array_lane u_array_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .a(a_parity[lane % 2]),
+      .b_selected(b_lane[lane]),
+      .delay_b(delay_b),
+      .en(en[lane]),
+      .neg(neg),
+      .clr(clr[lane]),
+      .capture(capture),
+      .shift(shift),
+      .result_next(result_next),
+      .acc(acc[lane]),
+      .result(result[lane])
+    );
   end
 
   // Present lanes 0 and 1 at the exit: their accumulators, or the head of the result chain
