@@ -501,6 +501,312 @@ module mac_array_tb;
     end
   endtask
 
+  // Directed lane checks. Each lane's b value is drawn first and written into its own bytes of the sources, with
+  // random bits around it, so that a lane's sum is a(lane parity) x b(lane) by construction.
+  localparam int DIRECTED_ROTATIONS = 4;
+  localparam int PLAN_ATTEMPTS = 20;
+
+  logic [31:0] plan_word [BUS_WORDS];
+  logic [17:0] plan_common [2];
+  bit          byte_taken [BUS_WORDS][4];
+  bit          common_taken [2];
+  logic [4:0]  plan_code [LANES];
+  logic [17:0] plan_b [LANES];
+  bit          plan_owned [LANES];
+  logic [17:0] plan_a [2];
+  logic [39:0] plan_sum [LANES];
+  int          directed_checked = 0;
+  int          directed_rounds = 0;
+  int          directed_failed = 0;
+  int          crossed = 0;
+
+  // Find a word, from a random start, whose bytes in the mask are free
+  function automatic int free_word(logic [3:0] mask);
+    int start;
+    start = $urandom_range(BUS_WORDS - 1);
+    for (int k = 0; k < BUS_WORDS; k++) begin
+      int  w;
+      bit  free;
+      w = (start + k) % BUS_WORDS;
+      free = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        if (mask[i] && byte_taken[w][i]) free = 1'b0;
+      end
+      if (free) return w;
+    end
+    return -1;
+  endfunction
+
+  // Write one lane's b into a free source of the form, or return 0 when none is left
+  function automatic bit place_lane(int lane, int form, bit in_bytes, bit signed_half);
+    int         w;
+    int         parity;
+    logic [3:0] mask;
+    logic [7:0] byte_value;
+    logic [15:0] half_value;
+    logic [17:0] entry_value;
+    parity = lane % 2;
+    case (form)
+      0, 1: begin
+        mask = in_bytes ? 4'(1 << (2 * form + parity)) : 4'(3 << (2 * form));
+        w = free_word(mask);
+        if (w < 0) return 1'b0;
+        if (in_bytes) begin
+          byte_value = 8'($urandom);
+          plan_word[w][16 * form + 8 * parity +: 8] = byte_value;
+          plan_b[lane] = {{10{byte_value[7]}}, byte_value};
+        end else begin
+          half_value = 16'($urandom);
+          plan_word[w][16 * form +: 16] = half_value;
+          plan_b[lane] = signed_half ? {{2{half_value[15]}}, half_value} : {2'b00, half_value};
+        end
+        plan_code[lane] = {2'(form), 3'(w)};
+      end
+      2: begin
+        mask = 4'b0111;
+        w = free_word(mask);
+        if (w < 0) return 1'b0;
+        entry_value = 18'($urandom);
+        plan_word[w][17:0] = entry_value;
+        plan_b[lane] = entry_value;
+        plan_code[lane] = {2'd2, 3'(w)};
+      end
+      default: begin
+        for (int c = 0; c < 2; c++) begin
+          if (!common_taken[c]) begin
+            common_taken[c] = 1'b1;
+            plan_b[lane] = plan_common[c];
+            plan_code[lane] = {2'd3, 3'(c)};
+            return 1'b1;
+          end
+        end
+        return 1'b0;
+      end
+    endcase
+    for (int i = 0; i < 4; i++) begin
+      if (mask[i]) byte_taken[w][i] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Give a lane a code whose b is zero: slot 6 or 7 of any form, or form 3 beyond slot 1
+  function automatic void place_zero(int lane);
+    if ($urandom_range(1) == 0) begin
+      plan_code[lane] = {2'($urandom), 3'(6 + $urandom_range(1))};
+    end else begin
+      plan_code[lane] = {2'd3, 3'($urandom_range(7, 2))};
+    end
+    plan_b[lane] = '0;
+    plan_owned[lane] = 1'b0;
+  endfunction
+
+  // Fill the sources with random bits and place every lane, the lane of only_lane alone when it is not -1
+  task automatic plan_sources(int rotation, int forced_form, bit in_bytes, bit signed_half, int only_lane,
+                              bit allow_zero);
+    for (int w = 0; w < BUS_WORDS; w++) begin
+      plan_word[w] = $urandom;
+      for (int i = 0; i < 4; i++) byte_taken[w][i] = 1'b0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      plan_common[c] = 18'($urandom);
+      common_taken[c] = 1'b0;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      int  lane;
+      int  wanted;
+      bit  placed;
+      lane = (k + rotation) % LANES;
+      wanted = forced_form >= 0 ? forced_form : (lane + rotation) % 4;
+      placed = 1'b0;
+      if ((only_lane < 0 || lane == only_lane) && !(allow_zero && $urandom_range(7) == 0)) begin
+        for (int f = 0; f < 4 && !placed; f++) begin
+          placed = place_lane(lane, (wanted + f) % 4, in_bytes, signed_half);
+        end
+      end
+      if (placed) begin
+        plan_owned[lane] = 1'b1;
+      end else begin
+        place_zero(lane);
+      end
+    end
+  endtask
+
+  // Form a signed product into 40 bits
+  function automatic logic [39:0] signed_product(logic [17:0] a, logic [17:0] b, bit negate);
+    longint full;
+    full = longint'($signed(a)) * longint'($signed(b));
+    return negate ? 40'(-full) : 40'(full);
+  endfunction
+
+  // Judge whether an isolation round can show a swap: every lane with its own nonzero b and a distinct sum
+  function automatic bit sums_distinct();
+    if (plan_a[0] == '0 || plan_a[1] == '0) return 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!plan_owned[lane] || plan_b[lane] == '0) return 1'b0;
+      for (int other = 0; other < lane; other++) begin
+        if (plan_b[other] == plan_b[lane] || plan_sum[other] == plan_sum[lane]) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Hold the lanes idle for one cycle, with random operands
+  task automatic idle_cycle(bit capture_now, bit shift_now);
+    randomize_inputs();
+    en <= '0;
+    clr <= '0;
+    capture <= capture_now;
+    shift <= shift_now;
+    drain_acc <= 1'b0;
+    @(negedge clk);
+  endtask
+
+  // Run one product in every lane and read every sum out through the chain.
+  // kind 0 rotates forms over the lanes, 1 needs a distinct nonzero b in every lane, 2 gives b to only_lane alone.
+  task automatic directed_round(int kind, int rotation, int forced_form, bit in_bytes, bit signed_half, bit delayed,
+                                logic [1:0] mode, int only_lane);
+    logic [1:0][17:0] a_common;
+    logic [17:0]      a_product;
+    bit               negate;
+    bit               usable;
+    int               attempts;
+    attempts = 0;
+
+    // Draw the plan, again while an isolation or single-lane round could not show a wrong b
+    do begin
+      plan_sources(rotation + attempts, forced_form, in_bytes, signed_half, only_lane, kind == 0);
+      a_common[0] = delayed ? 18'($urandom) : plan_common[0];
+      a_common[1] = delayed ? 18'($urandom) : plan_common[1];
+      a_product = 18'($urandom);
+      negate = 1'($urandom);
+      for (int parity = 0; parity < 2; parity++) begin
+        case (mode)
+          2'd0: plan_a[parity] = a_common[0];
+          2'd1: plan_a[parity] = a_common[parity];
+          2'd2: plan_a[parity] = a_product;
+          default: plan_a[parity] = '0;
+        endcase
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan_sum[lane] = signed_product(plan_a[lane % 2], plan_b[lane], negate);
+      end
+      attempts++;
+      case (kind)
+        1: usable = sums_distinct();
+        2: usable = plan_b[only_lane] != '0 && plan_a[only_lane % 2] != '0;
+        default: usable = 1'b1;
+      endcase
+    end while (!usable && attempts < PLAN_ATTEMPTS);
+    if (!usable) begin
+      fail($sformatf("directed round %0d: no plan in %0d attempts", directed_rounds, attempts));
+    end
+    directed_rounds++;
+
+    // Present the b sources, two cycles ahead of the lane requests when delayed
+    randomize_inputs();
+    en <= '0;
+    clr <= '0;
+    capture <= 1'b0;
+    shift <= 1'b0;
+    drain_acc <= 1'b0;
+    if (delayed) begin
+      for (int w = 0; w < BUS_WORDS; w++) operand_word[w] <= plan_word[w];
+      common <= {plan_common[1], plan_common[0]};
+      signed_halves <= signed_half;
+      byte_mode <= in_bytes;
+      for (int lane = 0; lane < LANES; lane++) select_b[lane] <= plan_code[lane];
+      @(negedge clk);
+      idle_cycle(1'b0, 1'b0);
+      randomize_inputs();
+    end else begin
+      for (int w = 0; w < BUS_WORDS; w++) operand_word[w] <= plan_word[w];
+      signed_halves <= signed_half;
+      byte_mode <= in_bytes;
+      for (int lane = 0; lane < LANES; lane++) select_b[lane] <= plan_code[lane];
+    end
+
+    // Start a fresh sum in every lane
+    common <= a_common;
+    product <= a_product;
+    a_mode <= mode;
+    neg <= negate;
+    delay_b <= delayed;
+    en <= '1;
+    clr <= '1;
+    capture <= 1'b0;
+    shift <= 1'b0;
+    drain_acc <= 1'b0;
+    @(negedge clk);
+
+    // Capture once the products are in the accumulators
+    for (int t = 1; t < LANE_LATENCY; t++) begin
+      idle_cycle(1'b0, 1'b0);
+    end
+    idle_cycle(1'b1, 1'b0);
+
+    // Read lanes 2k and 2k + 1 at the exits after k shifts
+    for (int k = 0; k < (LANES + 1) / 2; k++) begin
+      randomize_inputs();
+      en <= '0;
+      clr <= '0;
+      capture <= 1'b0;
+      shift <= k + 1 < (LANES + 1) / 2;
+      drain_acc <= 1'b0;
+      #1;
+      for (int port = 0; port < 2; port++) begin
+        int lane;
+        lane = 2 * k + port;
+        if (lane < LANES) begin
+          directed_checked++;
+          checked++;
+          if (drain[port] !== plan_sum[lane]) begin
+            directed_failed++;
+            fail($sformatf("directed round %0d lane %0d (code %b, bytes %0d, signed %0d, delayed %0d, a_mode %0d): sum %h, expected %h",
+                directed_rounds - 1, lane, plan_code[lane], in_bytes, signed_half, delayed, mode, drain[port],
+                plan_sum[lane]));
+            for (int other = 0; other < LANES; other++) begin
+              if (other != lane && plan_owned[other] && plan_b[other] != plan_b[lane]
+                  && drain[port] === signed_product(plan_a[lane % 2], plan_b[other], negate)) begin
+                crossed++;
+                fail($sformatf("lane %0d took the b of lane %0d", lane, other));
+              end
+            end
+            if (plan_a[0] != plan_a[1] && drain[port] === signed_product(plan_a[1 - lane % 2], plan_b[lane], negate)) begin
+              crossed++;
+              fail($sformatf("lane %0d took the a of the other parity", lane));
+            end
+          end
+        end
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // Run every form, byte and delay mode, then the isolation and single-lane rounds
+  task automatic run_directed_checks();
+    for (int in_bytes = 0; in_bytes < 2; in_bytes++) begin
+      for (int signed_half = 0; signed_half < 2; signed_half++) begin
+        for (int delayed = 0; delayed < 2; delayed++) begin
+          for (int mode = 0; mode < 4; mode++) begin
+            for (int rotation = 0; rotation < DIRECTED_ROTATIONS; rotation++) begin
+              directed_round(0, rotation, -1, 1'(in_bytes), 1'(signed_half), 1'(delayed), 2'(mode), -1);
+            end
+          end
+          for (int rotation = 0; rotation < DIRECTED_ROTATIONS; rotation++) begin
+            directed_round(1, rotation, -1, 1'(in_bytes), 1'(signed_half), 1'(delayed), 2'(rotation % 3), -1);
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int form = 0; form < 4; form++) begin
+        for (int delayed = 0; delayed < 2; delayed++) begin
+          directed_round(2, lane, form, 1'($urandom), 1'($urandom), 1'(delayed), 2'd1, lane);
+        end
+      end
+    end
+  endtask
+
   // Run every phase, then report
   initial begin
     repeat (3) @(negedge clk);
@@ -512,6 +818,11 @@ module mac_array_tb;
 
     $display("mac_array_tb: %0d projection blocks", (BASIS_COLUMNS + basis_lanes() - 1) / basis_lanes());
     run_projection_blocks();
+
+    $display("mac_array_tb: directed lane checks of every form, byte and delay mode");
+    run_directed_checks();
+    $display("mac_array_tb: %0d directed rounds, %0d lane sums checked, %0d failed, %0d of them with another lane's operand",
+        directed_rounds, directed_checked, directed_failed, crossed);
 
     $display("mac_array_tb: %0d cycles of random operands and controls, with a reset in the middle", RANDOM_CYCLES);
     for (int t = 0; t < RANDOM_CYCLES; t++) begin
