@@ -1,7 +1,7 @@
 # Routing census
 
 CENSUS_BUILD ?= $(BUILD)/census
-CENSUS_UNITS := ingress mac_lane recip_unit weight_unit loop_sequencer result_formatter
+CENSUS_UNITS := ingress array_lane recip_unit weight_unit loop_sequencer result_formatter
 CENSUS_NETLIST ?= $(CENSUS_BUILD)/flow/1_synth.v
 CENSUS_FLOORPLAN ?= $(FLOW)/4_pdn.def
 CENSUS_PLACED ?= $(FLOW)/7_place.def

@@ -1663,8 +1663,8 @@ def port_aliases(design):
 
 
 def unit_scopes(units):
-    # A unit that is the only one in its generate scope (u_mac_array.lanes[3].u_lane) takes the whole scope, so
-    # that the lane's operand registers and selects, which synthesis left at the top, count with the lane
+    # A unit that is the only one in its generate scope (u_mac_array.lanes[3].u_array_lane) takes the whole scope,
+    # so that any of the lane's cells that synthesis left in the scope count with the lane
     parents = collections.Counter(unit.rsplit(".", 1)[0] for unit in units if "." in unit)
     scopes = set()
     for unit in units:

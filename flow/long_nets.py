@@ -101,7 +101,7 @@ def unit_of(name):
             return "sram." + top[2:]
         return "capture." + top[2:]
     if top == "u_mac_array":
-        return "lanes.result" if parts[1].startswith("result") else "lanes"
+        return "lanes.result" if parts[-1].startswith("result") else "lanes"
     if top.startswith("u_evb_read"):
         return "evb_read"
     if top.startswith("u_"):
