@@ -1014,9 +1014,11 @@ Multiply-accumulate array
 -------------------------
 
 The array (module mac_array, instance u_mac_array, parameter LANES) holds
-LANES mac_lane instances, the operand selection in front of them, a two-cycle
-delay of the b operands, a result chain of one register a lane and two clock
-gates a lane. Every vector port packs its elements (memory words, common
+the operand select (module lane_operands, instance u_operands) and LANES
+array lanes (module array_lane, instance lanes[l].u_array_lane). An array
+lane contains its mac_lane (u_lane), the two-cycle delay of its b operand,
+its register of the result chain and its two clock gates, so every cell of a
+lane stays under the lane's instance. Every vector port packs its elements (memory words, common
 operands, lanes or exits) with element i of width W in bits
 [W i + W - 1 : W i]. Slot i of operand_word is in bits [32i + 31 : 32i],
 common[i] in [18i + 17 : 18i] and exit k of drain in [40k + 39 : 40k].
@@ -1060,8 +1062,12 @@ value of the broadcast operand, which the weight unit weights, unless that
 operand is y(d). Otherwise it taps the low half of slot 1, which holds the
 factor header from u_fac0 port 1 in cycle 4 of the load.
 
-The a operand and neg are shared by every lane. The rest of a lane's
-controls are its b code, en and clr, 7 bits a lane.
+The select forms every lane's b operand and two a words, one for the even
+lanes and one for the odd lanes, at the source. The wires along the lanes
+are therefore one 18-bit b operand a lane, the two a words, each lane's en
+and clr, and neg, delay_b, capture, shift and test_en, which every lane
+shares. The select holds no register, so the timing below does not depend
+on it.
 
 No sum leaves the array on a path of its own lane. A capture copies every
 accumulator into its lane's result register, and each shift moves every

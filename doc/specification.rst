@@ -79,9 +79,10 @@ Units
        malformed packets.
    * - mac_array
      - u_mac_array
-     - LANES multiply-accumulate lanes (mac_lane) with the operand broadcast,
-       each lane's select over the six slots of the operand bus, and the
-       result chain
+     - The operand select (lane_operands), which forms each lane's b and
+       the a words of the even and odd lanes from the operand bus, and LANES
+       array lanes (array_lane), each a multiply-accumulate lane (mac_lane)
+       with its b delay, clock gates and register of the result chain
    * - recip_unit
      - u_recip
      - 1/x and 1/sqrt(x), one request a cycle
@@ -162,12 +163,15 @@ results, accumulators and loads of the whole array therefore cross to the
 sequencer on 80 wires, where a bus a lane took 960.
 
 The lanes take their bank operands from a shared operand bus of six words,
-192 wires, which the operand_bus unit fills from two sources a slot. Each
-lane selects a half or an entry of one slot with a 5-bit code, and the a
-operand and the sign of the product are shared. The operand bus and the
+192 wires, which the operand_bus unit fills from two sources a slot. A
+5-bit code a lane selects a half or an entry of one slot. The selection is
+made at the source, which sends each lane its own 18-bit b operand and the
+even and odd lanes one a word each, so the bus itself does not run along the
+lanes. The sign of the product is shared. The operand bus and the
 lane controls replace the 448 read-data wires that reached every lane and
-the 376 wires of lane operands and per-lane controls, of which 56 remain
-(each lane's b code, en and clr).
+the 376 wires of lane operands and per-lane controls. Of these, each lane's
+en and clr (16 wires) run along the lanes, and the b codes (40 wires) end at
+the select.
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~

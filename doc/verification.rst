@@ -395,7 +395,7 @@ every other line and branch.
      - The reciprocal unit flags an input of zero or below. Its inputs are
        variances of at least the noise value, which configuration keeps
        above zero, and pivots that the sequencer has raised to the floor.
-   * - mac_array, slots 6 and 7, a_mode 3 and the default of the other
+   * - lane_operands, slots 6 and 7, a_mode 3 and the default of the other
        b operand
      - The sequencer selects slots 0 to 5 only, a_mode 0 to 2, and common[0]
        or common[1] as the other b operand.
@@ -532,7 +532,11 @@ on the run names to run fewer.
        only if the accumulate loop closes in one cycle
    * - mac_array_tb
      - Operand selection and accumulation of every lane against a scoreboard,
-       from vectors in ``tests/cases``
+       from vectors in ``tests/cases``. Directed rounds place each lane's b
+       in its own bytes of the sources and expect a(lane parity) x b(lane) in
+       every lane, for every form, byte and delay mode and a_mode. A lane
+       that takes another lane's b, or the a word of the other parity, fails
+       and is named.
    * - recip_unit_tb
      - Every output bit and the latency of every result of 1/x and
        1/sqrt(x), from vectors in ``tests/cases``
