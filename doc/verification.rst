@@ -536,7 +536,8 @@ on the run names to run fewer.
        in its own bytes of the sources and expect a(lane parity) x b(lane) in
        every lane, for every form, byte and delay mode and a_mode. A lane
        that takes another lane's b, or the a word of the other parity, fails
-       and is named.
+       and is named. Each lane's gated clock and result clock are counted
+       every cycle against en, clr, capture, shift and test_en.
    * - recip_unit_tb
      - Every output bit and the latency of every result of 1/x and
        1/sqrt(x), from vectors in ``tests/cases``

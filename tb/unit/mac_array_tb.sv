@@ -16,6 +16,7 @@ module mac_array_tb;
   localparam int BROADCAST_DELAY = 2;
   localparam int RANDOM_CYCLES = 3000;
   localparam int RESET_CYCLES = 3;
+  localparam int TEST_EN_CYCLES = 400;
 
   // Record kinds that this bench reads, the first hex digit of a line
   localparam logic [3:0] KIND_SPECTRA_WORD = 4'h5;
@@ -36,6 +37,7 @@ module mac_array_tb;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
+  logic                   test_en = 1'b0;
   logic [5:0][31:0]       operand_word = '0;
   logic [1:0][17:0]       common = '0;
   logic [17:0]            product = '0;
@@ -57,7 +59,7 @@ module mac_array_tb;
   ) u_dut (
     .clk(clk),
     .rst_n(rst_n),
-    .test_en(1'b0),
+    .test_en(test_en),
     .operand_word(operand_word),
     .common(common),
     .product(product),
@@ -501,6 +503,55 @@ module mac_array_tb;
     end
   endtask
 
+  // Gated clocks. The lane clock must run in a cycle with en or clr of the lane and in the two cycles after it,
+  // and the result clock in a cycle with capture or shift. test_en opens both.
+  int  lane_edges [LANES];
+  int  result_edges [LANES];
+  bit  lane_open [LANES];
+  bit  result_open [LANES];
+  bit  request_first [LANES];
+  bit  request_second [LANES];
+  bit  clocks_known = 1'b0;
+  int  clock_checked = 0;
+  int  clock_failed = 0;
+
+  for (genvar k = 0; k < LANES; k++) begin : clock_probes
+    always @(posedge u_dut.lanes[k].u_array_lane.lane_clock) lane_edges[k]++;
+    always @(posedge u_dut.lanes[k].u_array_lane.result_clock) result_edges[k]++;
+  end
+
+  // Expect each gate's state at this edge, then follow the requests, which a reset clears
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit request;
+      request = en[lane] | clr[lane];
+      lane_open[lane] = test_en | request | (rst_n & (request_first[lane] | request_second[lane]));
+      result_open[lane] = test_en | capture | shift;
+      request_second[lane] = rst_n & request_first[lane];
+      request_first[lane] = rst_n & request;
+    end
+  end
+
+  // Count the edges of each gated clock at the falling edge, one or none a cycle
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (clocks_known) begin
+        clock_checked += 2;
+        if (lane_edges[lane] != int'(lane_open[lane])) begin
+          clock_failed++;
+          fail($sformatf("lane %0d clock gave %0d edges, expected %0d", lane, lane_edges[lane], lane_open[lane]));
+        end
+        if (result_edges[lane] != int'(result_open[lane])) begin
+          clock_failed++;
+          fail($sformatf("lane %0d result clock gave %0d edges, expected %0d", lane, result_edges[lane],
+              result_open[lane]));
+        end
+      end
+      lane_edges[lane] = 0;
+      result_edges[lane] = 0;
+    end
+  end
+
   // Directed lane checks. Each lane's b value is drawn first and written into its own bytes of the sources, with
   // random bits around it, so that a lane's sum is a(lane parity) x b(lane) by construction.
   localparam int DIRECTED_ROTATIONS = 4;
@@ -812,6 +863,7 @@ module mac_array_tb;
     repeat (3) @(negedge clk);
     rst_n <= 1'b1;
     @(negedge clk);
+    clocks_known = 1'b1;
 
     $display("mac_array_tb: %0d weighted normal-matrix blocks", block_total);
     run_matrix_blocks();
@@ -839,9 +891,31 @@ module mac_array_tb;
     shift <= 1'b0;
     repeat (LANE_LATENCY + 2) @(negedge clk);
 
+    // Open the gates with test_en in random cycles. The result registers then load in every cycle, so the exits
+    // show the accumulators, which a running idle lane must not change.
+    $display("mac_array_tb: %0d cycles with test_en in random cycles, the exits on the accumulators", TEST_EN_CYCLES);
+    for (int t = 0; t < TEST_EN_CYCLES; t++) begin
+      randomize_inputs();
+      test_en <= $urandom_range(1) == 0;
+      capture <= 1'b0;
+      shift <= 1'b0;
+      drain_acc <= 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        en[lane] <= $urandom_range(3) == 0;
+        clr[lane] <= $urandom_range(15) == 0;
+      end
+      @(negedge clk);
+    end
+    test_en <= 1'b0;
+    en <= '0;
+    clr <= '0;
+    repeat (LANE_LATENCY + 2) @(negedge clk);
+
     // Report the outcome
+    $display("mac_array_tb: %0d gated clock cycles checked, %0d failed", clock_checked, clock_failed);
     $display("mac_array_tb: %0d model sums and %0d register values checked, %0d failed",
         model_checked, checked - model_checked, failed);
+    checked += clock_checked;
     $display("%0d passed, %0d failed", checked - (failed > checked ? checked : failed), failed);
     if (failed != 0) begin
       $fatal(1, "mac_array_tb: FAIL");
