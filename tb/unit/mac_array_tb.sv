@@ -911,6 +911,29 @@ module mac_array_tb;
     clr <= '0;
     repeat (LANE_LATENCY + 2) @(negedge clk);
 
+    // Reset the lanes one, two and three cycles after a request, while the request is still in the lane. The
+    // exits stay on the accumulators, since the result registers moved with test_en.
+    $display("mac_array_tb: resets one, two and three cycles after a request");
+    for (int delay = 0; delay < 3; delay++) begin
+      randomize_inputs();
+      en <= '1;
+      clr <= '0;
+      capture <= 1'b0;
+      shift <= 1'b0;
+      drain_acc <= 1'b1;
+      @(negedge clk);
+      for (int t = 0; t < delay + RESET_CYCLES + LANE_LATENCY + 2; t++) begin
+        randomize_inputs();
+        en <= '0;
+        clr <= '0;
+        capture <= 1'b0;
+        shift <= 1'b0;
+        drain_acc <= 1'b1;
+        rst_n <= !(t >= delay && t < delay + RESET_CYCLES);
+        @(negedge clk);
+      end
+    end
+
     // Report the outcome
     $display("mac_array_tb: %0d gated clock cycles checked, %0d failed", clock_checked, clock_failed);
     $display("mac_array_tb: %0d model sums and %0d register values checked, %0d failed",
