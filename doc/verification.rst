@@ -510,6 +510,39 @@ table.
        dyes in columns 0 and 1, or 1 and 2, whose pivots are clamped, did not
        catch it either.
 
+With the operand select at the source (lane_operands and array_lane), the
+default draw of ``signoff run signoff/kyanite_sue.toml --only mutants`` again
+caught 28 of 30, with two more set aside, and 20 of 20 in control logic. The
+array's expressions moved, so the draw changed, and it holds two other
+survivors. A review draw with ``--seed 2`` caught 25 of 30, below the 26
+that the bar needs, and 19 of 20. The same review draw on the RTL before the
+change caught 26 of 30 and 20 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Outcome
+   * - Default draw, clock_gate line 9, test_en inverted at the lane gate of
+       lane 6
+     - The lane's clock runs in every cycle and no output changes.
+       mac_array_tb counts every lane's gated clock and fails on it.
+   * - Default draw, loop_sequencer line 1101, the operand's valid bit stuck
+       at 1 in lane 7's enable in the fitted-signal and residual phases
+     - Like line 1126 above, lane 7 accumulates in cycles without a term. It
+       has not been examined further.
+   * - Seed 2, array_lane line 44, row_busy of lane 5 without its reset
+     - The lane's clock runs for one more edge in reset. mac_array_tb resets
+       the lanes one to three cycles after a request and fails on it.
+   * - Seed 2, loop_sequencer line 1540, the drain's shift condition stuck
+       at 1
+     - Drawn only after the change. It has not been examined, and no test
+       catches it.
+   * - Seed 2, power_scaler line 31, result_formatter line 144,
+       block_table line 186 and loop_sequencer line 2042
+     - Survivors of the same review draw before the change.
+
 Unit benches
 ------------
 
