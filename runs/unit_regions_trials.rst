@@ -155,10 +155,79 @@ tracks: 6.00 to 6.19 m of global routes in every trial but T1, and 7.31 m in
 T1, whose regions lengthened it. The regions of T3 and T4 moved wire between
 channels without shortening it.
 
+Placer without its own repair
+-----------------------------
+
+Global placement with timing adds 9,905 cells and 59,888 um2 (+14.8% of
+synthesis) by its own repair before legalization. Left out
+(``PLACE_REPAIR=0``), placement repair adds about as much afterwards
+(514,498 um2 at the end of placement, against 515,379), but global placement
+spreads the cells by the unrepaired netlist, and the global routes get
+shorter. The trial ran at seeds 1 and 2 on commit 73e235a, with the flow at
+seed 2 beside it (``PLACE_SEED=2``), since the revision lets global placement
+drop its repair only if setup at two seeds stays within 2% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Build
+     - Total
+     - Horizontal
+     - Vertical
+     - Wire (m)
+     - Setup (ns)
+     - Area (um2)
+   * - T0b, seed 1, repair kept
+     - 95.71%
+     - 100.7%
+     - 90.6%
+     - 6.00
+     - -0.224
+     - 587,901
+   * - T0c, seed 2, repair kept
+     - 95.82%
+     - 100.1%
+     - 91.4%
+     - 6.02
+     - -1.803
+     - 584,323
+   * - T5a, seed 1, no repair in global placement
+     - 88.14%
+     - 93.3%
+     - 82.8%
+     - 5.56
+     - -2.115
+     - 589,458
+   * - T5b, seed 2, no repair in global placement
+     - 83.20%
+     - 87.7%
+     - 78.5%
+     - 5.29
+     - -2.301
+     - 556,942
+
+Without the placer's repair the demand falls by 7.6 and 12.6 points of the
+total at the two seeds, more than the spread between equal netlists, and the
+wire by 7% and 12%. Setup fails the condition at both seeds. Placement ends at
++1.16 ns, and the first global routes leave -2.83 ns (seed 2), which the
+repair on the global routes brings only to -2.30 ns: its buffering step was
+taken back because, timed in full, it ended worse (``RSZ-9930``). The failing
+endpoints (with global-route parasitics, about 370 at seed 2) are the column
+store's entries and their clock-gate enables (267), the drain (67), the entry
+scaler's products (34), the write data of the working banks (16) and the
+weights (12). The worst path runs from ``u_seq.drain_count[1]`` through
+9.6 ns of the sequencer's control and the column store's select, add and
+saturation into ``u_seq.u_column.g_entry[6].value[7]``, with 0.9 ns of clock
+skew against it. The gain can be taken only once these paths are shortened in
+the RTL. Note that the flow itself misses the condition at seed 2
+(-1.803 ns), so the setup of the global-route stage depends on the seed by
+about 1.6 ns.
+
 What was not run
 ----------------
 
-No trial was run at a second placement seed. No census was run on these
+No trial but the last was run at a second placement seed. No census was run on these
 builds. Detailed routing was not started on any of them, since none met the
 global-route acceptance. The lane operand source was not tried with the
 source held between lanes on both sides of it, because the lane band cannot
