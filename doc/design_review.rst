@@ -9,7 +9,11 @@ cases. When the first floorplan did not route (row 16), the floorplan section
 of the plan was revised and reviewed again against the budgets (rows 18 to
 21). The plan with the revised data paths and the three-row floorplan was then
 reviewed by a reviewer who had no part in it and got only the requirements
-and the plan (rows 22 to 30). Each row gives the failing case, its severity,
+and the plan (rows 22 to 30). Release 1.0 did not route, and the plan gained
+a routability revision, whose review found four faults before it was built
+(rows 31 to 34). The revision as written into the specification and the
+algorithm document was then reviewed by another reviewer who had no part in
+it and got only the requirements and those documents (rows 35 to 46). Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. A test
 that does not exist yet is marked planned, with the place where it will be.
 
@@ -501,3 +505,200 @@ Review of the revised data paths and floorplan
      - Unit bench pivot_latency_tb (the phases of one event), bench run
        workload (cycles_per_event), the schedule check of
        tests/review_cases.py
+
+Review of the routability revision
+----------------------------------
+
+Rows 31 to 34 are the faults found in the revision before it was built, rows
+35 to 46 those found in it as the specification's section "Routability
+revision" and the algorithm document give it. The trials named are those of
+run record "Unit regions and the lane operand source at global routing".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 31
+     - At the planned 38,000 cells synthesis comes to about 361,000 um2,
+       40.0% of the 901,600 um2 of rows, below the floorplan check's 42%. At
+       the release's growth of 1.41 a placed cap of 470,000 um2 needs at most
+       333,000 um2 synthesized (36.9%), which relaxes the 45% target.
+     - serious
+     - fixed
+     - Synthesis stays at 42% to 48% of the rows (403,411 um2, 44.8%, on
+       commit d9853cf). Nothing is removed or added to reach a size, and the
+       gain must come from the wire and the growth, which is now budgeted by
+       stage.
+     - make check-floorplan (starting utilization); growth by stage in the
+       specification, build of d9853cf
+   * - 32
+     - The lane band's 177,433 um2 of rows hold 106,460 um2 at 60%. The eight
+       lanes take 100,900 um2 synthesized, 116,900 um2 with scan and the
+       result chain, and the release placed them at 134,000 um2 (75.5%).
+     - serious
+     - open
+     - The array was held east of u_spc1, where placement puts the lanes
+       anyway (trials T3 and T4, 98.46% and 99.06%), without a gain. No area
+       of the stack holds the lanes with the units that they talk to at 62%
+       (row 36).
+     - Trials T1, T3 and T4
+   * - 33
+     - Every recorded trial without global placement's own repair ended
+       global routing 0.5 to 3.2 ns worse in setup, and removing the clock
+       tree stage's 0.1 ns margins cost 0.47 to 1.07 ns.
+     - serious
+     - fixed
+     - The clock-tree margins stay. Global placement drops its repair only
+       if setup at global routing stays within 2% of the period at two
+       seeds. Without it the demand fell to 88.14% and 83.20%, but setup
+       ended at -2.12 and -2.30 ns, so the repair stays until the sequencer's
+       long paths are shortened.
+     - Trials T0b, T0c, T5a and T5b
+   * - 34
+     - The lane band's baseline counted 18 a-operand wires, not 54, and left
+       out 9 array controls: it is 311 wires, 75% of 413 tracks. With the
+       sources at the middle the cut beside them still carries about 158
+       nets (38%) before select codes and bank words.
+     - serious
+     - open
+     - The baseline is 311 wires (75%). The lane operand source was built
+       (commit ad7f5d2) and gives the same netlist, so it gains only with the
+       arrangement that the count assumes, which the band cannot hold. No
+       census of the revision's arrangement has been run.
+     - Trials T2 and T3; census not run
+   * - 35
+     - The lanes' interface to the sequencer alone (56 lane controls, 54
+       common and product wires, 9 array controls, 80 drain wires) is 199
+       wires, 48% of the lane band's 413 tracks against the 40% figure. With
+       the lanes east of the cut, the facing ports' words and addresses
+       cross it instead, at least 171 nets (41%).
+     - serious
+     - open
+     - The specification states that the figure is out of reach with this
+       interface and stack. The interface (one exit, lane enables decoded in
+       the lane) or the stack goes to the next plan, with a cut figure
+       derived from the counts.
+     - None yet (census of the revision not run)
+   * - 36
+     - The units overfill their areas in synthesis already: the lanes 68.7%
+       of the lane band, the sequencer, weight and reciprocal units 86.2% of
+       the region east of u_spc1. At 62% they need 717,000 um2 of rows,
+       more than the areas' 639,785 um2 of distinct rows. At today's growth
+       the design takes 65.2% of all rows.
+     - serious
+     - open
+     - Stated in the specification. The areas are to be derived again from
+       the unit sizes, with the stage at which 62% is measured named.
+     - make check-floorplan (placed utilization of each area, fails above
+       68%)
+   * - 37
+     - From 99.3% to 75% the wire must fall by about 1.49 m of 6.1 m (24.5%).
+       The open items named (the sequencer's own nets, 230 mm, and the
+       detector-constant clocks, 61 mm) and a generous credit for the growth
+       come to about 12 points, and the one measured gain, the lane operand
+       source, gave nothing without its arrangement.
+     - serious
+     - open
+     - The specification states that the changes built cannot reach 75% and
+       sends the plan back to review with the wire and the stack in scope.
+       The best trial (T5b) reached 87.7% of the horizontal tracks.
+     - Trials T0b to T5b
+   * - 38
+     - The 25% growth aim had no budget by stage. Scan (+11.8), placement
+       repair (+1.0) and the clock tree (+4.0) leave 8.2 points for the two
+       repairs that take 28.8 today, and dropping the placer's repair moves
+       its area into placement repair.
+     - serious
+     - fixed
+     - The specification gives each stage a budget (scan 12%, placement with
+       its repair 5%, clock tree 4%, repair on global routes 4%), with scan
+       counted in the 25%.
+     - Growth by stage in the specification, build of d9853cf; no script
+       holds the budget yet
+   * - 39
+     - A read word staged once, by removing the stage of the facing ports,
+       brings port 0 of u_spc0 and u_spc1 a cycle ahead of their port 1 and
+       of u_fac2 in the matrix phase, so a lane sums A(d + 1, j) w(d) A(d, 0).
+       The fitted signal, the Cholesky and the solve pair words of two
+       cycles the same way.
+     - serious
+     - fixed
+     - The facing ports' address and control are delayed a cycle in place of
+       the stage, so every read keeps its latency of 3 cycles.
+     - Not built; the bench, sequencer_tb and pivot_latency_tb will cover it
+   * - 40
+     - Counted in clock edges, column 0 needs W - P + 1 = 16, exactly the
+       limit, and a testbench that fails only above 16 would pass a path of
+       17.
+     - serious
+     - no change
+     - The plan and the algorithm document define the latency as W - P,
+       from the cycle in which the pivot is in the accumulator to the cycle
+       in which the last write is presented. The testbench also fails any
+       column whose latency differs from 6 + ceil((17 - j) / 2), so one
+       added transport register fails column 0. Column 0 keeps one spare
+       cycle, which the specification states.
+     - Unit bench pivot_latency_tb at 6, 8 and 10 lanes
+   * - 41
+     - The acceptance had no census figure for the centre row's openings and
+       the south band's mouths, where the worst boundaries on record lie (the
+       middle opening at 92%, the mouth east of u_rbf at 76%). The centre row
+       has about 1.8 um to spare beyond its three openings, not 7.4 um.
+     - minor
+     - open
+     - An opening and mouth row is to be added to the acceptance, with the
+       spare width recomputed, in the next plan.
+     - None yet
+   * - 42
+     - The die formula's free area (959,708 um2), the core's (923,106 um2)
+       and the rows (901,600 um2) put the cells at 40.3%, 41.9% and 42.9%,
+       and only the rows' figure lies in the 42% to 48% window.
+     - minor
+     - open
+     - The floorplan check counts rows, and the specification's die size
+       section is to name that one denominator for the window and the 45%
+       start.
+     - make check-floorplan
+   * - 43
+     - Flop storage moved into free SRAM words can be overwritten by
+       configuration (the free words of u_fac1, u_fac2 and the spectra banks
+       still accept it), survives a core reset that the registers did not,
+       and competes with the working banks' ports in the Cholesky rounds.
+     - minor
+     - fixed
+     - The specification lists what each candidate needs: its word, its
+       phase slot, its write-before-read rule, a configuration filter on the
+       words, and no value that a reset clears.
+     - Not built
+   * - 44
+     - Padding is in no area figure. Each scan flop has five signal pins and
+       gets 2.50 um2 of padding, about 19,100 um2 (2.1 points of the rows)
+       before the lanes' adders and multiplexers.
+     - minor
+     - open
+     - The next plan budgets padding in the areas' utilization.
+     - None yet
+   * - 45
+     - The four units that exchange most wire take 296,400 x 515,379 /
+       403,411 = 378,700 um2 at placement, not about 360,000, and need
+       610,800 um2 of rows at 62%, not 580,000.
+     - minor
+     - fixed
+     - Figures corrected in the specification.
+     - Growth by stage, build of d9853cf
+   * - 46
+     - The same layout was given as 95.1% of the tracks and as 99.3% of the
+       horizontal tracks, and the 75% did not say which.
+     - minor
+     - fixed
+     - The specification defines the demand: the report of the first global
+       route, whole block, met1 and met3 for horizontal, met2 and met4 for
+       vertical, all four for the total. The 75% holds for the horizontal
+       and the vertical figure.
+     - Trials of the run record, all read the same way

@@ -1020,6 +1020,222 @@ asked 101.4% of the tracks, left 228,296 violations, against 296,493 on the
 first floorplan at commit 67ae0ea (run record "Fifth and sixth full
 sign-off").
 
+Routability revision
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 does not route, and its records put the cause in the wiring, not
+in the amount of logic. This revision keeps the outline, the macro stack, the
+rows, the function, every target and the 45% starting utilization, and
+changes how the units are wired and where they stand. It is judged at global
+routing, before any detailed routing, against the figures below. Demand is
+read from the report of the first global route of ``make groute`` over the
+whole block: usage over capacity on met1 and met3 for the horizontal figure,
+on met2 and met4 for the vertical one, and on all four for the total. Each
+change is judged by a global-route trial before the next one is built, and a
+trial counts only where it gains more than the spread that the placer shows
+between equal netlists (7 points of the horizontal demand, run record "Unit
+regions and the lane operand source at global routing").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Acceptance at global routing
+     - Limit
+     - Release 1.0
+   * - Horizontal and vertical demand on met1 to met4
+     - 75% each
+     - 99.3% and 90.7% (95.1% in total)
+   * - Overflow after the repairs on the global routes
+     - none on any layer or gcell
+     - met1 and met2
+   * - Setup at ss at the end of the stage
+     - -0.25 ns or better (2% of the period)
+     - +0.065 ns
+   * - Synthesis against the rows
+     - 42% to 48% (378,700 to 432,800 um2)
+     - 44.7%
+   * - Growth of the cell area from synthesis
+     - at most 25%
+     - 41%
+   * - Placed utilization of every area of the plan
+     - 62%
+     - 54% to 64% with the units spread
+   * - Census of every cross-section of a band
+     - 40% of its horizontal tracks
+     - lane band 75% (311 wires)
+
+The accounting of the release (run record "Wiring accounting of release
+1.0", commit ccc3cf8) gives the units and the wire that they make. The
+sequencer holds 140,851 um2 in synthesis, the eight lanes 121,944, the weight
+unit 71,032 and the reciprocal unit 21,761. Of the 2.05 m of half-perimeter
+in nets of 200 um or more, the sequencer drives 40.5%, the lanes 19.2% and
+the weight unit 14.3%. The expected gains of the planned changes overlap, and
+the largest, the lane operand source, is 9.2 points of the horizontal demand.
+
+Growth by stage
+^^^^^^^^^^^^^^^
+
+The cell area grows by stage as below, on the build of commit d9853cf
+(``make groute``, 8 threads), taps not counted. Global placement's own
+timing repair and the repair on the global routes add most of it. The second
+follows from congestion: the detours of the first global routes leave setup
+at -2.19 ns before that repair (against +1.13 ns at placement), and the
+repair then sizes and buffers the long paths. The budget gives each stage its
+share of the 25% aim, with scan counted in it. Scan falls only with the
+number of flops, so the other stages share 13 points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 16 14 24
+
+   * - Stage
+     - Cells
+     - Area (um2)
+     - Growth
+     - Budget
+   * - Synthesis
+     - 42,227
+     - 403,411
+     -
+     -
+   * - Scan flops
+     - 42,227
+     - 451,173
+     - +11.8%
+     - +12%
+   * - Global placement with its repair
+     - 52,132
+     - 511,061
+     - +14.8%
+     - +5%, with placement repair
+   * - Placement repair and legalization
+     - 53,211
+     - 515,379
+     - +1.0%
+     -
+   * - Clock tree and its repair
+     - 54,609
+     - 531,482
+     - +4.0%
+     - +4%
+   * - Repair on the global routes
+     - 60,616
+     - 587,901
+     - +14.0%
+     - +4%
+   * - Total
+     -
+     -
+     - +45.7%
+     - +25%
+
+Changes
+^^^^^^^
+
+The changes that the revision names, with their state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Change
+     - What it is
+     - State
+   * - Cells named by unit
+     - Synthesis optimises over the module borders and names every cell by
+       its module's path, so that a layout script can hold a unit to an area.
+     - Built (commit d9853cf). Same cells as before, global routing 95.71%.
+   * - Lane operand source
+     - Each lane's b operand is selected at the source and sent on its own
+       18 bits, the a operand as one word for even and one for odd lanes.
+     - Built (commit ad7f5d2). No registers, so synthesis gives the same
+       netlist; no gain without the arrangement (trials T2 and T3).
+   * - Units held to areas
+     - Placement regions by unit name (``PLACE_REGIONS``).
+     - Tried in two arrangements, both worse (trials T1, T3 and T4).
+   * - Placer without its own repair
+     - Global placement leaves the netlist alone (``PLACE_REPAIR=0``), and
+       placement repair does what timing needs.
+     - Tried at seeds 1 and 2: demand 88.14% and 83.20% against 95.71% and
+       95.82%, but setup -2.12 and -2.30 ns. Not kept until the sequencer's
+       long paths are shortened in the RTL.
+   * - Sequencer datapath at the lane exits
+     - Column store, entry scaling, drain and back substitution in one
+       cluster beside lanes 0 and 1.
+     - Tried with the plan's arrangement (trial T1), worse.
+   * - Sequencer addressing beside the port pins
+     - The address, data and select registers of each bank beside its pins.
+     - Not built.
+   * - Flop storage in free SRAM words
+     - Sequencer storage that a free word can hold without breaking the
+       pivot latency or the schedule. Each candidate needs its word, its
+       phase slot and its write-before-read rule, and the configuration
+       filter must drop writes to the words used, because the free words of
+       u_fac1, u_fac2 and the spectra banks still accept configuration. A
+       core reset leaves the words as they were, so no value that a reset
+       clears may move there.
+     - Not built. Synthesis may lose at most 24,700 um2 before it falls
+       below 42% of the rows, shared with every other change.
+   * - Detector constants in one cluster
+     - The 96 registers and their select beside the weight unit's datapath.
+     - Not built apart from the weight unit.
+   * - One read stage
+     - A read word is staged once, and only where its port faces away from
+       its readers. Removing the stage of a facing port alone would bring its
+       words a cycle ahead of the other ports' words of the same operand
+       cycle, so the facing ports' address and control are delayed a cycle
+       in its place, and every read keeps its latency of 3 cycles.
+     - Not built.
+
+The lane operand source keeps the schedule, the block table, the bank layout
+and the pivot latency of the algorithm document as they are, because it holds
+no registers.
+
+What limits the revision
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The units that exchange most of the wire are the lanes, the weight unit, the
+reciprocal unit and the sequencer's datapath, 296,400 um2 in synthesis and
+about 378,700 um2 at placement with the growth of the build of d9853cf. At
+62% they need about 610,800 um2 of rows in one place. The largest area of the stack, east
+of u_spc1 and below the keep-out, has 271,113 um2, and the lane band
+177,433 um2 in a strip 125 um high. Held apart in these areas, the units
+send their traffic through the centre row's openings and over the macros,
+and global routing rose from 95.71% to 120.61% (trial T1). Left free, the
+placer already puts the lanes east of u_spc1 and the sequencer's own logic in
+the lane band, and holding that arrangement gained nothing (trials T3 and
+T4). The demand follows the total wire, 6.0 to 6.2 m in every trial without
+regions, which the arrangement does not shorten.
+
+The only change that cut the demand by more than the placer's spread is
+global placement without its own repair, by 7.6 and 12.6 points, and it
+fails setup at global routing by about 2 ns at both seeds. The failing ends
+are the column store's entries and their clock-gate enables, the drain, the
+entry scaler's products, the working banks' write data and the weights, whose
+paths the RTL must shorten before that gain can be taken. Even then the best
+seed leaves 87.7% of the horizontal tracks.
+
+The areas of the plan cannot hold their units at 62% either. The lanes alone
+take 68.7% of the lane band's rows in synthesis, and the sequencer, the
+weight unit and the reciprocal unit 86.2% of the region east of u_spc1. At
+the growth aim of 25% the whole design takes 55.9% of the rows, which allows
+an area at most 1.11 times the mean at 62%, and at today's growth the design
+takes 65.2% of the rows, so no placement meets 62% everywhere. The census
+figure of 40% at every cross-section of the lane band is out of reach too:
+the lanes' interface to the sequencer alone (56 lane controls, 54 a operand
+wires, 9 array controls and 80 drain wires) is 199 wires, 48% of the band's
+413 tracks, and with the lanes east of the cut the facing ports' words and
+addresses cross it in their place (at least 171 nets, 41%).
+
+So the plan goes back to review with these limits. What is left to change is
+the wire itself and the stack's use: the sequencer's spread over every band
+(its own nets alone 230 mm of half-perimeter), the lanes' interface to the
+sequencer, the weight unit's 1,920 detector-constant flops with their 61 mm
+of gated clock nets, the layout's growth from synthesis (45.7%, almost twice
+the aim), and the order of the macro stack, which this revision keeps but
+the requirements do not fix.
+
 Pins
 ~~~~
 
