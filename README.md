@@ -18,38 +18,32 @@ load, and one register clock pin have each missed three different attempts
 and stand in `signoff/pending` with their best figures, from `make signoff` on
 a clean clone of commit 75e1d3e: SIGNOFF OPEN, 24 checks passed, setup
 -0.014 ns on one endpoint, 123,518 routing shorts, 35,360 DRC results, the
-clock pin at 155.0 ps against 150, census 76% in plan mode (run record
-"Closure of the three-row plan"). The channels' horizontal tracks are 99.3%
-asked for in this fixed outline, so a routable block needs about a quarter
-less east-west wiring. Release 1.0 is commit 37a44ee (tag v1.0). `make
-signoff` runs from a clean checkout to a GDS and the full sign-off, and
-`make views` builds the hand-off views from the same database, but the routed
-layout does not close. The first plan put four macros across the centre band
-and sent all 448 read-data bits to every lane; global routing asked 116% of
-the tracks of met1 to met4. The revised plan (specification, sections
-"Floorplan" and "Routing census") drains the lanes through a result chain,
-feeds them from a shared operand bus of six words, stages every read word
-beside its SRAM, and puts the macros in three rows around one lane band. With
-it global routing asks 95.1% and the router's violations after detailed
-routing fall from 296,493 to 194,052, but met1 and met2 still overflow, so
-the routing, DRC, LVS and antenna checks, the manufacturability rules and the
-global-route gate stay open. The units do not stand where the plan puts them,
-and the plan's lane band cannot hold the lanes at the placed utilization
-(review table, rows 16, 22 and 23), so the next change is the arrangement of
-the units or the sequencer's structure, not a layout setting (run records
-"Three macro rows around the lane band" and "Global routing demand of the three-row plan"). In the release
-the ECO rounds rerouted over the same overflow, and their repeaters were
-where setup, slew and load failed. Since commit fdc72f9 the rounds pass over
-a layout whose global routing fails its gate: on the release's layout that
-leaves setup at -0.014 ns, 46 slew and 4 load misses and 35,360 DRC results,
-with one register clock pin at 155 ps against 150 ps (run record "ECO rounds
-on an unclosed route"), and `signoff/pending` holds those figures. The RTL was frozen at commit c3279af and has since
-changed only for the routing finding and for the close-pair review case; the
-outline stays fixed at 2,399.36 x 1,501.44 um. Every miss stands in
-`signoff/pending` with its figure and cause. The figures below come from
-`make -k signoff views views-check views-check-faults clock-insertion
-pin-table` on a clean checkout of commit 37a44ee (`runs/release_1_0.rst`)
-unless the table says otherwise; `doc/release.rst` describes the release.
+clock pin at 155.0 ps against 150 (run record "Closure of the three-row
+plan"). Release 1.0 is commit 37a44ee (tag v1.0). `make signoff` runs from a
+clean checkout to a GDS and the full sign-off, and `make views` builds the
+hand-off views from the same database, but the routed layout does not close.
+
+Global routing of release 1.0 asks 99.3% of the horizontal and 90.7% of the
+vertical tracks of met1 to met4, and the plan's routability revision
+(specification, section "Routability revision") must bring both to 75%
+before detailed routing starts. Its work so far: the accounting of the
+release by unit and by wire (run record "Wiring accounting of release 1.0"),
+cell names by unit from synthesis (commit d9853cf), each lane's operand
+selected at the source (commit ad7f5d2), placement regions by unit, and
+global placement without its own timing repair (run record "Unit regions and
+the lane operand source at global routing"). No change kept so far lowers the
+demand by more than the placer's own spread. Regions made it worse (up to
+120.6%). Global placement without its repair cut the total demand from 95.7%
+to 88.1% and 83.2% at two seeds, but left setup at -2.1 and -2.3 ns at
+global routing, against -0.25 ns, so the flow keeps the repair until the
+sequencer's long paths are shortened in the RTL. The revision's review
+(review table, rows 31 to 46) found that the lane band's 40% census figure
+and the areas' 62% cannot be met with the lanes' present interface and this
+macro stack, so the plan goes back to review. The outline stays fixed at
+2,399.36 x 1,501.44 um. The figures below come from `make -k signoff views
+views-check views-check-faults clock-insertion pin-table` on a clean checkout
+of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
+`doc/release.rst` describes the release.
 
 ## Targets and measured results
 
@@ -71,6 +65,7 @@ unless the table says otherwise; `doc/release.rst` describes the release.
 | Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
 | Routing | met1 to met4, no violation | 146,459 shorts and 28,156 checker markers; global routing at 95.1% | sign-off routing | open |
+| Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.7% and 90.6% (commit d9853cf, `make groute`); best trial 87.7% and 78.5% without the placer's repair, setup -2.30 ns | run record "Unit regions and the lane operand source at global routing" | open |
 | Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2 (148,206 congestion total); setup +0.065 ns | `make groute-gate` | open |
 | DRC, LVS, antennas | clean | 72,963 DRC results; 296 shorts and 3,195 SRAM-edge faults; 831 antenna nets | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
@@ -93,7 +88,12 @@ unless the table says otherwise; `doc/release.rst` describes the release.
   slew limit (see the status above).
 - The placement does not hold the units to the plan's areas: the lanes gather
   east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
-  the whole block. Placement regions on the units made it worse.
+  the whole block. Placement regions on the units made it worse (the region
+  tables stay in `flow/regions/` for `make groute PLACE_REGIONS=...`).
+- Global routing's setup depends on the placement seed by about 1.6 ns
+  (-0.22 ns at seed 1, -1.80 ns at seed 2, commit 73e235a), and equal
+  netlists with other cell names spread by about 7 points of the horizontal
+  demand.
 - The hand-off Liberty leaves out the 5% OCV derates, so its port slacks are
   0.11 to 0.47 ns better than the layout's at ss, and its reset arcs 1.78 ns
   better (run record "Release 1.0 sign-off"). Time the boundary flat on the
@@ -121,6 +121,8 @@ versions and the steps they run. The process kit is read from `$PDK_ROOT`
 | `make own-checks` | The project's own checks on the final database: manufacturability rules, SRAM read-data hold, scan shift, reset state |
 | `make groute-gate` | The global-route gate: no overflow after repair and setup within 2% of the period |
 | `make census` | The routing census of the floorplan and of the placed design |
+| `make accounting` | Cells and area by unit and by sequencer function, placed area by unit, and wire by class and driving unit |
+| `make groute PLACE_REPAIR=0 PLACE_SEED=2` | A global-route trial without the placer's own repair, or at another seed, or with `PLACE_REGIONS=flow/regions/NAME.txt` with units held to areas |
 | `make views-check`, `make clock-insertion` | Each hand-off view loaded as the chip would load it, and the clock insertion at the ports |
 | `make review-cases` | Directed checks of the review cases on the reference model |
 | `make unit-benches` | The unit benches |
