@@ -148,7 +148,11 @@ read from their run-time Liberty copies (see `SRAM views`_). Every register
 keeps its RTL name, and registers that are constant or equal to another stay,
 so that sign-off's RTL check can pair them. The outline is sized on this
 netlist. The clock gates that the ``clock_gate`` wrapper instantiates are kept
-as they are.
+as they are. Logic is optimised across the module borders, and the netlist is
+written flat with every cell's name beginning with its module's path
+(``u_seq.u_column._12_``), so that a layout script can find all the cells of
+a unit, not only its registers. This gives 42,236 cells against 42,446 when
+the names are not kept (commit d9853cf).
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +463,12 @@ master, set again before every step that places or legalizes. The tie cell
 conb_1 is padded too, since beside some cells it breaks the poly spacing rule.
 
 Global placement is timing driven at a target density of 0.65, with signals on
-met1 to met4 and clock trunks on met3 and met4. The placer raises the density
+met1 to met4 and clock trunks on met3 and met4. Three build variables serve
+trials and are left empty by the flow: ``PLACE_REGIONS`` names a table in
+``flow/regions/`` that holds units to areas of the plan by cell name,
+``PLACE_SEED`` sets the placer's seed, and ``PLACE_REPAIR=0`` leaves out the
+placer's own timing repair (run record "Unit regions and the lane operand
+source at global routing"). The placer raises the density
 to 0.72, the least at which the cells with their padding fit. It makes no
 room for routes (``-skip_routability``). In this floorplan every channel is
 crowded, so the placer's swelling of cells in crowded places raised the
