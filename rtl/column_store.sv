@@ -58,21 +58,20 @@ module column_store (
 
   // Add each arriving round sum, rounded by 2^-17, to the equilibrated entry at its position and saturate to 18 bits.
   // The lane leaves out the entry times 2^17, a whole number of rounding steps, so the result equals the
-  // rounded full sum.
+  // rounded full sum. The rounding enters the add as its carry, since rounding x / 2 up from a half gives
+  // floor(x / 2) plus the bit shifted out.
   logic [1:0][17:0] updated;
   logic [1:0]       saturated;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic [23:0] rounded;
       logic [17:0] held;
       logic [24:0] total;
-      rounded = 24'(({sum[k][39], sum[k][39:16]} + 25'd1) >> 1);
       held = entry[0];
       for (int p = 1; p < POSITIONS; p++) begin
         if (sum_position[k] == 5'(p)) held = entry[p];
       end
-      total = {rounded[23], rounded} + {{7{held[17]}}, held};
+      total = {{2{sum[k][39]}}, sum[k][39:17]} + {{7{held[17]}}, held} + {24'd0, sum[k][16]};
       saturated[k] = total[24:17] != {8{total[24]}};
       if (saturated[k]) begin
         updated[k] = total[24] ? 18'h20000 : 18'h1FFFF;

@@ -68,18 +68,13 @@ module lane_drain (
     end
   end
 
-  // Form the fitted signal of the pair at the exits: round each lane by 2^-16, add and saturate to 18 bits
+  // Form the fitted signal of the pair at the exits: round each lane by 2^-16, add and saturate to 18 bits.
+  // Each rounding is the lane's sum shifted by 2^-16 plus the bit shifted out, so both roundings enter the one add.
   always_ff @(posedge clk) begin
-    logic [24:0] even;
-    logic [24:0] odd;
-    logic [25:0] even_rounded;
-    logic [25:0] odd_rounded;
+    logic [1:0]  carry;
     logic [25:0] total;
-    even = drain[0][39:15];
-    odd = drain[1][39:15];
-    even_rounded = 26'($signed({even[24], even} + 26'd1) >>> 1);
-    odd_rounded = 26'($signed({odd[24], odd} + 26'd1) >>> 1);
-    total = even_rounded + odd_rounded;
+    carry = 2'(drain[0][15]) + 2'(drain[1][15]);
+    total = {{2{drain[0][39]}}, drain[0][39:16]} + {{2{drain[1][39]}}, drain[1][39:16]} + {24'd0, carry};
     if (total[25:17] != {9{total[25]}}) begin
       fitted <= total[25] ? 18'h20000 : 18'h1FFFF;
     end else begin
