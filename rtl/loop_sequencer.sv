@@ -370,9 +370,19 @@ module loop_sequencer #(
   logic       draining;
   logic [3:0] drain_count;
   logic [5:0] drain_base;
-  logic [4:0] drain_position;
   logic       capture_late;
   logic       drain_start;
+  logic       draining_next;
+  logic [3:0] drain_count_next;
+  logic [5:0] drain_base_next;
+  logic [5:0] drain_target;
+  logic       drain_odd;
+
+  // Phase flags, each equal to a compare of phase, for the datapath selects
+  logic       fitted_phase;
+  logic       residual_phase;
+  logic       cholesky_phase;
+  logic       solve_phase;
 
   // Cholesky state
   logic [4:0] column;
@@ -934,7 +944,7 @@ module loop_sequencer #(
     end
     if (draining && phase == PROJECTION) begin
       logic [5:0] target;
-      target = drain_base + 6'(drain_count);
+      target = drain_target;
       if (target < 6'd16) begin
         next_cs0[WKL] = 1'b1;
         next_we0[WKL] = 1'b1;
@@ -944,7 +954,7 @@ module loop_sequencer #(
     end
     if (draining && phase == INITIAL) begin
       logic [5:0] target;
-      target = drain_base + 6'(drain_count);
+      target = drain_target;
       if (target <= 6'd16) begin
         next_cs0[WKL] = 1'b1;
         next_we0[WKL] = 1'b1;
@@ -1235,12 +1245,18 @@ module loop_sequencer #(
     end
   end
 
-  // Track the detector of the fitted signal a cycle ahead, with the value
+  // Track the detector of the fitted signal a cycle ahead, with the value, and whether it is a detector
+  logic [5:0] fitted_detector_next;
+  logic       fitted_live;
+
+  assign fitted_detector_next = drain_start ? late[FINAL_SUM + 1].base : drain_target + 6'd1;
+
   always_ff @(posedge clk) begin
-    fitted_detector <= drain_start ? late[FINAL_SUM + 1].base : drain_base + 6'(drain_count) + 6'd1;
+    fitted_detector <= fitted_detector_next;
+    fitted_live <= fitted_detector_next < 6'd48;
   end
 
-  assign fitted_valid = phase == FITTED && draining && fitted_detector < 6'd48;
+  assign fitted_valid = fitted_phase && draining && fitted_live;
   assign scale = 5'(q);
 
   // Find each back substitution lane's next row, two below its current one, and whether this is the row's last
@@ -1252,6 +1268,43 @@ module loop_sequencer #(
     for (int lane = 0; lane < 2; lane++) begin
       solve_upcoming[lane] = solve_busy[lane] ? solve_row[lane] - 5'd2 : solve_row[lane];
       solve_finishing[lane] = solve_busy[lane] && solve_step[lane] == 5'd16 - solve_row[lane];
+    end
+  end
+
+  // Step the drain: start at each capture, then one value or pair a cycle
+  always_comb begin
+    draining_next = draining;
+    drain_count_next = drain_count;
+    drain_base_next = drain_base;
+    if (drain_start) begin
+      draining_next = 1'b1;
+      drain_count_next = '0;
+      case (phase)
+        MATRIX: drain_base_next = late[MATRIX_FINAL].group;
+        FITTED, RESIDUAL: drain_base_next = late[FINAL_SUM + 1].base;
+        default: drain_base_next = late[FINAL_SUM].base;
+      endcase
+    end else if (draining) begin
+      drain_count_next = drain_count + 4'd1;
+      case (phase)
+        PROJECTION: if (drain_count == 4'(FORWARD_LANES - 1)) draining_next = 1'b0;
+        INITIAL: if (drain_count == 4'd5) draining_next = 1'b0;
+        MATRIX: if (drain_count + 4'd1 == drain_count_limit) draining_next = 1'b0;
+        CHOLESKY: if (drain_count == 4'(ROUND_DRAIN - 1)) draining_next = 1'b0;
+        default: if (drain_count == 4'(PAIRS - 1)) draining_next = 1'b0;
+      endcase
+    end
+  end
+
+  // Form the drain's target and the exit select a cycle ahead, from the next count and base. Both stay
+  // registers of their own because the lane drain and the bank write data use them at the start of long paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_target <= '0;
+      drain_odd <= 1'b0;
+    end else begin
+      drain_target <= drain_base_next + 6'(drain_count_next);
+      drain_odd <= drain_count_next[0];
     end
   end
 
@@ -1269,6 +1322,10 @@ module loop_sequencer #(
       draining <= 1'b0;
       drain_count <= '0;
       drain_base <= '0;
+      fitted_phase <= 1'b0;
+      residual_phase <= 1'b0;
+      cholesky_phase <= 1'b0;
+      solve_phase <= 1'b0;
       ev_pop <= 1'b0;
       rounds_active <= 1'b0;
       chain_active <= 1'b0;
@@ -1287,25 +1344,9 @@ module loop_sequencer #(
       if (cycle != 7'h7F) cycle <= cycle + 7'd1;
 
       // Take each capture into the drain
-      if (drain_start) begin
-        draining <= 1'b1;
-        drain_count <= '0;
-        case (phase)
-          MATRIX: drain_base <= late[MATRIX_FINAL].group;
-          FITTED, RESIDUAL: drain_base <= late[FINAL_SUM + 1].base;
-          default: drain_base <= late[FINAL_SUM].base;
-        endcase
-        drain_position <= 5'(late[FINAL_SUM].group) * 5'(READERS);
-      end else if (draining) begin
-        drain_count <= drain_count + 4'd1;
-        case (phase)
-          PROJECTION: if (drain_count == 4'(FORWARD_LANES - 1)) draining <= 1'b0;
-          INITIAL: if (drain_count == 4'd5) draining <= 1'b0;
-          MATRIX: if (drain_count + 4'd1 == drain_count_limit) draining <= 1'b0;
-          CHOLESKY: if (drain_count == 4'(ROUND_DRAIN - 1)) draining <= 1'b0;
-          default: if (drain_count == 4'(PAIRS - 1)) draining <= 1'b0;
-        endcase
-      end
+      draining <= draining_next;
+      drain_count <= drain_count_next;
+      drain_base <= drain_base_next;
 
       case (phase)
         IDLE: begin
@@ -1371,6 +1412,7 @@ module loop_sequencer #(
           end
           if (decisions_done && !draining && !capture && !late[FINAL_SUM].valid) begin
             phase <= FITTED;
+            fitted_phase <= 1'b1;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1393,6 +1435,8 @@ module loop_sequencer #(
           if (decisions_done && !draining && !capture && !capture_late && !late[FINAL_SUM].valid && weight_idle
               && residual_idle) begin
             phase <= (phase == FITTED) ? MATRIX : RESULT;
+            fitted_phase <= 1'b0;
+            residual_phase <= 1'b0;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1414,6 +1458,7 @@ module loop_sequencer #(
           end
           if (decisions_done && !draining && !capture && !late[MATRIX_FINAL].valid) begin
             phase <= CHOLESKY;
+            cholesky_phase <= 1'b1;
             cycle <= '0;
             column <= '0;
             round <= '0;
@@ -1467,6 +1512,8 @@ module loop_sequencer #(
               chain_active <= 1'b0;
               if (chain_column == 5'd16) begin
                 phase <= SOLVE;
+                cholesky_phase <= 1'b0;
+                solve_phase <= 1'b1;
                 cycle <= '0;
                 solve_row[0] <= 5'd16;
                 solve_row[1] <= 5'd15;
@@ -1494,6 +1541,9 @@ module loop_sequencer #(
           end
           if (solve_pending[1] && solve_result_row == 5'd0) begin
             phase <= second_pass ? RESIDUAL : FITTED;
+            fitted_phase <= !second_pass;
+            residual_phase <= second_pass;
+            solve_phase <= 1'b0;
             second_pass <= 1'b1;
             cycle <= '0;
             group_count <= '0;
@@ -1599,7 +1649,7 @@ module loop_sequencer #(
     .clk(clk),
     .test_en(test_en),
     .drain(drain),
-    .drain_odd(drain_count[0]),
+    .drain_odd(drain_odd),
     .factor_scale(factor_scale),
     .forward_value(forward_value),
     .forward_saturated(forward_saturated),
@@ -1610,7 +1660,7 @@ module loop_sequencer #(
     .clear(phase == LOAD),
     .keep_low(phase == PROJECTION && draining && drain_base >= LOW_TARGET && drain_count < 4'(LOW_LANES)),
     .compare(phase == PROJECTION && draining),
-    .target(drain_base + 6'(drain_count)),
+    .target(drain_target),
     .candidate(candidate),
     .best_forward(best_forward),
     .best_saturated(best_saturated)
@@ -1631,7 +1681,7 @@ module loop_sequencer #(
     end
   end
 
-  assign weight_write = phase == FITTED && weight_line[6];
+  assign weight_write = fitted_phase && weight_line[6];
   assign weight_idle = weight_line == '0;
 
   always_ff @(posedge clk) begin
@@ -1764,17 +1814,65 @@ module loop_sequencer #(
   logic [1:0]               scaled_saturated;
   logic                     chain_product;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      logic [4:0] reader;
-      reader = 5'({drain_count, 1'b0}) + 5'(k) - 5'd1;
-      sum_position[k] = drain_position + reader;
-      sum_valid[k] = phase == CHOLESKY && draining && !(k == 0 && drain_count == 4'd0) && reader < 5'(READERS)
-                     && drain_base + 6'(reader) <= 6'd17;
+  // Decode each exit's round sum a cycle ahead, from the next drain count and base, so that the column store
+  // selects and enables its entries straight from registers
+  logic [1:0] sum_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_live <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        logic [4:0] reader;
+        reader = 5'({drain_count_next, 1'b0}) + 5'(k) - 5'd1;
+        sum_live[k] <= draining_next && !(k == 0 && drain_count_next == 4'd0) && reader < 5'(READERS)
+                       && drain_base_next + 6'(reader) <= 6'd17;
+      end
     end
   end
 
-  assign chain_product = phase == CHOLESKY && chain_active && chain >= 4'(RECIP_DELAY - 1);
+  // Step each exit's position by two readers a cycle from the round's first row
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (drain_start) begin
+        sum_position[k] <= 5'(late[FINAL_SUM].group) * 5'(READERS) + 5'(k) - 5'd1;
+      end else if (draining) begin
+        sum_position[k] <= sum_position[k] + 5'd2;
+      end
+    end
+  end
+
+  assign sum_valid[0] = cholesky_phase && sum_live[0];
+  assign sum_valid[1] = cholesky_phase && sum_live[1];
+
+  assign chain_product = cholesky_phase && chain_active && chain >= 4'(RECIP_DELAY - 1);
+
+  // Form the scaler's start and the chain's entry pair a cycle ahead, from the chain's next count. The chain
+  // counts only in the Cholesky phase, and each pivot restarts it at zero, so the start follows count 3.
+  logic [3:0] chain_next;
+  logic [3:0] chain_pair;
+  logic       scale_start;
+
+  always_comb begin
+    chain_next = chain;
+    if (phase == CHOLESKY) begin
+      if (pivot_now) begin
+        chain_next = '0;
+      end else if (chain_active) begin
+        chain_next = chain + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_pair <= 4'd0 - 4'(RECIP_DELAY - 1);
+      scale_start <= 1'b0;
+    end else begin
+      chain_pair <= chain_next - 4'(RECIP_DELAY - 1);
+      scale_start <= phase == CHOLESKY && !pivot_now && chain_active && chain == 4'(RECIP_DELAY - 2);
+    end
+  end
 
   column_store u_column (
     .clk(clk),
@@ -1788,7 +1886,7 @@ module loop_sequencer #(
     .sum(drain),
     .sum_saturated(sum_saturated),
     .diagonal(diagonal),
-    .chain_pair(chain - 4'(RECIP_DELAY - 1)),
+    .chain_pair(chain_pair),
     .chain_value(chain_value)
   );
 
@@ -1799,7 +1897,7 @@ module loop_sequencer #(
   entry_scaler u_entry (
     .clk(clk),
     .test_en(test_en),
-    .start(phase == CHOLESKY && chain_active && chain == 4'(RECIP_DELAY - 1)),
+    .start(scale_start),
     .recip_mant(recip_mant),
     .recip_exp(recip_exp),
     .multiply(chain_product),
@@ -1825,7 +1923,7 @@ module loop_sequencer #(
     .clk(clk),
     .rst_n(rst_n),
     .test_en(test_en),
-    .active(phase == SOLVE),
+    .active(solve_phase),
     .busy(solve_busy),
     .finishing(solve_finishing),
     .step(solve_step),
@@ -1887,7 +1985,7 @@ module loop_sequencer #(
     residual_y <= area_scaled;
   end
 
-  assign square = phase == RESIDUAL && draining && fitted_detector < 6'd48;
+  assign square = residual_phase && draining && fitted_live;
 
   always_comb begin
     logic signed [18:0] difference;
@@ -2029,9 +2127,9 @@ module loop_sequencer #(
   // pass did, so the result words need no flag of their own.
   always_comb begin
     range_flag = 1'b0;
-    if (draining && phase == PROJECTION && drain_base + 6'(drain_count) < 6'd16) range_flag = forward_saturated;
+    if (draining && phase == PROJECTION && drain_target < 6'd16) range_flag = forward_saturated;
     if (projection_done && best_saturated) range_flag = 1'b1;
-    if (draining && phase == INITIAL && drain_base + 6'(drain_count) <= 6'd16 && initial_saturated) range_flag = 1'b1;
+    if (draining && phase == INITIAL && drain_target <= 6'd16 && initial_saturated) range_flag = 1'b1;
     if (sum_saturated) range_flag = 1'b1;
     if (phase == CHOLESKY && chain_active && chain >= 4'(RECIP_DELAY) && chain < 4'(RECIP_DELAY) + chain_pairs) begin
       for (int k = 0; k < 2; k++) begin
