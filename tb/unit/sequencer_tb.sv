@@ -13,8 +13,10 @@ module sequencer_tb #(
   localparam int PIVOT_LIMIT = 16;
   localparam int FIRST_SLOT = 3;
 
-  // Cholesky phase code of the sequencer; Verilator cannot take the enum item through a parameterized instance
+  // Phase codes of the sequencer; Verilator cannot take the enum items through a parameterized instance
+  localparam logic [3:0] FITTED_PHASE = 4'd4;
   localparam logic [3:0] CHOLESKY_PHASE = 4'd6;
+  localparam logic [3:0] RESIDUAL_PHASE = 4'd8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -312,6 +314,22 @@ module sequencer_tb #(
     end
   end
 
+  // Check that the odd lane of each pair is enabled only with its even lane in the fitted-signal and residual
+  // phases, where the pair takes one detector's two halves and the odd lane sits out the candidate's own term
+  int odd_enables = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (u_seq.phase == FITTED_PHASE || u_seq.phase == RESIDUAL_PHASE)) begin
+      for (int l = 1; l < LANES; l += 2) begin
+        if (lane_en[l]) odd_enables++;
+        if (lane_en[l] && !lane_en[l - 1]) begin
+          $error("cycle %0d: lane %0d enabled without lane %0d in phase %0d", cycle_count, l, l - 1, u_seq.phase);
+          failures++;
+        end
+      end
+    end
+  end
+
   // Write one event into its slot
   task automatic write_event(input int index);
     int slot;
@@ -424,11 +442,16 @@ module sequencer_tb #(
       $error("column %0d: pivot latency %0d", pivot_column, write_cycle - pivot_cycle);
       failures++;
     end
+    if (odd_enables == 0) begin
+      $error("no odd lane was enabled in the fitted-signal and residual phases");
+      failures++;
+    end
     if (pivots != 34 * EVENTS) begin
       $error("%0d pivots, expected %0d", pivots, 34 * EVENTS);
       failures++;
     end
-    $display("%0d result words compared, %0d pivots, %0d failures", received, pivots, failures);
+    $display("%0d result words compared, %0d pivots, %0d odd lane enables, %0d failures", received, pivots,
+             odd_enables, failures);
     $display("%0d passed, %0d failed", (failures == 0) ? 1 : 0, (failures == 0) ? 0 : 1);
     $finish;
   end
