@@ -530,8 +530,11 @@ change caught 26 of 30 and 20 of 20.
        mac_array_tb counts every lane's gated clock and fails on it.
    * - Default draw, loop_sequencer line 1101, the operand's valid bit stuck
        at 1 in lane 7's enable in the fitted-signal and residual phases
-     - Like line 1126 above, lane 7 accumulates in cycles without a term. It
-       has not been examined further.
+     - Like line 1126 above, lane 7 accumulates in cycles without a term, and
+       the top-level bench sees no change. sequencer_tb fails on it, because
+       lane 7 is then enabled without lane 6. The mutant check still counts
+       it as a survivor (line 1114 after the sequencer's registered decodes),
+       since it runs only the top-level bench.
    * - Seed 2, array_lane line 44, row_busy of lane 5 without its reset
      - The lane's clock runs for one more edge in reset. mac_array_tb resets
        the lanes one to three cycles after a request and fails on it.
@@ -580,7 +583,9 @@ on the run names to run fewer.
        requests
    * - sequencer_tb
      - Every result word of the loop sequencer with the SRAM models, against
-       the model's expected words, with random stalls and malformed counts
+       the model's expected words, with random stalls and malformed counts.
+       In the fitted-signal and residual phases the odd lane of each pair
+       must never be enabled without its even lane.
    * - pivot_latency_tb
      - The pivot latency of every column in both passes, at most 16 cycles
    * - ingress_tb
