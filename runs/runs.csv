@@ -38,3 +38,7 @@ groute_plan_regions,d9853cf with the plan's arrangement held by placement region
 groute_operand_source,ad7f5d2 (lane operand source; make groute),9_groute,-0.028,-0.03,+0.03,98.74%,,595346,unit_regions_trials.rst
 groute_operand_source_array_east,ad7f5d2 with the array held east of u_spc1 (trial script not kept),9_groute,-2.468,-255.18,+0.00,98.46%,,575100,unit_regions_trials.rst
 groute_array_east,d9853cf with the array held east of u_spc1 (trial script not kept),9_groute,-1.917,-205.94,-0.06,99.06%,,611817,unit_regions_trials.rst
+groute_decodes_seed1,90494bb (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,+0.122,0,+0.06,86.36%,,568309,sequencer_decode_trials.rst
+groute_decodes_seed2,90494bb (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-0.752,-0.94,+0.10,84.19%,,564807,sequencer_decode_trials.rst
+groute_phase_next_seed1,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-0.033,-0.05,+0.07,83.71%,,571332,sequencer_decode_trials.rst
+groute_phase_next_seed2,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-2.799,-967.64,+0.03,87.55%,,542270,sequencer_decode_trials.rst

@@ -1,0 +1,163 @@
+Sequencer decodes at global routing without placement repair
+=============================================================
+
+Global placement without its own repair lowers the demand of global routing,
+but setup at the end of the stage then misses the 2% of the period that the
+routability revision allows (run record "Unit regions and the lane operand
+source at global routing", section "Placer without its own repair"). The
+failing paths ran through the sequencer's control before reaching the
+datapath. The worst, at seed 2, started at ``u_seq.drain_count[1]`` and
+formed ``sum_position`` and ``sum_valid`` with two adders and a compare
+before the column store's select, add and saturation::
+
+   Startpoint: u_seq.drain_count[1]$_DFFE_PP0P_
+   Endpoint: u_seq.u_column.g_entry[6].value[7]$_DFF_P_
+       18    0.142    0.165    0.225   10.245 v u_seq._08234_/Y (sky130_fd_sc_hd__inv_8)
+       23    0.127    0.153    0.206   15.855 v remap61996/Y (sky130_fd_sc_hd__inv_8)
+                                       -2.301   slack (VIOLATED)
+
+At seed 1 the worst ran from ``u_seq.phase[1]`` through the entry scaler's
+operand selects into ``u_seq.u_entry.second_product`` (-2.115 ns).
+
+Changes
+-------
+
+Each decode that these paths formed from counters and the phase is now
+formed a cycle ahead from the next values of its sources, so that the
+register holds exactly what the combinational form gave. No cycle count,
+result or latency changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Commit
+     - Change
+     - Flops
+   * - 07d014f
+     - The column store's round-sum rounding and the lane drain's
+       fitted-signal rounding enter their add as the carry, which removes a
+       24-bit and a 25-bit increment from each path
+     - none
+   * - 90494bb
+     - ``sum_valid`` and ``sum_position``, the drain target and exit select,
+       the entry scaler's start and chain pair, and the fitted detector's
+       range, each a register formed from next values. Flags for the
+       fitted, residual, Cholesky and solve phases
+     - 29 added, 5 removed (``drain_position``)
+   * - 6ed49e8
+     - One decode of the phase's end and next phase, from which the flags,
+       the result chain's capture and shift, and a copy of the phase for the
+       lane controls (``lane_phase``) are registered
+     - 6 added
+
+The unit testbenches (14 runs, sequencer_tb and pivot_latency_tb at 6, 8
+and 10 lanes among them) pass on each commit, and so do the review cases and
+the bench of ``signoff run --only lock,design,bench``, at 4,195 cycles per
+event.
+
+Results
+-------
+
+Every trial is ``make groute THREADS=4 PLACE_REPAIR=0`` at seed 1 or 2.
+Demand is the total of the first congestion report (``GRT-0096``), and
+setup and hold are the worst slacks at the end of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 11 11 11 10 10 11
+
+   * - Build
+     - Total
+     - Horizontal
+     - Vertical
+     - Wire (m)
+     - Setup (ns)
+     - Hold (ns)
+     - Area (um2)
+   * - T5a, commit 73e235a, seed 1
+     - 88.14%
+     - 93.3%
+     - 82.8%
+     - 5.56
+     - -2.115
+     - -0.01
+     - 589,458
+   * - T5b, commit 73e235a, seed 2
+     - 83.20%
+     - 87.7%
+     - 78.5%
+     - 5.29
+     - -2.301
+     - +0.07
+     - 556,942
+   * - T6a, commit 90494bb, seed 1
+     - 86.36%
+     - 90.2%
+     - 82.4%
+     - 5.44
+     - +0.122
+     - +0.06
+     - 568,309
+   * - T6b, commit 90494bb, seed 2
+     - 84.19%
+     - 87.4%
+     - 80.9%
+     - 5.31
+     - -0.752
+     - +0.10
+     - 564,807
+   * - T7a, commit 6ed49e8, seed 1
+     - 83.71%
+     - 85.7%
+     - 81.6%
+     - 5.34
+     - -0.033
+     - +0.07
+     - 571,332
+   * - T7b, commit 6ed49e8, seed 2
+     - 87.55%
+     - 93.4%
+     - 81.5%
+     - 5.56
+     - -2.799
+     - +0.03
+     - 542,270
+
+Diagnosis
+---------
+
+At seed 1 both commits meet the 2% condition, and no path of the column
+store, the drain or the entry scaler is left among the worst. At seed 2,
+commit 90494bb left one class, the capture decode from ``u_seq.phase[3]``
+to the lanes' result registers (-0.752 ns), which commit 6ed49e8 moved into
+a register.
+
+Trial T7b then failed widely. The clock-tree stage ended at +0.63 ns, and
+on the global routes 1,102 endpoints missed before the repair (510 in T7a),
+which could bring only part of them back::
+
+   [INFO RSZ-9930] The repair is taken back (WNS -6.742, TNS -952.1, area +5.9%): timed in full, it ended worse than it began.
+   [INFO RSZ-9943] Work on ends within reach took +0.06 % of area: 1022 endpoints miss (1157 before).
+
+Its worst paths are wire, not logic. The path from ``u_seq.lane_phase[0]``
+into ``lanes[1].u_lane.multiplier[5]`` passes six slew buffers and 1.25 ns
+of launch-capture skew, and the one from ``u_seq.sum_position[6]`` into
+``g_entry[12].value[6]`` ends on a 1.64 ns wire to the register. Its demand
+(87.55%) and wire (5.56 m) are the highest of the four new trials. Between
+T6b and T7b the netlist changed by six flops and the worst slack by 2 ns,
+which is within the seed spread of 1.6 ns that the earlier record found on
+equal netlists, so the trials cannot tell whether commit 6ed49e8 helped.
+
+Global placement's repair therefore stays: the condition holds at seed 1
+only.
+
+What was not run
+----------------
+
+The trials ran once for each commit and seed, and no third seed was run.
+The equivalence check, the flow with the placer's repair and detailed
+routing were not run on these commits. The lane controls (``a_mode``,
+``select_b``, ``lane_en`` and the rest) are still decoded from
+``lane_phase`` and the operand record in the operand cycle, and the column
+store's 17-way select still comes after its position register.
