@@ -41,3 +41,7 @@ groute_array_east,d9853cf with the array held east of u_spc1 (trial script not k
 groute_seed2,73e235a (make groute PLACE_SEED=2),9_groute,-1.803,-26.22,+0.10,95.82%,,584323,unit_regions_trials.rst
 groute_no_placer_repair_seed1,73e235a (make groute PLACE_REPAIR=0),9_groute,-2.115,-272.72,-0.01,88.14%,,589458,unit_regions_trials.rst
 groute_no_placer_repair_seed2,73e235a (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-2.301,-467.04,+0.07,83.20%,,556942,unit_regions_trials.rst
+groute_decodes_seed1,90494bb (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,+0.122,0,+0.06,86.36%,,568309,sequencer_decode_trials.rst
+groute_decodes_seed2,90494bb (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-0.752,-0.94,+0.10,84.19%,,564807,sequencer_decode_trials.rst
+groute_phase_next_seed1,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-0.033,-0.05,+0.07,83.71%,,571332,sequencer_decode_trials.rst
+groute_phase_next_seed2,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-2.799,-967.64,+0.03,87.55%,,542270,sequencer_decode_trials.rst
