@@ -344,9 +344,6 @@ module loop_sequencer #(
   endfunction
 
   phase_t      phase;
-  phase_t      phase_next;
-  logic        leaving;
-  phase_t      lane_phase;
   logic        second_pass;
   logic [6:0]  cycle;
   logic [8:0]  slot_base;
@@ -1055,7 +1052,7 @@ module loop_sequencer #(
     exponent_max = exponent_largest;
     prescale_operand = '0;
 
-    case (lane_phase)
+    case (phase)
       PROJECTION: begin
         signed_halves = 1'b1;
         common[0] = {2'b00, area_scaled};
@@ -1197,7 +1194,7 @@ module loop_sequencer #(
   always_comb begin
     tap_slot = 3'd1;
     tap_high = 1'b0;
-    if (lane_phase == MATRIX) begin
+    if (phase == MATRIX) begin
       if (operand_source[2:0] == 3'd6) begin
         tap_slot = bus_slot(4'(2 * int'(candidate[2]) + 1));
         tap_high = candidate[0];
@@ -1222,15 +1219,14 @@ module loop_sequencer #(
   // Fill the operand bus from the spectra banks and u_fac2, from u_fac0, u_fac1 and u_fac2, or from u_fac0, u_fac1
   // and the working banks' port 1. The load sets factor_low, so that the tap takes the factor header from u_fac0
   // port 1 in slot 1.
-  assign factor_low = lane_phase == LOAD || lane_phase == PROJECTION || lane_phase == INITIAL || lane_phase == CHOLESKY
-                      || lane_phase == SOLVE;
-  assign working_high = lane_phase == CHOLESKY || lane_phase == SOLVE;
+  assign factor_low = phase == LOAD || phase == PROJECTION || phase == INITIAL || phase == CHOLESKY || phase == SOLVE;
+  assign working_high = phase == CHOLESKY || phase == SOLVE;
 
 
   // Count the pivot chain from the final pivot
   logic pivot_now;
   logic pivot_low;
-  assign pivot_now = cholesky_phase && late[FINAL_SUM].valid && late[FINAL_SUM].special && late[FINAL_SUM].last;
+  assign pivot_now = phase == CHOLESKY && late[FINAL_SUM].valid && late[FINAL_SUM].special && late[FINAL_SUM].last;
   assign pivot_low = $signed(drain[PIVOT_LANE]) <= $signed(PIVOT_FLOOR);
 
   // Drive the reciprocal unit
@@ -1312,75 +1308,6 @@ module loop_sequencer #(
     end
   end
 
-  // Find whether the phase ends in this cycle, and the next phase
-  always_comb begin
-    leaving = 1'b0;
-    case (phase)
-      IDLE: leaving = ev_count != 4'd0 && !cfg_valid;
-      LOAD: leaving = cycle == 7'd53;
-      PROJECTION: leaving = projection_done;
-      INITIAL: leaving = decisions_done && !draining && !capture && !late[FINAL_SUM].valid;
-      FITTED, RESIDUAL: leaving = decisions_done && !draining && !capture && !capture_late && !late[FINAL_SUM].valid
-                                  && weight_idle && residual_idle;
-      MATRIX: leaving = decisions_done && !draining && !capture && !late[MATRIX_FINAL].valid;
-      CHOLESKY: leaving = chain_active && !pivot_now && chain == 4'(RECIP_DELAY) + chain_pairs && chain_column == 5'd16;
-      SOLVE: leaving = solve_pending[1] && solve_result_row == 5'd0;
-      RESULT: leaving = (!res_valid || res_ready) && res_valid && word_index == 5'd19;
-      default: ;
-    endcase
-
-    phase_next = phase;
-    if (leaving) begin
-      case (phase)
-        IDLE: phase_next = LOAD;
-        LOAD: phase_next = PROJECTION;
-        PROJECTION: phase_next = INITIAL;
-        INITIAL: phase_next = FITTED;
-        FITTED: phase_next = MATRIX;
-        RESIDUAL: phase_next = RESULT;
-        MATRIX: phase_next = CHOLESKY;
-        CHOLESKY: phase_next = SOLVE;
-        SOLVE: phase_next = second_pass ? RESIDUAL : FITTED;
-        RESULT: phase_next = IDLE;
-        default: ;
-      endcase
-    end
-  end
-
-  // Copy the phase for the lane controls and the datapath selects, and form the result chain's capture and shift
-  // a cycle ahead. The capture and shift reach every lane's result register, so they leave a register directly.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_phase <= IDLE;
-      fitted_phase <= 1'b0;
-      residual_phase <= 1'b0;
-      cholesky_phase <= 1'b0;
-      solve_phase <= 1'b0;
-      capture <= 1'b0;
-      shift <= 1'b0;
-    end else begin
-      lane_phase <= phase_next;
-      fitted_phase <= phase_next == FITTED;
-      residual_phase <= phase_next == RESIDUAL;
-      cholesky_phase <= phase_next == CHOLESKY;
-      solve_phase <= phase_next == SOLVE;
-      if (phase_next == MATRIX) begin
-        capture <= late[MATRIX_FINAL - 1].valid && late[MATRIX_FINAL - 1].last;
-      end else begin
-        capture <= phase_next != SOLVE && late[FINAL_SUM - 1].valid && late[FINAL_SUM - 1].last;
-      end
-
-      // Move the result chain one value a cycle, alternating exits, or a pair a cycle for the fitted signal and
-      // the Cholesky rounds
-      case (phase_next)
-        FITTED, RESIDUAL: shift <= (capture && (phase == FITTED || phase == RESIDUAL))
-                                   || (draining_next && drain_count_next + 4'd2 < 4'(PAIRS));
-        CHOLESKY: shift <= draining_next;
-        default: shift <= draining_next && drain_count_next[0];
-      endcase
-    end
-  end
-
   // Sequence the phases
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1395,6 +1322,10 @@ module loop_sequencer #(
       draining <= 1'b0;
       drain_count <= '0;
       drain_base <= '0;
+      fitted_phase <= 1'b0;
+      residual_phase <= 1'b0;
+      cholesky_phase <= 1'b0;
+      solve_phase <= 1'b0;
       ev_pop <= 1'b0;
       rounds_active <= 1'b0;
       chain_active <= 1'b0;
@@ -1419,16 +1350,16 @@ module loop_sequencer #(
 
       case (phase)
         IDLE: begin
-          if (leaving) begin
-            phase <= phase_next;
+          if (ev_count != 4'd0 && !cfg_valid) begin
+            phase <= LOAD;
             cycle <= '0;
             second_pass <= 1'b0;
           end
         end
 
         LOAD: begin
-          if (leaving) begin
-            phase <= phase_next;
+          if (cycle == 7'd53) begin
+            phase <= PROJECTION;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1454,8 +1385,8 @@ module loop_sequencer #(
               index_count <= index_count + 6'd1;
             end
           end
-          if (leaving) begin
-            phase <= phase_next;
+          if (projection_done) begin
+            phase <= INITIAL;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1479,8 +1410,9 @@ module loop_sequencer #(
               rotation <= add_modulo3(rotation, 1);
             end
           end
-          if (leaving) begin
-            phase <= phase_next;
+          if (decisions_done && !draining && !capture && !late[FINAL_SUM].valid) begin
+            phase <= FITTED;
+            fitted_phase <= 1'b1;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1500,8 +1432,11 @@ module loop_sequencer #(
               index_count <= index_count + 6'd1;
             end
           end
-          if (leaving) begin
-            phase <= phase_next;
+          if (decisions_done && !draining && !capture && !capture_late && !late[FINAL_SUM].valid && weight_idle
+              && residual_idle) begin
+            phase <= (phase == FITTED) ? MATRIX : RESULT;
+            fitted_phase <= 1'b0;
+            residual_phase <= 1'b0;
             cycle <= '0;
             group_count <= '0;
             index_count <= '0;
@@ -1521,8 +1456,9 @@ module loop_sequencer #(
               index_count <= index_count + 6'd1;
             end
           end
-          if (leaving) begin
-            phase <= phase_next;
+          if (decisions_done && !draining && !capture && !late[MATRIX_FINAL].valid) begin
+            phase <= CHOLESKY;
+            cholesky_phase <= 1'b1;
             cycle <= '0;
             column <= '0;
             round <= '0;
@@ -1574,8 +1510,10 @@ module loop_sequencer #(
             end
             if (chain == 4'(RECIP_DELAY) + chain_pairs) begin
               chain_active <= 1'b0;
-              if (leaving) begin
-                phase <= phase_next;
+              if (chain_column == 5'd16) begin
+                phase <= SOLVE;
+                cholesky_phase <= 1'b0;
+                solve_phase <= 1'b1;
                 cycle <= '0;
                 solve_row[0] <= 5'd16;
                 solve_row[1] <= 5'd15;
@@ -1601,8 +1539,11 @@ module loop_sequencer #(
               solve_step[lane] <= solve_step[lane] + 5'd1;
             end
           end
-          if (leaving) begin
-            phase <= phase_next;
+          if (solve_pending[1] && solve_result_row == 5'd0) begin
+            phase <= second_pass ? RESIDUAL : FITTED;
+            fitted_phase <= !second_pass;
+            residual_phase <= second_pass;
+            solve_phase <= 1'b0;
             second_pass <= 1'b1;
             cycle <= '0;
             group_count <= '0;
@@ -1614,9 +1555,9 @@ module loop_sequencer #(
 
         RESULT: begin
           if (!res_valid || res_ready) begin
-            if (leaving) begin
+            if (res_valid && word_index == 5'd19) begin
               res_valid <= 1'b0;
-              phase <= phase_next;
+              phase <= IDLE;
             end else begin
               res_valid <= 1'b1;
             end
@@ -1628,6 +1569,8 @@ module loop_sequencer #(
     end
   end
 
+  assign capture = (phase == MATRIX) ? (late[MATRIX_FINAL].valid && late[MATRIX_FINAL].last)
+                                     : (phase != SOLVE && late[FINAL_SUM].valid && late[FINAL_SUM].last);
 
   // Start the fitted signal's drain a cycle after its capture, when the first pair leaves the result chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1640,7 +1583,16 @@ module loop_sequencer #(
 
   assign drain_start = (phase == FITTED || phase == RESIDUAL) ? capture_late : capture;
 
-  // Let the accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution
+  // Move the result chain: one value a cycle, alternating exits, or a pair a cycle for the fitted signal and the
+  // Cholesky rounds. The accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution.
+  always_comb begin
+    case (phase)
+      FITTED, RESIDUAL: shift = capture_late || (draining && drain_count + 4'd2 < 4'(PAIRS));
+      CHOLESKY: shift = draining;
+      default: shift = draining && drain_count[0];
+    endcase
+  end
+
   assign drain_acc = phase == SOLVE || pivot_now;
 
   // Capture the event header, the peak and q
