@@ -34,10 +34,10 @@ eco_unclosed_route,fdc72f9 on a copy of the release build (ECO rounds passed ove
 closure_three_row_plan,75e1d3e (make signoff on a clean clone; ECO rounds passed over),GDS and full sign-off,-0.014,-0.014,+0.053,95.1%,35360,569235,closure_three_row_plan.rst
 wiring_accounting,ccc3cf8 (make accounting on the placement and global routes of the main build; no layout run),7_place and 9_groute read,,,,95.1%,,,wiring_accounting.rst
 groute_cell_names,d9853cf (make groute; cell names by module path),9_groute,-0.224,-1.19,+0.06,95.71%,,587901,unit_regions_trials.rst
-groute_plan_regions,d9853cf with the plan's arrangement held by placement regions (trial script not kept),9_groute,-2.88,,-0.61,120.61%,,689110,unit_regions_trials.rst
+groute_plan_regions,d9853cf (make groute PLACE_REGIONS=flow/regions/plan_arrangement.txt on d8999b5),9_groute,-2.88,,-0.61,120.61%,,689110,unit_regions_trials.rst
 groute_operand_source,ad7f5d2 (lane operand source; make groute),9_groute,-0.028,-0.03,+0.03,98.74%,,595346,unit_regions_trials.rst
-groute_operand_source_array_east,ad7f5d2 with the array held east of u_spc1 (trial script not kept),9_groute,-2.468,-255.18,+0.00,98.46%,,575100,unit_regions_trials.rst
-groute_array_east,d9853cf with the array held east of u_spc1 (trial script not kept),9_groute,-1.917,-205.94,-0.06,99.06%,,611817,unit_regions_trials.rst
+groute_operand_source_array_east,ad7f5d2 with the array held east of u_spc1 (the table flow/regions/array_east.txt of d8999b5),9_groute,-2.468,-255.18,+0.00,98.46%,,575100,unit_regions_trials.rst
+groute_array_east,d9853cf (make groute PLACE_REGIONS=flow/regions/array_east.txt on d8999b5),9_groute,-1.917,-205.94,-0.06,99.06%,,611817,unit_regions_trials.rst
 groute_seed2,73e235a (make groute PLACE_SEED=2),9_groute,-1.803,-26.22,+0.10,95.82%,,584323,unit_regions_trials.rst
 groute_no_placer_repair_seed1,73e235a (make groute PLACE_REPAIR=0),9_groute,-2.115,-272.72,-0.01,88.14%,,589458,unit_regions_trials.rst
 groute_no_placer_repair_seed2,73e235a (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-2.301,-467.04,+0.07,83.20%,,556942,unit_regions_trials.rst
