@@ -557,9 +557,10 @@ run record "Unit regions and the lane operand source at global routing".
      - The clock-tree margins stay. Global placement drops its repair only
        if setup at global routing stays within 2% of the period at two
        seeds. Without it the demand fell to 88.14% and 83.20%, but setup
-       ended at -2.12 and -2.30 ns, so the repair stays until the sequencer's
-       long paths are shortened.
-     - Trials T0b, T0c, T5a and T5b
+       ended at -2.12 and -2.30 ns. With the sequencer's decodes registered a
+       cycle ahead it ends at +0.122 and -0.752 ns, so the repair stays.
+     - Trials T0b, T0c, T5a and T5b; run record "Sequencer decodes at
+       global routing without placement repair"
    * - 34
      - The lane band's baseline counted 18 a-operand wires, not 54, and left
        out 9 array controls: it is 311 wires, 75% of 413 tracks. With the

@@ -1158,8 +1158,18 @@ The changes that the revision names, with their state:
      - Global placement leaves the netlist alone (``PLACE_REPAIR=0``), and
        placement repair does what timing needs.
      - Tried at seeds 1 and 2: demand 88.14% and 83.20% against 95.71% and
-       95.82%, but setup -2.12 and -2.30 ns. Not kept until the sequencer's
-       long paths are shortened in the RTL.
+       95.82%, but setup -2.12 and -2.30 ns. With the sequencer's decodes
+       below, 86.36% and 84.19% at +0.122 and -0.752 ns. Not kept while
+       seed 2 misses.
+   * - Sequencer decodes a cycle ahead
+     - The column store's position and valid, the drain target, the entry
+       scaler's start and chain pair and the phase flags are registers formed
+       from their sources' next values, and the round sums' rounding enters
+       the add as its carry (net 24 flops).
+     - Built (commits 07d014f and 90494bb). Setup at global routing of the
+       flow +0.182 and -0.243 ns at seeds 1 and 2, against -0.224 and
+       -1.803 ns (run record "Sequencer decodes at global routing without
+       placement repair").
    * - Sequencer datapath at the lane exits
      - Column store, entry scaling, drain and back substitution in one
        cluster beside lanes 0 and 1.
@@ -1209,12 +1219,13 @@ T4). The demand follows the total wire, 6.0 to 6.2 m in every trial without
 regions, which the arrangement does not shorten.
 
 The only change that cut the demand by more than the placer's spread is
-global placement without its own repair, by 7.6 and 12.6 points, and it
-fails setup at global routing by about 2 ns at both seeds. The failing ends
-are the column store's entries and their clock-gate enables, the drain, the
-entry scaler's products, the working banks' write data and the weights, whose
-paths the RTL must shorten before that gain can be taken. Even then the best
-seed leaves 87.7% of the horizontal tracks.
+global placement without its own repair, by 7.6 and 12.6 points. It failed
+setup at global routing by about 2 ns at both seeds, on the column store's
+entries and their clock-gate enables, the drain, the entry scaler's
+products, the working banks' write data and the weights. The sequencer's
+decodes now take those paths to +0.122 ns at seed 1 and -0.752 ns at seed 2,
+where one path of the result chain's capture decode still misses. Even with
+that gain taken, the best seed leaves 87.4% of the horizontal tracks.
 
 The areas of the plan cannot hold their units at 62% either. The lanes alone
 take 68.7% of the lane band's rows in synthesis, and the sequencer, the

@@ -35,8 +35,11 @@ the lane operand source at global routing"). No change kept so far lowers the
 demand by more than the placer's own spread. Regions made it worse (up to
 120.6%). Global placement without its repair cut the total demand from 95.7%
 to 88.1% and 83.2% at two seeds, but left setup at -2.1 and -2.3 ns at
-global routing, against -0.25 ns, so the flow keeps the repair until the
-sequencer's long paths are shortened in the RTL. The revision's review
+global routing, against -0.25 ns. The sequencer now forms its decodes a cycle
+ahead (commits 07d014f and 90494bb, run record "Sequencer decodes at global
+routing without placement repair"), which brings that to +0.12 and -0.75 ns,
+and the flow as it stands to +0.18 and -0.24 ns at the two seeds; the flow
+keeps the placer's repair while seed 2 misses without it. The revision's review
 (review table, rows 31 to 46) found that the lane band's 40% census figure
 and the areas' 62% cannot be met with the lanes' present interface and this
 macro stack, so the plan goes back to review. The outline stays fixed at
