@@ -1065,6 +1065,13 @@ regions and the lane operand source at global routing").
      - 40% of its horizontal tracks
      - lane band 75% (311 wires)
 
+On commit 32c5dc1 at seed 1 the flow asks 99.3% of the horizontal and 90.5%
+of the vertical tracks at setup +0.182 ns, and its census in plan mode, with
+the units where placement puts them, has three cross-sections of a band over
+40%: the north edge channel at x 1106 (53%) and x 373 (44%) and the band east
+of u_spc1 at x 1564 (41%), with the lane band at 18% to 29% (run record
+"Sequencer decodes at global routing without placement repair").
+
 The accounting of the release (run record "Wiring accounting of release
 1.0", commit ccc3cf8) gives the units and the wire that they make. The
 sequencer holds 140,851 um2 in synthesis, the eight lanes 121,944, the weight

@@ -213,6 +213,15 @@ longer depends on the seed by more than the 2% condition. Dropping the
 placer's repair would still gain 9 to 11 points of the total demand (T6a and
 T6b against T8a and T8b), once seed 2 meets the condition as well.
 
+The census of build T8a (``make census BUILD=build/t8a PLACE_SEED=1``) in
+plan mode, with the units in the regions where placement put them, has one
+boundary over its 60% (the south band's mouth east of u_rbf, 73%) and three
+cross-sections of a band over the revision's 40%: the north edge channel at
+x 1106 (53%) and x 373 (44%), and the band east of u_spc1 at x 1564 (41%).
+The lane band's cross-sections are at 18% to 29%, because placement puts the
+lanes east of u_spc1. In placed mode 86 of the 98 boundaries are over 60%
+(worst 431%).
+
 What was not run
 ----------------
 
