@@ -5,7 +5,7 @@ kyanite_sue,bench_steady_to_ns,1.40699e+06
 kyanite_sue,cell_area_um2,577136
 kyanite_sue,core_area_um2,3.55993e+06
 kyanite_sue,die_area_um2,3.6025e+06
-kyanite_sue,excepted_endpoints,138
+kyanite_sue,excepted_endpoints,142
 kyanite_sue,exceptions,16
 kyanite_sue,hold_slack_ns,0.052786
 kyanite_sue,max_delays_ns,18.75
@@ -14,4 +14,4 @@ kyanite_sue,power_mw,124.343
 kyanite_sue,setup_slack_ns,-0.014477
 kyanite_sue,synth_cells,42437
 kyanite_sue,timed_endpoints,33309
-kyanite_sue,wire_length_um,4.31688e+06
+kyanite_sue,wire_length_um,4.44124e+06
