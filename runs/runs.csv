@@ -47,3 +47,4 @@ groute_phase_next_seed1,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_grou
 groute_phase_next_seed2,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-2.799,-967.64,+0.03,87.55%,,542270,sequencer_decode_trials.rst
 groute_decodes_flow_seed1,32c5dc1 (make groute PLACE_SEED=1),9_groute,+0.182,0,+0.07,94.97%,,574500,sequencer_decode_trials.rst
 groute_decodes_flow_seed2,32c5dc1 (make groute PLACE_SEED=2),9_groute,-0.243,-0.88,+0.08,95.86%,,567282,sequencer_decode_trials.rst
+signoff_revision_first,ad17f79 (make signoff on a clean clone),GDS and full sign-off,+0.226,0,+0.061,95.0%,43398,574500,signoff_revision_first.rst

@@ -10,18 +10,20 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit 75e1d3e, the layout of release 1.0 before its ECO rounds](runs/routed_layout.png)
+![Routed layout of the clean build of commit ad17f79, whose route does not close](runs/routed_layout.png)
 
-**Status: not signed off.** Routing (with DRC, LVS, antennas and the
-manufacturability rules), the plan's routing census, setup at ss, slew and
-load, and one register clock pin have each missed three different attempts
-and stand in `signoff/pending` with their best figures, from `make signoff` on
-a clean clone of commit 75e1d3e: SIGNOFF OPEN, 24 checks passed, setup
--0.014 ns on one endpoint, 123,518 routing shorts, 35,360 DRC results, the
-clock pin at 155.0 ps against 150 (run record "Closure of the three-row
-plan"). Release 1.0 is commit 37a44ee (tag v1.0). `make signoff` runs from a
-clean checkout to a GDS and the full sign-off, and `make views` builds the
-hand-off views from the same database, but the routed layout does not close.
+**Status: not signed off.** The last full sign-off, `make signoff` on a
+clean clone of commit ad17f79 (run record "Sign-off after the first
+routability changes"), gives SIGNOFF FAIL with 21 checks passed. Setup and
+hold now pass at every corner and mode (+0.226 ns and +0.061 ns), and the
+pending list has been brought to that run, after which slack and the record
+check pass. Routing (106,558 shorts, 2 open nets and with them the
+parasitics check), DRC (43,398 results), LVS, antennas, slew and load, six
+register clock pins at up to 152.6 ps against 150 ps, and the
+manufacturability rules stay open in `signoff/pending` with their figures,
+because the route does not close. Release 1.0 is commit 37a44ee (tag v1.0).
+`make signoff` runs from a clean checkout to a GDS and the full sign-off, and
+`make views` builds the hand-off views from the same database.
 
 Global routing of release 1.0 asks 99.3% of the horizontal and 90.7% of the
 vertical tracks of met1 to met4, and the plan's routability revision
@@ -57,38 +59,38 @@ of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
 | Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 42,437 at synthesis (LANES = 8) | sign-off size | closed (estimate) |
+| Instances | about 38,000 | 42,171 at synthesis (LANES = 8), commit ad17f79 | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | 28 of 30 (93.3%; the two survivors change no port, verification document), control 20 of 20 | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -5.825 ns on 20 endpoints of the reciprocal unit after the ECO rounds; +0.065 ns at global routing; placed +1.30 ns | sign-off slack | open |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.046 ns | sign-off slack | closed |
+| Mutants | the sign-off's rates | passed on commit ad17f79; survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.226 ns on extracted wires of the unclosed route; +0.182 ns at global routing (commit ad17f79) | sign-off slack | closed on this route |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.061 ns (commit ad17f79) | sign-off slack | closed |
 | Shift mode, 40 ns | setup and hold met | +12.67 ns and +0.046 ns | sign-off slack | closed |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
 | Starting utilization | 45% of the free area | 44.7% of the free area; placed 57.4% with scan, taps and buffers | `make check-floorplan` (CI run of afcdf50, whose layout is the release's) | closed |
 | Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
-| Routing | met1 to met4, no violation | 146,459 shorts and 28,156 checker markers; global routing at 95.1% | sign-off routing | open |
+| Routing | met1 to met4, no violation | 106,558 shorts, 32,555 checker markers and 2 open nets; global routing at 95.0% (commit ad17f79) | sign-off routing, parasitics | open |
 | Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.7% and 90.6% (commit d9853cf, `make groute`); best trial 87.7% and 78.5% without the placer's repair, setup -2.30 ns | run record "Unit regions and the lane operand source at global routing" | open |
-| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2 (148,206 congestion total); setup +0.065 ns | `make groute-gate` | open |
-| DRC, LVS, antennas | clean | 72,963 DRC results; 296 shorts and 3,195 SRAM-edge faults; 831 antenna nets | sign-off drc, lvs, antenna | open |
+| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2; setup +0.182 ns (commit ad17f79) | `make groute-gate` | open |
+| DRC, LVS, antennas | clean | 43,398 DRC results; 530 shorts and 4,136 SRAM-edge faults; 881 antenna nets (commit ad17f79) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.101% (1.81 mV), 15 met4 strap pairs; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | slew 148.6 ps at tt (limit 150 ps); port skew 0.30 ns (limit 0.5). With the ECO rounds passed over (fdc72f9): 155.0 ps on one pin, skew 0.21 ns | sign-off clocks | closed in the release, open since fdc72f9 |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 96 pins over 1 ns and 17 over their load at ss, on the ECO rounds' repeaters; fanout met | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 134 (short met1 and met2 pieces at pins), reserved met4 tracks 343, padding 0 | `make manufacturability-rules` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.093% (1.67 mV), commit ad17f79; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | 6 of 7,664 register clock pins over 150 ps at tt, worst 152.6 ps (commit ad17f79); slew 148.6 ps and port skew 0.30 ns in release 1.0 | sign-off clocks | open |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 249 pins over 1 ns and 1 over its load at ss, on repairs whose wires detour round the overflow (commit ad17f79); fanout met | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 151 (short met1 and met2 pieces at pins), reserved met4 tracks 543, padding 0 (commit ad17f79) | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | recovery +1.79 ns at ss (core reset), removal +0.15 ns at ff (host reset) | sign-off slack; run record "Reset trees" | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | 7,633 flops in 8 chains of 954 and 955 flops; shift passes through every chain at three clock skews | `make scan-shift` | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,656 flops in 8 chains of 957 flops; shift passes through every chain at three clock skews (commit ad17f79) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.747 ns at ss and +0.846 ns at ff, on extracted wires (estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 125.5 mW, of which 80.4 mW in the SRAMs and 14.4 mW in the clock (estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.792 ns at ss and +0.901 ns at ff, on extracted wires (commit ad17f79, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 123.9 mW (commit ad17f79, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
 - The route does not close, so the routing, DRC, LVS and antenna checks and the
   manufacturability rules judge unfinished wiring. The ECO rounds cannot mend
   it, because their detailed routing works the whole overflowed layout again,
-  so they now pass over it and one register clock pin stays 5 ps over its
-  slew limit (see the status above).
+  so they pass over it, and six register clock pins stay up to 2.6 ps over
+  their slew limit (see the status above).
 - The placement does not hold the units to the plan's areas: the lanes gather
   east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
   the whole block. Placement regions on the units made it worse (the region
