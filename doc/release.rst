@@ -145,3 +145,13 @@ slew and load and one clock pin have each missed three attempts there and
 stay open with their best figures, so the block is not signed off. A
 routable block needs about a quarter less east-west wiring in this outline:
 a new arrangement of the units or a new structure of the sequencer.
+
+Since release 1.0 the plan's routability revision has changed synthesis
+(every cell named by its unit), the array (each lane's operand selected at
+the source) and the sequencer (its decodes formed a cycle ahead). A clean
+``make signoff`` of commit ad17f79 (run record "Sign-off after the first
+routability changes") meets setup and hold at every corner, but global
+routing still asks 95.0% of the tracks, and the route gives 106,558 shorts
+and 43,398 DRC results against the release's 123,518 and 35,360. That is not
+better than release 1.0 on every routing figure, so no release 1.1 has been
+made, and release 1.0 stays the release.
