@@ -48,3 +48,7 @@ groute_phase_next_seed2,6ed49e8 (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_grou
 groute_decodes_flow_seed1,32c5dc1 (make groute PLACE_SEED=1),9_groute,+0.182,0,+0.07,94.97%,,574500,sequencer_decode_trials.rst
 groute_decodes_flow_seed2,32c5dc1 (make groute PLACE_SEED=2),9_groute,-0.243,-0.88,+0.08,95.86%,,567282,sequencer_decode_trials.rst
 signoff_revision_first,ad17f79 (make signoff on a clean clone),GDS and full sign-off,+0.226,0,+0.061,95.0%,43398,574500,signoff_revision_first.rst
+groute_capture_no_repair_seed1,81eee04 on branch capture (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-0.652,-8.93,+0.09,81.72%,,,sequencer_decode_trials.rst
+groute_capture_no_repair_seed2,81eee04 on branch capture (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-1.876,-34.24,+0.08,82.49%,,,sequencer_decode_trials.rst
+groute_capture_flow_seed1,81eee04 on branch capture (make groute PLACE_SEED=1),9_groute,+0.091,0,+0.10,90.34%,,,sequencer_decode_trials.rst
+groute_capture_flow_seed2,81eee04 on branch capture (make groute PLACE_SEED=2),9_groute,-0.095,-0.19,+0.02,94.62%,,,sequencer_decode_trials.rst

@@ -222,6 +222,60 @@ The lane band's cross-sections are at 18% to 29%, because placement puts the
 lanes east of u_spc1. In placed mode 86 of the 98 boundaries are over 60%
 (worst 431%).
 
+Registered capture and shift
+----------------------------
+
+At seed 2 without the placer's repair only the result chain's capture decode
+still failed (``u_seq.phase[3]`` into ``lanes[2].u_array_lane.result[30]``,
+-0.752 ns). Commit 5f89485 (branch ``capture``) registered only ``capture``
+and ``shift``, formed a cycle ahead from the next round record and drain
+state (2 flops), with a sequencer_tb check that compares them with the old
+decode in every cycle. The unit testbenches, the bench (4,195 cycles per
+event) and the mutants passed on it. Trials on commit 81eee04:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Build
+     - Total
+     - Wire (m)
+     - Setup (ns)
+     - Hold (ns)
+   * - No placer repair, seed 1
+     - 81.72%
+     - 5.20
+     - -0.652
+     - +0.09
+   * - No placer repair, seed 2
+     - 82.49%
+     - 5.25
+     - -1.876
+     - +0.08
+   * - Flow, seed 1
+     - 90.34%
+     - 5.72
+     - +0.091
+     - +0.10
+   * - Flow, seed 2
+     - 94.62%
+     - 5.95
+     - -0.095
+     - +0.02
+
+The capture class left the worst paths, but without the placer's repair
+setup got worse at both seeds. The new worst ends are wire: at seed 1
+``u_seq.phase[1]`` into ``u_seq.bank_cs0[4]`` behind a 0.72 pF net, at seed 2
+``u_seq.u_drain.fitted[9]`` into ``u_weight.gain_product[26]`` behind an
+inverter driving 0.98 pF. With the placer's repair the demand came out 4.6
+and 1.2 points lower than on commit 32c5dc1, within the placer's spread, and
+setup moved by -0.09 and +0.15 ns. The change does not gain reliably, so it
+is not merged, and the placer's repair stays. Without it the demand is 81.7%
+to 88.1% of the tracks in all eight trials on four RTL states, and setup at
+one seed or the other misses by 0.65 to 2.8 ns on whatever long wire the
+placement leaves, so the remaining misses come from the placement's
+spread rather than from one logic path.
+
 What was not run
 ----------------
 
