@@ -1166,8 +1166,9 @@ The changes that the revision names, with their state:
        placement repair does what timing needs.
      - Tried at seeds 1 and 2: demand 88.14% and 83.20% against 95.71% and
        95.82%, but setup -2.12 and -2.30 ns. With the sequencer's decodes
-       below, 86.36% and 84.19% at +0.122 and -0.752 ns. Not kept while
-       seed 2 misses.
+       below, 86.36% and 84.19% at +0.122 and -0.752 ns. With the result
+       chain's capture and shift also registered, 81.72% and 82.49% at
+       -0.652 and -1.876 ns, on long wires. Not kept while a seed misses.
    * - Sequencer decodes a cycle ahead
      - The column store's position and valid, the drain target, the entry
        scaler's start and chain pair and the phase flags are registers formed
