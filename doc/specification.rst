@@ -1168,7 +1168,9 @@ The changes that the revision names, with their state:
        95.82%, but setup -2.12 and -2.30 ns. With the sequencer's decodes
        below, 86.36% and 84.19% at +0.122 and -0.752 ns. With the result
        chain's capture and shift also registered, 81.72% and 82.49% at
-       -0.652 and -1.876 ns, on long wires. Not kept while a seed misses.
+       -0.652 and -1.876 ns, on long wires. At a third seed 85.39% at
+       +0.072 ns against 97.92% with the repair. Not kept while a seed
+       misses.
    * - Sequencer decodes a cycle ahead
      - The column store's position and valid, the drain target, the entry
        scaler's start and chain pair and the phase flags are registers formed

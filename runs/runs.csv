@@ -52,3 +52,5 @@ groute_capture_no_repair_seed1,81eee04 on branch capture (make groute PLACE_REPA
 groute_capture_no_repair_seed2,81eee04 on branch capture (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-1.876,-34.24,+0.08,82.49%,,,sequencer_decode_trials.rst
 groute_capture_flow_seed1,81eee04 on branch capture (make groute PLACE_SEED=1),9_groute,+0.091,0,+0.10,90.34%,,,sequencer_decode_trials.rst
 groute_capture_flow_seed2,81eee04 on branch capture (make groute PLACE_SEED=2),9_groute,-0.095,-0.19,+0.02,94.62%,,,sequencer_decode_trials.rst
+groute_flow_seed3,80bace7 (make groute PLACE_SEED=3),9_groute,+0.326,0,+0.09,97.92%,,573210,sequencer_decode_trials.rst
+groute_no_placer_repair_seed3,80bace7 (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,+0.072,0,+0.08,85.39%,,563343,sequencer_decode_trials.rst

@@ -276,10 +276,50 @@ one seed or the other misses by 0.65 to 2.8 ns on whatever long wire the
 placement leaves, so the remaining misses come from the placement's
 spread rather than from one logic path.
 
+A third seed
+------------
+
+Both settings ran once more at seed 3 on commit 80bace7, whose RTL is that
+of commit 32c5dc1 (``make groute THREADS=4 PLACE_SEED=3``, with and without
+``PLACE_REPAIR=0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Build
+     - Total
+     - Horizontal
+     - Vertical
+     - Wire (m)
+     - Setup (ns)
+     - Area (um2)
+   * - Flow, seed 3
+     - 97.92%
+     - 101.2%
+     - 94.5%
+     - 6.15
+     - +0.326
+     - 573,210
+   * - No placer repair, seed 3
+     - 85.39%
+     - 89.8%
+     - 80.8%
+     - 5.38
+     - +0.072
+     - 563,343
+
+The flow meets the setup condition at all three seeds. Without the placer's
+repair setup is met at seeds 1 and 3 and missed at seed 2 by 0.50 ns beyond
+the allowed -0.25 ns, and the total demand is 84.2% to 86.4% against 94.97%
+to 97.92% with the repair, 9 to 13 points lower at every seed. The flow
+keeps the repair, because a seed that misses stands against the condition
+whichever two seeds are picked.
+
 What was not run
 ----------------
 
-The trials ran once for each commit and seed, and no third seed was run.
+The trials ran once for each commit and seed; only commit 80bace7 ran at a third seed.
 Detailed routing was not run on these commits. The lane controls (``a_mode``,
 ``select_b``, ``lane_en`` and the rest) are still decoded from
 ``lane_phase`` and the operand record in the operand cycle, and the column
