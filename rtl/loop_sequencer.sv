@@ -1569,8 +1569,29 @@ module loop_sequencer #(
     end
   end
 
-  assign capture = (phase == MATRIX) ? (late[MATRIX_FINAL].valid && late[MATRIX_FINAL].last)
-                                     : (phase != SOLVE && late[FINAL_SUM].valid && late[FINAL_SUM].last);
+  // Form the result chain's capture and shift a cycle ahead, from the next record, drain and capture, so that
+  // every lane's result gate and select starts at a register. The phase is taken as it stands, not its next
+  // value, which is exact because no round record, drain or capture is under way when the phase changes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      shift <= 1'b0;
+    end else begin
+      if (phase == MATRIX) begin
+        capture <= late[MATRIX_FINAL - 1].valid && late[MATRIX_FINAL - 1].last;
+      end else begin
+        capture <= phase != SOLVE && late[FINAL_SUM - 1].valid && late[FINAL_SUM - 1].last;
+      end
+
+      // Move the result chain one value a cycle, alternating exits, or a pair a cycle for the fitted signal
+      // and the Cholesky rounds
+      case (phase)
+        FITTED, RESIDUAL: shift <= capture || (draining_next && drain_count_next + 4'd2 < 4'(PAIRS));
+        CHOLESKY: shift <= draining_next;
+        default: shift <= draining_next && drain_count_next[0];
+      endcase
+    end
+  end
 
   // Start the fitted signal's drain a cycle after its capture, when the first pair leaves the result chain
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1583,16 +1604,7 @@ module loop_sequencer #(
 
   assign drain_start = (phase == FITTED || phase == RESIDUAL) ? capture_late : capture;
 
-  // Move the result chain: one value a cycle, alternating exits, or a pair a cycle for the fitted signal and the
-  // Cholesky rounds. The accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution.
-  always_comb begin
-    case (phase)
-      FITTED, RESIDUAL: shift = capture_late || (draining && drain_count + 4'd2 < 4'(PAIRS));
-      CHOLESKY: shift = draining;
-      default: shift = draining && drain_count[0];
-    endcase
-  end
-
+  // Let the accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution
   assign drain_acc = phase == SOLVE || pivot_now;
 
   // Capture the event header, the peak and q
