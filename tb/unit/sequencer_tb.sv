@@ -15,8 +15,15 @@ module sequencer_tb #(
 
   // Phase codes of the sequencer; Verilator cannot take the enum items through a parameterized instance
   localparam logic [3:0] FITTED_PHASE = 4'd4;
+  localparam logic [3:0] MATRIX_PHASE = 4'd5;
   localparam logic [3:0] CHOLESKY_PHASE = 4'd6;
+  localparam logic [3:0] SOLVE_PHASE = 4'd7;
   localparam logic [3:0] RESIDUAL_PHASE = 4'd8;
+
+  // Record stages of the sequencer at which a round's last sum is captured
+  localparam int FINAL_SUM = 7;
+  localparam int MATRIX_FINAL = 9;
+  localparam int PAIRS = (LANES / 2 < 6) ? LANES / 2 : 6;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -330,6 +337,40 @@ module sequencer_tb #(
     end
   end
 
+  // Check that the registered capture and shift equal, in every cycle, their decode from the phase, the record
+  // of the round's last sum and the drain in that cycle
+  logic capture_expected;
+  logic shift_expected;
+  int   captures = 0;
+  int   shifts = 0;
+
+  always_comb begin
+    if (u_seq.phase == MATRIX_PHASE) begin
+      capture_expected = u_seq.late[MATRIX_FINAL].valid && u_seq.late[MATRIX_FINAL].last;
+    end else begin
+      capture_expected = u_seq.phase != SOLVE_PHASE && u_seq.late[FINAL_SUM].valid && u_seq.late[FINAL_SUM].last;
+    end
+    if (u_seq.phase == FITTED_PHASE || u_seq.phase == RESIDUAL_PHASE) begin
+      shift_expected = u_seq.capture_late || (u_seq.draining && u_seq.drain_count + 4'd2 < 4'(PAIRS));
+    end else if (u_seq.phase == CHOLESKY_PHASE) begin
+      shift_expected = u_seq.draining;
+    end else begin
+      shift_expected = u_seq.draining && u_seq.drain_count[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (capture) captures++;
+      if (shift) shifts++;
+      if (capture !== capture_expected || shift !== shift_expected) begin
+        $error("cycle %0d: capture %0b shift %0b, decode gives %0b and %0b in phase %0d", cycle_count, capture, shift,
+               capture_expected, shift_expected, u_seq.phase);
+        failures++;
+      end
+    end
+  end
+
   // Write one event into its slot
   task automatic write_event(input int index);
     int slot;
@@ -446,12 +487,16 @@ module sequencer_tb #(
       $error("no odd lane was enabled in the fitted-signal and residual phases");
       failures++;
     end
+    if (captures == 0 || shifts == 0) begin
+      $error("%0d captures and %0d shifts of the result chain", captures, shifts);
+      failures++;
+    end
     if (pivots != 34 * EVENTS) begin
       $error("%0d pivots, expected %0d", pivots, 34 * EVENTS);
       failures++;
     end
-    $display("%0d result words compared, %0d pivots, %0d odd lane enables, %0d failures", received, pivots,
-             odd_enables, failures);
+    $display("%0d result words compared, %0d pivots, %0d odd lane enables, %0d captures, %0d shifts, %0d failures",
+             received, pivots, odd_enables, captures, shifts, failures);
     $display("%0d passed, %0d failed", (failures == 0) ? 1 : 0, (failures == 0) ? 0 : 1);
     $finish;
   end
