@@ -89,7 +89,8 @@ module weight_unit (
   logic [16:0] fitted_positive;
   logic [4:0]  noise_shift;
   logic [47:0] noise_scaled;
-  logic [32:0] gain_product;
+  logic [15:0] gain_staged;
+  logic [16:0] fitted_staged;
   logic [38:0] noise_term;
   logic        noise_over;
 
@@ -105,18 +106,23 @@ module weight_unit (
   assign noise_shift = {~scale[4], scale[3:0]};
   assign noise_scaled = {noise_selected, 24'd0} >> noise_shift;
 
+  // Register the multiplier's operands, not its product: the fitted signal comes from the sequencer's drain,
+  // and a multiply behind that wire missed setup by up to 1.9 ns where placement put the two units apart
   always_ff @(posedge clk) begin
-    gain_product <= gain_selected * fitted_positive;
+    gain_staged <= gain_selected;
+    fitted_staged <= fitted_positive;
     noise_term <= noise_scaled[38:0];
     noise_over <= |noise_scaled[47:39];
   end
 
   // Variance stage 2
 
+  logic [32:0] gain_product;
   logic [39:0] variance_sum;
   logic        variance_over;
 
   // Add 16 x the product to the noise term and limit the sum below 2^39
+  assign gain_product = gain_staged * fitted_staged;
   assign variance_sum = {3'd0, gain_product, 4'd0} + {1'b0, noise_term};
   assign variance_over = noise_over | variance_sum[39];
 
