@@ -1226,7 +1226,17 @@ module loop_sequencer #(
   // Count the pivot chain from the final pivot
   logic pivot_now;
   logic pivot_low;
-  assign pivot_now = phase == CHOLESKY && late[FINAL_SUM].valid && late[FINAL_SUM].special && late[FINAL_SUM].last;
+
+  // Form the pivot flag from the record a stage ahead: decoded from the phase and the final-sum record, it
+  // drove the drain select in front of the back substitution's multiplier and missed setup by up to 2.6 ns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pivot_now <= 1'b0;
+    end else begin
+      pivot_now <= cholesky_phase && late[FINAL_SUM - 1].valid && late[FINAL_SUM - 1].special
+                   && late[FINAL_SUM - 1].last;
+    end
+  end
   assign pivot_low = $signed(drain[PIVOT_LANE]) <= $signed(PIVOT_FLOOR);
 
   // Drive the reciprocal unit
@@ -1605,7 +1615,7 @@ module loop_sequencer #(
   assign drain_start = (phase == FITTED || phase == RESIDUAL) ? capture_late : capture;
 
   // Let the accumulators of lanes 0 and 1 reach the exit for the pivot and the back substitution
-  assign drain_acc = phase == SOLVE || pivot_now;
+  assign drain_acc = solve_phase || pivot_now;
 
   // Capture the event header, the peak and q
   logic header_clock;

@@ -359,6 +359,26 @@ module sequencer_tb #(
     end
   end
 
+  // Check that the registered pivot flag and the solve and Cholesky flags equal their decode from the phase
+  // and the final-sum record in every cycle
+  logic pivot_expected;
+  int   pivot_flags = 0;
+
+  assign pivot_expected = u_seq.phase == CHOLESKY_PHASE && u_seq.late[FINAL_SUM].valid
+                          && u_seq.late[FINAL_SUM].special && u_seq.late[FINAL_SUM].last;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (u_seq.pivot_now) pivot_flags++;
+      if (u_seq.pivot_now !== pivot_expected || u_seq.solve_phase !== (u_seq.phase == SOLVE_PHASE)
+          || u_seq.cholesky_phase !== (u_seq.phase == CHOLESKY_PHASE)) begin
+        $error("cycle %0d: pivot %0b solve %0b Cholesky %0b, decode gives %0b in phase %0d", cycle_count,
+               u_seq.pivot_now, u_seq.solve_phase, u_seq.cholesky_phase, pivot_expected, u_seq.phase);
+        failures++;
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (capture) captures++;
@@ -485,6 +505,10 @@ module sequencer_tb #(
     end
     if (odd_enables == 0) begin
       $error("no odd lane was enabled in the fitted-signal and residual phases");
+      failures++;
+    end
+    if (pivot_flags != 34 * EVENTS) begin
+      $error("%0d pivot flags, expected %0d", pivot_flags, 34 * EVENTS);
       failures++;
     end
     if (captures == 0 || shifts == 0) begin
