@@ -1169,8 +1169,9 @@ The changes that the revision names, with their state:
        below, 86.36% and 84.19% at +0.122 and -0.752 ns. With the result
        chain's capture and shift also registered, 81.72% and 82.49% at
        -0.652 and -1.876 ns, on long wires. At a third seed 85.39% at
-       +0.072 ns against 97.92% with the repair. Not kept while a seed
-       misses.
+       +0.072 ns against 97.92% with the repair. With the cross-unit paths
+       below ended at flops, 82.8% to 83.3% at seeds 1 to 3, at -1.28,
+       -0.87 and -0.19 ns. Not kept while a seed misses.
    * - Sequencer decodes a cycle ahead
      - The column store's position and valid, the drain target, the entry
        scaler's start and chain pair and the phase flags are registers formed
@@ -1180,6 +1181,20 @@ The changes that the revision names, with their state:
        flow +0.182 and -0.243 ns at seeds 1 and 2, against -0.224 and
        -1.803 ns (run record "Sequencer decodes at global routing without
        placement repair").
+   * - Cross-unit paths ended at flops
+     - The result chain's capture and shift, the pivot flag and the drain's
+       accumulator select are registers formed a cycle ahead, and the
+       weight unit registers its multiplier's operands in place of the
+       product (3 flops added).
+     - Built (commits 5f89485, b368f30 and 6b6f94a). Setup of the flow at
+       global routing +0.60 and -0.23 ns at seeds 1 and 2, at 94.63% and
+       91.62% (run record "Cross-unit paths at global routing without
+       placement repair").
+   * - Macro stack with a spectra bank facing each inner band
+     - u_spc1 and u_fac1, of equal size, exchange places.
+     - Tried alone at seed 1 (branch ``stack``): 93.40% and 81.51% with and
+       without the repair, within the seed spread. It counts only with the
+       array split between the two bands.
    * - Sequencer datapath at the lane exits
      - Column store, entry scaling, drain and back substitution in one
        cluster beside lanes 0 and 1.
@@ -1233,9 +1248,15 @@ global placement without its own repair, by 7.6 and 12.6 points. It failed
 setup at global routing by about 2 ns at both seeds, on the column store's
 entries and their clock-gate enables, the drain, the entry scaler's
 products, the working banks' write data and the weights. The sequencer's
-decodes now take those paths to +0.122 ns at seed 1 and -0.752 ns at seed 2,
-where one path of the result chain's capture decode still misses. Even with
-that gain taken, the best seed leaves 87.4% of the horizontal tracks.
+decodes and the cross-unit registers now take those paths to -1.28, -0.87
+and -0.19 ns at seeds 1 to 3 on commit 6b6f94a. What still misses at seeds
+1 and 2 ends at the entry scaler's second multiplier, from the reciprocal
+unit's mantissa, which the first cycle of each column multiplies without a
+register, and from the drain through the back substitution's rounding. Both
+cross the centre row, because the placer puts the array east of u_spc1 and
+the entry scaler and the reciprocal unit in the south band and the south
+row's gap. Even with that gain taken, the best seed leaves 85.6% of the
+horizontal tracks and 78.5% of the vertical ones.
 
 The areas of the plan cannot hold their units at 62% either. The lanes alone
 take 68.7% of the lane band's rows in synthesis, and the sequencer, the

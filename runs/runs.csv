@@ -54,3 +54,15 @@ groute_capture_flow_seed1,81eee04 on branch capture (make groute PLACE_SEED=1),9
 groute_capture_flow_seed2,81eee04 on branch capture (make groute PLACE_SEED=2),9_groute,-0.095,-0.19,+0.02,94.62%,,,sequencer_decode_trials.rst
 groute_flow_seed3,80bace7 (make groute PLACE_SEED=3),9_groute,+0.326,0,+0.09,97.92%,,573210,sequencer_decode_trials.rst
 groute_no_placer_repair_seed3,80bace7 (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,+0.072,0,+0.08,85.39%,,563343,sequencer_decode_trials.rst
+groute_weight_flow_seed1,b368f30 (make groute PLACE_SEED=1),9_groute,+0.06,0,+0.07,92.61%,,568036,cross_unit_paths_trials.rst
+groute_weight_flow_seed2,b368f30 (make groute PLACE_SEED=2),9_groute,+0.25,0,+0.09,94.70%,,561418,cross_unit_paths_trials.rst
+groute_weight_no_repair_seed1,b368f30 (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-1.13,-24.87,+0.04,82.05%,,563041,cross_unit_paths_trials.rst
+groute_weight_no_repair_seed2,b368f30 (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-0.54,-7.29,+0.03,82.45%,,572375,cross_unit_paths_trials.rst
+groute_weight_no_repair_seed3,b368f30 (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,-2.63,-129.63,+0.09,87.07%,,555365,cross_unit_paths_trials.rst
+groute_pivot_flow_seed1,6b6f94a (make groute PLACE_SEED=1),9_groute,+0.60,0,+0.07,94.63%,,555677,cross_unit_paths_trials.rst
+groute_pivot_flow_seed2,6b6f94a (make groute PLACE_SEED=2),9_groute,-0.23,-0.37,+0.06,91.62%,,548355,cross_unit_paths_trials.rst
+groute_pivot_no_repair_seed1,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-1.28,-36.78,+0.10,82.84%,,554612,cross_unit_paths_trials.rst
+groute_pivot_no_repair_seed2,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,-0.87,-11.81,+0.08,83.19%,,554443,cross_unit_paths_trials.rst
+groute_pivot_no_repair_seed3,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,-0.19,-0.19,+0.09,83.32%,,556915,cross_unit_paths_trials.rst
+groute_stack_flow_seed1,80c7ec8 on branch stack (make groute PLACE_SEED=1),9_groute,-0.92,-36.80,+0.03,93.40%,,540759,cross_unit_paths_trials.rst
+groute_stack_no_repair_seed1,80c7ec8 on branch stack (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-3.00,-142.27,+0.06,81.51%,,549875,cross_unit_paths_trials.rst
