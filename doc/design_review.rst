@@ -652,19 +652,23 @@ run record "Unit regions and the lane operand source at global routing".
        middle opening at 92%, the mouth east of u_rbf at 76%). The centre row
        has about 1.8 um to spare beyond its three openings, not 7.4 um.
      - minor
-     - open
-     - An opening and mouth row is to be added to the acceptance, with the
-       spare width recomputed, in the next plan.
-     - None yet
+     - fixed
+     - The acceptance has a row for each opening of the centre row and each
+       mouth of the south band, at 60% of its tracks across the crossing, and
+       the specification gives the openings' widths (56.0, 73.2 and 54.9 um
+       between the halos). The east opening takes what the row leaves, so
+       nothing is spare.
+     - Floorplan of commit 6b6f94a; census of the openings not run on
+       the revision
    * - 42
      - The die formula's free area (959,708 um2), the core's (923,106 um2)
        and the rows (901,600 um2) put the cells at 40.3%, 41.9% and 42.9%,
        and only the rows' figure lies in the 42% to 48% window.
      - minor
-     - open
-     - The floorplan check counts rows, and the specification's die size
-       section is to name that one denominator for the window and the 45%
-       start.
+     - fixed
+     - The die size section names the rows (901,600 um2) as the one
+       denominator of the window and of the 45% start, and gives the other
+       two figures with their reason.
      - make check-floorplan
    * - 43
      - Flop storage moved into free SRAM words can be overwritten by
@@ -682,9 +686,12 @@ run record "Unit regions and the lane operand source at global routing".
        gets 2.50 um2 of padding, about 19,100 um2 (2.1 points of the rows)
        before the lanes' adders and multiplexers.
      - minor
-     - open
-     - The next plan budgets padding in the areas' utilization.
-     - None yet
+     - fixed
+     - The specification budgets padding: 2.50 um2 a scan flop, 19,150 um2
+       for 7,656 flops (2.1 points of the rows), on top of the cell area
+       that the floorplan check counts.
+     - make check-floorplan (cell area only; padding by the
+       specification's count)
    * - 45
      - The four units that exchange most wire take 296,400 x 515,379 /
        403,411 = 378,700 um2 at placement, not about 360,000, and need

@@ -699,6 +699,14 @@ The channels of the macro rows need 34.9 um more width than the formula
 gives, so the cells take 42.9% of the free area rather than 45%. The
 floorplan check accepts 42% to 48%.
 
+The starting utilization is always the synthesized cell area over the area
+of the rows (901,600 um2), because only rows can take cells. The formula's
+free area (959,708 um2) and the core less the macros and halos
+(923,106 um2) also count the halos' corners, the rows that stop short of the
+keep-out and the space that no whole row fits, and would put the same cells
+at 40.3% and 41.9%. Every figure of utilization in this document and in the
+floorplan check uses the rows.
+
 After the freeze the data paths of the array were changed, because the first
 floorplan did not route (`Routing census`_), and the candidate selection was
 changed for review row 17. Each change names its reason in its commit
@@ -1064,6 +1072,10 @@ regions and the lane operand source at global routing").
    * - Census of every cross-section of a band
      - 40% of its horizontal tracks
      - lane band 75% (311 wires)
+   * - Census of each opening of the centre row and each mouth of the south
+       band
+     - 60% of its tracks across the crossing
+     - middle opening 92%, mouth east of u_rbf 76%
 
 On commit 32c5dc1 at seed 1 the flow asks 99.3% of the horizontal and 90.5%
 of the vertical tracks at setup +0.182 ns, and its census in plan mode, with
@@ -1079,6 +1091,19 @@ unit 71,032 and the reciprocal unit 21,761. Of the 2.05 m of half-perimeter
 in nets of 200 um or more, the sequencer drives 40.5%, the lanes 19.2% and
 the weight unit 14.3%. The expected gains of the planned changes overlap, and
 the largest, the lane operand source, is 9.2 points of the horizontal demand.
+
+An opening carries only the words and controls that cross the centre row,
+so it takes the south band's figure of 60%. The openings are 56.0, 73.2 and
+54.9 um of rows wide between the halos (floorplan of commit 6b6f94a): the
+floorplan script sizes the west and middle ones and gives the east one what
+the row leaves, so the centre row has no width to spare beyond them.
+
+Padding is no cell area, but it takes rows. Every scan flop has five signal
+pins and so a site on each side, 2 x 0.46 x 2.72 = 2.50 um2, which for the
+7,656 flops is 19,150 um2, 2.1 points of the rows, before the adders and
+multiplexers with five or more pins. The floorplan check counts cell area
+only, so an area held to 62% by that check has its padding on top, about 2
+points more of its rows where the area holds its share of the flops.
 
 Growth by stage
 ^^^^^^^^^^^^^^^
