@@ -1215,6 +1215,17 @@ The changes that the revision names, with their state:
        global routing +0.60 and -0.23 ns at seeds 1 and 2, at 94.63% and
        91.62% (run record "Cross-unit paths at global routing without
        placement repair").
+   * - Entry scaler operand stage
+     - The entry scaler registers every operand of its two multipliers at its
+       input (the entries, the reciprocal square root, the back substitution's
+       value and mantissa, the residual's difference), so that each multiply
+       starts at a flop. The scaled values come one cycle later. Column 0's
+       pivot latency becomes 5 cycles of the reciprocal square root, 2 of
+       scaling and 9 of writes, 16 in all, the limit, with no spare cycle.
+       Every serial step through the scaler (each column of the Cholesky,
+       each row of the back substitution) takes one cycle more.
+     - Planned. It removes the two classes that still miss at seeds 1 and 2
+       without the placer's repair. Judged like the others, at three seeds.
    * - Macro stack with a spectra bank facing each inner band
      - u_spc1 and u_fac1, of equal size, exchange places.
      - Tried alone at seed 1 (branch ``stack``): 93.40% and 81.51% with and
