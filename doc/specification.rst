@@ -1250,7 +1250,8 @@ The changes that the revision names, with their state:
        below 42% of the rows, shared with every other change.
    * - Detector constants in one cluster
      - The 96 registers and their select beside the weight unit's datapath.
-     - Not built apart from the weight unit.
+     - Tried as the weight unit alone in the lane band (branch ``weight``):
+       101.65% at setup -7.47 ns against 94.63% at +0.60 ns, worse.
    * - One read stage
      - A read word is staged once, and only where its port faces away from
        its readers. Removing the stage of a facing port alone would bring its

@@ -208,6 +208,19 @@ exchange alone gains nothing. The array would have to be split between the
 two bands for it to count, and the block table searched again, which the
 specification's section "Routability revision" keeps as the next change.
 
+Detector constants in one cluster
+---------------------------------
+
+A trial on branch ``weight`` (commit cbb7457) held the weight unit alone to
+the lane band with the region table (``PLACE_REGIONS``), so that its 96
+constants and their select stood together, 82,827 um2 of cells in
+177,433 um2 of rows (46.7%). Every other cell stayed free. At seed 1 with the
+repair global routing asked 101.65% of the tracks (106.6% horizontal, 96.5%
+vertical) over 6.32 m of wire, and setup ended at -7.47 ns, hold at
+-0.12 ns. The region closes the lane band to the sequencer, which placement
+then spreads further over the south band and the openings, so the cluster
+costs more wire than it saves, as the earlier region trials did.
+
 Not run
 -------
 

@@ -66,3 +66,4 @@ groute_pivot_no_repair_seed2,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=2),9
 groute_pivot_no_repair_seed3,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,-0.19,-0.19,+0.09,83.32%,,556915,cross_unit_paths_trials.rst
 groute_stack_flow_seed1,80c7ec8 on branch stack (make groute PLACE_SEED=1),9_groute,-0.92,-36.80,+0.03,93.40%,,540759,cross_unit_paths_trials.rst
 groute_stack_no_repair_seed1,80c7ec8 on branch stack (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-3.00,-142.27,+0.06,81.51%,,549875,cross_unit_paths_trials.rst
+groute_weight_region_seed1,cbb7457 on branch weight (make groute PLACE_SEED=1 PLACE_REGIONS=flow/regions/weight_lane_band.txt),9_groute,-7.47,-1792.68,-0.12,101.65%,,573573,cross_unit_paths_trials.rst
