@@ -1224,8 +1224,12 @@ The changes that the revision names, with their state:
        scaling and 9 of writes, 16 in all, the limit, with no spare cycle.
        Every serial step through the scaler (each column of the Cholesky,
        each row of the back substitution) takes one cycle more.
-     - Planned. It removes the two classes that still miss at seeds 1 and 2
-       without the placer's repair. Judged like the others, at three seeds.
+     - Built on branch ``entry`` (commits bc87727 and cce8e1b), not merged.
+       Without the placer's repair setup met at seeds 2 and 3 and missed at
+       seed 1 by 0.11 ns, and with the drain's candidate gate also changed
+       the misses moved to other paths (-0.61 and -1.33 ns at seeds 1 and
+       3). It costs the last spare pivot cycle and 36 cycles an event
+       without meeting the condition at seeds 1 and 2.
    * - Macro stack with a spectra bank facing each inner band
      - u_spc1 and u_fac1, of equal size, exchange places.
      - Tried alone at seed 1 (branch ``stack``): 93.40% and 81.51% with and
@@ -1292,8 +1296,13 @@ unit's mantissa, which the first cycle of each column multiplies without a
 register, and from the drain through the back substitution's rounding. Both
 cross the centre row, because the placer puts the array east of u_spc1 and
 the entry scaler and the reciprocal unit in the south band and the south
-row's gap. Even with that gain taken, the best seed leaves 85.6% of the
-horizontal tracks and 78.5% of the vertical ones.
+row's gap. The entry scaler's operand stage removed both, and the worst
+path then moved to another crossing at a seed that had met before (run
+record "Cross-unit paths at global routing without placement repair"). The
+path that misses follows where the placer puts the sequencer's units, which
+changes with every netlist, so ending paths one at a time does not converge.
+Even with that gain taken, the trials leave 85.3% to 89.7% of the
+horizontal tracks and 75.5% to 79.0% of the vertical ones.
 
 The areas of the plan cannot hold their units at 62% either. The lanes alone
 take 68.7% of the lane band's rows in synthesis, and the sequencer, the

@@ -197,6 +197,131 @@ the south row's gap east of u_fac1 (x 1,562, y 152). The weight unit's
 cells spread from x 456 to 1,644 um and from y 22 to 971 um, over every
 band. The paths above cross the centre row between these places.
 
+Entry scaler operand stage
+--------------------------
+
+Branch ``entry`` registers every operand of the entry scaler's two
+multipliers at its input (commit bc87727), which takes column 0's spare
+pivot cycle (16 cycles, the limit) and 36 cycles an event (4,231 at the
+bench, 4,212 in the model). Its unit testbenches, the frozen bench cases
+and the mutants pass. Commit cce8e1b then opens the drain's best-candidate
+clock gate on every candidate sum and lets the compare select the data,
+because the compare ended at the gate's enable at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 9 10 9 12
+
+   * - Build
+     - Total
+     - Horizontal
+     - Vertical
+     - Wire (m)
+     - Setup (ns)
+     - Hold (ns)
+     - Area (um2)
+   * - e-n1, f865394, no repair, seed 1
+     - 82.18%
+     - 85.3%
+     - 79.0%
+     - 5.20
+     - -0.36
+     - +0.07
+     - 542,035
+   * - e-n2, f865394, no repair, seed 2
+     - 81.70%
+     - 87.5%
+     - 75.7%
+     - 5.16
+     - +0.50
+     - -0.12
+     - 546,512
+   * - e-n3, f865394, no repair, seed 3
+     - 81.36%
+     - 87.0%
+     - 75.5%
+     - 5.15
+     - +0.15
+     - +0.04
+     - 531,067
+   * - e-f1, f865394, flow, seed 1
+     - 95.35%
+     - 103.7%
+     - 86.7%
+     - 5.97
+     - +0.36
+     - -0.01
+     - 550,617
+   * - e-f2, f865394, flow, seed 2
+     - 91.05%
+     - 96.5%
+     - 85.4%
+     - 5.75
+     - +0.08
+     - +0.10
+     - 549,776
+   * - d-n1, cce8e1b, no repair, seed 1
+     - 81.72%
+     - 85.7%
+     - 77.6%
+     - 5.18
+     - -0.61
+     - +0.05
+     - 543,285
+   * - d-n2, cce8e1b, no repair, seed 2
+     - 84.11%
+     - 89.7%
+     - 78.4%
+     - 5.30
+     - +0.04
+     - +0.09
+     - 547,236
+   * - d-n3, cce8e1b, no repair, seed 3
+     - 81.61%
+     - 87.2%
+     - 75.9%
+     - 5.16
+     - -1.33
+     - +0.07
+     - 538,994
+   * - d-f1, cce8e1b, flow, seed 1
+     - 92.62%
+     - 98.1%
+     - 87.0%
+     - 5.84
+     - +0.36
+     - +0.09
+     - 554,205
+   * - d-f2, cce8e1b, flow, seed 2
+     - 93.55%
+     - 97.8%
+     - 89.1%
+     - 5.88
+     - +0.56
+     - +0.10
+     - 554,444
+
+The stage removes both classes that missed on 6b6f94a. Without the placer's
+repair it then meets the condition at seeds 2 and 3 and misses at seed 1 by
+0.11 ns, on the pivot flag through the drain select and the candidate
+compare into the best-candidate gate's enable. Commit cce8e1b ends that path
+at a register, and the misses move again: at seed 1 the scaler's rounding
+shift into the working banks' write data (-0.611 ns), at seed 3 the
+residual delay line into the residual gate's enable (-1.333 ns), and the
+weight unit's second stage (-0.259 ns)::
+
+   Startpoint: u_seq.u_entry.shift[2]$_DFFE_PP_
+   Endpoint: u_seq.bank_din0[73]$_DFF_P_
+                                       -0.611   slack (VIOLATED)
+
+Each fix has ended its path, and each trial has shown a new one at a seed
+that met before, because the worst path follows where the placer puts the
+units of the sequencer, and that changes with every netlist. The demand
+without the repair stays at 81.4% to 84.1% whatever the path. The branch
+costs the pivot latency's last spare cycle and 36 cycles an event without
+meeting the condition at seeds 1 and 2, so it is not merged, and the
+placer's repair stays.
+
 Macro stack trial
 -----------------
 

@@ -67,3 +67,13 @@ groute_pivot_no_repair_seed3,6b6f94a (make groute PLACE_REPAIR=0 PLACE_SEED=3),9
 groute_stack_flow_seed1,80c7ec8 on branch stack (make groute PLACE_SEED=1),9_groute,-0.92,-36.80,+0.03,93.40%,,540759,cross_unit_paths_trials.rst
 groute_stack_no_repair_seed1,80c7ec8 on branch stack (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-3.00,-142.27,+0.06,81.51%,,549875,cross_unit_paths_trials.rst
 groute_weight_region_seed1,cbb7457 on branch weight (make groute PLACE_SEED=1 PLACE_REGIONS=flow/regions/weight_lane_band.txt),9_groute,-7.47,-1792.68,-0.12,101.65%,,573573,cross_unit_paths_trials.rst
+groute_entry_no_repair_seed1,f865394 on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-0.36,-1.06,+0.07,82.18%,,542035,cross_unit_paths_trials.rst
+groute_entry_no_repair_seed2,f865394 on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,+0.50,0,-0.12,81.70%,,546512,cross_unit_paths_trials.rst
+groute_entry_no_repair_seed3,f865394 on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,+0.15,0,+0.04,81.36%,,531067,cross_unit_paths_trials.rst
+groute_entry_flow_seed1,f865394 on branch entry (make groute PLACE_SEED=1),9_groute,+0.36,0,-0.01,95.35%,,550617,cross_unit_paths_trials.rst
+groute_entry_flow_seed2,f865394 on branch entry (make groute PLACE_SEED=2),9_groute,+0.08,0,+0.10,91.05%,,549776,cross_unit_paths_trials.rst
+groute_drain_no_repair_seed1,cce8e1b on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=1),9_groute,-0.61,-0.61,+0.05,81.72%,,543285,cross_unit_paths_trials.rst
+groute_drain_no_repair_seed2,cce8e1b on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=2),9_groute,+0.04,0,+0.09,84.11%,,547236,cross_unit_paths_trials.rst
+groute_drain_no_repair_seed3,cce8e1b on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,-1.33,-1.67,+0.07,81.61%,,538994,cross_unit_paths_trials.rst
+groute_drain_flow_seed1,cce8e1b on branch entry (make groute PLACE_SEED=1),9_groute,+0.36,0,+0.09,92.62%,,554205,cross_unit_paths_trials.rst
+groute_drain_flow_seed2,cce8e1b on branch entry (make groute PLACE_SEED=2),9_groute,+0.56,0,+0.10,93.55%,,554444,cross_unit_paths_trials.rst
