@@ -710,3 +710,122 @@ run record "Unit regions and the lane operand source at global routing".
        vertical, all four for the total. The 75% holds for the horizontal
        and the vertical figure.
      - Trials of the run record, all read the same way
+
+Second review of the routability revision
+-----------------------------------------
+
+The revision went back to review after the trials of run record "Cross-unit
+paths at global routing without placement repair". One more reviewer, with
+only the requirements and the plan, worked the entry scaler's operand stage,
+the new acceptance rows, the statements of what limits the revision and the
+note on the macro stack. The stage breaks no column: column 0 reaches the 16
+cycles exactly, and the reviewer's bound of 69 cycles an event more (36
+measured on branch ``entry``) keeps the model under 4,500 and the bench under
+5,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 47
+     - The census rows for the bands (40%) and for the openings and mouths
+       (60%) named no census mode. Plan mode puts the lane band at 18% to 29%
+       on commit 32c5dc1, at most 120 of 413 tracks, where the plan's own
+       count at u_spc1's east edge is at least 171 nets, so plan mode would
+       pass a row that the plan shows cannot be met. The release column mixed
+       a hand count and two plan-mode figures of different builds.
+     - serious
+     - fixed in the plan
+     - Both rows are judged in placed mode on the build under trial, the
+       hand counts are lower bounds, and a census figure below one is a
+       fault of the census. The release column names each source.
+     - None yet: no placed-mode census of the revision has been run
+   * - 48
+     - The rule for keeping a change was applied unevenly and in mixed
+       units. The cross-unit registers left setup without the placer's
+       repair worse at seeds 1 and 2 (-1.28 and -0.87 against +0.122 and
+       -0.752 ns) and gained 0.9 to 3.6 points, under the spread, yet stay
+       built, while the stack exchange was set aside as within the spread.
+       One netlist's setup spreads over 1.09 ns at three seeds, four times
+       the condition. Totals were compared with a horizontal spread, and
+       the seed count was not fixed.
+     - serious
+     - fixed in the plan
+     - The specification states the spread by direction and for setup on
+       equal netlists, asks every trial for the horizontal and the vertical
+       figure, fixes seeds 1 and 2 for every condition with a third seed
+       reported, and separates the rules: a change with a cost in cycles,
+       area or arrangement must gain more than the spread; a change without
+       one that ends a failing path at a register stays while the flow's
+       setup at seeds 1 and 2 holds. The cross-unit registers (3 flops, no
+       cycle) stay under the second rule, the stack exchange falls under the
+       first.
+     - Trials of run record "Cross-unit paths at global routing without
+       placement repair"
+   * - 49
+     - Exchanging u_spc1 and u_fac1 pays only with the array split between
+       the bands. u_spc0 then gives the lane band 2 words a cycle and u_spc1
+       with u_fac2 the south band 4, and each candidate's AF words lie in one
+       bank, which cannot take the other half (576 words). With four lanes a
+       side the blocks of columns 6 and 11 leave the north lanes 3 partners,
+       and a search gives 24 blocks for candidates 0 to 3 (192 cycles an
+       event more, 4,437 with the operand stage). Keeping 22 blocks needs
+       five south lanes, about 97,400 um2 placed against the south band's
+       95,018 um2 of rows.
+     - serious
+     - fixed in the plan
+     - The specification gives what the split would need and withdraws the
+       exchange on this stack unless the band heights are divided again.
+     - Stack trial of the run record (branch ``stack``)
+   * - 50
+     - The revision keeps the 45% starting utilization on rows, but the
+       requirement's area, left free by macros, halos and the keep-out, is
+       923,106 um2 in the core and 959,708 um2 by the die formula, on which
+       synthesis is 43.7% and 42.0% (commit d9853cf). The sentence that the
+       formula counts the halos' corners was wrong: the halo ring already
+       leaves them out.
+     - minor
+     - fixed
+     - The die size section gives the requirement's figure beside the rows'
+       (41.6% and 43.2% on commit 6b6f94a, 44.3% of the rows), the wrong
+       sentence is gone, and the shortfall from 45% is a pending row.
+     - make floorplan (its log), make check-floorplan; pending row
+       starting-utilization
+   * - 51
+     - Padding is larger than 2 points in the dense areas: the lane band's
+       2,480 flops take 6,206 um2 (3.5 points of its rows), and the weight
+       unit's constants 1.8 points of the region east of u_spc1.
+     - minor
+     - fixed in the plan
+     - The 62% of an area holds for its cell area and padding together,
+       counted from its own flops and cells. The floorplan check does not
+       count padding yet.
+     - None yet
+   * - 52
+     - With the operand stage column 0 reaches the limit exactly, the
+       plan's breakdown (5 + 2 + 9) was the old pipeline counted inclusively,
+       and the planned addressing change on the write path into the working
+       banks would put column 0 at 17.
+     - minor
+     - fixed in the plan
+     - The changes table gives W - P = 7 + ceil((17 - j) / 2) by stage and
+       marks that write path as having no spare cycle with the stage. The
+       stage is not merged, so column 0 stays at 15.
+     - Unit bench pivot_latency_tb on branch ``entry`` (16 on column 0 at
+       6, 8 and 10 lanes)
+   * - 53
+     - The remaining expected gains were overstated: the lane operand
+       source was still called the largest expected gain (9.2 points) after
+       it gave no gain, and the best seed is 10.6 points over 75% with the
+       repair's gain counted.
+     - minor
+     - fixed
+     - The specification says that the expected gain did not come and that
+       no change built since has gained more than the spread.
+     - Trials T2 and T3

@@ -699,13 +699,15 @@ The channels of the macro rows need 34.9 um more width than the formula
 gives, so the cells take 42.9% of the free area rather than 45%. The
 floorplan check accepts 42% to 48%.
 
-The starting utilization is always the synthesized cell area over the area
-of the rows (901,600 um2), because only rows can take cells. The formula's
-free area (959,708 um2) and the core less the macros and halos
-(923,106 um2) also count the halos' corners, the rows that stop short of the
-keep-out and the space that no whole row fits, and would put the same cells
-at 40.3% and 41.9%. Every figure of utilization in this document and in the
-floorplan check uses the rows.
+The requirement measures the starting utilization over the area left free
+by the macros, their halos and the keep-out. That area is 959,708 um2 by the
+die formula and 923,106 um2 inside the core, and the synthesized cells of
+commit 6b6f94a (399,218 um2) take 41.6% and 43.2% of it, below the 45% from
+which the outline was derived, because the channels widened the die at RTL
+freeze and the outline is fixed. The shortfall stays in the pending list.
+The floorplan check measures the same cells over the rows (901,600 um2,
+44.3%), the area that can take cells, and its window of 42% to 48% and
+every area's utilization in this document are on rows.
 
 After the freeze the data paths of the array were changed, because the first
 floorplan did not route (`Routing census`_), and the candidate selection was
@@ -1044,6 +1046,20 @@ trial counts only where it gains more than the spread that the placer shows
 between equal netlists (7 points of the horizontal demand, run record "Unit
 regions and the lane operand source at global routing").
 
+Every trial reports the horizontal and the vertical figure. On commit
+6b6f94a without the placer's repair, one netlist at seeds 1 to 3 spreads
+over 85.6% to 87.6% of the horizontal and 78.7% to 80.0% of the vertical
+tracks, and its setup over -1.28 to -0.19 ns, four times the 0.25 ns of the
+condition, so one seed cannot judge a change's setup. A change that costs
+cycles, area or the arrangement of the plan is kept only where it gains more
+than the spread in the horizontal or the vertical demand. A change without
+such a cost that ends a failing path at a register (a decode formed a cycle
+ahead, an operand registered in place of a product) is kept while the flow's
+setup at seeds 1 and 2 stays within 2% of the period, with no gain asked of
+it. The placer's own repair is dropped only if setup stays within 2% at
+seeds 1 and 2, the flow's seed and the next, and a third seed is reported
+beside them.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
@@ -1077,6 +1093,14 @@ regions and the lane operand source at global routing").
      - 60% of its tracks across the crossing
      - middle opening 92%, mouth east of u_rbf 76%
 
+Both census rows are judged in placed mode (``make census``), with the
+units where the build under trial puts them, and the hand counts of this
+section are lower bounds: a census figure below a hand count is a fault of
+the census, not a pass. Their release column mixes sources. The lane band's
+75% is the hand count (311 wires of 413 tracks), the middle opening's 92% is
+plan mode on the build of commit 77ec26a, and the mouth's 76% plan mode on
+the release. No placed-mode census of the revision has been run.
+
 On commit 32c5dc1 at seed 1 the flow asks 99.3% of the horizontal and 90.5%
 of the vertical tracks at setup +0.182 ns, and its census in plan mode, with
 the units where placement puts them, has three cross-sections of a band over
@@ -1089,8 +1113,11 @@ The accounting of the release (run record "Wiring accounting of release
 sequencer holds 140,851 um2 in synthesis, the eight lanes 121,944, the weight
 unit 71,032 and the reciprocal unit 21,761. Of the 2.05 m of half-perimeter
 in nets of 200 um or more, the sequencer drives 40.5%, the lanes 19.2% and
-the weight unit 14.3%. The expected gains of the planned changes overlap, and
-the largest, the lane operand source, is 9.2 points of the horizontal demand.
+the weight unit 14.3%. The expected gains of the planned changes overlap.
+The largest expected, 9.2 points of the horizontal demand for the lane
+operand source, did not come: synthesis gave the same netlist, and the
+arrangement it needs routed worse. No change built since has gained more than
+the spread below.
 
 An opening carries only the words and controls that cross the centre row,
 so it takes the south band's figure of 60%. The openings are 56.0, 73.2 and
@@ -1101,9 +1128,14 @@ the row leaves, so the centre row has no width to spare beyond them.
 Padding is no cell area, but it takes rows. Every scan flop has five signal
 pins and so a site on each side, 2 x 0.46 x 2.72 = 2.50 um2, which for the
 7,656 flops is 19,150 um2, 2.1 points of the rows, before the adders and
-multiplexers with five or more pins. The floorplan check counts cell area
-only, so an area held to 62% by that check has its padding on top, about 2
-points more of its rows where the area holds its share of the flops.
+multiplexers with five or more pins. Dense areas hold more than their share.
+The lane band's 2,480 flops (192 a lane, the result chain's 320, the b
+delay's 288, 320 capture and stage registers and 16 others) take 6,206 um2,
+3.5 points of its 177,433 um2, and the weight unit's 1,920 constant flops
+1.8 points of the region east of u_spc1. The 62% of an area holds for its
+cell area and its padding together, counted from its own flops and cells of
+five or more pins. The floorplan check counts cell area only, so it does
+not yet judge that figure.
 
 Growth by stage
 ^^^^^^^^^^^^^^^
@@ -1195,8 +1227,9 @@ The changes that the revision names, with their state:
        chain's capture and shift also registered, 81.72% and 82.49% at
        -0.652 and -1.876 ns, on long wires. At a third seed 85.39% at
        +0.072 ns against 97.92% with the repair. With the cross-unit paths
-       below ended at flops, 82.8% to 83.3% at seeds 1 to 3, at -1.28,
-       -0.87 and -0.19 ns. Not kept while a seed misses.
+       below ended at flops, 85.6% to 87.6% of the horizontal and 78.7% to
+       80.0% of the vertical tracks at seeds 1 to 3, at -1.28, -0.87 and
+       -0.19 ns. Not kept while seed 1 or 2 misses.
    * - Sequencer decodes a cycle ahead
      - The column store's position and valid, the drain target, the entry
        scaler's start and chain pair and the phase flags are registers formed
@@ -1220,10 +1253,14 @@ The changes that the revision names, with their state:
        input (the entries, the reciprocal square root, the back substitution's
        value and mantissa, the residual's difference), so that each multiply
        starts at a flop. The scaled values come one cycle later. Column 0's
-       pivot latency becomes 5 cycles of the reciprocal square root, 2 of
-       scaling and 9 of writes, 16 in all, the limit, with no spare cycle.
-       Every serial step through the scaler (each column of the Cholesky,
-       each row of the back substitution) takes one cycle more.
+       pivot latency becomes 16, the limit, with no spare cycle:
+       W - P = 7 + ceil((17 - j) / 2), the operands registered in P + 5, the
+       product in P + 6, the rounding in P + 7 and the writes from P + 8 to
+       P + 16. Each column of the Cholesky takes one cycle more, and the
+       back substitution one a pass, because its start table had one cycle
+       of slack. The write path into u_wkn, u_wkl and the scratch copies
+       then has no spare cycle, so the addressing change below could not add
+       a register to it.
      - Built on branch ``entry`` (commits bc87727 and cce8e1b), not merged.
        Without the placer's repair setup met at seeds 2 and 3 and missed at
        seed 1 by 0.11 ns, and with the drain's candidate gate also changed
@@ -1233,8 +1270,15 @@ The changes that the revision names, with their state:
    * - Macro stack with a spectra bank facing each inner band
      - u_spc1 and u_fac1, of equal size, exchange places.
      - Tried alone at seed 1 (branch ``stack``): 93.40% and 81.51% with and
-       without the repair, within the seed spread. It counts only with the
-       array split between the two bands.
+       without the repair, within the seed spread. It could count only
+       with the array split between the two bands, and the split does not fit
+       this stack. u_spc0 gives the lane band two words a cycle, u_spc1 and
+       u_fac2 give the south band four, and each candidate's AF words lie in
+       one spectra bank, so the block table would need a side for each
+       partner. With four lanes a side that gives 24 blocks for candidates 0
+       to 3 (192 cycles an event more), and keeping 22 blocks needs five
+       lanes in the south band, about 97,400 um2 at placement against its
+       95,018 um2 of rows. Not pursued without new band heights.
    * - Sequencer datapath at the lane exits
      - Column store, entry scaling, drain and back substitution in one
        cluster beside lanes 0 and 1.

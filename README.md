@@ -10,45 +10,42 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit ad17f79, whose route does not close](runs/routed_layout.png)
+![Routed layout of the clean build of commit 6b6f94a, whose route does not close](runs/routed_layout.png)
 
 **Status: not signed off.** The last full sign-off, `make signoff` on a
-clean clone of commit ad17f79 (run record "Sign-off after the first
-routability changes"), gives SIGNOFF FAIL with 21 checks passed. Setup and
-hold now pass at every corner and mode (+0.226 ns and +0.061 ns), and the
-pending list has been brought to that run, after which slack and the record
-check pass. Routing (106,558 shorts, 2 open nets and with them the
-parasitics check), DRC (43,398 results), LVS, antennas, slew and load, six
-register clock pins at up to 152.6 ps against 150 ps, and the
+clean clone of commit 6b6f94a (run record "Sign-off with the cross-unit
+paths ended at flops"), gives SIGNOFF FAIL with 21 checks passed. Routing
+(137,284 shorts and 19,412 checker markers), DRC (37,419 results), LVS,
+antennas, slew and load, clock slew and port skew, setup and hold, and the
 manufacturability rules stay open in `signoff/pending` with their figures,
-because the route does not close. Release 1.0 is commit 37a44ee (tag v1.0).
+because the route does not close. Setup (-0.418 ns) and hold (-1.127 ns)
+fail on 13 registers of the reciprocal unit behind one clock net that
+detours round the overflow, where the build of commit ad17f79 met both
+(+0.226 and +0.061 ns). Release 1.0 is commit 37a44ee (tag v1.0); no later
+route is better on every routing figure, so there is no release 1.1.
 `make signoff` runs from a clean checkout to a GDS and the full sign-off, and
 `make views` builds the hand-off views from the same database.
 
-Global routing of release 1.0 asks 99.3% of the horizontal and 90.7% of the
-vertical tracks of met1 to met4, and the plan's routability revision
+Global routing asks 94.6% of the tracks of met1 to met4 (100.0% horizontal,
+89.1% vertical) on commit 6b6f94a, and the plan's routability revision
 (specification, section "Routability revision") must bring both to 75%
-before detailed routing starts. Its work so far: the accounting of the
-release by unit and by wire (run record "Wiring accounting of release 1.0"),
-cell names by unit from synthesis (commit d9853cf), each lane's operand
-selected at the source (commit ad7f5d2), placement regions by unit, and
-global placement without its own timing repair (run record "Unit regions and
-the lane operand source at global routing"). No change kept so far lowers the
-demand by more than the placer's own spread. Regions made it worse (up to
-120.6%). Global placement without its repair cut the total demand from 95.7%
-to 88.1% and 83.2% at two seeds, but left setup at -2.1 and -2.3 ns at
-global routing, against -0.25 ns. The sequencer now forms its decodes a cycle
-ahead (commits 07d014f and 90494bb, run record "Sequencer decodes at global
-routing without placement repair"), which brings that to +0.12 and -0.75 ns,
-and the flow as it stands to +0.18 and -0.24 ns at the two seeds; the flow
-keeps the placer's repair while seed 2 misses without it. The revision's review
-(review table, rows 31 to 46) found that the lane band's 40% census figure
-and the areas' 62% cannot be met with the lanes' present interface and this
-macro stack, so the plan goes back to review. The outline stays fixed at
-2,399.36 x 1,501.44 um. The figures below come from `make -k signoff views
-views-check views-check-faults clock-insertion pin-table` on a clean checkout
-of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
-`doc/release.rst` describes the release.
+before detailed routing starts. The changes built so far are accounted by
+unit and wire (run record "Wiring accounting of release 1.0"), and each was
+judged by a global-route trial. Cell names by unit, each lane's operand
+selected at the source, the sequencer's decodes formed a cycle ahead and the
+cross-unit paths ended at flops are kept. Placement regions on the units,
+the weight unit held to the lane band and an exchange of u_spc1 and u_fac1
+made routing worse or gained nothing. Global placement without its own
+timing repair asks 81.4% to 84.1%, but setup at global routing then misses
+the 2% condition at one seed or more, and each path ended at a flop has
+moved the miss to another path (run record "Cross-unit paths at global
+routing without placement repair"), so the flow keeps the repair. The
+revision's reviews (review table, rows 31 onwards) found that the 75%, the
+lane band's 40% and the areas' 62% cannot be met with the lanes' present
+interface and this macro stack. The outline stays fixed at 2,399.36 x
+1,501.44 um. The figures below come from the sign-off of commit 6b6f94a
+unless the table names another source; `doc/release.rst` describes the
+release.
 
 ## Targets and measured results
 
@@ -56,41 +53,42 @@ of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
 |---|---|---|---|---|
 | Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload), 4,176 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit 6b6f94a), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 42,171 at synthesis (LANES = 8), commit ad17f79 | sign-off size | closed (estimate) |
+| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), commit 6b6f94a | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | passed on commit ad17f79; survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.226 ns on extracted wires of the unclosed route; +0.182 ns at global routing (commit ad17f79) | sign-off slack | closed on this route |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.061 ns (commit ad17f79) | sign-off slack | closed |
-| Shift mode, 40 ns | setup and hold met | +12.67 ns and +0.046 ns | sign-off slack | closed |
+| Mutants | the sign-off's rates | passed on commit 6b6f94a (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -0.418 ns on 4 endpoints of the reciprocal unit, behind a detoured clock net of the unclosed route; +0.600 ns at global routing (commit 6b6f94a); +0.226 ns on commit ad17f79 | sign-off slack | open |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | -1.127 ns at ss, -0.311 ns at ff on 9 scan inputs of the reciprocal unit, behind the same clock net (commit 6b6f94a); +0.061 ns on commit ad17f79 | sign-off slack | open |
+| Shift mode, 40 ns | setup and hold met | setup +13.38 ns; hold -1.127 ns at ss on the same registers (commit 6b6f94a) | sign-off slack | open |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the free area | 44.7% of the free area; placed 57.4% with scan, taps and buffers | `make check-floorplan` (CI run of afcdf50, whose layout is the release's) | closed |
+| Starting utilization | 45% of the free area | 41.6% of the area left free by macros, halos and the keep-out (44.3% of the rows, within the floorplan check's 42% to 48%); placed 56.4% of the rows with scan, taps and buffers | `make floorplan`, `make check-floorplan` (CI run of 6b6f94a) | open (outline fixed at RTL freeze) |
 | Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
-| Routing | met1 to met4, no violation | 106,558 shorts, 32,555 checker markers and 2 open nets; global routing at 95.0% (commit ad17f79) | sign-off routing, parasitics | open |
-| Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.7% and 90.6% (commit d9853cf, `make groute`); best trial 87.7% and 78.5% without the placer's repair, setup -2.30 ns | run record "Unit regions and the lane operand source at global routing" | open |
-| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2; setup +0.182 ns (commit ad17f79) | `make groute-gate` | open |
-| DRC, LVS, antennas | clean | 43,398 DRC results; 530 shorts and 4,136 SRAM-edge faults; 881 antenna nets (commit ad17f79) | sign-off drc, lvs, antenna | open |
+| Routing | met1 to met4, no violation | 137,284 shorts and 19,412 checker markers, no open net; global routing at 94.6% (commit 6b6f94a) | sign-off routing, parasitics | open |
+| Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.0% and 89.1% (commit 6b6f94a); trials without the placer's repair 85.3% to 89.7% and 75.5% to 80.0%, setup missing at one seed or more | run record "Cross-unit paths at global routing without placement repair" | open |
+| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2; setup +0.600 ns (commit 6b6f94a) | `make groute-gate` | open |
+| DRC, LVS, antennas | clean | 37,419 DRC results; 505 shorts and 4,035 SRAM-edge faults; 1,047 antenna nets (commit 6b6f94a) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.093% (1.67 mV), commit ad17f79; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | 6 of 7,664 register clock pins over 150 ps at tt, worst 152.6 ps (commit ad17f79); slew 148.6 ps and port skew 0.30 ns in release 1.0 | sign-off clocks | open |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 249 pins over 1 ns and 1 over its load at ss, on repairs whose wires detour round the overflow (commit ad17f79); fanout met | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 151 (short met1 and met2 pieces at pins), reserved met4 tracks 543, padding 0 (commit ad17f79) | `make manufacturability-rules` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.093% (1.68 mV), commit 6b6f94a; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | 8 of 7,661 register clock pins over 150 ps at tt, worst 200.0 ps; port skew 1.59 ns at ss against 0.5 ns (commit 6b6f94a); slew 148.6 ps and port skew 0.30 ns in release 1.0 | sign-off clocks | open |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 127 pins over 1 ns and 2 over their load at ss, on repairs and a clock net whose wires detour round the overflow (commit 6b6f94a); fanout met | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 58 (short met1 and met2 pieces at pins), reserved met4 tracks 699, padding 0 (commit 6b6f94a) | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | recovery +1.79 ns at ss (core reset), removal +0.15 ns at ff (host reset) | sign-off slack; run record "Reset trees" | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | 7,656 flops in 8 chains of 957 flops; shift passes through every chain at three clock skews (commit ad17f79) | `make scan-shift` | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit 6b6f94a) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.792 ns at ss and +0.901 ns at ff, on extracted wires (commit ad17f79, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 123.9 mW (commit ad17f79, estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.797 ns at ss and +0.894 ns at ff, on extracted wires (commit 6b6f94a, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 122.4 mW (commit 6b6f94a, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
 - The route does not close, so the routing, DRC, LVS and antenna checks and the
   manufacturability rules judge unfinished wiring. The ECO rounds cannot mend
   it, because their detailed routing works the whole overflowed layout again,
-  so they pass over it, and six register clock pins stay up to 2.6 ps over
-  their slew limit (see the status above).
+  so they pass over it, and a clock net that detours round the overflow
+  leaves setup, hold and clock skew open on the reciprocal unit (see the
+  status above).
 - The placement does not hold the units to the plan's areas: the lanes gather
   east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
   the whole block. Placement regions on the units made it worse (the region
@@ -98,7 +96,8 @@ of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
 - Global routing's setup depends on the placement seed by about 1.6 ns
   (-0.22 ns at seed 1, -1.80 ns at seed 2, commit 73e235a), and equal
   netlists with other cell names spread by about 7 points of the horizontal
-  demand.
+  demand. Without the placer's own repair the path that misses moves with
+  the seed and the netlist.
 - The hand-off Liberty leaves out the 5% OCV derates, so its port slacks are
   0.11 to 0.47 ns better than the layout's at ss, and its reset arcs 1.78 ns
   better (run record "Release 1.0 sign-off"). Time the boundary flat on the
