@@ -155,3 +155,12 @@ routing still asks 95.0% of the tracks, and the route gives 106,558 shorts
 and 43,398 DRC results against the release's 123,518 and 35,360. That is not
 better than release 1.0 on every routing figure, so no release 1.1 has been
 made, and release 1.0 stays the release.
+
+The revision then ended the sequencer's and the weight unit's cross-unit
+paths at registers. A clean ``make signoff`` of commit 6b6f94a (run record
+"Sign-off with the cross-unit paths ended at flops") gives 137,284 shorts,
+19,412 checker markers and 37,419 DRC results, fewer than release 1.0's
+146,459, 28,156 and 72,963, but more LVS shorts (505 against 296), SRAM-edge
+faults (4,035 against 3,195) and antenna nets (1,047 against 831), and setup
+and hold fail behind a clock net that detours round the overflow. It is not
+better on every routing figure either, so release 1.0 stays the release.

@@ -77,3 +77,4 @@ groute_drain_no_repair_seed2,cce8e1b on branch entry (make groute PLACE_REPAIR=0
 groute_drain_no_repair_seed3,cce8e1b on branch entry (make groute PLACE_REPAIR=0 PLACE_SEED=3),9_groute,-1.33,-1.67,+0.07,81.61%,,538994,cross_unit_paths_trials.rst
 groute_drain_flow_seed1,cce8e1b on branch entry (make groute PLACE_SEED=1),9_groute,+0.36,0,+0.09,92.62%,,554205,cross_unit_paths_trials.rst
 groute_drain_flow_seed2,cce8e1b on branch entry (make groute PLACE_SEED=2),9_groute,+0.56,0,+0.10,93.55%,,554444,cross_unit_paths_trials.rst
+signoff_revision_second,6b6f94a (make signoff on a clean clone),GDS and full sign-off,-0.418,-0.98,-1.127,94.6%,37419,555677,signoff_revision_second.rst
