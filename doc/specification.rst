@@ -1360,6 +1360,16 @@ wires, 9 array controls and 80 drain wires) is 199 wires, 48% of the band's
 413 tracks, and with the lanes east of the cut the facing ports' words and
 addresses cross it in their place (at least 171 nets, 41%).
 
+A split array does not fit the memory contents either. With the three banks
+that hold the dye words (u_spc0, u_spc1 and u_fac2) side by side in the
+centre row, port 0 to the lane band and port 1 to the south band, each half
+of the array would read three words a cycle, one from each bank, the AF word
+included. ``python3 model/split_blocks.py`` (commit 4c817e4, about six minutes)
+finds 30 blocks for two sides of four lanes and three words, 768 cycles an
+event more than the table's 22, which puts the model at 4,944 cycles against
+the 4,500 of the schedule. Four words a side keep 22 blocks, but no bank has
+room for a fourth copy of the dye words.
+
 So the plan goes back to review with these limits. What is left to change is
 the wire itself and the stack's use: the sequencer's spread over every band
 (its own nets alone 230 mm of half-perimeter), the lanes' interface to the
