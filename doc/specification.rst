@@ -1370,13 +1370,17 @@ event more than the table's 22, which puts the model at 4,944 cycles against
 the 4,500 of the schedule. Four words a side keep 22 blocks, but no bank has
 room for a fourth copy of the dye words.
 
-So the plan goes back to review with these limits. What is left to change is
-the wire itself and the stack's use: the sequencer's spread over every band
-(its own nets alone 230 mm of half-perimeter), the lanes' interface to the
-sequencer, the weight unit's 1,920 detector-constant flops with their 61 mm
-of gated clock nets, the layout's growth from synthesis (45.7%, almost twice
-the aim), and the order of the macro stack, which this revision keeps but
-the requirements do not fix.
+So the plan has gone back to review twice with these limits (review table,
+rows 35 to 53), and the changes tried on it have missed the 75% in every
+well-founded form: the wiring of the lanes and the sequencer, regions for
+the units and for the weight unit alone, the placer without its repair with
+every failing path ended at a register in turn, and the macro stack. What is
+left to change is the amount of wire between units that one narrow band
+after another must carry: the sequencer's spread over every band (its own
+nets alone 230 mm of half-perimeter), the lanes' interface to the sequencer,
+and a bank layout that would let a split array keep its blocks. Each of
+these changes the architecture and needs its own review before it is built.
+Until then the 75% stays open in the pending list with its best figure.
 
 Pins
 ~~~~
