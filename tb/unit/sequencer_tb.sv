@@ -12,6 +12,7 @@ module sequencer_tb #(
   localparam int TIMEOUT = 80000;
   localparam int PIVOT_LIMIT = 16;
   localparam int FIRST_SLOT = 3;
+  localparam int SOLVE_TERMS = 17 * 16 / 2;
 
   // Phase codes of the sequencer; Verilator cannot take the enum items through a parameterized instance
   localparam logic [3:0] FITTED_PHASE = 4'd4;
@@ -391,6 +392,36 @@ module sequencer_tb #(
     end
   end
 
+  // Check that a row reads each x(m) after this pass stored it, and keep the closest read
+  logic [16:0] solution_stored;
+  longint      stored_cycle [17];
+  longint      solution_margin = 0;
+  int          solution_reads = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || u_seq.phase != SOLVE_PHASE) begin
+      solution_stored = '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (u_seq.u_solve.operand[lane] && !u_seq.u_solve.load[lane]) begin
+          int term;
+          term = int'(u_seq.u_solve.term[lane]);
+          solution_reads++;
+          if (!solution_stored[term]) begin
+            $error("cycle %0d: lane %0d reads x(%0d) before it is stored", cycle_count, lane, term);
+            failures++;
+          end else if (solution_margin == 0 || cycle_count - stored_cycle[term] < solution_margin) begin
+            solution_margin = cycle_count - stored_cycle[term];
+          end
+        end
+      end
+      if (u_seq.u_solve.pending[0]) begin
+        solution_stored[u_seq.u_solve.result_row] = 1'b1;
+        stored_cycle[u_seq.u_solve.result_row] = cycle_count;
+      end
+    end
+  end
+
   // Write one event into its slot
   task automatic write_event(input int index);
     int slot;
@@ -515,12 +546,17 @@ module sequencer_tb #(
       $error("%0d captures and %0d shifts of the result chain", captures, shifts);
       failures++;
     end
+    if (solution_reads != 2 * EVENTS * SOLVE_TERMS) begin
+      $error("%0d solution reads, expected %0d", solution_reads, 2 * EVENTS * SOLVE_TERMS);
+      failures++;
+    end
     if (pivots != 34 * EVENTS) begin
       $error("%0d pivots, expected %0d", pivots, 34 * EVENTS);
       failures++;
     end
     $display("%0d result words compared, %0d pivots, %0d odd lane enables, %0d captures, %0d shifts, %0d failures",
              received, pivots, odd_enables, captures, shifts, failures);
+    $display("%0d solution reads, each at least %0d cycles after its store", solution_reads, solution_margin);
     $display("%0d passed, %0d failed", (failures == 0) ? 1 : 0, (failures == 0) ? 0 : 1);
     $finish;
   end
