@@ -36,6 +36,7 @@ module back_substitution (
 
   localparam int DATA = 4;
   localparam int LANE_DELAY = 3;
+  localparam int SCALE_DELAY = 2;
   localparam logic [17:0] MINUS_2_13 = 18'h3E000;
 
   // Carry each lane's step and last operand mark to the operand cycle
@@ -149,21 +150,24 @@ module back_substitution (
     assign hold_shift[lane] = lane_hold_shift;
   end
 
-  // Find each row's final sum in its lane's accumulator
+  // Find each row's final sum in its lane's accumulator, and follow it through the entry scaler: x(i) is
+  // stored when the scaler gives it and written as an abundance operand in the next cycle
   logic [LANE_DELAY-1:0][1:0] last_line;
   logic [1:0]                 finish;
+  logic [SCALE_DELAY+1:1]     scale_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_line <= '0;
-      pending <= '0;
+      scale_line <= '0;
     end else begin
       last_line <= {last_line[LANE_DELAY-2:0], last};
-      pending <= {pending[0], active && finish != 2'b00};
+      scale_line <= {scale_line[SCALE_DELAY:1], active && finish != 2'b00};
     end
   end
 
   assign finish = last_line[LANE_DELAY - 1];
+  assign pending = scale_line[SCALE_DELAY+1:SCALE_DELAY];
 
   // Round a finished sum by 2^-18 into v, saturated to 18 bits
   logic [1:0][17:0] rounded_sum;
@@ -182,7 +186,7 @@ module back_substitution (
     end
   end
 
-  // Send v and r = mant x 2^exp of the finished row to the entry scaler, which forms x(i) in the next cycle
+  // Send v and r = mant x 2^exp of the finished row to the entry scaler, which gives x(i) two cycles later
   always_comb begin
     scale = active && finish != 2'b00;
     scale_value = finish[1] ? rounded_sum[1] : rounded_sum[0];

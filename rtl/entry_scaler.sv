@@ -2,6 +2,7 @@
 
 module entry_scaler (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             test_en,
 
   input  logic             start,
@@ -22,61 +23,98 @@ module entry_scaler (
   input  logic [2:0]       back_shift
 );
 
-  // Keep the pivot's 1/sqrt mantissa and the shift s of the rounding by 2^-(8 + s): -exp - 9 for a factor
-  // entry, -exp - 10 for a back substitution value, where exp lies in -17 to -10 for pivots in [2^18, 2^34)
-  logic [17:0] mant;
-  logic [3:0]  shift;
-  logic        mant_clock;
+  // Register every multiplier operand: the shared factor (the pivot's 1/sqrt mantissa for a column, a row's
+  // inverse diagonal or the difference to square) and each multiplier's own operand
+  logic [18:0]      factor;
+  logic [1:0][17:0] operand;
+  logic [1:0]       loaded;
+  logic             factor_clock;
+  logic [1:0]       operand_clock;
 
-  clock_gate u_mant_gate (
+  clock_gate u_factor_gate (
     .clk(clk),
-    .en(start),
+    .en(start || back || square),
     .test_en(test_en),
-    .gclk(mant_clock)
+    .gclk(factor_clock)
   );
 
-  always_ff @(posedge mant_clock) begin
-    mant <= recip_mant;
+  always_ff @(posedge factor_clock) begin
+    if (start) begin
+      factor <= {1'b0, recip_mant};
+    end else if (back) begin
+      factor <= {1'b0, back_mant};
+    end else begin
+      factor <= {difference[17], difference};
+    end
   end
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .en(multiply || square),
+    .test_en(test_en),
+    .gclk(operand_clock[0])
+  );
+
+  clock_gate u_second_gate (
+    .clk(clk),
+    .en(multiply || back),
+    .test_en(test_en),
+    .gclk(operand_clock[1])
+  );
+
+  always_ff @(posedge operand_clock[0]) begin
+    operand[0] <= square ? difference : entry[0];
+  end
+
+  always_ff @(posedge operand_clock[1]) begin
+    operand[1] <= back ? back_value : entry[1];
+  end
+
+  // Mark the operand pairs loaded for the products of the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else begin
+      loaded <= {multiply || back, multiply || square};
+    end
+  end
+
+  // Keep the shift s of the rounding by 2^-(8 + s): -exp - 9 for a factor entry, -exp - 10 for a back
+  // substitution value, where exp lies in -17 to -10 for pivots in [2^18, 2^34). It is held from the operand
+  // cycle to the rounding, because a column's start and the rows' values come at least six cycles apart.
+  logic [3:0] shift;
 
   always_ff @(posedge clk) begin
     if (start) shift <= 4'(-$signed(recip_exp) - 7'sd9);
     if (back) shift <= {1'b0, back_shift};
   end
 
-  // Multiply two unscaled entries a cycle by the mantissa, taken straight from the reciprocal unit in the first
-  // cycle; the second multiplier also scales the back substitution values
+  // Multiply two registered operand pairs a cycle
   logic [1:0][35:0] product;
   logic [35:0]      first_product;
   logic [35:0]      second_product;
-  logic [17:0]      factor;
   logic [1:0]       product_clock;
 
-  assign factor = start ? recip_mant : mant;
-
-  clock_gate u_square_gate (
+  clock_gate u_first_product_gate (
     .clk(clk),
-    .en(multiply || square),
+    .en(loaded[0]),
     .test_en(test_en),
     .gclk(product_clock[0])
   );
 
-  clock_gate u_back_gate (
+  clock_gate u_second_product_gate (
     .clk(clk),
-    .en(multiply || back),
+    .en(loaded[1]),
     .test_en(test_en),
     .gclk(product_clock[1])
   );
 
-  // Let the square and the back substitution value take their multiplier over a factor entry
   always_ff @(posedge product_clock[0]) begin
-    first_product <= square ? 36'($signed(difference) * $signed(difference))
-                            : 36'($signed(entry[0]) * $signed({1'b0, factor}));
+    first_product <= 36'($signed(operand[0]) * $signed(factor));
   end
 
   always_ff @(posedge product_clock[1]) begin
-    second_product <= back ? 36'($signed(back_value) * $signed({1'b0, back_mant}))
-                           : 36'($signed(entry[1]) * $signed({1'b0, factor}));
+    second_product <= 36'($signed(operand[1]) * $signed(factor));
   end
 
   assign product = {second_product, first_product};

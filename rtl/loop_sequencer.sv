@@ -89,9 +89,13 @@ module loop_sequencer #(
   // Pipeline distances from a decision
   localparam int DATA = 4;
   localparam int RECIP_DELAY = 5;
+  localparam int SCALE_DELAY = 2;
   localparam int MATRIX_OPERAND = 6;
   localparam int FINAL_SUM = 7;
   localparam int MATRIX_FINAL = 9;
+
+  // Chain count of the first scaled pair's write: the reciprocal at count RECIP_DELAY - 1, then the scaler
+  localparam int CHAIN_WRITE = RECIP_DELAY - 1 + SCALE_DELAY;
 
   // Memory map
   localparam logic [8:0] SCRATCH = 9'd288;
@@ -390,6 +394,8 @@ module loop_sequencer #(
   logic [4:0] step;
   logic [4:0] round_row;
   logic       rounds_active;
+
+  // Column 0 ends its chain at count 15, the largest that four bits hold
   logic [3:0] chain;
   logic       chain_active;
   logic [4:0] chain_column;
@@ -877,10 +883,10 @@ module loop_sequencer #(
           next_addr0[WKN] = {1'b0, column_start(chain_column)};
           next_din0[WKN] = {7'd0, recip_exp, recip_mant};
         end
-        if (chain_active && chain >= 4'(RECIP_DELAY) && chain < 4'(RECIP_DELAY) + chain_pairs) begin
+        if (chain_active && chain >= 4'(CHAIN_WRITE) && chain < 4'(CHAIN_WRITE) + chain_pairs) begin
           logic [3:0] pair;
           logic [4:0] position;
-          pair = chain - 4'(RECIP_DELAY);
+          pair = chain - 4'(CHAIN_WRITE);
           position = {pair, 1'b0};
           for (int k = 0; k < 2; k++) begin
             if (position + 5'(k) < 5'd17 - chain_column) begin
@@ -1511,14 +1517,14 @@ module loop_sequencer #(
             chain <= chain + 4'd1;
 
             // Start the next column's rounds so that its first port 0 read follows the last write
-            if (chain == 4'(RECIP_DELAY - 2) + chain_pairs && chain_column != 5'd16) begin
+            if (chain == 4'(CHAIN_WRITE - 2) + chain_pairs && chain_column != 5'd16) begin
               column <= column + 5'd1;
               round <= '0;
               round_row <= column + 5'd2;
               step <= '0;
               rounds_active <= 1'b1;
             end
-            if (chain == 4'(RECIP_DELAY) + chain_pairs) begin
+            if (chain == 4'(CHAIN_WRITE) + chain_pairs) begin
               chain_active <= 1'b0;
               if (chain_column == 5'd16) begin
                 phase <= SOLVE;
@@ -1918,6 +1924,7 @@ module loop_sequencer #(
 
   entry_scaler u_entry (
     .clk(clk),
+    .rst_n(rst_n),
     .test_en(test_en),
     .start(scale_start),
     .recip_mant(recip_mant),
@@ -2022,16 +2029,17 @@ module loop_sequencer #(
     end
   end
 
-  // Sum the squares; the phase still waits four cycles after the last square, as the schedule counts
+  // Sum each square when the scaler gives it; the phase still waits four cycles after the last square, as the
+  // schedule counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residual_line <= '0;
-      square_valid <= 1'b0;
     end else begin
       residual_line <= {residual_line[2:0], square};
-      square_valid <= square;
     end
   end
+
+  assign square_valid = residual_line[SCALE_DELAY - 1];
 
   // Clear the sum at the load and add each square through a clock gate
   logic residual_clock;
@@ -2153,9 +2161,9 @@ module loop_sequencer #(
     if (projection_done && best_saturated) range_flag = 1'b1;
     if (draining && phase == INITIAL && drain_target <= 6'd16 && initial_saturated) range_flag = 1'b1;
     if (sum_saturated) range_flag = 1'b1;
-    if (phase == CHOLESKY && chain_active && chain >= 4'(RECIP_DELAY) && chain < 4'(RECIP_DELAY) + chain_pairs) begin
+    if (phase == CHOLESKY && chain_active && chain >= 4'(CHAIN_WRITE) && chain < 4'(CHAIN_WRITE) + chain_pairs) begin
       for (int k = 0; k < 2; k++) begin
-        if (5'({chain - 4'(RECIP_DELAY), 1'b0}) + 5'(k) < 5'd17 - chain_column && scaled_saturated[k]) range_flag = 1'b1;
+        if (5'({chain - 4'(CHAIN_WRITE), 1'b0}) + 5'(k) < 5'd17 - chain_column && scaled_saturated[k]) range_flag = 1'b1;
       end
     end
     if (solve_saturated) range_flag = 1'b1;

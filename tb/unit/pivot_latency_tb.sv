@@ -295,7 +295,7 @@ module pivot_latency_tb #(
         longint latency;
         int     expected_latency;
         latency = write_cycle[pass][column] - pivot_cycle[pass][column];
-        expected_latency = 6 + (17 - column + 1) / 2;
+        expected_latency = 7 + (17 - column + 1) / 2;
         $display("pass %0d column %2d: pivot at %0d, last write at %0d, latency %0d",
                  pass + 1, column, pivot_cycle[pass][column], write_cycle[pass][column], latency);
         if (latency > longint'(limit) || latency < 0) begin

@@ -290,10 +290,10 @@ module sequencer_tb #(
     end
   end
 
-  // Check a column's pivot latency: 6 + ceil((17 - j) / 2), within the limit
+  // Check a column's pivot latency: 7 + ceil((17 - j) / 2), within the limit
   function automatic bit latency_correct(input int column, input longint latency);
     int specified;
-    specified = 6 + (18 - column) / 2;
+    specified = 7 + (18 - column) / 2;
     return latency == longint'(specified) && latency <= longint'(PIVOT_LIMIT);
   endfunction
 
@@ -556,7 +556,7 @@ module sequencer_tb #(
     end
     $display("%0d result words compared, %0d pivots, %0d odd lane enables, %0d captures, %0d shifts, %0d failures",
              received, pivots, odd_enables, captures, shifts, failures);
-    $display("%0d solution reads, each at least %0d cycles after its store", solution_reads, solution_margin);
+    $display("%0d solution reads, shortest distance from a store %0d", solution_reads, solution_margin);
     $display("%0d passed, %0d failed", (failures == 0) ? 1 : 0, (failures == 0) ? 0 : 1);
     $finish;
   end
