@@ -8,6 +8,7 @@ LANE_LATENCY = 3
 PRESCALE_LATENCY = 2
 VARIANCE_LATENCY = 2
 RECIP_LATENCY = 5
+SCALE_LATENCY = 2
 CHAIN_EXIT = 1
 SQUARE_WAIT = 4
 COLUMNS = 17
@@ -133,7 +134,7 @@ def cholesky_columns(lanes):
         entries = ROWS - 1 - column
         rounds = ceil_div(entries, reading)
         pivot = start + (rounds - 1) * round_length(lanes, column) + column + LANE_LATENCY
-        last_write = pivot + RECIP_LATENCY + 1 + ceil_div(entries, 2)
+        last_write = pivot + RECIP_LATENCY + SCALE_LATENCY + ceil_div(entries, 2)
         columns.append((start, pivot, last_write))
         start = last_write + READ_LATENCY
     return columns
@@ -149,7 +150,11 @@ def pivot_latency(lanes):
 
 
 def solve_rows():
-    """Back substitution, rows 16 to 0 on two lanes: (ld, x ready) a row."""
+    """Back substitution, rows 16 to 0 on two lanes: (ld, x ready) a row.
+
+    x(i) is stored when the entry scaler gives it, SCALE_LATENCY cycles
+    after the row's final sum, and a row can take it in the next cycle.
+    """
     ready = {}
     start = {}
     for row in range(COLUMNS - 1, -1, -1):
@@ -160,12 +165,13 @@ def solve_rows():
             earliest = max(earliest, ready[m] - (COLUMNS - m))
         start[row] = earliest
         final = earliest + (COLUMNS - 1 - row) + LANE_LATENCY
-        ready[row] = final + 3
+        ready[row] = final + SCALE_LATENCY + 1
     return start, ready
 
 
 def solve_cycles():
-    return solve_rows()[1][0] + 1
+    """Rows to the write of x(0)'s abundance operand, in the cycle after x(0) is stored."""
+    return solve_rows()[1][0] + 2
 
 
 RESULT_WORDS = 20
