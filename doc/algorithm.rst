@@ -580,9 +580,10 @@ Schedule
 The sequencer runs one event at a time through fixed phases. Every phase is
 pipelined to one operand set a lane a cycle, and the counts below follow from
 the read latency of three cycles, the lane latency of three, the weight unit's
-two-cycle product and variance, and the reciprocal unit's five cycles. The
-table was produced by model/schedule.py (python3 model/schedule.py on commit
-75e1d3e), which the model's cycles_per_event() returns phase by phase.
+two-cycle product and variance, the reciprocal unit's five cycles and the
+entry scaler's two. The table was produced by model/schedule.py
+(``python3 model/schedule.py`` on commit d531091), which the model's
+cycles_per_event() returns phase by phase.
 
 .. list-table::
    :header-rows: 1
@@ -625,14 +626,14 @@ table was produced by model/schedule.py (python3 model/schedule.py on commit
      - 1,072
      - 38, 22 and 22 blocks of 48 cycles
    * - cholesky (each pass)
-     - 557
-     - 532
-     - 532
+     - 574
+     - 549
+     - 549
      - 17 columns, forward solution in row 17
    * - solve (each pass)
-     - 115
-     - 115
-     - 115
+     - 116
+     - 116
+     - 116
      - Back substitution on two lanes
    * - residual
      - 173
@@ -645,12 +646,12 @@ table was produced by model/schedule.py (python3 model/schedule.py on commit
      - 20
      - 20 result words to the formatter
    * - total
-     - 5,961
-     - 4,176
-     - 4,149
+     - 5,997
+     - 4,212
+     - 4,185
      -
 
-With eight lanes the model gives 4,176 cycles an event, 16.5% below the
+With eight lanes the model gives 4,212 cycles an event, 15.8% below the
 required 5,000 and within the 4,500 that the schedule aims for. Six lanes miss
 5,000, because the block table is laid out for eight. The result words assume
 that the formatter takes one word a cycle.
@@ -666,7 +667,7 @@ belongs to the phase in the RTL. At the end of some phases the sequencer also
 waits a cycle or two for the last drain, write or register (q in the load)
 before it starts the next phase. The phases below are those that the pivot
 latency testbench prints for one event with eight lanes, from the start of
-the load to idle (``make unit-benches`` on commit 75e1d3e).
+the load to idle (``make unit-benches`` on commit d531091).
 
 .. list-table::
    :header-rows: 1
@@ -697,12 +698,12 @@ the load to idle (``make unit-benches`` on commit 75e1d3e).
      - 1,074
      - +2
    * - cholesky (each pass)
-     - 532
-     - 533
+     - 549
+     - 550
      - +1
    * - solve (each pass)
-     - 115
      - 116
+     - 117
      - +1
    * - residual
      - 134
@@ -713,22 +714,23 @@ the load to idle (``make unit-benches`` on commit 75e1d3e).
      - 21
      - +1
    * - total
-     - 4,176
-     - 4,194
+     - 4,212
+     - 4,230
      - +18
 
-In the same run with six and ten lanes the RTL takes 5,979 and 4,161 cycles,
+In the same run with six and ten lanes the RTL takes 6,015 and 4,197 cycles,
 18 and 12 more than the model. The extra cycle of the Cholesky is the one in
 which the sequencer decides its first prefetch read. Every pivot and every
 last write of a column, in both passes and at 6, 8 and 10 lanes, comes exactly
 one cycle later after the start of the phase than in the model, so the pivot
 latency is the model's on every column.
 
-The bench's workload run measures 4,195 cycles from one result to the next
-(FIGURE cycles_per_event, run record "Release 1.0 sign-off", commit 37a44ee),
-with events queued in the event buffer. That is the RTL's 4,194 and the one
-idle cycle in which the sequencer takes the next event after the last result
-word. With 4,195 cycles an event the margin to 5,000 is 16.1%.
+The bench's workload run measures 4,231 cycles from one result to the next
+(FIGURE cycles_per_event, ``signoff run signoff/kyanite_sue.toml --only
+design,bench,coverage,mutants`` on commit d531091), with events queued in the
+event buffer. That is the RTL's 4,230 and the one idle cycle in which the
+sequencer takes the next event after the last result word. With 4,231 cycles
+an event the margin to 5,000 is 15.4%.
 
 Phases
 ~~~~~~
@@ -794,7 +796,9 @@ Phases
   lane's a operand, and then adds its products in order of falling m, each as soon as
   x̃(m) is ready. Lane 0 reads through port 1 of the working banks, lane 1
   through port 1 of u_fac0 and u_fac1. x̃(i) is ready three cycles after the
-  row's sum, after the rounding to v and the scale multiplier. A lane holds
+  row's sum. The entry scaler registers v and r(i) at the end of the sum's
+  cycle and their product a cycle later, and x̃(i) is stored from the rounded
+  product at the end of the cycle after that. A lane holds
   its row's inverse diagonal from the row's last operand, because the read
   for its next row arrives before the scaling.
 - residual. As fitted, with y(d) from u_evb and the square summed by the
@@ -809,20 +813,26 @@ at exit 0 in that cycle), to cycle W, in which the
 write of the column's last scaled entry is presented at port 0 of u_wkn or
 u_wkl (the macro takes it at the clock edge that ends cycle W). In cycle P
 the pivot enters the reciprocal unit, and its result is ready in cycle P + 5.
-Two scale multipliers in the sequencer take the unscaled entries of the
-column in pairs from cycle P + 5 and register the products. The next cycle
-rounds them into the write data registers, so pair k is written in cycle
-P + 7 + k, the even position to u_wkn and the odd one to u_wkl (with the
-copies to u_fac0 and u_fac1 in the same cycle). Column j has 17 - j scaled
-entries (rows j + 1 to 16 and the forward value in row 17), so
+The entry scaler in the sequencer takes the reciprocal square root and the
+unscaled entries of the column, a pair a cycle from cycle P + 5, into its
+operand registers, and its two multipliers register the products in the next
+cycle. The next cycle rounds them
+into the write data registers, so pair k is written in cycle P + 8 + k, the
+even position to u_wkn and the odd one to u_wkl (with the copies to u_fac0
+and u_fac1 in the same cycle). Column j has 17 - j scaled entries (rows
+j + 1 to 16 and the forward value in row 17), so
 
-W - P = 6 + ceil((17 - j) / 2)
+W - P = 7 + ceil((17 - j) / 2)
 
-which is 15 for column 0 and falls to 7 for column 16, within the required
-16 cycles. The inverse diagonal r(j) is written to u_wkn in cycle P + 6 and is
-not a scaled entry. No memory read lies between P and W, so the read stages
-behind the SRAM wrappers do not add to the latency. The unit testbench tb/unit/pivot_latency_tb.sv measures
-P and W on every column and fails on a latency above 16.
+which is 16 for column 0 and falls to 8 for column 16. Column 0 takes exactly
+the required 16 cycles, with no cycle to spare, so any further register
+between the pivot and the write breaks the requirement. The operand registers
+were added so that the multipliers start at a flop (commit bc87727). The
+inverse diagonal r(j) is written to u_wkn in cycle P + 6 and is not a scaled
+entry. No memory read lies between P and W, so the read stages behind the
+SRAM wrappers do not add to the latency. The unit testbench
+tb/unit/pivot_latency_tb.sv measures P and W on every column, and fails on a
+latency above 16 and on any column whose latency differs from the formula.
 
 Result formats
 --------------

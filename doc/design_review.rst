@@ -341,7 +341,9 @@ Review of the floorplan revision
      - fixed
      - The factor column leaves over two write paths, one to port 0 of each
        working bank, and every transport register is counted. Column j
-       takes 6 + ceil((17 - j) / 2) cycles, 15 at most.
+       took 6 + ceil((17 - j) / 2) cycles, 15 at most. Since the entry
+       scaler registers its operands (commit bc87727) it takes
+       7 + ceil((17 - j) / 2), 16 on column 0.
      - Unit bench pivot_latency_tb at 6, 8 and 10 lanes, on every column
    * - 19
      - With the working banks in the south row and an operand bus of two
@@ -642,9 +644,11 @@ run record "Unit regions and the lane operand source at global routing".
      - The plan and the algorithm document define the latency as W - P,
        from the cycle in which the pivot is in the accumulator to the cycle
        in which the last write is presented. The testbench also fails any
-       column whose latency differs from 6 + ceil((17 - j) / 2), so one
-       added transport register fails column 0. Column 0 keeps one spare
-       cycle, which the specification states.
+       column whose latency differs from 7 + ceil((17 - j) / 2). Column 0
+       now takes 16 cycles, exactly the limit, with no spare cycle, since
+       the entry scaler registers its operands (commit bc87727), so one
+       more transport register fails column 0 on both checks. The
+       specification states the figure.
      - Unit bench pivot_latency_tb at 6, 8 and 10 lanes
    * - 41
      - The acceptance had no census figure for the centre row's openings and

@@ -367,17 +367,19 @@ the residual and the result words. The phases, their cycle counts for 6, 8
 and 10 lanes and the pivot latency are given in the algorithm document,
 sections "Schedule" and "Pivot latency", and the reference model counts them
 (cycles_per_event in model/schedule.py). With eight lanes the model gives
-4,176 cycles an event, of which the two weighted normal matrices take 2,144.
-The RTL takes 4,194 cycles from the start of the load to idle in the pivot
-latency testbench (``make unit-benches`` on commit 75e1d3e), because the
+4,212 cycles an event, of which the two weighted normal matrices take 2,144.
+The RTL takes 4,230 cycles from the start of the load to idle in the pivot
+latency testbench (``make unit-benches`` on commit d531091), because the
 sequencer decides each read a cycle before its port presents it and waits for
 the last drain of some phases, which the model does not count. The bench's
-workload run measures 4,195 cycles from one result to the next (run record
-"Release 1.0 sign-off", commit 37a44ee), the RTL's 4,194 and one idle cycle
-between events. The algorithm document gives the
-difference phase by phase (section "Cycles of the RTL"). A final pivot
-reaches the last scaled entry of its column j in 6 + ceil((17 - j) / 2)
-cycles, 15 at most, and no cycle of the difference lies in that window.
+workload run measures 4,231 cycles from one result to the next (``signoff run
+signoff/kyanite_sue.toml --only design,bench,coverage,mutants`` on commit
+d531091), the RTL's 4,230 and one idle cycle between events. The algorithm
+document gives the difference phase by phase (section "Cycles of the RTL").
+A final pivot reaches the last scaled entry of its column j in
+7 + ceil((17 - j) / 2) cycles. That is 16 on column 0, exactly the limit,
+with no spare cycle, since the entry scaler registers its operands (commit
+bc87727). No cycle of the difference lies in that window.
 
 Clocks
 ------
@@ -1180,6 +1182,18 @@ The changes that the revision names, with their state:
        flow +0.182 and -0.243 ns at seeds 1 and 2, against -0.224 and
        -1.803 ns (run record "Sequencer decodes at global routing without
        placement repair").
+   * - Entry scaler operands registered
+     - Both scale multipliers take every operand from a register at the
+       scaler's input (the entries, the factor, the back substitution value
+       and the difference to square), so each multiply starts at a flop. The
+       pivot latency of column 0 becomes 16 cycles, and an event takes 36
+       cycles more.
+     - Built (commit bc87727, 39 flops), not yet tried at global routing.
+       Without the placer's repair, three seeds had their worst paths in the
+       scaler's products, from the reciprocal unit's mantissa at -0.87 ns and
+       from the pivot flag through the drain select and the back
+       substitution's rounding at -1.28 ns. Synthesis gives 395,230 um2 of
+       cells, against 399,218 um2 on the commit before (``make synth``).
    * - Sequencer datapath at the lane exits
      - Column store, entry scaling, drain and back substitution in one
        cluster beside lanes 0 and 1.
@@ -1505,18 +1519,18 @@ the lane count.
      - Normal-matrix blocks
      - Standard cells
    * - 6
-     - 5,961
-     - 13,400
+     - 5,997
+     - 13,300
      - 38
      - 37,616
    * - 8
-     - 4,176
-     - 19,200
+     - 4,212
+     - 19,000
      - 22
      - 40,583
    * - 10
-     - 4,149
-     - 19,300
+     - 4,185
+     - 19,100
      - 22
      - 44,171
 
@@ -1524,7 +1538,7 @@ The cycle and block counts are those of the algorithm document's schedule,
 produced by model/schedule.py. The cell counts come from the trial synthesis
 at each lane count on commit c3279af (run record "Lane count from trial
 synthesis"). Six lanes come nearest the planned 38,000 cells but miss the
-limit of 5,000 cycles. Eight lanes meet it with 16% margin (4,176 cycles in
-the model, 4,195 in the bench's workload run of run record "Release 1.0
-sign-off", commit 37a44ee), above the 10% that the plan asks of the schedule.
+limit of 5,000 cycles. Eight lanes meet it with 15% margin (4,212 cycles in
+the model, 4,231 in the bench's workload run on commit d531091), above the
+10% that the plan asks of the schedule.
 Ten lanes gain less than 1% for two more lanes, because both need 22 blocks.

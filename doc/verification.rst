@@ -585,9 +585,11 @@ on the run names to run fewer.
      - Every result word of the loop sequencer with the SRAM models, against
        the model's expected words, with random stalls and malformed counts.
        In the fitted-signal and residual phases the odd lane of each pair
-       must never be enabled without its even lane.
+       must never be enabled without its even lane. Each back substitution
+       row must read x(m) only after the pass has stored it.
    * - pivot_latency_tb
-     - The pivot latency of every column in both passes, at most 16 cycles
+     - The pivot latency of every column in both passes, exactly
+       7 + ceil((17 - j) / 2) and at most 16 cycles
    * - ingress_tb
      - Event and configuration packets with random gaps, the port while in
        reset, and the first cycles after reset

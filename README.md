@@ -56,9 +56,9 @@ of commit 37a44ee (`runs/release_1_0.rst`) unless the table says otherwise;
 |---|---|---|---|---|
 | Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload), 4,176 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,231 (bench workload, commit d531091), 4,212 (model schedule) | sign-off bench | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
-| Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
+| Pivot latency | at most 16 cycles | 16 cycles on column 0, no spare cycle (commit bc87727), every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
 | Instances | about 38,000 | 42,171 at synthesis (LANES = 8), commit ad17f79 | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
 | Mutants | the sign-off's rates | passed on commit ad17f79; survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
