@@ -89,6 +89,14 @@ tests/cases/gen_bench_cases.py writes the case files from the model. Run it
 from any folder with ``python3 tests/cases/gen_bench_cases.py`` to write every
 run, or give run names to write only those. Each run has three files.
 
+The case files are frozen with the testbench. Since the entry scaler's
+operand stage (commit bc87727) lengthened the schedule by 36 cycles an
+event, the generator writes other wait counts into three control files
+(backpressure, core_reset and host_reset) than the frozen ones, which stay
+as they are and still pass (``signoff run --only lock,bench`` on this
+branch, 15 of 15 bench items). The stimulus and expected files are
+unchanged.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
