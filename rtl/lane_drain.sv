@@ -109,15 +109,19 @@ module lane_drain (
   logic [39:0] best_magnitude;
   logic [23:0] best_high;
   logic [39:0] magnitude;
+  logic        candidate_sum;
   logic        better;
   logic        best_clock;
 
   assign magnitude = combined[39] ? -combined : combined;
-  assign better = compare && target >= 6'd16 && target < 6'd24 && (magnitude > best_magnitude || target == 6'd16);
+  assign candidate_sum = compare && target >= 6'd16 && target < 6'd24;
+  assign better = candidate_sum && (magnitude > best_magnitude || target == 6'd16);
 
+  // Open the gate on every candidate's sum and let the compare select the data, because the gate's enable is
+  // checked against its own early clock and the compare behind the drain select missed setup there
   clock_gate u_best_gate (
     .clk(clk),
-    .en(clear || better),
+    .en(clear || candidate_sum),
     .test_en(test_en),
     .gclk(best_clock)
   );
@@ -127,7 +131,7 @@ module lane_drain (
       best_magnitude <= magnitude;
       best_high <= combined[39:16];
       candidate <= 3'(target - 6'd16);
-    end else begin
+    end else if (clear) begin
       best_magnitude <= '0;
       best_high <= '0;
       candidate <= '0;
