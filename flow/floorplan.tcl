@@ -42,9 +42,9 @@ set event_buffer [find_macros u_evb.u_macro]
 set working_matrix [find_macros u_wkn.u_macro]
 set working_factor [find_macros u_wkl.u_macro]
 set result_buffer [find_macros u_rbf.u_macro]
-set north_row [list $spectra0 $spectra1]
+set north_row [list $spectra0 $factor1]
 set centre_row [list $factor0 $working_matrix $working_factor $result_buffer]
-set south_row [list $event_buffer $factor1 $factor2]
+set south_row [list $event_buffer $spectra1 $factor2]
 foreach inst [concat $north_row $centre_row $south_row] {
     if {$inst in {NULL {}}} {
         error "floorplan: an SRAM of the plan is missing from the netlist"
@@ -237,9 +237,9 @@ set height [lindex [macro_size $event_buffer] 1]
 put $event_buffer MX [expr {$core_x0 + $clear}] [expr {$south_top - $height}] 1
 lassign [macro_size $factor2] width height
 put $factor2 MX [expr {$core_x1 - $clear - $width}] [expr {$south_top - $height}] -1
-lassign [macro_size $factor1] width height
+lassign [macro_size $spectra1] width height
 set x [expr {([place_x1 $event_buffer] + [place_x0 $factor2] - $width) / 2}]
-put $factor1 MX $x [expr {$south_top - $height}] 1
+put $spectra1 MX $x [expr {$south_top - $height}] 1
 
 # Stop where a macro misses a channel of its plan towards the core edge, the keep-out or another macro
 set boxes {}
@@ -275,7 +275,7 @@ proc keep_area {name args} {
     lappend plan_areas $name
     odb::dbStringProperty_create $block "plan_area:$name" [lmap value $args {format %.3f $value}]
 }
-set sequencer_x [expr {[place_x1 $spectra1] + $halo}]
+set sequencer_x [expr {[place_x1 $factor1] + $halo}]
 set lane_y0 [expr {$centre_top + $halo}]
 set lane_y1 [expr {$north_bottom - $halo}]
 set south_y0 [expr {$south_top + $halo}]
