@@ -467,8 +467,9 @@ met1 to met4 and clock trunks on met3 and met4. Three build variables serve
 trials and are left empty by the flow: ``PLACE_REGIONS`` names a table in
 ``flow/regions/`` that holds units to areas of the plan by cell name,
 ``PLACE_SEED`` sets the placer's seed, and ``PLACE_REPAIR=0`` leaves out the
-placer's own timing repair (run record "Unit regions and the lane operand
-source at global routing"). The placer raises the density
+placer's own timing repair (run records "Unit regions and the lane operand
+source at global routing" and "Cross-unit paths at global routing without
+placement repair"). The placer raises the density
 to 0.72, the least at which the cells with their padding fit. It makes no
 room for routes (``-skip_routability``). In this floorplan every channel is
 crowded, so the placer's swelling of cells in crowded places raised the
