@@ -745,7 +745,9 @@ measured on branch ``entry``) keeps the model under 4,500 and the bench under
      - Both rows are judged in placed mode on the build under trial, the
        hand counts are lower bounds, and a census figure below one is a
        fault of the census. The release column names each source.
-     - None yet: no placed-mode census of the revision has been run
+     - ``make census`` on builds p-f1 and p-n3 of commit 6b6f94a
+       (specification, section "Routability revision"): placed mode 79
+       and 61 of 98 boundaries over 60%
    * - 48
      - The rule for keeping a change was applied unevenly and in mixed
        units. The cross-unit registers left setup without the placer's
@@ -804,9 +806,10 @@ measured on branch ``entry``) keeps the model under 4,500 and the bench under
      - minor
      - fixed in the plan
      - The 62% of an area holds for its cell area and padding together,
-       counted from its own flops and cells. The floorplan check does not
-       count padding yet.
-     - None yet
+       counted from its own flops and cells. The floorplan check reports
+       that figure for every area.
+     - ``make check-floorplan`` (63.0% to 71.2% with padding on the
+       placement of commit 6b6f94a)
    * - 52
      - With the operand stage column 0 reaches the limit exactly, the
        plan's breakdown (5 + 2 + 9) was the old pipeline counted inclusively,

@@ -912,6 +912,10 @@ target:
    * - Utilization
      - Synthesized cells over the rows 45% within 3 points, and all placed cells
        (scan flops, taps, buffers) over the rows 68% at most
+   * - Areas of the plan
+     - The cell area in each area 68% at most of its rows. The figure with
+       the padding sites is reported beside it for the routability
+       revision's 62%, which is judged at global routing
    * - Keep-out
      - No row, cell, pin or wire in the north-east 0.30 W x 0.25 H, and an
        obstruction over it on every routing layer

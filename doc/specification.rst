@@ -1099,7 +1099,17 @@ section are lower bounds: a census figure below a hand count is a fault of
 the census, not a pass. Their release column mixes sources. The lane band's
 75% is the hand count (311 wires of 413 tracks), the middle opening's 92% is
 plan mode on the build of commit 77ec26a, and the mouth's 76% plan mode on
-the release. No placed-mode census of the revision has been run.
+the release.
+
+The placed-mode census of commit 6b6f94a (build p-f1 of run record
+"Cross-unit paths at global routing without placement repair", the flow at
+seed 1) puts 79 of the 98 boundaries over 60%, the worst the west mouth of
+the band north of the centre row beside u_spc0 at 436%, and 20 of the 21
+cross-sections of that band over 40% (193% at u_spc1's east edge). Without the placer's repair
+(build p-n3, seed 3, placed again from the same inputs) it puts 61 over 60%,
+the worst 289%. Placed mode counts every net at its cells, the units' own
+wiring included, so it is far above plan mode on the same placement (64% at
+one boundary for p-f1, 65% at two for p-n3).
 
 On commit 32c5dc1 at seed 1 the flow asks 99.3% of the horizontal and 90.5%
 of the vertical tracks at setup +0.182 ns, and its census in plan mode, with
@@ -1134,8 +1144,10 @@ delay's 288, 320 capture and stage registers and 16 others) take 6,206 um2,
 3.5 points of its 177,433 um2, and the weight unit's 1,920 constant flops
 1.8 points of the region east of u_spc1. The 62% of an area holds for its
 cell area and its padding together, counted from its own flops and cells of
-five or more pins. The floorplan check counts cell area only, so it does
-not yet judge that figure.
+five or more pins. The floorplan check reports that figure for each area
+beside its cell area. On the placement of commit 6b6f94a in CI it is 63.0%
+to 71.2%, 5 to 7 points over the cell area alone, and the lane band holds
+9,678 um2 of padding.
 
 Growth by stage
 ^^^^^^^^^^^^^^^

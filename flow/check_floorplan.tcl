@@ -89,6 +89,23 @@ proc clipped {box boxes} {
     }
     return $area
 }
+
+# Tell the cells that carry a padding site on each side, as the placement gives them: five or more signal pins,
+# and the tie cell
+proc padded {master} {
+    if {[$master getName] eq "sky130_fd_sc_hd__conb_1"} {
+        return 1
+    }
+    set signals 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr signals
+        }
+    }
+    expr {$signals >= 5}
+}
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / $um}]
+
 set areas_property [odb::dbStringProperty_find $block plan_areas]
 target [expr {$areas_property ne "NULL"}] "floorplan keeps the areas of its plan"
 if {$areas_property ne "NULL"} {
@@ -99,13 +116,24 @@ if {$areas_property ne "NULL"} {
             set rows [expr {$rows + [clipped $box $boxes]}]
         }
         set used 0.0
+        set padding 0.0
         foreach inst $cells {
-            if {![string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-                set used [expr {$used + [clipped [box_um [$inst getBBox]] $boxes]}]
+            set master [$inst getMaster]
+            if {[string match *tapvpwrvgnd* [$master getName]]} {
+                continue
+            }
+            set box [box_um [$inst getBBox]]
+            set used [expr {$used + [clipped $box $boxes]}]
+            if {[padded $master]} {
+                lassign $box x0 y0 x1 y1
+                set padding [expr {$padding + [clipped [list [expr {$x0 - $site_width}] $y0 $x0 $y1] $boxes] \
+                    + [clipped [list $x1 $y0 [expr {$x1 + $site_width}] $y1] $boxes]}]
             }
         }
         target [expr {$rows > 0 && $used / $rows <= 0.68}] [format "%s placed at %.1f%% of %.0f um2 of rows (68%% at most)" \
             $name [expr {$rows > 0 ? 100 * $used / $rows : 0}] $rows]
+        puts [format "check: figure %s with its padding sites (%.0f um2) at %.1f%% of its rows (62%% in the routability revision, judged at global routing)" \
+            $name $padding [expr {$rows > 0 ? 100 * ($used + $padding) / $rows : 0}]]
     }
 }
 

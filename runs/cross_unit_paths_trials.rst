@@ -349,5 +349,33 @@ costs more wire than it saves, as the earlier region trials did.
 Not run
 -------
 
-No trial was taken to detailed routing, since every one overflows. The
-census was not run on these builds.
+No trial was taken to detailed routing, since every one overflows.
+
+Census
+------
+
+``make census`` ran afterwards on the placements of p-f1 and p-n3, with the
+netlist of the units kept as modules. The make rebuilt p-n3's placement from
+its unchanged inputs before counting, and its stages after placement were
+not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Census
+     - p-f1 (flow, seed 1)
+     - p-n3 (no repair, seed 3)
+   * - Placed mode, boundaries over 60% of 98
+     - 79, worst 436% (west mouth of the band north of the centre row)
+     - 61, worst 289% (mouth between u_wkn and u_wkl, south band)
+   * - Placed mode, cross-sections of the band north of the centre row over 40%
+     - 20 of 21, worst 193% (u_spc1's east edge)
+     - 20 of 21, worst 207%
+   * - Plan mode, units where placement puts them
+     - 1 over 60%, 64% (centre row opening u_wkn | u_wkl)
+     - 2 over 60%, 65% (the same opening)
+
+Placed mode counts the units' own wiring as well, so both placements stand
+far over both census rows of the revision, and the one without the repair
+less so, as its global routing does.
