@@ -164,3 +164,9 @@ paths at registers. A clean ``make signoff`` of commit 6b6f94a (run record
 faults (4,035 against 3,195) and antenna nets (1,047 against 831), and setup
 and hold fail behind a clock net that detours round the overflow. It is not
 better on every routing figure either, so release 1.0 stays the release.
+
+The revision's acceptance at global routing has now missed three different
+attempts on the revised plan, and the items that follow from it stay open
+with their best figures (run record "Closure of the routability revision").
+A release 1.1 waits for a route that is better than release 1.0 on every
+routing figure, which needs an architecture change with its own review.

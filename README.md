@@ -42,7 +42,11 @@ moved the miss to another path (run record "Cross-unit paths at global
 routing without placement repair"), so the flow keeps the repair. The
 revision's reviews (review table, rows 31 onwards) found that the 75%, the
 lane band's 40% and the areas' 62% cannot be met with the lanes' present
-interface and this macro stack. The outline stays fixed at 2,399.36 x
+interface and this macro stack. The acceptance has missed three different
+attempts on the revised plan, so every open item stays in `signoff/pending`
+with its best figure and cause (run record "Closure of the routability
+revision"), and what is left needs an architecture change with its own
+review. The outline stays fixed at 2,399.36 x
 1,501.44 um. The figures below come from the sign-off of commit 6b6f94a
 unless the table names another source; `doc/release.rst` describes the
 release.
@@ -68,6 +72,7 @@ release.
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
 | Routing | met1 to met4, no violation | 137,284 shorts and 19,412 checker markers, no open net; global routing at 94.6% (commit 6b6f94a) | sign-off routing, parasitics | open |
 | Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.0% and 89.1% (commit 6b6f94a); trials without the placer's repair 85.3% to 89.7% and 75.5% to 80.0%, setup missing at one seed or more | run record "Cross-unit paths at global routing without placement repair" | open |
+| Routing census (routability revision) | at most 40% of a band's tracks and 60% of an opening's, placed mode | 79 of 98 boundaries over 60%, worst 436%; 20 of 21 cross-sections of the band north of the centre row over 40% (build p-f1 of commit 6b6f94a) | `make census` | open |
 | Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2; setup +0.600 ns (commit 6b6f94a) | `make groute-gate` | open |
 | DRC, LVS, antennas | clean | 37,419 DRC results; 505 shorts and 4,035 SRAM-edge faults; 1,047 antenna nets (commit 6b6f94a) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
