@@ -68,8 +68,9 @@ output_ns = [0.0, 10.0]
 figure = "bench_cycles_per_event"
 max = 5000
 
-# outline fixed at RTL freeze: 2,399.36 x 1,501.44 um, from 45% starting utilization at 1.6:1
+# release 2.0 outline: no smaller than the 1.0 outline (2,399.36 x 1,501.44 um), which did not route, and at most
+# 20% over it; pinned to the chosen outline once it is fixed
 [[goal]]
 figure = "die_area_um2"
 min = 3598900
-max = 3606100
+max = 4320000
