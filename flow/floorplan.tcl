@@ -9,9 +9,10 @@ set um [expr {double($dbu)}]
 set site_width 0.46
 set row_height 2.72
 
-# Outline fixed at RTL freeze
-set die_width 2399.36
-set die_height 1501.44
+# Outline of release 2.0, the largest that the die-area budget allows at 1.6:1: 714 reserved-track
+# periods wide and 600 rows of core high
+set die_width 2627.52
+set die_height 1642.88
 set margin_x [expr {12 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set core_x0 $margin_x
@@ -19,17 +20,32 @@ set core_y0 $margin_y
 set core_x1 [expr {$die_width - $margin_x}]
 set core_y1 [expr {$die_height - $margin_y}]
 
-# Plan figures
-set utilization 0.45
+# Plan figures. A channel depth counts from the macro edge and holds its 5 um halo. The band rows are
+# what the capture registers, the pin drivers and the units of each band need; the lane band takes the
+# height that is left.
 set keepout_width_share 0.30
 set keepout_height_share 0.25
 set halo 5.0
-set edge_channel 20.0
-set side_channel 20.0
-set south_band 40.0
-set spectra_channel 40.0
-set opening_west 54.0
-set opening_middle 70.0
+set north_edge_channel 35.0
+set spectra_channel 55.0
+set centre_north_channel 55.0
+set centre_south_channel 30.0
+set south_band_rows 20.0
+set south_north_channel 30.0
+set south_edge_channel 35.0
+set side_channel 12.0
+set south_side_channel 70.0
+set sequencer_channel 60.0
+set edge_reach 100.0
+set island_depth [expr {4 * $row_height}]
+set island_margin 15.0
+
+# Gaps of each macro row from west to east: the edge gaps and openings share the row's free width in the
+# proportions of the vertical demand that global routing found across them
+set north_west_gap 85.0
+set spectra_gap 50.0
+set centre_gaps {53 116 156 116 53}
+set south_gaps {54 220 226 68}
 
 # Find the SRAMs by their wrappers
 proc find_macros {pattern} {
@@ -54,23 +70,16 @@ foreach inst [concat $north_row $centre_row $south_row] {
 # Measure the cells and macros of the netlist
 set cell_area 0.0
 set macro_area 0.0
-set halo_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set width [expr {[$master getWidth] / $um}]
-    set height [expr {[$master getHeight] / $um}]
+    set area [expr {[$master getWidth] * [$master getHeight] / ($um * $um)}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $width * $height}]
-        set halo_area [expr {$halo_area + ($width + 2 * $halo) * ($height + 2 * $halo) - $width * $height}]
+        set macro_area [expr {$macro_area + $area}]
     } else {
-        set cell_area [expr {$cell_area + $width * $height}]
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
-set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
-set free_area [expr {$die_width * $die_height * (1 - $keepout_share) - $macro_area - $halo_area}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, halos %.0f um2, free %.0f um2, cells at %.1f%% of free" \
-    $cell_area $macro_area $halo_area $free_area [expr {100 * $cell_area / $free_area}]]
 
 # Give the x position within one reserved-track period with the fewest met4 pins whose span holds a
 # reserved track's centre line, edges included, since such a pin can be left only by a via3 and met3.
@@ -184,85 +193,142 @@ proc place_x1 {inst} {
 
 set keepout_x [expr {$die_width - [snap_up [expr {$keepout_width_share * $die_width}] $site_width]}]
 set keepout_y [expr {$die_height - [snap_up [expr {$keepout_height_share * $die_height}] $row_height]}]
-set clear [expr {$edge_channel + $halo}]
+set macro_height [row_height_of [concat $north_row $centre_row $south_row]]
 
-# Stack the rows from the north and south edges inwards. The south band is measured under the tallest
-# macro of the centre row, and the lane band takes the height that is left.
-set north_top [top_on_grid [expr {$core_y1 - $clear}] -1]
-set north_bottom [expr {$north_top - [row_height_of $north_row]}]
-set south_top [top_on_grid [expr {$core_y0 + $clear + [row_height_of $south_row]}] 1]
-set centre_top [top_on_grid [expr {$south_top + 2 * $halo + $south_band + [row_height_of $centre_row]}] 1]
-set lane_band [expr {$north_bottom - $centre_top - 2 * $halo}]
-puts [format "floorplan: rows of macros at y %.2f, %.2f and %.2f (tops), south band %.1f um, lane band %.1f um" \
-    $north_top $centre_top $south_top [expr {$centre_top - [row_height_of $centre_row] - $south_top - 2 * $halo}] $lane_band]
-
-# Place the spectra banks in the north row from the west edge, port 0 south to the lanes and port 1 north
-# to the edge channel, with a channel between them for their side pins. The rest of the row, east of
-# u_spc1 and below the keep-out, takes the sequencer.
-set x [expr {$core_x0 + $clear}]
-foreach inst $north_row {
-    set height [lindex [macro_size $inst] 1]
-    set x [put $inst R0 $x [expr {$north_top - $height}] 1]
-    set x [expr {$x + [lindex [macro_size $inst] 0] + 2 * $halo + $spectra_channel}]
+# Stack the rows of macros. The south row stands on its edge rows and channel, the centre row on the
+# south band, and the north row hangs from its edge rows and channel. The lane band takes the height
+# that is left between the centre and north rows.
+set south_top [top_on_grid [expr {$core_y0 + $south_edge_channel + $macro_height}] 1]
+set south_bottom [expr {$south_top - $macro_height}]
+set centre_top [top_on_grid [expr {$south_top + $south_north_channel + $south_band_rows + $centre_south_channel + $macro_height}] 1]
+set centre_bottom [expr {$centre_top - $macro_height}]
+set north_top [top_on_grid [expr {$core_y1 - $north_edge_channel}] -1]
+set north_bottom [expr {$north_top - $macro_height}]
+set lane_rows [expr {$north_bottom - $centre_top - $spectra_channel - $centre_north_channel}]
+puts [format "floorplan: rows of macros at y %.2f, %.2f and %.2f (tops), south band %.1f um, lane band %.1f um with %.1f um of rows" \
+    $north_top $centre_top $south_top [expr {$centre_bottom - $south_top}] [expr {$north_bottom - $centre_top}] $lane_rows]
+if {$lane_rows < 60} {
+    error "floorplan: the lane band keeps $lane_rows um of rows between its channels"
 }
 
-# Place u_fac0 at the west end and u_rbf at the east end of the centre row, tops to the lane band, port 0
-# north. u_rbf's port 1 then faces the host logic at the east edge.
-set height [lindex [macro_size $factor0] 1]
-put $factor0 MX [expr {$core_x0 + $clear}] [expr {$centre_top - $height}] 1
-lassign [macro_size $result_buffer] width height
-put $result_buffer MX [expr {$core_x1 - $clear - $width}] [expr {$centre_top - $height}] -1
-
-# Place the working banks between them with three openings of the centre row, sized from the routing
-# census of the placed design. The crossing traffic between the lane band and the south band goes mostly
-# through the opening between the working banks and the one west of u_rbf, and little west of u_wkn, so
-# the west opening is the narrowest and the east one takes the rest of the row. The west opening also holds
-# the capture registers and their muxes of u_fac0 and u_wkn, which placed it at 68.3% of its rows at 50 um
-# (the floorplan check allows 68%), so it takes 4 um more from the east opening, which was at 59%.
-lassign [macro_size $working_matrix] matrix_width height
-set x [put $working_matrix MX [expr {[place_x1 $factor0] + 2 * $halo + $opening_west}] [expr {$centre_top - $height}] 1]
-set height [lindex [macro_size $working_factor] 1]
-put $working_factor MX [expr {$x + $matrix_width + 2 * $halo + $opening_middle}] [expr {$centre_top - $height}] 1
-puts [format "floorplan: openings of the centre row %.1f, %.1f and %.1f um of rows" \
-    [expr {[place_x0 $working_matrix] - [place_x1 $factor0] - 2 * $halo}] \
-    [expr {[place_x0 $working_factor] - [place_x1 $working_matrix] - 2 * $halo}] \
-    [expr {[place_x0 $result_buffer] - [place_x1 $working_factor] - 2 * $halo}]]
-
-# Place u_evb at the west end of the south row next to ingress and u_fac2 at the east end, port 0 north to
-# the south band, and u_fac1 midway between them. Each gap of about 140 um then lifts the port-1 words
-# of the banks beside it to the south band, and the west gap lies under the centre row's west opening.
-# Moved beside either neighbour, u_fac1 leaves a 20 um channel that the routing census finds at 120% to
-# 130% of its tracks, against 24% and 31% for the two gaps here.
-set height [lindex [macro_size $event_buffer] 1]
-put $event_buffer MX [expr {$core_x0 + $clear}] [expr {$south_top - $height}] 1
-lassign [macro_size $factor2] width height
-put $factor2 MX [expr {$core_x1 - $clear - $width}] [expr {$south_top - $height}] -1
-lassign [macro_size $factor1] width height
-set x [expr {([place_x1 $event_buffer] + [place_x0 $factor2] - $width) / 2}]
-put $factor1 MX $x [expr {$south_top - $height}] 1
-
-# Stop where a macro misses a channel of its plan towards the core edge, the keep-out or another macro
-set boxes {}
-dict for {inst place} $places {
-    lassign $place x y
-    lassign [macro_size $inst] width height
-    lappend boxes [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]
-}
-foreach box $boxes {
-    lassign $box inst x0 y0 x1 y1
-    if {$x0 - $clear < $core_x0 - 1e-6 || $y0 - $clear < $core_y0 - 1e-6 ||
-        $x1 + $clear > $core_x1 + 1e-6 || $y1 + $clear > $core_y1 + 1e-6} {
-        error "floorplan: [$inst getName] leaves less than $edge_channel um to the core edge"
+# Place a row of macros from the west, each after its gap
+proc place_row {insts gaps orient y direction} {
+    global core_x0
+    set x $core_x0
+    foreach inst $insts gap [lrange $gaps 0 [expr {[llength $insts] - 1}]] {
+        set x [put $inst $orient [expr {$x + $gap}] $y $direction]
+        set x [expr {$x + [lindex [macro_size $inst] 0]}]
     }
-    if {$x1 + $clear > $keepout_x && $y1 + $clear > $keepout_y} {
-        error "floorplan: [$inst getName] leaves less than $edge_channel um to the keep-out"
+}
+
+# Place the spectra banks in the north row, port 0 south to the lanes and port 1 north to the edge
+# channel. The rest of the row, east of u_spc1 and below the keep-out, takes the sequencer.
+place_row $north_row [list $north_west_gap $spectra_gap] R0 $north_bottom 1
+
+# Place the centre row, port 0 north to the lane band: u_fac0 at the west end, the working banks, and
+# u_rbf at the east end, whose port 1 then faces the host logic
+place_row $centre_row $centre_gaps MX $centre_bottom 1
+
+# Place the south row, port 0 north to the south band: u_evb at the west end next to ingress, u_fac1 and
+# u_fac2. Each gap lifts the port-1 words of the banks beside it to the south band.
+place_row $south_row $south_gaps MX $south_bottom 1
+
+# Give each macro its routing channels, the halo of each edge, and stop where one reaches past the core,
+# into the keep-out or into another macro
+set channel_depths [dict create \
+    north [list $north_edge_channel $spectra_channel $side_channel] \
+    centre [list $centre_north_channel $centre_south_channel $side_channel] \
+    south [list $south_north_channel $south_edge_channel $south_side_channel]]
+set channels {}
+set boxes {}
+foreach {row insts} [list north $north_row centre $centre_row south $south_row] {
+    lassign [dict get $channel_depths $row] north_depth south_depth side_depth
+    foreach inst $insts {
+        lassign [dict get $places $inst] x y
+        lassign [macro_size $inst] width height
+        lappend boxes [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]
+        set west [expr {$x - $side_depth}]
+        set east [expr {$x + $width + ($inst eq $spectra1 ? $sequencer_channel : $side_depth)}]
+
+        # Run a channel that ends near the core edge on to it, since rows there would serve only the pins
+        if {$west - $core_x0 < $edge_reach} {
+            set west $core_x0
+        }
+        if {$core_x1 - $east < $edge_reach} {
+            set east $core_x1
+        }
+        set south [expr {$row eq "south" ? $core_y0 : $y - $south_depth}]
+        set north [expr {$row eq "north" ? $core_y1 : $y + $height + $north_depth}]
+        lappend channels [list $west $south $east $north]
+    }
+}
+
+# Give the pin groups on a macro's edge toward the die edge a row island beyond the halo, for their capture
+# registers and drivers. Pins less than twice the margin apart form one group.
+proc edge_pin_spans {inst orient edge} {
+    global um
+    set master [$inst getMaster]
+    set height [$master getHeight]
+    set spans {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+                if {$orient eq "MX"} {
+                    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                }
+                if {($edge eq "south" && $y0 < 1000) || ($edge eq "north" && $y1 > $height - 1000)} {
+                    lappend spans [list [expr {[$box xMin] / $um}] [expr {[$box xMax] / $um}]]
+                }
+            }
+        }
+    }
+    set groups {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span low high
+        if {[llength $groups] && $low - [lindex $groups end 1] < 2 * $::island_margin} {
+            lset groups end 1 [expr {max([lindex $groups end 1], $high)}]
+        } else {
+            lappend groups [list $low $high]
+        }
+    }
+    return $groups
+}
+set islands {}
+foreach {row insts edge orient} [list north $north_row north R0 south $south_row south MX] {
+    foreach inst $insts {
+        lassign [dict get $places $inst] x y
+        lassign [macro_size $inst] width height
+        foreach group [edge_pin_spans $inst $orient $edge] {
+            lassign $group low high
+            set x0 [expr {max($x + $low - $island_margin, $core_x0)}]
+            set x1 [expr {min($x + $high + $island_margin, $core_x1)}]
+            if {$edge eq "north"} {
+                lappend islands [list $x0 [expr {$y + $height + $halo}] $x1 [expr {$y + $height + $halo + $island_depth}]]
+            } else {
+                lappend islands [list $x0 [expr {$y - $halo - $island_depth}] $x1 [expr {$y - $halo}]]
+            }
+        }
+    }
+}
+puts "floorplan: [llength $islands] row islands at the pin groups of the edge channels"
+foreach box $boxes channel $channels {
+    lassign $box inst x0 y0 x1 y1
+    lassign $channel c0 d0 c1 d1
+    if {$c0 < $core_x0 - 1e-6 || $d0 < $core_y0 - 1e-6 || $c1 > $core_x1 + 1e-6 || $d1 > $core_y1 + 1e-6} {
+        error "floorplan: the channels of [$inst getName] reach past the core"
+    }
+    if {$c1 > $keepout_x && $d1 > $keepout_y} {
+        error "floorplan: the channels of [$inst getName] reach into the keep-out"
     }
     foreach other $boxes {
         lassign $other other_inst a0 b0 a1 b1
-        set reach [expr {$halo + $side_channel / 2}]
-        if {$other_inst ne $inst && $x0 - $reach < $a1 + $reach - 1e-6 && $a0 - $reach < $x1 + $reach - 1e-6 &&
-            $y0 - $reach < $b1 + $reach - 1e-6 && $b0 - $reach < $y1 + $reach - 1e-6} {
-            error "floorplan: [$inst getName] and [$other_inst getName] leave less than $side_channel um between them"
+        if {$other_inst ne $inst && $c0 < $a1 - 1e-6 && $a0 < $c1 - 1e-6 && $d0 < $b1 - 1e-6 && $b0 < $d1 - 1e-6} {
+            error "floorplan: the channels of [$inst getName] reach into [$other_inst getName]"
         }
     }
 }
@@ -275,22 +341,18 @@ proc keep_area {name args} {
     lappend plan_areas $name
     odb::dbStringProperty_create $block "plan_area:$name" [lmap value $args {format %.3f $value}]
 }
-set sequencer_x [expr {[place_x1 $spectra1] + $halo}]
-set lane_y0 [expr {$centre_top + $halo}]
-set lane_y1 [expr {$north_bottom - $halo}]
-set south_y0 [expr {$south_top + $halo}]
-set south_y1 [expr {$centre_top - [row_height_of $centre_row] - $halo}]
-keep_area lane_band $core_x0 $lane_y0 $sequencer_x $lane_y1
-keep_area sequencer $sequencer_x $lane_y0 $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
-keep_area opening_west [expr {[place_x1 $factor0] + $halo}] $south_y1 [expr {[place_x0 $working_matrix] - $halo}] $lane_y0
-keep_area opening_middle [expr {[place_x1 $working_matrix] + $halo}] $south_y1 [expr {[place_x0 $working_factor] - $halo}] $lane_y0
-keep_area opening_east [expr {[place_x1 $working_factor] + $halo}] $south_y1 [expr {[place_x0 $result_buffer] - $halo}] $lane_y0
-keep_area south_band $core_x0 $south_y0 $core_x1 $south_y1
-keep_area ingress $core_x0 $south_y0 [expr {[place_x1 $event_buffer] + $halo}] $south_y1
-keep_area host [expr {[place_x0 $result_buffer] - $halo}] $south_y0 $core_x1 $lane_y0
+set sequencer_x [expr {[place_x1 $spectra1] + $sequencer_channel}]
+keep_area lane_band $core_x0 $centre_top $sequencer_x $north_bottom
+keep_area sequencer $sequencer_x $centre_top $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
+keep_area opening_west [place_x1 $factor0] $centre_bottom [place_x0 $working_matrix] $centre_top
+keep_area opening_middle [place_x1 $working_matrix] $centre_bottom [place_x0 $working_factor] $centre_top
+keep_area opening_east [place_x1 $working_factor] $centre_bottom [place_x0 $result_buffer] $centre_top
+keep_area south_band $core_x0 $south_top $core_x1 $centre_bottom
+keep_area ingress $core_x0 $south_top [expr {[place_x1 $event_buffer] + $side_channel}] $centre_bottom
+keep_area host [expr {[place_x0 $result_buffer] - $side_channel}] $south_top $core_x1 $centre_top
 odb::dbStringProperty_create $block plan_areas $plan_areas
 puts [format "floorplan: sequencer region %.1f x %.1f um east of u_spc1 below the keep-out" \
-    [expr {$core_x1 - $sequencer_x}] [expr {$keepout_y - $lane_y0}]]
+    [expr {$core_x1 - $sequencer_x}] [expr {$keepout_y - $centre_top}]]
 
 # Make the die and its rows, less the keep-out. The rows stop a site and a row short of it, so that no
 # rail reaches in.
@@ -301,6 +363,77 @@ initialize_floorplan -site unithd \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $notch_y \
                     $notch_x $notch_y $notch_x $core_y1 $core_x0 $core_y1]
 source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# Cut the routing channels out of the rows, and drop a piece narrower than 20 sites
+set site [[lindex [$block getRows] 0] getSite]
+set channel_boxes [lmap channel $channels {lmap value $channel {expr {round($value * $um)}}}]
+set island_boxes [lmap island $islands {lmap value $island {expr {round($value * $um)}}}]
+set min_piece [expr {20 * round($site_width * $um)}]
+set site_step [expr {round($site_width * $um)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach channel $channel_boxes {
+        lassign $channel c0 d0 c1 d1
+        if {$d0 >= [$box yMax] || $d1 <= [$box yMin]} {
+            continue
+        }
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$c1 <= $low || $c0 >= $high} {
+                lappend kept $piece
+                continue
+            }
+            set cut0 [expr {[$box xMin] + ($c0 - [$box xMin]) / $site_step * $site_step}]
+            set cut1 [expr {[$box xMin] + ($c1 - [$box xMin] + $site_step - 1) / $site_step * $site_step}]
+            if {$cut0 > $low} {
+                lappend kept [list $low $cut0]
+            }
+            if {$cut1 < $high} {
+                lappend kept [list $cut1 $high]
+            }
+        }
+        set pieces $kept
+    }
+
+    # Put back the islands that hold this row whole
+    foreach island $island_boxes {
+        lassign $island c0 d0 c1 d1
+        if {$d0 <= [$box yMin] && $d1 >= [$box yMax]} {
+            set low [expr {[$box xMin] + ($c0 - [$box xMin] + $site_step - 1) / $site_step * $site_step}]
+            set high [expr {[$box xMin] + ($c1 - [$box xMin]) / $site_step * $site_step}]
+            lappend pieces [list [expr {max($low, [$box xMin])}] [expr {min($high, [$box xMax])}]]
+        }
+    }
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+        lassign $piece low high
+        if {[llength $merged] && $low <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+        } else {
+            lappend merged $piece
+        }
+    }
+    set pieces $merged
+    if {[llength $pieces] == 1 && [lindex $pieces 0] eq [list [$box xMin] [$box xMax]]} {
+        continue
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+        lassign $piece low high
+        if {$high - $low >= $min_piece} {
+            odb::dbRow_create $block "${name}_$index" $site $low $y $orient HORIZONTAL [expr {($high - $low) / $site_step}] $site_step
+            incr index
+        }
+    }
+}
+odb::dbStringProperty_create $block routing_channels [join [lmap channel $channels {lmap value $channel {format %.3f $value}}]]
+odb::dbStringProperty_create $block row_islands [join [lmap island $islands {lmap value $island {format %.3f $value}}]]
 puts [format "floorplan: die %.2f x %.2f um, keep-out from x %.2f and y %.2f" $die_width $die_height $keepout_x $keepout_y]
 
 # Place the SRAMs
@@ -370,22 +503,6 @@ for {set index 3} {$index < [llength $track_xs]} {incr index 4} {
     incr reserved
 }
 puts "floorplan: $reserved reserved met4 tracks"
-
-# Keep global placement out of the side channels between macros of one row, which only the pin drivers and
-# capture registers that repair and legalization put there need. The openings, the bands and the edge
-# channels stay open.
-foreach first $macro_insts {
-    foreach second $macro_insts {
-        set a [$first getBBox]
-        set b [$second getBBox]
-        set gap [expr {([$b xMin] - [$a xMax]) / $um}]
-        if {$gap > 0 && $gap <= 2 * $halo + max($side_channel, $spectra_channel) + $reserved_period &&
-            max([$a yMin], [$b yMin]) < min([$a yMax], [$b yMax])} {
-            create_blockage -soft -region [list [expr {[$a xMax] / $um + $halo}] [expr {max([$a yMin], [$b yMin]) / $um}] \
-                                              [expr {[$b xMin] / $um - $halo}] [expr {min([$a yMax], [$b yMax]) / $um}]]
-        }
-    }
-}
 
 # Place a port on a side edge at a height, on a met3 track
 proc place_side_port {name edge y} {
@@ -468,7 +585,21 @@ foreach row [$block getRows] {
     lappend row_boxes [list [expr {[$box xMin] / $um}] [expr {[$box yMin] / $um}] [expr {[$box xMax] / $um}] [expr {[$box yMax] / $um}]]
     set row_area [expr {$row_area + [$box dx] * [$box dy] / ($um * $um)}]
 }
-puts [format "floorplan: rows %.0f um2, starting utilization %.1f%%" $row_area [expr {100 * $cell_area / $row_area}]]
+
+# Report the starting utilization as the requirement measures it: the synthesized cells over the die less
+# the macros, the halos with the routing channels, and the keep-out. Whatever of the core is neither row,
+# macro nor keep-out is halo or channel.
+set core_box [$block getCoreArea]
+set core_area [expr {[$core_box dx] * [$core_box dy] / ($um * $um)}]
+set keepout_area [expr {($die_width - $keepout_x) * ($die_height - $keepout_y)}]
+set keepout_in_core [expr {($core_x1 - $keepout_x) * ($core_y1 - $keepout_y)}]
+set channel_area [expr {$core_area - $keepout_in_core - $macro_area - $row_area}]
+set free_area [expr {$die_width * $die_height - $keepout_area - $macro_area - $channel_area}]
+odb::dbDoubleProperty_create $block free_area $free_area
+puts [format "floorplan: die %.0f um2, keep-out %.0f, macros %.0f, halos and channels %.0f, free %.0f um2" \
+    [expr {$die_width * $die_height}] $keepout_area $macro_area $channel_area $free_area]
+puts [format "floorplan: rows %.0f um2, starting utilization %.1f%% of the free area (cells %.0f um2)" \
+    $row_area [expr {100 * $cell_area / $free_area}] $cell_area]
 foreach name $plan_areas {
     set area 0.0
     set boxes [[odb::dbStringProperty_find $block "plan_area:$name"] getValue]
