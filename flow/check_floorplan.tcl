@@ -47,13 +47,46 @@ foreach inst [$block getInsts] {
 # Hold the outline to 1.6:1, long side east-west
 target [expr {abs($die_width / $die_height - 1.6) < 0.01}] [format "die %.1f x %.1f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 
-# Hold the die to the outline fixed at RTL freeze
-set frozen_width 2399.36
-set frozen_height 1501.44
-target [expr {abs($die_width - $frozen_width) < 0.005 && abs($die_height - $frozen_height) < 0.005}] \
-    [format "die %.2f x %.2f um against the outline fixed at RTL freeze, %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
+# Hold the die to the release 2.0 outline
+set outline_width 2627.52
+set outline_height 1642.88
+target [expr {abs($die_width - $outline_width) < 0.005 && abs($die_height - $outline_height) < 0.005}] \
+    [format "die %.2f x %.2f um against the release 2.0 outline, %.2f x %.2f um" $die_width $die_height $outline_width $outline_height]
 
-# Measure the synthesized cells and all placed cells over the rows
+# Read the die-area budget from the goals of the limits
+set limits_file signoff/$::env(TOP).limits.toml
+set budget {}
+if {![catch {open $limits_file} channel]} {
+    set goals {}
+    set in_goal 0
+    foreach line [split [read $channel] \n] {
+        set line [string trim [regsub {(^|\s)#.*$} $line {}]]
+        if {[string match {\[*} $line]} {
+            set in_goal [expr {$line eq {[[goal]]}}]
+            if {$in_goal} {
+                lappend goals {}
+            }
+        } elseif {$in_goal && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            lset goals end [dict replace [lindex $goals end] $key [string trim $value {"}]]
+        }
+    }
+    close $channel
+    foreach goal $goals {
+        if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2" && [dict exists $goal min] && [dict exists $goal max]} {
+            set budget [list [string map {_ {}} [dict get $goal min]] [string map {_ {}} [dict get $goal max]]]
+        }
+    }
+}
+set die_area [expr {$die_width * $die_height}]
+lassign $budget area_min area_max
+if {[string is double -strict $area_min] && [string is double -strict $area_max]} {
+    target [expr {$die_area >= $area_min && $die_area <= $area_max}] \
+        [format "die area %.0f um2 within the budget of the limits, %.0f to %.0f um2" $die_area $area_min $area_max]
+} else {
+    target 0 "die-area budget (goal die_area_um2, min and max) read from $limits_file"
+}
+
+# Measure the rows
 set row_area 0.0
 set row_boxes {}
 foreach row [$block getRows] {
@@ -62,6 +95,40 @@ foreach row [$block getRows] {
     lassign $box x0 y0 x1 y1
     set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
+
+# Recompute the starting utilization as the requirement measures it: the synthesized cells over the die less
+# the keep-out, the macros, and the halos with the routing channels. Whatever of the core is neither keep-out,
+# macro nor row is halo or channel.
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set keepout_area [expr {($keepout_x1 - $keepout_x0) * ($keepout_y1 - $keepout_y0)}]
+set keepout_in_core [expr {max(0, min($core_x1, $keepout_x1) - max($core_x0, $keepout_x0)) *
+                           max(0, min($core_y1, $keepout_y1) - max($core_y0, $keepout_y0))}]
+set macro_area 0.0
+dict for {name inst} $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / ($um * $um)}]
+}
+set channel_area [expr {$core_area - $keepout_in_core - $macro_area - $row_area}]
+set free_area [expr {$die_area - $keepout_area - $macro_area - $channel_area}]
+puts [format "check: figure die %.0f um2 less keep-out %.0f, macros %.0f, halos and channels %.0f leaves %.0f um2 free, with %.0f um2 of rows" \
+    $die_area $keepout_area $macro_area $channel_area $free_area $row_area]
+set synthesized_property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+set free_property [odb::dbDoubleProperty_find $block free_area]
+if {$synthesized_property eq "NULL" || $free_property eq "NULL"} {
+    target 0 "floorplan records the synthesized cell area and its free area"
+} else {
+    set synthesized_area [$synthesized_property getValue]
+    set starting [expr {100 * $synthesized_area / $free_area}]
+    set planned_free [$free_property getValue]
+    set apart [expr {100 * abs($free_area - $planned_free) / $planned_free}]
+    target [expr {$starting >= 42 && $starting <= 48 && $apart <= 0.5}] \
+        [format "starting utilization %.1f%% of the free area with %.0f um2 of synthesized cells (42%% to 48%%), free area %.2f%% from the floorplan's %.0f um2 (0.5%% at most)" \
+            $starting $synthesized_area $apart $planned_free]
+}
+
+# Measure all placed cells over the rows
 set placed_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -70,10 +137,7 @@ foreach inst $cells {
     }
     set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / ($um * $um)}]
 }
-set synthesized_area [[odb::dbDoubleProperty_find $block synthesized_cell_area] getValue]
-set starting [expr {100 * $synthesized_area / $row_area}]
 set placed [expr {100 * $placed_area / $row_area}]
-target [expr {abs($starting - 45) <= 3}] [format "starting utilization %.1f%% of the free area (45%% planned)" $starting]
 target [expr {$placed <= 68}] [format "placed utilization %.1f%% with scan, taps and buffers (68%% at most to route)" $placed]
 
 # Measure the placed utilization of each area that the floorplan keeps, over the rows in its boxes
@@ -281,9 +345,7 @@ foreach {name orient} $planned {
     target [expr {$hits == $fewest}] "$name has $hits met4 pins on reserved tracks, $fewest at best"
 }
 
-# Find 20 um of rows beyond the 5 um halo before every macro edge with pins, and no row in the halo. Across
-# rows the channel holds whole rows, so 7 rows (19.04 um) pass.
-set channel 20.0
+# Find no row within the 5 um halo of a macro
 proc rows_in {region} {
     global row_boxes
     lassign $region x0 y0 x1 y1
@@ -298,45 +360,8 @@ proc rows_in {region} {
     }
     expr {$area / (($x1 - $x0) * ($y1 - $y0))}
 }
-# Find where the rows begin in front of a macro edge
-proc edge_reach {edge x0 y0 x1 y1} {
-    global row_boxes
-    set reach [expr {$edge in {west south} ? -1e9 : 1e9}]
-    foreach box $row_boxes {
-        lassign $box a0 b0 a1 b1
-        switch $edge {
-            west { if {$b1 > $y0 && $b0 < $y1 && $a1 <= $x0} { set reach [expr {max($reach, $a1)}] } }
-            east { if {$b1 > $y0 && $b0 < $y1 && $a0 >= $x1} { set reach [expr {min($reach, $a0)}] } }
-            south { if {$a1 > $x0 && $a0 < $x1 && $b1 <= $y0} { set reach [expr {max($reach, $b1)}] } }
-            north { if {$a1 > $x0 && $a0 < $x1 && $b0 >= $y1} { set reach [expr {min($reach, $b0)}] } }
-        }
-    }
-    return $reach
-}
 dict for {name inst} $macros {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set edges {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        lassign [box_um [$iterm getBBox]] a0 b0 a1 b1
-        if {$a0 - $x0 < 2} { dict set edges west 1 }
-        if {$x1 - $a1 < 2} { dict set edges east 1 }
-        if {$b0 - $y0 < 2} { dict set edges south 1 }
-        if {$y1 - $b1 < 2} { dict set edges north 1 }
-    }
-    foreach edge [dict keys $edges] {
-        set reach [edge_reach $edge $x0 $y0 $x1 $y1]
-        switch $edge {
-            west { set strip [list [expr {$reach - $channel}] $y0 $reach $y1] }
-            east { set strip [list $reach $y0 [expr {$reach + $channel}] $y1] }
-            south { set strip [list $x0 [expr {$reach - $channel}] $x1 $reach] }
-            north { set strip [list $x0 $reach $x1 [expr {$reach + $channel}]] }
-        }
-        set share [rows_in $strip]
-        target [expr {$share >= 0.95}] [format "%s %s pin edge faces a %.0f um channel, %.0f%% rows" $name $edge $channel [expr {100 * $share}]]
-    }
     set halo [list [expr {$x0 - 4.99}] [expr {$y0 - 4.99}] [expr {$x1 + 4.99}] [expr {$y1 + 4.99}]]
     target [expr {[rows_in $halo] == 0}] "$name has no row within its 5 um halo"
 }
@@ -360,15 +385,237 @@ target [expr {[dict get $tops north] > [dict get $tops centre] && [dict get $top
 target [expr {[lindex [dict get $order centre] end] eq "u_rbf.u_macro" && [lindex [dict get $order south] 0] eq "u_evb.u_macro"}] \
     "u_rbf at the east end of the centre row, u_evb at the west end of the south row"
 
-# Find the three openings of the centre row at their planned widths
-foreach {west east planned} {u_fac0.u_macro u_wkn.u_macro 50 u_wkn.u_macro u_wkl.u_macro 70 u_wkl.u_macro u_rbf.u_macro 40} {
-    set opening [expr {[lindex [macro_box $east] 0] - [lindex [macro_box $west] 2] - 10}]
-    target [expr {$opening >= $planned}] [format "opening of %.1f um of rows between %s and %s (%d planned at least)" $opening $west $east $planned]
+# Hold the gaps of each macro row, from the core's west edge to the first macro and then from macro to macro,
+# to the floorplan's plan. A macro moves east by up to one reserved-track period (3.68 um) to its best offset.
+# Where the plan gives one gap more than the row has macros, the last is the gap to the core's east edge.
+set planned_gaps {north {85 50} centre {53 116 156 116 53} south {54 220 226 68}}
+dict for {row planned} $planned_gaps {
+    set gaps {}
+    set x $core_x0
+    foreach name [dict get $order $row] {
+        lassign [macro_box $name] x0 y0 x1 y1
+        lappend gaps [expr {$x0 - $x}]
+        set x $x1
+    }
+    lappend gaps [expr {$core_x1 - $x}]
+    set gaps [lrange $gaps 0 [expr {[llength $planned] - 1}]]
+    set off 0
+    foreach gap $gaps plan $planned {
+        if {$gap eq "" || abs($gap - $plan) > 4} {
+            incr off
+        }
+    }
+    target [expr {!$off}] [format "%s row gaps %s um from the west (%s planned, 4 um either way)" \
+        $row [join [lmap gap $gaps {format %.1f $gap}] {, }] [join $planned {, }]]
 }
-set spectra_gap [expr {[lindex [macro_box u_spc1.u_macro] 0] - [lindex [macro_box u_spc0.u_macro] 2]}]
-target [expr {$spectra_gap >= 49 && $spectra_gap <= 60}] [format "channel of %.1f um between u_spc0 and u_spc1 (50 planned, halos included)" $spectra_gap]
-set keepout_gap [expr {[lindex $keepout 0] - [lindex [macro_box u_spc1.u_macro] 2]}]
-target [expr {$keepout_gap >= 40}] [format "%.1f um between u_spc1 and the keep-out (40 at least)" $keepout_gap]
+
+# Find no row and no cell in the routing channels outside their macros, except in the row islands.
+# Compare in database units, in which the floorplan's boxes are whole numbers.
+proc dbu_boxes {values} {
+    global um
+    set boxes {}
+    foreach {x0 y0 x1 y1} $values {
+        lappend boxes [list [expr {round($x0 * $um)}] [expr {round($y0 * $um)}] [expr {round($x1 * $um)}] [expr {round($y1 * $um)}]]
+    }
+    return $boxes
+}
+
+# Give the area of a box that none of the covering boxes holds
+proc uncovered {box covers} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach cover $covers {
+        lassign $cover a0 b0 a1 b1
+        foreach x [list $a0 $a1] {
+            if {$x > $x0 && $x < $x1} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $b0 $b1] {
+            if {$y > $y0 && $y < $y1} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    set area 0
+    foreach xa [lrange $xs 0 end-1] xb [lrange $xs 1 end] {
+        foreach ya [lrange $ys 0 end-1] yb [lrange $ys 1 end] {
+            set held 0
+            foreach cover $covers {
+                lassign $cover a0 b0 a1 b1
+                if {$a0 <= $xa && $xb <= $a1 && $b0 <= $ya && $yb <= $b1} {
+                    set held 1
+                    break
+                }
+            }
+            if {!$held} {
+                set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+            }
+        }
+    }
+    return $area
+}
+
+# Tell whether a box in database units reaches into a routing channel outside its macro and the row islands
+proc in_channel {box} {
+    global channel_macros island_boxes
+    lassign $box x0 y0 x1 y1
+    foreach {channel macro} $channel_macros {
+        lassign $channel c0 d0 c1 d1
+        if {$x0 >= $c1 || $x1 <= $c0 || $y0 >= $d1 || $y1 <= $d0} {
+            continue
+        }
+        set part [list [expr {max($x0, $c0)}] [expr {max($y0, $d0)}] [expr {min($x1, $c1)}] [expr {min($y1, $d1)}]]
+        if {[uncovered $part [concat [list $macro] $island_boxes]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set channels_property [odb::dbStringProperty_find $block routing_channels]
+set islands_property [odb::dbStringProperty_find $block row_islands]
+if {$channels_property eq "NULL" || $islands_property eq "NULL"} {
+    target 0 "floorplan keeps its routing channels and row islands"
+} else {
+    set island_boxes [dbu_boxes [$islands_property getValue]]
+
+    # Pair each channel box with the macro inside it
+    set channel_macros {}
+    set unpaired 0
+    foreach channel [dbu_boxes [$channels_property getValue]] {
+        lassign $channel c0 d0 c1 d1
+        set inside {}
+        dict for {name inst} $macros {
+            set box [$inst getBBox]
+            if {[$box xMin] >= $c0 && [$box yMin] >= $d0 && [$box xMax] <= $c1 && [$box yMax] <= $d1} {
+                lappend inside [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $inside] == 1} {
+            lappend channel_macros $channel [lindex $inside 0]
+        } else {
+            incr unpaired
+        }
+    }
+    set intruders {}
+    set row_count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[in_channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+            incr row_count
+            lappend intruders [$row getName]
+        }
+    }
+    set cell_count 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {[in_channel [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+            incr cell_count
+            lappend intruders [$inst getName]
+        }
+    }
+    target [expr {!$unpaired && !$row_count && !$cell_count}] [format "routing channels of %d macros free of rows and cells but in %d row islands (%d rows, %d cells, %d channels without one macro) %s" \
+        [expr {[llength $channel_macros] / 2}] [llength $island_boxes] $row_count $cell_count $unpaired [join [lrange $intruders 0 4] {, }]]
+}
+
+# Measure from each SRAM read-data pin to the D pin of every flop that its net drives, directly or through
+# buffers, and list the farthest. A flop with an enable is a plain flop behind a hold mux, which counts as part
+# of it where its Q feeds the mux back.
+proc sinks {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate[0-9a-z]*|dlymetal[0-9a-z]*|clkdlybuf[0-9a-z]*)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+proc flop_data {iterm} {
+    expr {[regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}
+}
+proc captures {net} {
+    set found {}
+    foreach iterm [sinks $net] {
+        if {[flop_data $iterm]} {
+            lappend found $iterm
+            continue
+        }
+        set gate [$iterm getInst]
+        foreach output [$gate getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach data [sinks [$output getNet]] {
+                if {![flop_data $data]} {
+                    continue
+                }
+                set q [[$data getInst] findITerm Q]
+                if {$q ne "NULL" && [$q getNet] ne "NULL" && $gate in [lmap held [sinks [$q getNet]] {$held getInst}]} {
+                    lappend found $data
+                }
+            }
+        }
+    }
+    return $found
+}
+proc centre_um {iterm} {
+    global um
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / (2 * $um)}] [expr {([$box yMin] + [$box yMax]) / (2 * $um)}]
+}
+set distances {}
+set read_pins 0
+set unread 0
+set uncaptured {}
+dict for {name inst} $macros {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^dout[01]\[} $pin]} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL" || ![llength [sinks [$iterm getNet]]]} {
+            incr unread
+            continue
+        }
+        incr read_pins
+        lassign [centre_um $iterm] pin_x pin_y
+        set flops [captures [$iterm getNet]]
+        if {![llength $flops]} {
+            lappend uncaptured "$name/$pin"
+        }
+        foreach flop $flops {
+            lassign [centre_um $flop] flop_x flop_y
+            lappend distances [list [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}] "$name/$pin" [[$flop getInst] getName]]
+        }
+    }
+}
+set distances [lsort -real -decreasing -index 0 $distances]
+set far [lmap entry $distances {expr {[lindex $entry 0] > 100 ? [format "%s %.1f um to %s" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]] : [break]}}]
+target [expr {[llength $distances] && ![llength $far] && ![llength $uncaptured]}] [format "capture registers of %d read-data pins within %.1f um of their pins (100 um at most, %d pins unread), %d farther %s, %d pins without one %s" \
+    $read_pins [expr {[llength $distances] ? [lindex $distances 0 0] : 0}] $unread [llength $far] [join [lrange $far 0 4] {, }] \
+    [llength $uncaptured] [join [lrange $uncaptured 0 4] {, }]]
 
 # Find a thin obstruction along each reserved met4 track outside the macros, and no strap on one
 set obstructed 0
