@@ -6,9 +6,38 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
 # Move each SRAM read-data capture register (wrapper.dout0 and dout1) that global placement left more than
-# 30 um from its dout pin to the channel in front of that pin, 8 um beyond the macro's edge, since the pin
-# drives at most 27.6 fF. Legalization then finds it a site there.
+# 30 um from its dout pin to the first rows in front of that pin, since the pin drives at most 27.6 fF: just
+# beyond the routing channel of that edge, or into the row island beside the halo where the channel runs
+# to the core edge. Legalization then finds it a site there.
 set um [expr {double([$block getDbUnitsPerMicron])}]
+set channel_property [odb::dbStringProperty_find $block routing_channels]
+if {$channel_property eq "NULL"} {
+    error "place: the floorplan kept no routing channels"
+}
+set channel_boxes [lmap value [$channel_property getValue] {expr {round($value * $um)}}]
+set core [$block getCoreArea]
+set halo [expr {round(5 * $um)}]
+
+# Give the distance from a macro edge to the first rows in front of it
+proc rows_beyond {outline side} {
+    global channel_boxes core halo um
+    foreach {x0 y0 x1 y1} $channel_boxes {
+        if {$x0 > [$outline xMin] || $y0 > [$outline yMin] || $x1 < [$outline xMax] || $y1 < [$outline yMax]} {
+            continue
+        }
+        switch $side {
+            west { set depth [expr {[$outline xMin] - $x0}]; set edge [expr {$x0 <= [$core xMin]}] }
+            east { set depth [expr {$x1 - [$outline xMax]}]; set edge [expr {$x1 >= [$core xMax]}] }
+            south { set depth [expr {[$outline yMin] - $y0}]; set edge [expr {$y0 <= [$core yMin]}] }
+            north { set depth [expr {$y1 - [$outline yMax]}]; set edge [expr {$y1 >= [$core yMax]}] }
+        }
+        if {$edge} {
+            set depth $halo
+        }
+        return [expr {$depth + round(1 * $um)}]
+    }
+    error "place: no routing channel holds [$outline xMin] [$outline yMin]"
+}
 set moved 0
 set found 0
 set followers 0
@@ -36,10 +65,11 @@ foreach macro [$block getInsts] {
             set y $register_y
         } else {
             # Step out of the macro across its nearest edge
-            set reach [expr {round(8 * $um)}]
             set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
                           [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
-            switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+            set side [lindex [lsort -stride 2 -integer -index 0 $gaps] 1]
+            set reach [rows_beyond $outline $side]
+            switch $side {
                 west { set x [expr {[$outline xMin] - $reach - [[$register getMaster] getWidth]}] }
                 east { set x [expr {[$outline xMax] + $reach}] }
                 south { set y [expr {[$outline yMin] - $reach - [[$register getMaster] getHeight]}] }

@@ -26,17 +26,18 @@ set core_y1 [expr {$die_height - $margin_y}]
 set keepout_width_share 0.30
 set keepout_height_share 0.25
 set halo 5.0
-set north_edge_channel 35.0
-set spectra_channel 55.0
-set centre_north_channel 55.0
-set centre_south_channel 30.0
-set south_band_rows 20.0
-set south_north_channel 30.0
-set south_edge_channel 35.0
+set north_edge_channel 25.0
+set spectra_channel 35.0
+set centre_north_channel 30.0
+set centre_south_channel 25.0
+set south_band_rows 30.0
+set south_north_channel 25.0
+set south_edge_channel 30.0
 set side_channel 12.0
-set south_side_channel 70.0
+set centre_side_channel 80.0
+set south_side_channel 115.0
 set sequencer_channel 60.0
-set edge_reach 100.0
+set edge_reach 30.0
 set island_depth [expr {4 * $row_height}]
 set island_margin 15.0
 
@@ -134,8 +135,18 @@ proc best_offset {inst orient x direction} {
     set spans [met4_pin_spans $inst $orient]
     set best_x $x
     set best_hits [reserved_hits $spans $x]
-    for {set step 1} {$step < 736} {incr step} {
-        set trial [expr {$x + $direction * $step * 0.005}]
+    set moves {}
+    if {$direction == 0} {
+        for {set step 1} {$step <= 368} {incr step} {
+            lappend moves $step [expr {-$step}]
+        }
+    } else {
+        for {set step 1} {$step < 736} {incr step} {
+            lappend moves [expr {$direction * $step}]
+        }
+    }
+    foreach move $moves {
+        set trial [expr {$x + $move * 0.005}]
         set hits [reserved_hits $spans $trial]
         if {$hits < $best_hits} {
             set best_hits $hits
@@ -211,33 +222,36 @@ if {$lane_rows < 60} {
     error "floorplan: the lane band keeps $lane_rows um of rows between its channels"
 }
 
-# Place a row of macros from the west, each after its gap
-proc place_row {insts gaps orient y direction} {
+# Place a row of macros with their top edges on one line, each at the x that the gaps before it give, moved
+# by at most half a reserved-track period either way, so that every gap keeps its planned width within that
+proc place_row {insts gaps orient top} {
     global core_x0
     set x $core_x0
     foreach inst $insts gap [lrange $gaps 0 [expr {[llength $insts] - 1}]] {
-        set x [put $inst $orient [expr {$x + $gap}] $y $direction]
-        set x [expr {$x + [lindex [macro_size $inst] 0]}]
+        lassign [macro_size $inst] width height
+        set x [expr {$x + $gap}]
+        put $inst $orient $x [expr {$top - $height}] 0
+        set x [expr {$x + $width}]
     }
 }
 
 # Place the spectra banks in the north row, port 0 south to the lanes and port 1 north to the edge
 # channel. The rest of the row, east of u_spc1 and below the keep-out, takes the sequencer.
-place_row $north_row [list $north_west_gap $spectra_gap] R0 $north_bottom 1
+place_row $north_row [list $north_west_gap $spectra_gap] R0 $north_top
 
 # Place the centre row, port 0 north to the lane band: u_fac0 at the west end, the working banks, and
 # u_rbf at the east end, whose port 1 then faces the host logic
-place_row $centre_row $centre_gaps MX $centre_bottom 1
+place_row $centre_row $centre_gaps MX $centre_top
 
 # Place the south row, port 0 north to the south band: u_evb at the west end next to ingress, u_fac1 and
 # u_fac2. Each gap lifts the port-1 words of the banks beside it to the south band.
-place_row $south_row $south_gaps MX $south_bottom 1
+place_row $south_row $south_gaps MX $south_top
 
 # Give each macro its routing channels, the halo of each edge, and stop where one reaches past the core,
 # into the keep-out or into another macro
 set channel_depths [dict create \
     north [list $north_edge_channel $spectra_channel $side_channel] \
-    centre [list $centre_north_channel $centre_south_channel $side_channel] \
+    centre [list $centre_north_channel $centre_south_channel $centre_side_channel] \
     south [list $south_north_channel $south_edge_channel $south_side_channel]]
 set channels {}
 set boxes {}
@@ -247,8 +261,9 @@ foreach {row insts} [list north $north_row centre $centre_row south $south_row] 
         lassign [dict get $places $inst] x y
         lassign [macro_size $inst] width height
         lappend boxes [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}]]
-        set west [expr {$x - $side_depth}]
-        set east [expr {$x + $width + ($inst eq $spectra1 ? $sequencer_channel : $side_depth)}]
+        set west [expr {$x - ($inst eq [lindex $centre_row 0] ? $side_channel : $side_depth)}]
+        set east [expr {$x + $width + ($inst eq $spectra1 ? $sequencer_channel : \
+                                       $inst eq [lindex $centre_row end] ? $side_channel : $side_depth)}]
 
         # Run a channel that ends near the core edge on to it, since rows there would serve only the pins
         if {$west - $core_x0 < $edge_reach} {
@@ -344,11 +359,9 @@ proc keep_area {name args} {
 set sequencer_x [expr {[place_x1 $spectra1] + $sequencer_channel}]
 keep_area lane_band $core_x0 $centre_top $sequencer_x $north_bottom
 keep_area sequencer $sequencer_x $centre_top $core_x1 $keepout_y $sequencer_x $keepout_y $keepout_x $core_y1
-keep_area opening_west [place_x1 $factor0] $centre_bottom [place_x0 $working_matrix] $centre_top
-keep_area opening_middle [place_x1 $working_matrix] $centre_bottom [place_x0 $working_factor] $centre_top
-keep_area opening_east [place_x1 $working_factor] $centre_bottom [place_x0 $result_buffer] $centre_top
 keep_area south_band $core_x0 $south_top $core_x1 $centre_bottom
-keep_area ingress $core_x0 $south_top [expr {[place_x1 $event_buffer] + $side_channel}] $centre_bottom
+keep_area ingress $core_x0 $south_top [expr {[place_x1 $event_buffer] + $side_channel}] $centre_bottom \
+    $core_x0 $centre_bottom [place_x0 $factor0] $centre_top
 keep_area host [expr {[place_x0 $result_buffer] - $side_channel}] $south_top $core_x1 $centre_top
 odb::dbStringProperty_create $block plan_areas $plan_areas
 puts [format "floorplan: sequencer region %.1f x %.1f um east of u_spc1 below the keep-out" \

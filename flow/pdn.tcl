@@ -19,16 +19,25 @@ set_voltage_domain -name Core -power VPWR -ground VGND
 # Set the met4 strap pitch from 1.5% of 1.60 V (24 mV), half the specification's 3% a rail at the slow
 # corner's supply, so that the chip's grid up to the block's met5 pins keeps the other half. With 125 mW,
 # each SRAM at 5 mW and the rest over the cells by area, OpenROAD's analyze_power_grid at 1.8 V on the placed
-# design found 29.8 mV midway along a met1 rail span of 309 um between straps of its net, 5 mV of it at the
-# straps' own junctions and 0.84 mV in the SRAMs. At 1.60 V the same power draws 1.125 times the current, so a
-# span drops about 28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV. The 24 mV less
-# those leaves 17.45 mV, which a span of 243.5 um reaches. The pitch is that, rounded down to whole
-# reserved-track periods (3.68 um), and no rail point lies more than half of it from a strap of its net.
+# 1.0 design, whose rows held 901,600 um2, found 29.8 mV midway along a met1 rail span of 309 um between
+# straps of its net, 5 mV of it at the straps' own junctions and 0.84 mV in the SRAMs. At 1.60 V the same
+# power draws 1.125 times the current, so a span drops about 28.1 mV x (length / 309 um)^2 x (901,600 um2 /
+# rows), since the same cells on fewer rows draw more current a micron of rail. The junctions take 5.6 mV
+# and the SRAMs 0.95 mV, which leaves 17.45 mV for the span. The pitch is the span that reaches it, rounded
+# down to whole reserved-track periods (3.68 um), and no rail point lies more than half of it from a strap
+# of its net.
 set met4_grid [$block findTrackGrid [$tech findLayer met4]]
 set track_xs [$met4_grid getGridX]
 set reserved_period [expr {([lindex $track_xs 7] - [lindex $track_xs 3]) / $um}]
 set first_between [expr {([lindex $track_xs 3] + [lindex $track_xs 7]) / 2 / $um - $reserved_period}]
-set strap_pitch [expr {floor(243.5 / $reserved_period) * $reserved_period}]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / ($um * $um)}]
+}
+set span [expr {309.0 * sqrt(17.45 / (28.1 * 901600.0 / $row_area))}]
+set strap_pitch [expr {floor($span / $reserved_period) * $reserved_period}]
+puts [format "pdn: rows %.0f um2, rail span %.1f um for 17.45 mV" $row_area $span]
 set strap_width 1.6
 set pair_spacing [expr {4 * $reserved_period}]
 puts [format "pdn: met4 strap pitch %.2f um a net" $strap_pitch]
@@ -96,8 +105,9 @@ foreach pair $pairs {
 }
 
 # Put a VPWR and a VGND met5 strap over each edge channel, whose rails no other met5 strap reaches. A net's
-# straps repeat every 27.2 um and the channels are about 24 and 27 um high, so the offset is chosen from the
-# channels: the strap centres, 13.6 um apart and alternating, must put two whole straps inside each.
+# straps repeat every 27.2 um, so the offset is chosen from the channels between the outer macro edges and
+# the core: the strap centres, 13.6 um apart and alternating, must put two whole straps inside each, where
+# they cross the met4 straps that serve the channels' row islands.
 set macro_top 0
 set macro_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -106,21 +116,7 @@ foreach inst [$block getInsts] {
         set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
     }
 }
-set north_rows {}
-set south_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $macro_top} {
-        lappend north_rows [$box yMin] [$box yMax]
-    } elseif {[$box yMax] <= $macro_bottom} {
-        lappend south_rows [$box yMin] [$box yMax]
-    }
-}
-if {![llength $north_rows] || ![llength $south_rows]} {
-    error "pdn: no rows found in the north or south edge channel"
-}
-set channels [list [expr {[tcl::mathfunc::min {*}$north_rows] / $um}] [expr {[tcl::mathfunc::max {*}$north_rows] / $um}] \
-                  [expr {[tcl::mathfunc::min {*}$south_rows] / $um}] [expr {[tcl::mathfunc::max {*}$south_rows] / $um}]]
+set channels [list [expr {$macro_top / $um}] [expr {[$core yMax] / $um}] [expr {[$core yMin] / $um}] [expr {$macro_bottom / $um}]]
 set core_y0 [expr {[$core yMin] / $um}]
 set met5_offset ""
 for {set step 0} {$step < 136} {incr step} {
