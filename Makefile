@@ -52,7 +52,7 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF LIB_SLOW LIB_FAST MACRO_LEFS M
 
 FLOW_COMMON := flow/open.tcl flow/save.tcl flow/padding.tcl $(ROUTER_OPTIONS_TCL) $(MACRO_LEFS) $(MACRO_LIBS) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place cts groute groute-gate route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
+.PHONY: all synth floorplan place cts groute groute-gate channel-demand route final eco gds views signoff check-floorplan equivalence early signoff-quick review-cases ci picture FORCE
 all: place
 
 # Stamp the content of a stage's inputs, so that a stage runs again only when one of them changes
@@ -266,6 +266,11 @@ include handoff.mk
 -include tb/unit/unit.mk
 include census.mk
 include accounting.mk
+
+# Count the global router's demand across the cuts of every band and every gap of a macro row
+channel-demand: $(FLOW)/9_groute.odb
+	STAGE_IN=$< GUIDES_OUT=$(FLOW)/9_groute.guides $(ROUTE) -log $(FLOW)/logs/route_guides.log flow/route_guides.tcl > /dev/null
+	flow/channel_demand.py --guides $(FLOW)/9_groute.guides > $(FLOW)/9_groute.channels.txt; status=$$?; cat $(FLOW)/9_groute.channels.txt; exit $$status
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW)/7_place.odb

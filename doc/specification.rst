@@ -606,7 +606,9 @@ Floorplan
 ---------
 
 The block is a rectangle with an aspect ratio of 1.6:1, its long side east
-to west, fixed at RTL freeze at 2,399.36 x 1,501.44 um. Events enter on the
+to west. Release 2.0 sets it at 2,627.52 x 1,642.88 um (`Release 2.0
+outline`_), and release 1.0 had the outline fixed at RTL freeze,
+2,399.36 x 1,501.44 um. Events enter on the
 west edge and results leave on the east edge. The nine SRAMs stand in three
 rows around one lane band, so that the banks that the lanes read every cycle
 face the lanes with port 0. The sequencer, the weight unit and the reciprocal
@@ -628,6 +630,191 @@ The arrangement below, with the data paths of `Multiply-accumulate array`_,
 gave the lowest figures of the arrangements counted by the routing census,
 but it does not meet the census's own acceptance figure and does not route
 (`Routing census`_).
+
+Release 2.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+The 1.0 outline did not route. Its nine macros take 63% of the die and block
+met1 to met4, the keep-out takes 7.5%, and the rows filled almost all of the
+rest, so every wire ran over the cells' own rows (run records "Closure of the
+three-row plan" and "Closure of the routability revision"). Release 2.0 keeps
+the RTL, the macro stack, the pin edges and every target, and moves the block
+to a larger outline whose added area is kept free of cells as routing
+channels. The subsections after this one describe the 1.0 outline unless they
+say otherwise.
+
+**Budget.** The die may grow to 4,320,000 um2, 20% over the 1.0 outline. The
+macros keep their size, so all of the added height and width goes to the
+bands, the edge channels and the openings. At 1.6:1 the largest die in the
+budget is 2,627.52 x 1,642.88 um (4,316,700 um2): 714 reserved-track periods
+of 3.68 um wide, and 600 rows of core high with the two-row margin north and
+south. It gives 382.4 um of height beside the three macro rows (241 um on
+1.0) and 494.1 um of free width in the centre row (265.9 um on 1.0). The
+keep-out is 788.44 x 410.72 um.
+
+**Demand.** The channel widths are derived from the global router's own
+demand on the 1.0 outline, in builds p-f1 and p-f2 of commit 6b6f94a (the
+flow's settings at seeds 1 and 2). ``make channel-demand`` writes the guides
+of a global-routed database (flow/route_guides.tcl) and counts, for every
+band between the macro rows, the horizontal wires across each vertical gcell
+cut, and for every gap of a macro row the vertical wires across each
+horizontal cut (flow/channel_demand.py). The tracks are the router's own
+derated capacity a free gcell in build p-f1 (met1 7.16, met2 9.37, met3 8.73
+and met4 5.95 tracks a 6.9 um gcell edge, after the layer adjustments, the
+reserved met4 tracks and the straps). A gcell without rows also gets the met1
+tracks that the rails took, 10.48 a gcell. That gives 2.30 horizontal tracks
+a micron of band height over rows, 2.78 over a channel, and 2.22 vertical
+tracks a micron of width either way. The model reads 97.1% of the horizontal
+tracks for p-f1 where the router reported 100.0%.
+
+The growth of wire on the larger die is taken as the ratio of the widths,
+1.095. The tracks that a band needs are its worst x span's mean demand times
+1.095 at 75% of the tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Band or row gap
+     - Tracks on 1.0
+     - Demand p-f1, p-f2 (mean of the worst span, worst cut)
+     - Tracks needed at 75%
+     - Height or width needed
+   * - South edge channel
+     - 62
+     - 83 / 116, 106 / 141
+     - 155
+     - 38 um of channel beyond 21.8 um of rows
+   * - South band
+     - 127
+     - 203 / 239, 206 / 245
+     - 301
+     - 73 um of channel beyond 42.7 um of rows
+   * - Lane band
+     - 318
+     - 602 / 644, 462 / 496
+     - 879
+     - 212 um of channel beyond 125.5 um of rows
+   * - North edge channel
+     - 65
+     - 103 / 125, 80 / 122
+     - 150
+     - 38 um of channel beyond 19.0 um of rows
+   * - Centre row, five gaps together
+     - 589
+     - 824, 847 (sum of the means)
+     - 1,237
+     - 557 um of free width
+   * - South row, four gaps together
+     - 748
+     - 798, 786
+     - 1,165
+     - 525 um of free width
+
+The bands need 361 um of channel above their 1.0 rows, and the budget's
+largest die adds 141.7 um of height. With no rows in the bands at all, 382.4 um
+gives 1,063 horizontal tracks against 1,485 for the four worst spans, and the
+centre row's 494.1 um gives 89% of the width that its crossings need. No die
+in the budget brings every cut to 75% where the 1.0 layout put the demand,
+so the largest one is the only outline derived and tried. What it can do
+depends on where placement puts the units, and the channels were therefore
+arranged from the router's demand on trial layouts of this outline (run record
+"Release 2.0 outline at global routing"). Over the whole die the first trial
+layout of this outline asked 58.2% of the horizontal and 53.1% of the vertical
+tracks, and every later one less.
+
+**Channels and islands.** A routing channel is a macro's halo on one edge,
+cut out of the rows so that no cell stands in it, and it carries wires on met1
+to met4 only. The floorplan script gives each macro one box that holds the
+macro and its channel on every side, and keeps the boxes on the design
+(property ``routing_channels``), where the floorplan check and the placement
+of the capture registers read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Edge
+     - Depth (um)
+     - Why
+   * - North row, north edges
+     - to the core edge, 28.9
+     - Row islands only at the pin groups of port 1 (below)
+   * - North row, south edges (port 0)
+     - 35
+     - Capture registers and drivers of port 0 stand in the lane band's rows
+       at 40 um or less
+   * - Centre row, north edges (port 0)
+     - 30
+     - As above
+   * - Centre row, south edges (port 1)
+     - 25
+     - The south band's rows hold the port-1 capture registers
+   * - South row, north edges (port 0)
+     - 25
+     - As above
+   * - South row, south edges
+     - to the core edge, 34.2
+     - Row islands only at the pin groups of port 1
+   * - Inner sides of the centre row
+     - 80, the whole opening
+     - Rows in the openings held the sequencer and the weight unit across the
+       centre row, whose openings then asked 127% to 147% of their tracks
+   * - Sides of the south row
+     - 115, the whole gap
+     - Rows in the gaps drew the entry stage and ingress away from their
+       units
+   * - u_spc1, east side
+     - 60
+     - Side pins of port 1, and the sequencer region beyond
+   * - Other sides
+     - 12, or to the core edge within 30 um
+     - Side pins of the macros
+
+A row island is four rows (10.88 um) beyond the 5 um halo, at each group of
+signal pins on the edge, with 15 um to either side; pins less than 30 um
+apart form one group. The 15 islands hold the port-1 capture registers and the
+address, mask and clock drivers of the north and south rows (property
+``row_islands``). Every other channel is at most 35 um deep beyond its
+halo, so the capture registers and drivers stand in the first rows beyond it.
+The placement step that moves each capture register to its dout pin moves it
+past the channel of its edge, into those rows or the island. On the placement
+of commit 217f645 the capture registers stand within 59.3 um of their dout
+pins (floorplan check), against the 100 um that the 27.6 fF of each dout pin
+allows. A driver 35 um from its pin loads about 7 fF of wire, which holds
+the 80 ps of slew at every address, mask, chip-select and clock pin with a
+strong driver, and the sign-off's slew check measures it.
+
+**Starting utilization.** The requirement's figure is the one figure: the
+synthesized cell area over the die less the keep-out, the macros and the halos
+with the channels. Whatever of the core is neither row, macro nor keep-out
+counts as halo or channel, and the two-row margin inside the die counts as
+free. The floorplan reports it, and the floorplan check recomputes it and
+holds it to 42% to 48%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (``make floorplan``, commit 217f645)
+     - Value
+   * - Die, keep-out, macros
+     - 4,316,700, 323,828 and 2,279,368 um2
+   * - Halos and channels
+     - 820,082 um2
+   * - Free area
+     - 893,422 um2
+   * - Synthesized cells
+     - 399,218 um2
+   * - Starting utilization
+     - 44.7%
+   * - Rows
+     - 853,343 um2, against 901,600 um2 on 1.0
+
+The rows hold the placed design at a higher density than on 1.0, because the
+free area at 45% is smaller than 1.0's and the margin ring and channels take
+their share of it. The placed density of every area is in the floorplan check
+and in the run record.
 
 Die size
 ~~~~~~~~
