@@ -176,118 +176,66 @@ the names are not kept (commit d9853cf).
 Floorplan
 ---------
 
-The plan in the specification fixes the arrangement: the spectra banks in a
-north row, the factor banks in a south row, the event buffer west in the
-centre band with the lane array east of it, the working banks east of the
-lanes and the result buffer in the south-east below the PLL's keep-out.
-``flow/floorplan.tcl`` finds the macros by their wrapper names, sizes the die
-from the netlist, and places every macro and pin from the die's size and the
-macros' own sizes, so that a new netlist gives a new floorplan without edits.
+The specification fixes the arrangement and derives the outline (its section
+"Release 2.0 outline"): the spectra banks in the north row, u_fac0, the
+working banks and u_rbf in the centre row, u_evb, u_fac1 and u_fac2 in the
+south row, the lane band between the north and centre rows, and the sequencer
+region east of u_spc1 below the keep-out. ``flow/floorplan.tcl`` finds the
+macros by their wrapper names and places them, the routing channels, the row
+islands, the pins and the reserved tracks from the outline and the macros' own
+sizes.
 
-Die size
-~~~~~~~~
+Outline and rows
+~~~~~~~~~~~~~~~~
 
-The script measures the cell area of the synthesized netlist and computes
-
-.. math::
-
-   A_{free} = A_{cells} / 0.45
-
-   A_{die} = (A_{macros} + A_{halos} + A_{free}) / (1 - 0.30 \cdot 0.25)
-
-   W = \sqrt{1.6 \, A_{die}}, \quad H = W / 1.6
-
-Every macro edge has pins (port 0 on the south and west edges, port 1 on the
-north and east edges), and every edge faces a placeable channel, so every halo
-is 5 um and A_halos is the 5 um ring round each macro. W is rounded up to the
-reserved-track period (3.68 um) and H to whole rows (2.72 um) inside a margin
-of 5.52 um and 5.44 um. The script then places the plan in that die and checks
-that every macro keeps its channels. If one does not fit, it widens the die one
-period at a time and says so.
-
-On the full netlist, 40,583 cells with 7,294 registers, the figures of the
-clean run of commit 909849e are:
+The die is 2,627.52 x 1,642.88 um, the largest at 1.6:1 within the die-area
+budget of the locked limits. The core is inset by 12 sites (5.52 um) east and
+west and by two rows (5.44 um) north and south, and is notched round the
+keep-out. The south row stands on its edge channel, the centre row on the
+south band, and the north row hangs from its edge channel. Each row's top edge
+lies 0.8 um above a multiple of 6.9 um, where the SRAMs' side pins routed in
+columns on this kit, and the lane band takes the height that is left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 70
 
-   * - Figure
-     - Value
-   * - Cell area A_cells
-     - 386,802 um2
-   * - Macro area A_macros (six 683.10 x 416.54 um, three 479.78 x 397.50 um)
-     - 2,279,368 um2
-   * - Halo area A_halos (5 um round each macro)
-     - 93,197 um2
-   * - Free area A_free
-     - 859,560 um2
-   * - Die area A_die
-     - 3,494,190 um2
-   * - W x H by the formula
-     - 2,364.5 x 1,477.8 um
-   * - Die W x H
-     - 2,399.36 x 1,501.44 um
-   * - Keep-out
-     - from x = 1,679.46 um and y = 1,126.08 um to the north-east corner
-   * - Rows
-     - 901,226 um2
-   * - Starting utilization (cells over rows)
-     - 42.9%
+   * - Parameter in flow/floorplan.tcl
+     - Value (um)
+   * - north_edge_channel, south_edge_channel
+     - 25 and 30, each with row islands at the pin groups
+   * - spectra_channel, centre_north_channel
+     - 35 and 30, the port-0 edges that face the lane band
+   * - centre_south_channel, south_north_channel, south_band_rows
+     - 25, 25 and 30
+   * - side_channel, centre_side_channel, south_side_channel
+     - 12 (and the outer sides of the centre row), 80 and 115
+   * - sequencer_channel
+     - 60, east of u_spc1
+   * - north_west_gap, spectra_gap
+     - 85 and 50
+   * - centre_gaps, south_gaps
+     - 53 116 156 116 53, and 54 220 226 68
 
-The die is 1.5% wider than the formula's, because the plan's rows of macros need
-1,501.44 um of height: two macro rows of 416.54 um and the centre band's
-event buffer, each with 40 um of rows and a 5 um halo on either side, one row
-more across rows, the core margins, and up to 6.9 um for each top edge set on
-its grid. The width follows from the 1.6:1 aspect. The rows hold less than the
-free area of this die, because the core margin and the rounding of halos to
-whole rows and sites take area that the formula counts as free.
+A channel within 30 um of the core's west or east edge runs on to it. The
+script cuts the channels out of the rows after ``initialize_floorplan``,
+drops any row piece narrower than 20 sites, puts back the row islands, and
+then places the taps. It keeps the channel boxes and the islands on the
+design as the properties ``routing_channels`` and ``row_islands``, the free
+area as ``free_area``, and the areas of the plan as before. ``make floorplan``
+on commit 217f645 reports 853,343 um2 of rows and a starting utilization of
+44.7%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Each macro's pin edges face placeable channels of at least 40 um beyond a 5 um
-halo. Across rows a channel gets one row more (2.72 um), because rows stop at
-the first row that a halo touches. The SRAMs' power rings are met4 stripes along
-their west and east edges and met3 along the others, so the macros keep the
-orientations R0 and MX, in which met5 straps cross the met4 rings.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 10 72
-
-   * - Instance
-     - Orient
-     - Place and ports
-   * - u_spc0, u_spc1
-     - R0
-     - North row from the west edge, port 0 facing south to the lanes, port 1
-       facing the north channel. They stand 60 um apart, and the channel
-       between them carries both port-1 read buses down to the lanes. It lines
-       up with the channels east of u_evb and u_fac0, so that one straight
-       channel crosses all three rows. u_spc1 ends 202 um west of the
-       keep-out, and that pocket joins the one below the keep-out.
-   * - u_fac0, u_fac1, u_fac2
-     - MX
-     - South row from the west edge, 60 um apart, port 0 facing north to the
-       lanes, port 1 facing the south channel along the die edge
-   * - u_evb
-     - MX
-     - West of the centre band, port 0 facing north and west to ingress,
-       port 1 facing south and east to the sequencer and the lanes
-   * - u_wkn, u_wkl
-     - R0
-     - East of the lanes in the middle of the centre band, 60 um apart
-   * - u_rbf
-     - R0
-     - South-east below the keep-out, 45 um from the east edge. Port 0 faces
-       the formatter to the south and west, and port 1 the host logic and
-       the m_axis pins to the north and east.
-
-Each SRAM's top edge is set 0.8 um above a multiple of 6.9 um, where the edge
-pins of SRAM columns routed on this kit, and each macro is moved by up to one
-reserved-track period (3.68 um) to the x position with the fewest met4 pins on
-a reserved track (see `Reserved met4 tracks`_).
+Each macro stands at the x that its row's gaps give, moved by at most half a
+reserved-track period (1.84 um) either way to the offset with the fewest met4
+pins whose span holds a reserved track's centre line (see `Reserved met4
+tracks`_). The tops of each row are aligned, so the 256-word macros of the
+centre row, which are 19.04 um lower, leave that height to the south band's
+channel. Only R0 and MX are used, in which the met5 straps cross the SRAMs'
+met4 rings.
 
 .. list-table::
    :header-rows: 1
@@ -295,59 +243,55 @@ a reserved track (see `Reserved met4 tracks`_).
 
    * - Instance
      - Orient
-     - Lower-left corner (um)
+     - Lower-left corner (um), commit 217f645
      - met4 pins on reserved tracks
    * - u_spc0.u_macro
      - R0
-     - 50.665, 1,026.360
+     - 90.585, 1,191.960
      - 2
    * - u_spc1.u_macro
      - R0
-     - 794.025, 1,026.360
-     - 2
-   * - u_evb.u_macro
-     - MX
-     - 50.665, 536.460
-     - 2
-   * - u_wkn.u_macro
-     - R0
-     - 783.875, 548.600
-     - 2
-   * - u_wkl.u_macro
-     - R0
-     - 1,324.835, 548.600
-     - 2
-   * - u_rbf.u_macro
-     - R0
-     - 1,865.795, 527.900
+     - 823.515, 1,191.960
      - 2
    * - u_fac0.u_macro
      - MX
-     - 50.665, 53.460
+     - 58.075, 536.460
+     - 2
+   * - u_wkn.u_macro
+     - MX
+     - 857.475, 555.500
+     - 2
+   * - u_wkl.u_macro
+     - MX
+     - 1,494.105, 555.500
+     - 2
+   * - u_rbf.u_macro
+     - MX
+     - 2,090.265, 555.500
+     - 2
+   * - u_evb.u_macro
+     - MX
+     - 60.585, 39.660
      - 2
    * - u_fac1.u_macro
      - MX
-     - 794.025, 53.460
+     - 962.745, 39.660
      - 2
    * - u_fac2.u_macro
      - MX
-     - 1,537.385, 53.460
+     - 1,871.715, 39.660
      - 2
-
-Two met4 pins of each macro lie on reserved tracks at the best offset, as the
-plan's review found for every offset in 5 nm steps.
 
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
 
-Rows are cut 5 um round every macro. An edge that faces no placeable channel of
-40 um would get a 20 um placement blockage, and in this arrangement there is
-none. Global placement fills the channels between SRAMs that stand side by side
-in a row with logic, whose wires then crowd the channels' mouths. Each such
-channel, up to 100 um wide, therefore carries a soft blockage. Global placement
-keeps out of it, and repair and legalization may still put capture registers
-and pin drivers there. The bands between the rows stay open, because the lanes
-stand there.
+No row lies within 5 um of a macro, and no row or cell lies in a routing
+channel outside its row islands. The detailed placement stage moves each SRAM
+read-data capture register that global placement left more than 30 um from
+its dout pin to the first rows in front of that pin: 1 um past the channel of
+that edge, or 1 um past the halo where the channel runs to the core edge and
+the row island stands. Its enable mux and buffers go with it, and
+legalization then finds them sites.
 
 Keep-out
 ~~~~~~~~
@@ -907,15 +851,17 @@ target:
    * - Target
      - Held to
    * - Outline
-     - Aspect 1.6:1 within 1%, and the die of 2,399.36 x 1,501.44 um fixed at
-       RTL freeze within 5 nm
+     - Aspect 1.6:1 within 1%, the release 2.0 die of 2,627.52 x 1,642.88 um
+       within 5 nm, and its area within the die-area budget read from the
+       locked limits
    * - Utilization
-     - Synthesized cells over the rows 45% within 3 points, and all placed cells
-       (scan flops, taps, buffers) over the rows 68% at most
+     - The requirement's figure, synthesized cells over the die less the
+       keep-out, the macros and the halos with the channels, 42% to 48%,
+       recomputed and within 0.5% of the floorplan's own free area. All
+       placed cells over the rows 68% at most
    * - Areas of the plan
      - The cell area in each area 68% at most of its rows. The figure with
-       the padding sites is reported beside it for the routability
-       revision's 62%, which is judged at global routing
+       the padding sites is reported beside it
    * - Keep-out
      - No row, cell, pin or wire in the north-east 0.30 W x 0.25 H, and an
        obstruction over it on every routing layer
@@ -924,9 +870,13 @@ target:
        below the keep-out, signals on met1 to met4, supplies on met5
    * - Macros
      - The planned orientation, the fewest met4 pins on reserved tracks of
-       any offset, a 40 um channel of rows beyond the halo before every pin
-       edge, no row inside the 5 um halo, about 60 um between u_spc0 and
-       u_spc1, 40 um from u_spc1 to the keep-out
+       any offset, no row inside the 5 um halo, each row's macros with one
+       top edge and its gaps within 4 um of the plan
+   * - Channels
+     - No row and no cell in a routing channel outside its row islands
+   * - Capture registers
+     - Every SRAM read-data pin within 100 um of the register that it feeds,
+       through buffers or the register's enable mux
    * - Reserved tracks
      - An obstruction along every reserved met4 track outside the macros, and
        no met4 strap on or beside one
@@ -939,15 +889,17 @@ target:
    * - Routing layers
      - Signals on met1 to met4, clock trunks on met3 and met4
 
-On the full netlist every target is met (commit 909849e): starting
-utilization 42.9%, placed utilization 56.8%, no row, cell, pin or wire in the keep-out, and eight
-chains of 910 and 911 flops. On a copy of a placed database with one cell moved into
-the keep-out and u_rbf mirrored, the check reports six misses (the keep-out,
-the orientation, the reserved-track pins, the channel and the halo of u_rbf,
-and the reserved-track obstructions beside it) and fails.
-With the frozen width set one reserved-track period wider in a copy of the
-script (2,403.04 um), the outline target reports a miss and the check fails
-(commit 8cd72a4).
+On the placement of commit 217f645 at seed 1 (build a1) every target is met:
+starting utilization 44.7%, placed utilization 59.7%, the capture registers
+within 64.3 um of their dout pins, and no row or cell in a channel. Each test
+of the release 2.0 outline was seen to fail on a damaged copy of the placed
+database of commit 384b5d2 at seed 1: a die of 2,720 x 1,600 um (aspect,
+outline and budget), limits that
+cannot be read, u_wkl moved 10 um east (halo, gaps and reserved-track pins), a
+cell and a row put into a channel, the channel property deleted, the
+synthesized area raised to 450,000 um2, a capture register moved 1,036 um from
+its pin, and 186 row pieces deleted east of u_spc1 (placed and starting
+utilization).
 
 Equivalence
 -----------

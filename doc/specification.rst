@@ -816,6 +816,19 @@ free area at 45% is smaller than 1.0's and the margin ring and channels take
 their share of it. The placed density of every area is in the floorplan check
 and in the run record.
 
+**At global routing.** With the flow's settings at seeds 1 and 2 (builds a1
+and a2 of commit 217f645), the floorplan asks 48.7% and 50.4% of the
+horizontal and 46.9% and 48.4% of the vertical tracks of met1 to met4, with
+setup at +0.260 and +0.567 ns, but 7,078 and 7,480 gcells stay over their
+capacity after the repairs, so the acceptance is missed. The overflow lies in
+the lane band between x = 824 and 2,090 um, which asks 92% to 162% of its
+horizontal tracks, because placement puts the array east of u_spc1 below the
+keep-out and the sequencer in the middle of the band. Held to the band, the
+array cost 2.3 ns of placed setup. The band would need about 60% more height
+than the budget's largest die leaves it, so this is what limits the outline
+(run record "Release 2.0 outline at global routing"). The placed density is
+59.7% of the rows in build a1, and every area of the plan is at 68% or less.
+
 Die size
 ~~~~~~~~
 

@@ -78,3 +78,15 @@ groute_drain_no_repair_seed3,cce8e1b on branch entry (make groute PLACE_REPAIR=0
 groute_drain_flow_seed1,cce8e1b on branch entry (make groute PLACE_SEED=1),9_groute,+0.36,0,+0.09,92.62%,,554205,cross_unit_paths_trials.rst
 groute_drain_flow_seed2,cce8e1b on branch entry (make groute PLACE_SEED=2),9_groute,+0.56,0,+0.10,93.55%,,554444,cross_unit_paths_trials.rst
 signoff_revision_second,6b6f94a (make signoff on a clean clone),GDS and full sign-off,-0.418,-0.98,-1.127,94.6%,37419,555677,signoff_revision_second.rst
+groute_outline_A_seed1,e09e8ba with uncommitted changes (make groute PLACE_SEED=1),9_groute,-1.40,-21.72,+0.09,"58.2% H, 53.1% V, 12701 gcells over",,572174,release_2_0_outline.rst
+groute_outline_A_seed2,e09e8ba with uncommitted changes (make groute PLACE_SEED=2),9_groute,-0.79,-7.30,+0.07,"58.8% H, 53.0% V, 12633 gcells over",,573282,release_2_0_outline.rst
+groute_outline_B_seed1,384b5d2 (make groute PLACE_SEED=1),9_groute,-3.05,-22.29,+0.08,"52.9% H, 51.5% V, 14415 gcells over",,543958,release_2_0_outline.rst
+groute_outline_B_seed2,384b5d2 (make groute PLACE_SEED=2),9_groute,-2.58,-44.54,+0.03,"53.0% H, 50.6% V, 14177 gcells over",,550817,release_2_0_outline.rst
+groute_outline_C_seed1,384b5d2 with uncommitted changes (make groute PLACE_SEED=1),9_groute,-0.35,-0.48,+0.08,"50.2% H, 47.2% V, 14738 gcells over",,566734,release_2_0_outline.rst
+groute_outline_C_seed2,384b5d2 with uncommitted changes (make groute PLACE_SEED=2),9_groute,-1.46,-2.34,+0.09,"52.6% H, 48.7% V, 16503 gcells over",,564559,release_2_0_outline.rst
+groute_outline_D_seed1,384b5d2 with uncommitted changes (make groute PLACE_SEED=1),9_groute,-1.95,-37.06,-0.01,"51.7% H, 51.8% V, 7867 gcells over",,561408,release_2_0_outline.rst
+groute_outline_D_array_region,384b5d2 with uncommitted changes (make groute PLACE_SEED=1 PLACE_REGIONS=flow/regions/lanes_in_band.txt),8_cts (stopped),-2.33 placed,,,,,,release_2_0_outline.rst
+groute_outline_E_seed1,384b5d2 with uncommitted changes (make groute PLACE_SEED=1),9_groute,-0.59,-0.74,+0.10,"53.9% H, 50.2% V, 11157 gcells over",,567841,release_2_0_outline.rst
+groute_outline_E_seed2,384b5d2 with uncommitted changes (make groute PLACE_SEED=2),9_groute,+0.41,0,+0.11,"50.3% H, 48.9% V, 7586 gcells over",,557335,release_2_0_outline.rst
+groute_outline_F_seed1,217f645 (make groute PLACE_SEED=1),9_groute,+0.26,0,+0.10,"48.7% H, 46.9% V, 7078 gcells over",,555365,release_2_0_outline.rst
+groute_outline_F_seed2,217f645 (make groute PLACE_SEED=2),9_groute,+0.57,0,+0.11,"50.4% H, 48.4% V, 7480 gcells over",,559138,release_2_0_outline.rst
