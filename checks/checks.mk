@@ -11,7 +11,7 @@ LIB_FAST ?= $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(SRAMS:%=tb/models/%.v)
-OWN_CHECKS := manufacturability-rules sram-read-hold scan-shift reset-state
+OWN_CHECKS := manufacturability-rules sram-read-hold sram-pin-slew scan-shift reset-state
 
 # Skews of clk_host behind clk_core in the scan shift runs, in ps. The tester's clocks are in phase. The other two
 # runs put a quarter period between the trees, which a chain crosses only through a working lockup latch.
@@ -51,6 +51,16 @@ sram-read-hold:
 	    grep -E '^(sram hold:|Error)' $(CHECKS)/hold/$$corner.log || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Hold every SRAM address, mask, select and clock pin to 80 ps of slew at the slow corner
+sram-pin-slew:
+	@test -f "$(ROUTED_DB)" || { echo "sram pin slew: no database '$(ROUTED_DB)', set ROUTED_DB"; exit 1; }
+	@mkdir -p $(CHECKS)/pin_slew
+	@status=0; \
+	CORNER=slow LIB_CORNER=$(LIB_SLOW) STAGE_IN=$(ROUTED_DB) SPEF="$(ROUTED_SPEF_SLOW)" SDC_FILES="$(SDC_FUNC)" \
+	    WORK_DIR=$(CHECKS)/pin_slew $(ROUTE) -log $(CHECKS)/pin_slew/slow.log checks/sram_pin_slew.tcl > /dev/null || status=1; \
+	grep -E '^(sram pin slew:|Error)' $(CHECKS)/pin_slew/slow.log || status=1; \
+	test $$status -eq 0
 
 # Shift a random pattern through every scan chain of the netlist, with the chain lengths traced from it
 scan-shift:

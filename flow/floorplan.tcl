@@ -27,8 +27,8 @@ set keepout_width_share 0.30
 set keepout_height_share 0.25
 set halo 5.0
 set north_edge_channel 25.0
-set spectra_channel 35.0
-set centre_north_channel 30.0
+set spectra_channel 40.0
+set centre_north_channel 35.0
 set centre_south_channel 25.0
 set south_band_rows 30.0
 set south_north_channel 25.0
@@ -39,6 +39,8 @@ set south_side_channel 115.0
 set sequencer_channel 60.0
 set edge_reach 30.0
 set island_depth [expr {4 * $row_height}]
+set island_reach 30.0
+set side_island_width [expr {48 * $site_width}]
 set island_margin 15.0
 
 # Gaps of each macro row from west to east: the edge gaps and openings share the row's free width in the
@@ -278,11 +280,14 @@ foreach {row insts} [list north $north_row centre $centre_row south $south_row] 
     }
 }
 
-# Give the pin groups on a macro's edge toward the die edge a row island beyond the halo, for their capture
-# registers and drivers. Pins less than twice the margin apart form one group.
+# Give the pin groups on a macro's edge a row island beyond the halo, for their capture registers and drivers,
+# where the channel runs to the die edge or, on a side, is deeper than the island reach. Pins less than twice
+# the margin apart form one group. Spans run along the edge in the macro's own axes, north up. An island on
+# a side is wide enough for a strap pair of its own, which no other strap reaches.
 proc edge_pin_spans {inst orient edge} {
     global um
     set master [$inst getMaster]
+    set width [$master getWidth]
     set height [$master getHeight]
     set spans {}
     foreach mterm [$master getMTerms] {
@@ -296,8 +301,14 @@ proc edge_pin_spans {inst orient edge} {
                 if {$orient eq "MX"} {
                     lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
                 }
-                if {($edge eq "south" && $y0 < 1000) || ($edge eq "north" && $y1 > $height - 1000)} {
-                    lappend spans [list [expr {[$box xMin] / $um}] [expr {[$box xMax] / $um}]]
+                switch $edge {
+                    south { set on [expr {$y0 < 1000}]; set span [list [$box xMin] [$box xMax]] }
+                    north { set on [expr {$y1 > $height - 1000}]; set span [list [$box xMin] [$box xMax]] }
+                    west { set on [expr {[$box xMin] < 1000}]; set span [list $y0 $y1] }
+                    east { set on [expr {[$box xMax] > $width - 1000}]; set span [list $y0 $y1] }
+                }
+                if {$on} {
+                    lappend spans [lmap value $span {expr {$value / $um}}]
                 }
             }
         }
@@ -314,23 +325,56 @@ proc edge_pin_spans {inst orient edge} {
     return $groups
 }
 set islands {}
-foreach {row insts edge orient} [list north $north_row north R0 south $south_row south MX] {
+set side_islands 0
+foreach {row insts orient} [list north $north_row R0 centre $centre_row MX south $south_row MX] {
     foreach inst $insts {
         lassign [dict get $places $inst] x y
         lassign [macro_size $inst] width height
-        foreach group [edge_pin_spans $inst $orient $edge] {
-            lassign $group low high
-            set x0 [expr {max($x + $low - $island_margin, $core_x0)}]
-            set x1 [expr {min($x + $high + $island_margin, $core_x1)}]
-            if {$edge eq "north"} {
-                lappend islands [list $x0 [expr {$y + $height + $halo}] $x1 [expr {$y + $height + $halo + $island_depth}]]
-            } else {
-                lappend islands [list $x0 [expr {$y - $halo - $island_depth}] $x1 [expr {$y - $halo}]]
+        lassign [lindex $channels [lsearch -index 0 $boxes $inst]] c0 d0 c1 d1
+        set edges {}
+        if {$row eq "north"} {
+            lappend edges north
+        }
+        if {$row eq "south"} {
+            lappend edges south
+        }
+        if {$x - $c0 > $island_reach} {
+            lappend edges west
+        }
+        if {$c1 - $x - $width > $island_reach} {
+            lappend edges east
+        }
+        foreach edge $edges {
+            foreach group [edge_pin_spans $inst $orient $edge] {
+                lassign $group low high
+                switch $edge {
+                    north {
+                        set island [list [expr {$x + $low - $island_margin}] [expr {$y + $height + $halo}] \
+                                        [expr {$x + $high + $island_margin}] [expr {$y + $height + $halo + $island_depth}]]
+                    }
+                    south {
+                        set island [list [expr {$x + $low - $island_margin}] [expr {$y - $halo - $island_depth}] \
+                                        [expr {$x + $high + $island_margin}] [expr {$y - $halo}]]
+                    }
+                    west {
+                        set island [list [expr {$x - $halo - $side_island_width}] [expr {$y + $low - $island_margin}] \
+                                        [expr {$x - $halo}] [expr {$y + $high + $island_margin}]]
+                        incr side_islands
+                    }
+                    east {
+                        set island [list [expr {$x + $width + $halo}] [expr {$y + $low - $island_margin}] \
+                                        [expr {$x + $width + $halo + $side_island_width}] [expr {$y + $high + $island_margin}]]
+                        incr side_islands
+                    }
+                }
+                lassign $island i0 j0 i1 j1
+                lappend islands [list [expr {max($i0, $core_x0)}] [expr {max($j0, $core_y0)}] \
+                                     [expr {min($i1, $core_x1)}] [expr {min($j1, $core_y1)}]]
             }
         }
     }
 }
-puts "floorplan: [llength $islands] row islands at the pin groups of the edge channels"
+puts "floorplan: [llength $islands] row islands at the pin groups of the channels, $side_islands of them on macro sides"
 foreach box $boxes channel $channels {
     lassign $box inst x0 y0 x1 y1
     lassign $channel c0 d0 c1 d1
