@@ -8,6 +8,7 @@
 set sram_clock_margin 0.05
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_delay sky130_fd_sc_hd__clkbuf_1
+set sram_clock_pin_driver sky130_fd_sc_hd__clkbuf_4
 
 # Give each SRAM clock pin with the clock pins of its capture registers (wrapper.dout0 on clk0, dout1 on clk1)
 proc sram_clock_pins {} {
@@ -112,7 +113,7 @@ proc leaf_driver {net} {
 # Hang each SRAM clock pin on its own buffer behind its latest capture register, and add a delay buffer
 # where it still leads at a corner. Wires are estimated from the placement or from the global routes.
 proc sram_clock_after_capture {{wires -placement}} {
-    global sram_clock_margin sram_clock_buffer sram_clock_delay
+    global sram_clock_margin sram_clock_buffer sram_clock_delay sram_clock_pin_driver
     set block [ord::get_db_block]
     set db [ord::get_db]
     set buffer_master [$db findMaster $sram_clock_buffer]
@@ -134,12 +135,40 @@ proc sram_clock_after_capture {{wires -placement}} {
             [$buffer findITerm X] connect $net
             remove_dead_clock $old
         }
+
+        # Drive the SRAM pin from a buffer of its own in the rows nearest to it, so that the pin's slew is
+        # that of a short wire. The buffer is moved just past the halo of the pin's edge, and legalization
+        # then puts it on the nearest row, in the channel's island where there is one.
+        set pin [get_pins [[$sram getInst] getName]/[[$sram getMTerm] getName]]
+        set pin_driver [[leaf_driver [$sram getNet]] getInst]
+        if {![string match sram_clock_pin_$name* [$pin_driver getName]]} {
+            set buffer [insert_buffer -buffer_cell $sram_clock_pin_driver -load_pins $pin \
+                            -buffer_name sram_clock_pin_$name -net_name sram_clock_pin_net_$name]
+            set pin_driver [$block findInst [get_full_name $buffer]]
+            set outline [[$sram getInst] getBBox]
+            set box [$sram getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+            set reach [expr {round(6 * [$block getDbUnitsPerMicron])}]
+            set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
+                          [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
+            switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+                west { set x [expr {[$outline xMin] - $reach - [[$pin_driver getMaster] getWidth]}] }
+                east { set x [expr {[$outline xMax] + $reach}] }
+                south { set y [expr {[$outline yMin] - $reach - [[$pin_driver getMaster] getHeight]}] }
+                north { set y [expr {[$outline yMax] + $reach}] }
+            }
+            $pin_driver setLocation $x $y
+            $pin_driver setPlacementStatus PLACED
+        }
+
+        # Add delay buffers ahead of the pin's own buffer while the pin still leads its capture registers
+        set delay_load [get_pins [$pin_driver getName]/A]
         estimate_parasitics $wires
         set step 0
         lassign [sram_clock_lead $sram $captures] lead latest
         while {$lead > -$sram_clock_margin && $step < 6} {
-            set pin [get_pins [[$sram getInst] getName]/[[$sram getMTerm] getName]]
-            insert_buffer -buffer_cell $sram_clock_delay -load_pins $pin \
+            insert_buffer -buffer_cell $sram_clock_delay -load_pins $delay_load \
                 -buffer_name sram_clock_delay_${name}_$step -net_name sram_clock_${name}_$step
             estimate_parasitics $wires
             lassign [sram_clock_lead $sram $captures] lead latest
