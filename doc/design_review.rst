@@ -832,3 +832,145 @@ measured on branch ``entry``) keeps the model under 4,500 and the bench under
      - The specification says that the expected gain did not come and that
        no change built since has gained more than the spread.
      - Trials T2 and T3
+
+Review of the release 2.0 outline
+---------------------------------
+
+The 1.0 outline did not route, and the plan moved the block to a larger
+outline with routing channels (specification, "Release 2.0 outline"). One
+fresh reviewer, with only the requirements and the revised specification of
+commit 84bfba3 (and the kit's SRAM abstracts and slow-corner cell library for
+pin positions, pin capacitance and transition times), worked the channel
+derivation, the pin drivers, the utilization, the grid and the budget on the
+new outline. It found seven serious and four minor faults, and judged R19 not
+handled and R20 and R21 partly handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 54
+     - The openings (80 um) and the south row's gaps (115 um) are whole
+       channels, so the west-side addr0 pins, 129 to 184 um from the port-0
+       edge, are 200 to 220 um from the nearest row. That is 47 to 51 fF,
+       and a buf_16 gives 103 to 108 ps, against 80 ps, on at least 35
+       pins.
+     - serious
+     - fixed
+     - Row islands at the pin groups of every side whose channel is deeper
+       than 30 um, 22.08 um wide so that each holds a strap pair (26
+       islands, commit 84de70d).
+     - ``make sram-pin-slew``; ``make check-floorplan`` (channels and
+       islands); run record "Release 2.0 outline at global routing"
+   * - 55
+     - Nothing checks the 80 ps. The sign-off holds the SRAM address and
+       mask pins to the SDC's 1 ns, so a pin at 108 ps passes.
+     - serious
+     - fixed
+     - Own check ``make sram-pin-slew`` in ``make signoff``: every SRAM
+       address, mask, chip-select, write-enable and clock pin at 80 ps or
+       less at ss on the routed database.
+     - Fails on build a1 of commit 217f645 (110 of 237 pins over 80 ps,
+       parasitics estimated); ``make signoff``
+   * - 56
+     - A row island of 30 um has a strap pair crossing both nets at about
+       6% of offsets, and the half-pitch rule never adds one, so its rails
+       join no supply.
+     - serious
+     - not a fault
+     - The rule does add pairs for islands: 17 of 27 pairs on commit
+       217f645 and 28 of 38 on commit 84de70d serve such row pieces, and the
+       power grid stage's connectivity check finds every shape of VPWR and
+       VGND connected. The met5 paragraph now gives the 2.0 edge channels.
+     - Power grid stage of ``make floorplan`` to ``make groute`` (its
+       connectivity check stops the flow); sign-off ir
+   * - 57
+     - The rows between the macro rows (204.28 um) cannot bring the lane
+       band's worst span below 101% on the specification's model with any
+       split, and the channel depths do not come from the demand.
+     - serious
+     - open
+     - The depths now come from the trials' demand (run record "Release 2.0
+       outline at global routing"). The lane band between x = 824 and
+       2,090 um stays at 92% to 162% of its tracks where placement puts
+       the units, which is the listed miss of the acceptance.
+     - ``make channel-demand`` on builds a1 and a2; pending row
+       ``groute-gate``
+   * - 58
+     - The stated inputs give 3.82 horizontal tracks a micron over a
+       channel, not 2.78, the added height is 141.44 um, not 141.7, and two
+       needs were rounded down.
+     - minor
+     - fixed
+     - The text gives 10.48 met1 tracks in place of 7.16 over a channel, so
+       (10.48 + 8.73) / 6.9 = 2.78, the height 141.44 um, and every need
+       rounded up (363 um of channel in all).
+     - Specification, "Release 2.0 outline"
+   * - 59
+     - The die-size section still quoted the 1.0 die-area goal, which the
+       2.0 die exceeds by 19.7%, and no source was given for the budget.
+     - serious
+     - fixed
+     - The locked limits now give the budget (3,598,900 to 4,320,000 um2),
+       and the die-size section says so. The floorplan check reads it from
+       the limits.
+     - ``signoff run --only lock``; ``make check-floorplan``
+   * - 60
+     - With only the 5 um ring as halo the figure is 24.6%, so counting the
+       channels as halo lets any die read 45%.
+     - serious
+     - stated
+     - The plan defines the channels as halos (R21). The specification
+       gives both figures and says that the budget sets this die and the
+       45% sets how much of it stays free of rows.
+     - Specification, "Release 2.0 outline"
+   * - 61
+     - The check's window was defined on two areas, and the synthesis
+       window in um2 and the flop-storage margin are 1.0 figures.
+     - minor
+     - fixed
+     - For 2.0 the window applies to the requirement's figure alone; the
+       1.0 bounds stay in the 1.0 sections, which say so.
+     - ``make check-floorplan``
+   * - 62
+     - No placed density was stated, and with the earlier builds' growth the
+       mean with padding is 62% to 64% at placement and 70.4% after the
+       repair on the global routes.
+     - serious
+     - measured
+     - The floorplan check gives every area's density: 58.0% to 63.8%
+       placed on build a1 of commit 217f645, 59.7% over all rows; the cell
+       area at global routing is 65.1% of the rows.
+     - ``make check-floorplan``; run record "Release 2.0 outline at global
+       routing"
+   * - 63
+     - The band heights, macro positions, pin ranges, area rows and strap
+       count of 2.0 were missing, and the depths were given two ways.
+     - minor
+     - fixed
+     - A table of rows and bands in the specification, the macro positions
+       in the implementation document, and every depth counted from the
+       macro edge with the halo included.
+     - Specification, "Release 2.0 outline"; implementation document
+   * - 64
+     - The strap pitch of 66 periods was derived on 1.0's rows; on 2.0's
+       the same model gives 24.9 mV against 24 mV.
+     - minor
+     - fixed
+     - The power grid script scales the span by the rows (64 periods,
+       235.52 um, on commit 84de70d).
+     - Power grid stage; sign-off ir
+
+R19 (channel widths from the router's demand): the derivation's arithmetic
+holds, and the depths now follow the demand of the trials, but the lane band
+cannot reach 75% within the budget where placement puts the units (row 57).
+R20 (80 ps and 100 um): the capture registers stand within 64.3 um of their
+dout pins (build a1), and rows 54 and 55 add the side islands and the check.
+R21 (one figure): the figure is computed once and held at 42% to 48%, with
+the channels counted as halos as the plan defines (rows 60 to 62).

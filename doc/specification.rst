@@ -661,15 +661,16 @@ cut, and for every gap of a macro row the vertical wires across each
 horizontal cut (flow/channel_demand.py). The tracks are the router's own
 derated capacity a free gcell in build p-f1 (met1 7.16, met2 9.37, met3 8.73
 and met4 5.95 tracks a 6.9 um gcell edge, after the layer adjustments, the
-reserved met4 tracks and the straps). A gcell without rows also gets the met1
-tracks that the rails took, 10.48 a gcell. That gives 2.30 horizontal tracks
-a micron of band height over rows, 2.78 over a channel, and 2.22 vertical
-tracks a micron of width either way. The model reads 97.1% of the horizontal
+reserved met4 tracks and the straps). A gcell without rows has 10.48 met1
+tracks instead of 7.16, because no rails take their share there (20.29 of
+20.29 tracks before the adjustment instead of 13.86). That gives 2.30
+horizontal tracks a micron of band height over rows, (10.48 + 8.73) / 6.9 =
+2.78 over a channel, and 2.22 vertical tracks a micron of width either way. The model reads 97.1% of the horizontal
 tracks for p-f1 where the router reported 100.0%.
 
 The growth of wire on the larger die is taken as the ratio of the widths,
 1.095. The tracks that a band needs are its worst x span's mean demand times
-1.095 at 75% of the tracks.
+1.095 at 75% of the tracks, rounded up.
 
 .. list-table::
    :header-rows: 1
@@ -694,27 +695,28 @@ The growth of wire on the larger die is taken as the ratio of the widths,
      - 318
      - 602 / 644, 462 / 496
      - 879
-     - 212 um of channel beyond 125.5 um of rows
+     - 213 um of channel beyond 125.5 um of rows
    * - North edge channel
      - 65
      - 103 / 125, 80 / 122
-     - 150
-     - 38 um of channel beyond 19.0 um of rows
+     - 151
+     - 39 um of channel beyond 19.0 um of rows
    * - Centre row, five gaps together
      - 589
      - 824, 847 (sum of the means)
      - 1,237
-     - 557 um of free width
+     - 558 um of free width
    * - South row, four gaps together
      - 748
      - 798, 786
-     - 1,165
-     - 525 um of free width
+     - 1,166
+     - 526 um of free width
 
-The bands need 361 um of channel above their 1.0 rows, and the budget's
-largest die adds 141.7 um of height. With no rows in the bands at all, 382.4 um
-gives 1,063 horizontal tracks against 1,485 for the four worst spans, and the
-centre row's 494.1 um gives 89% of the width that its crossings need. No die
+The bands need 363 um of channel above their 1.0 rows, and the budget's
+largest die adds 141.44 um of height. With no rows in the bands at all,
+382.4 um gives 1,063 horizontal tracks against 1,486 for the four worst
+spans, and the centre row's 494.1 um gives 89% of the width that its
+crossings need. No die
 in the budget brings every cut to 75% where the 1.0 layout put the demand,
 so the largest one is the only outline derived and tried. What it can do
 depends on where placement puts the units, and the channels were therefore
@@ -741,11 +743,11 @@ of the capture registers read them.
      - to the core edge, 28.9
      - Row islands only at the pin groups of port 1 (below)
    * - North row, south edges (port 0)
-     - 35
+     - 40
      - Capture registers and drivers of port 0 stand in the lane band's rows
        at 40 um or less
    * - Centre row, north edges (port 0)
-     - 30
+     - 35
      - As above
    * - Centre row, south edges (port 1)
      - 25
@@ -757,33 +759,78 @@ of the capture registers read them.
      - to the core edge, 34.2
      - Row islands only at the pin groups of port 1
    * - Inner sides of the centre row
-     - 80, the whole opening
+     - 80, the whole opening, with row islands at the side pins
      - Rows in the openings held the sequencer and the weight unit across the
        centre row, whose openings then asked 127% to 147% of their tracks
    * - Sides of the south row
-     - 115, the whole gap
+     - 115, the whole gap, with row islands at the side pins
      - Rows in the gaps drew the entry stage and ingress away from their
        units
    * - u_spc1, east side
-     - 60
+     - 60, with row islands at the side pins
      - Side pins of port 1, and the sequencer region beyond
    * - Other sides
      - 12, or to the core edge within 30 um
      - Side pins of the macros
 
-A row island is four rows (10.88 um) beyond the 5 um halo, at each group of
-signal pins on the edge, with 15 um to either side; pins less than 30 um
-apart form one group. The 15 islands hold the port-1 capture registers and the
-address, mask and clock drivers of the north and south rows (property
-``row_islands``). Every other channel is at most 35 um deep beyond its
-halo, so the capture registers and drivers stand in the first rows beyond it.
+Every depth counts from the macro edge and holds the 5 um halo. A row island
+stands just beyond the halo at each group of signal pins on an edge whose
+channel runs to the die edge, or on a side whose channel is deeper than
+30 um, with 15 um to either side of the group; pins less than 30 um apart
+form one group. On a north or south edge it is four rows (10.88 um) deep, and
+on a side 22.08 um wide, so that it holds a strap pair of its own. The 15
+islands on the outer edges hold the port-1 capture registers and drivers of
+the north and south rows, and the 26 on the sides the drivers of the
+addr0, addr1, chip-select, write-enable and clock pins there (property
+``row_islands``). Without them the west-side addr0 pins, 129 to 184 um from
+the port-0 edge, were 200 um or more from the nearest row, and addr0[3] of
+u_wkn came to 128 ps at global routing (build a1 of commit 217f645). Every
+other channel is at most 40 um deep, so the capture registers and drivers
+stand in the first rows beyond it.
 The placement step that moves each capture register to its dout pin moves it
 past the channel of its edge, into those rows or the island. On the placement
-of commit 217f645 the capture registers stand within 59.3 um of their dout
-pins (floorplan check), against the 100 um that the 27.6 fF of each dout pin
-allows. A driver 35 um from its pin loads about 7 fF of wire, which holds
-the 80 ps of slew at every address, mask, chip-select and clock pin with a
-strong driver, and the sign-off's slew check measures it.
+of commit 217f645 the capture registers stand within 64.3 um of their dout
+pins (floorplan check, build a1), against the 100 um that the 27.6 fF of
+each dout pin allows. A driver 40 um from its pin loads about 8 fF of wire,
+which holds 80 ps of slew at an address, mask, chip-select or clock pin with
+a strong driver. The sign-off holds these pins only to the 1 ns of every
+other pin, so the own check ``make sram-pin-slew`` measures every one of them
+at ss on the routed database and fails above 80 ps.
+
+The rows and bands that follow, on commit 84de70d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Row or band
+     - Height (um)
+     - Contents
+   * - North edge channel
+     - 28.9, to the core edge
+     - Row islands at the port-1 pins of u_spc0 and u_spc1
+   * - North row
+     - 416.54
+     - u_spc0 and u_spc1 (R0), 85 um from the west core edge and 50 um
+       apart, then the sequencer region up to the keep-out
+   * - Lane band
+     - 239.0: 40 of channel, 164 of rows, 35 of channel
+     - The lanes, the sequencer, the weight unit and the reciprocal unit,
+       as placement puts them
+   * - Centre row
+     - 416.54 for u_fac0, 397.50 for the others, tops aligned
+     - u_fac0, u_wkn, u_wkl, u_rbf (MX), gaps of 53, 116, 156, 116 and
+       53 um from the west
+   * - South band
+     - 80.3: 25 of channel, 30.3 of rows, 25 of channel
+     - Capture registers of the south row's port 0 and the centre row's
+       port 1, ingress at the west end, the host side at the east end
+   * - South row
+     - 416.54
+     - u_evb, u_fac1, u_fac2 (MX), gaps of 54, 220, 226 and 68 um
+   * - South edge channel
+     - 34.2, to the core edge
+     - Row islands at the port-1 pins of the south row
 
 **Starting utilization.** The requirement's figure is the one figure: the
 synthesized cell area over the die less the keep-out, the macros and the halos
@@ -796,25 +843,28 @@ holds it to 42% to 48%.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (``make floorplan``, commit 217f645)
+   * - Figure (``make floorplan``, commit 84de70d)
      - Value
    * - Die, keep-out, macros
      - 4,316,700, 323,828 and 2,279,368 um2
    * - Halos and channels
-     - 820,082 um2
+     - 815,906 um2
    * - Free area
-     - 893,422 um2
+     - 897,597 um2
    * - Synthesized cells
      - 399,218 um2
    * - Starting utilization
-     - 44.7%
+     - 44.5%
    * - Rows
-     - 853,343 um2, against 901,600 um2 on 1.0
+     - 857,519 um2, against 901,600 um2 on 1.0
 
-The rows hold the placed design at a higher density than on 1.0, because the
-free area at 45% is smaller than 1.0's and the margin ring and channels take
-their share of it. The placed density of every area is in the floorplan check
-and in the run record.
+The channels count as halos, as the plan defines them. With only the 5 um
+ring counted as halo, the same cells would take 24.6% of the die less the
+macros, the ring and the keep-out, so on this outline the die is set by the
+routing budget, and the 45% sets how much of it stays free of rows. The rows
+hold the placed design at a higher density than on 1.0, because the free area
+at 45% is smaller than 1.0's and the margin ring takes its share of it. The
+placed density of every area is in the floorplan check and in the run record.
 
 **At global routing.** With the flow's settings at seeds 1 and 2 (builds a1
 and a2 of commit 217f645), the floorplan asks 48.7% and 50.4% of the
@@ -905,15 +955,19 @@ die formula and 923,106 um2 inside the core, and the synthesized cells of
 commit 6b6f94a (399,218 um2) take 41.6% and 43.2% of it, below the 45% from
 which the outline was derived, because the channels widened the die at RTL
 freeze and the outline is fixed. The shortfall stays in the pending list.
-The floorplan check measures the same cells over the rows (901,600 um2,
-44.3%), the area that can take cells, and its window of 42% to 48% and
-every area's utilization in this document are on rows.
+On 1.0 the floorplan check measured the same cells over the rows (901,600 um2,
+44.3%), the area that can take cells, and the areas' utilizations in the 1.0
+subsections are on rows. For release 2.0 the check's window of 42% to 48%
+applies to the requirement's figure alone (`Release 2.0 outline`_), and
+each area's placed density stays on its rows.
 
 After the freeze the data paths of the array were changed, because the first
 floorplan did not route (`Routing census`_), and the candidate selection was
 changed for review row 17. Each change names its reason in its commit
-message. The outline stays as fixed, and the locked limits hold it as a goal
-on the die area (3,598,900 to 3,606,100 um2).
+message. The locked limits held the 1.0 outline as a goal on the die area
+(3,598,900 to 3,606,100 um2). For release 2.0 they give a budget of
+3,598,900 to 4,320,000 um2 instead, to be replaced by the outline that is
+chosen, and the floorplan check reads the budget from them.
 
 Keep-out
 ~~~~~~~~
@@ -1716,11 +1770,12 @@ which excludes the keep-out.
    * - met4
      - vertical
      - Straps 1.6 um wide, in VPWR and VGND pairs 4 reserved-track periods
-       (14.72 um) apart, one pair every 66 periods (242.88 um), each strap
-       centred between two reserved tracks. A row piece between macros that
-       this pitch leaves more than half a pitch from a strap of either net
-       gets a pair of its own. The grid of commit 37a44ee has 15 pairs,
-       5 of them for such row pieces (run record "Release 1.0 sign-off").
+       (14.72 um) apart, one pair every 64 periods (235.52 um) on the
+       release 2.0 rows, each strap centred between two reserved tracks. A
+       row piece that this pitch leaves more than half a pitch from a strap
+       of either net, such as a row island, gets a pair of its own. The
+       grid of commit 84de70d has 38 pairs, 28 of them for such row pieces,
+       and the power grid check finds every shape of both nets connected.
    * - met5
      - horizontal
      - Straps 1.6 um wide, VPWR and VGND alternating 13.6 um apart, with an
@@ -1729,11 +1784,11 @@ which excludes the keep-out.
 
 The met5 straps cross the macros, and a macro grid joins each macro's met4
 supply ring to the met5 straps above it. No strap enters the keep-out, and
-met5 carries nothing but these straps. The edge channels are about 24 and
-27 um high, less than a net's met5 pitch of 27.2 um, so the offset is chosen
-from their rows, and the script stops if no offset serves both. Without that,
-a channel's rails of one net could be fed only through met4 straps that
-reach met5 far away.
+met5 carries nothing but these straps. The edge channels between the outer
+macro edges and the core are 28.9 and 34.2 um high, close to a net's met5
+pitch of 27.2 um, so the offset is chosen to put two whole straps over each,
+where they cross the met4 straps of the row islands, and the script stops if
+no offset serves both.
 
 Static IR drop is at most 3% a rail at the power of the bench's workload run,
 with each SRAM counted at 5 mW. It is measured from the met5 supply pins. At
@@ -1751,7 +1806,11 @@ these figures and set the earlier pitch of 77 periods from them. At 1.60 V the
 same power draws 1.125 times the current, so a span drops about
 28.1 mV x (length / 309 um)^2, the junctions 5.6 mV and the SRAMs 0.95 mV.
 The 24 mV less those leaves 17.45 mV, which a span of 243.5 um reaches, so the
-pitch is 66 reserved-track periods. The first grid, a pair every 8 periods,
+pitch was 66 reserved-track periods on the 901,600 um2 of 1.0's rows. The
+same power on fewer rows draws more current a micron of rail, so the script
+scales the span's drop by 901,600 um2 over the rows. On the 857,519 um2 of
+release 2.0's rows (commit 84de70d) a span of 237.5 um reaches 17.45 mV, and
+the pitch is 64 periods. The first grid, a pair every 8 periods,
 gave 0.047% in sign-off (run record "Fifth and sixth full sign-off", commit
 67ae0ea) while its straps took about a fifth of the free met4 tracks.
 
