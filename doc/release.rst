@@ -170,3 +170,22 @@ attempts on the revised plan, and the items that follow from it stay open
 with their best figures (run record "Closure of the routability revision").
 A release 1.1 waits for a route that is better than release 1.0 on every
 routing figure, which needs an architecture change with its own review.
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block on a larger outline, 2,627.52 x 1,642.88 um,
+with routing channels along the macro edges (specification, "Release 2.0
+outline"). It changes the chip's footprint, the pin positions and the
+keep-out, so it is a new major release, and release 1.0 stays buildable from
+its tag. A release 2.0 is made only from a route that closes (no shorts or
+open nets) and beats release 1.0 on every routing figure.
+
+The first full sign-off on the new outline, a clean ``make signoff`` of commit
+217f645 (run record "First sign-off on the release 2.0 outline"), beats
+release 1.0 on every routing figure but the antenna nets: 7,157 shorts and
+2,829 other markers against 146,459 and 28,156, 2,321 DRC results against
+72,963, 144 LVS shorts and 223 SRAM-edge faults against 296 and 3,195, but
+918 antenna nets against 831. Setup, hold and the clocks pass. The route is
+not closed, so no release 2.0 has been made yet, and the integration notes
+still describe release 1.0.

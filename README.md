@@ -10,46 +10,38 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit 6b6f94a, whose route does not close](runs/routed_layout.png)
+![Routed layout of the clean build of commit 217f645 on the release 2.0 outline, whose route does not yet close](runs/routed_layout.png)
 
-**Status: not signed off.** The last full sign-off, `make signoff` on a
-clean clone of commit 6b6f94a (run record "Sign-off with the cross-unit
-paths ended at flops"), gives SIGNOFF FAIL with 21 checks passed. Routing
-(137,284 shorts and 19,412 checker markers), DRC (37,419 results), LVS,
-antennas, slew and load, clock slew and port skew, setup and hold, and the
-manufacturability rules stay open in `signoff/pending` with their figures,
-because the route does not close. Setup (-0.418 ns) and hold (-1.127 ns)
-fail on 13 registers of the reciprocal unit behind one clock net that
-detours round the overflow, where the build of commit ad17f79 met both
-(+0.226 and +0.061 ns). Release 1.0 is commit 37a44ee (tag v1.0); no later
-route is better on every routing figure, so there is no release 1.1.
+**Status: not signed off.** The block has moved to the release 2.0 outline,
+2,627.52 x 1,642.88 um, the largest die at 1.6:1 within the die-area budget,
+whose added area is kept free of cells as routing channels along the macro
+edges (specification, section "Release 2.0 outline"). The first full
+sign-off on it, `make signoff` on a clean clone of commit 217f645 (run record
+"First sign-off on the release 2.0 outline"), gives SIGNOFF FAIL with 22
+checks passed. Setup (+0.301 ns), hold (+0.057 ns), the clock slew and the
+port skew now pass at every corner, and the slack and clocks checks fail
+only on their stale pending rows, which this commit removes. Routing (7,157
+shorts and 2,829 other markers, against 137,284 shorts on the 1.0 outline),
+DRC (2,321 results), LVS (144 shorts, 223 SRAM-edge faults), antennas (918
+nets), slew and load (175 and 3 pins) and the manufacturability rules (142
+trunk and 99 reserved-track exceptions) stay open in `signoff/pending`,
+because global routing still leaves 7,078 gcells over capacity in the middle
+of the lane band. Global routing asks under 51% of the tracks of met1 to
+met4 in every direction at seeds 1 and 2, far below the outline's 75%, but
+the band there asks 92% to 162% of its horizontal tracks where placement
+puts the array and the sequencer, and the budget leaves no height to give
+it (run record "Release 2.0 outline at global routing").
+
+Commits 84de70d, 3561b2b and 0d4b66c add row islands at the SRAMs' side
+pins, a driver of its own beside every SRAM clock pin and an hour for
+detailed routing. They have been judged at global routing (builds h and i)
+but not yet through a full sign-off, and the figures below are those of
+commit 217f645 unless the table names another source. Release 1.0 is commit
+37a44ee (tag v1.0) on the 1.0 outline, and stays buildable from its tag.
+There is no release 2.0, because its route does not close; `doc/release.rst`
+describes the releases, and the integration notes describe release 1.0.
 `make signoff` runs from a clean checkout to a GDS and the full sign-off, and
 `make views` builds the hand-off views from the same database.
-
-Global routing asks 94.6% of the tracks of met1 to met4 (100.0% horizontal,
-89.1% vertical) on commit 6b6f94a, and the plan's routability revision
-(specification, section "Routability revision") must bring both to 75%
-before detailed routing starts. The changes built so far are accounted by
-unit and wire (run record "Wiring accounting of release 1.0"), and each was
-judged by a global-route trial. Cell names by unit, each lane's operand
-selected at the source, the sequencer's decodes formed a cycle ahead and the
-cross-unit paths ended at flops are kept. Placement regions on the units,
-the weight unit held to the lane band and an exchange of u_spc1 and u_fac1
-made routing worse or gained nothing. Global placement without its own
-timing repair asks 81.4% to 84.1%, but setup at global routing then misses
-the 2% condition at one seed or more, and each path ended at a flop has
-moved the miss to another path (run record "Cross-unit paths at global
-routing without placement repair"), so the flow keeps the repair. The
-revision's reviews (review table, rows 31 onwards) found that the 75%, the
-lane band's 40% and the areas' 62% cannot be met with the lanes' present
-interface and this macro stack. The acceptance has missed three different
-attempts on the revised plan, so every open item stays in `signoff/pending`
-with its best figure and cause (run record "Closure of the routability
-revision"), and what is left needs an architecture change with its own
-review. The outline stays fixed at 2,399.36 x
-1,501.44 um. The figures below come from the sign-off of commit 6b6f94a
-unless the table names another source; `doc/release.rst` describes the
-release.
 
 ## Targets and measured results
 
@@ -57,61 +49,60 @@ release.
 |---|---|---|---|---|
 | Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit 6b6f94a), 4,176 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit 217f645), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), commit 6b6f94a | sign-off size | closed (estimate) |
+| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 53,466 placed (commit 217f645) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | passed on commit 6b6f94a (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -0.418 ns on 4 endpoints of the reciprocal unit, behind a detoured clock net of the unclosed route; +0.600 ns at global routing (commit 6b6f94a); +0.226 ns on commit ad17f79 | sign-off slack | open |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | -1.127 ns at ss, -0.311 ns at ff on 9 scan inputs of the reciprocal unit, behind the same clock net (commit 6b6f94a); +0.061 ns on commit ad17f79 | sign-off slack | open |
-| Shift mode, 40 ns | setup and hold met | setup +13.38 ns; hold -1.127 ns at ss on the same registers (commit 6b6f94a) | sign-off slack | open |
+| Mutants | the sign-off's rates | passed on commit 217f645 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.301 ns (commit 217f645) | sign-off slack | closed on this route |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.057 ns at ff, +0.231 ns at ss (commit 217f645) | sign-off slack | closed on this route |
+| Shift mode, 40 ns | setup and hold met | setup +14.00 ns, hold +0.057 ns (commit 217f645) | sign-off slack | closed on this route |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the free area | 41.6% of the area left free by macros, halos and the keep-out (44.3% of the rows, within the floorplan check's 42% to 48%); placed 56.4% of the rows with scan, taps and buffers | `make floorplan`, `make check-floorplan` (CI run of 6b6f94a) | open (outline fixed at RTL freeze) |
-| Outline | about 1.6:1, long side east-west, fixed at RTL freeze | 2,399.36 x 1,501.44 um (1.598), die area 3,602,500 um2 | sign-off size (goal); `make check-floorplan` | closed |
-| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | no cells or rows; 3.4 um2 of met4 of the unclosed route in it | check-floorplan; `make views-check-abstract` | open |
-| Routing | met1 to met4, no violation | 137,284 shorts and 19,412 checker markers, no open net; global routing at 94.6% (commit 6b6f94a) | sign-off routing, parasitics | open |
-| Global-route demand (routability revision) | 75% of the horizontal and of the vertical tracks of met1 to met4 | 100.0% and 89.1% (commit 6b6f94a); trials without the placer's repair 85.3% to 89.7% and 75.5% to 80.0%, setup missing at one seed or more | run record "Cross-unit paths at global routing without placement repair" | open |
-| Routing census (routability revision) | at most 40% of a band's tracks and 60% of an opening's, placed mode | 79 of 98 boundaries over 60%, worst 436%; 20 of 21 cross-sections of the band north of the centre row over 40% (build p-f1 of commit 6b6f94a) | `make census` | open |
-| Global-route gate | no overflow after repair, setup within 2% of the period | overflow on met1 and met2; setup +0.600 ns (commit 6b6f94a) | `make groute-gate` | open |
-| DRC, LVS, antennas | clean | 37,419 DRC results; 505 shorts and 4,035 SRAM-edge faults; 1,047 antenna nets (commit 6b6f94a) | sign-off drc, lvs, antenna | open |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | all built by `make views`; netlist equal to the RTL, layout timing with the SPEF and SDC equal to the sign-off's; the abstract check fails on the route's met4 in the keep-out and on 132 reserved tracks, and the timing models leave out the derates | `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.093% (1.68 mV), commit 6b6f94a; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | 8 of 7,661 register clock pins over 150 ps at tt, worst 200.0 ps; port skew 1.59 ns at ss against 0.5 ns (commit 6b6f94a); slew 148.6 ps and port skew 0.30 ns in release 1.0 | sign-off clocks | open |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 127 pins over 1 ns and 2 over their load at ss, on repairs and a clock net whose wires detour round the overflow (commit 6b6f94a); fanout met | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 58 (short met1 and met2 pieces at pins), reserved met4 tracks 699, padding 0 (commit 6b6f94a) | `make manufacturability-rules` | open |
-| Reset trees | recovery and removal met | recovery +1.79 ns at ss (core reset), removal +0.15 ns at ff (host reset) | sign-off slack; run record "Reset trees" | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit 6b6f94a) | `make scan-shift` | closed |
+| Starting utilization | 45% of the area left free by macros, halos and the keep-out | 44.7% on commit 217f645 and 44.5% on commit 84de70d, with the routing channels counted as halos; placed 59.7% of the rows with scan, taps and buffers (build a1) | `make floorplan`, `make check-floorplan` | closed |
+| Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
+| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit 217f645, build a1) | check-floorplan | closed at placement |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 19 to 36 of 237 pins over at global routing on commit 3561b2b (builds i1 and i2, parasitics estimated), the worst a clock pin at 163 ps; 110 over on commit 217f645 | `make sram-pin-slew` | open |
+| Capture registers | within 100 um of each dout pin | 64.3 um at most (build a1, commit 217f645) | `make check-floorplan` | closed |
+| Routing | met1 to met4, no violation | 7,157 shorts and 2,829 other markers, no open net (commit 217f645) | sign-off routing, parasitics | open |
+| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 48.7% and 46.9%, setup +0.260 ns, but 7,078 gcells over capacity (seed 1); 50.4%, 48.4%, +0.567 ns and 7,480 (seed 2) | `make groute-gate`, `make channel-demand` | open |
+| DRC, LVS, antennas | clean | 2,321 DRC results; 144 shorts and 223 SRAM-edge faults; 918 antenna nets (commit 217f645) | sign-off drc, lvs, antenna | open |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.164% (2.94 mV), commit 217f645; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | register clock pin slew 115.2 ps at tt, port skew 0.33 ns (commit 217f645) | sign-off clocks | closed on this route |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 175 pins over 1 ns and 3 over their load at ss, on hold buffers and weight-unit registers whose wires cross the overflow (commit 217f645); fanout met | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 142 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 99 (pin stubs at macro edges), padding 0 (commit 217f645) | `make manufacturability-rules` | open |
+| Reset trees | recovery and removal met | met at every corner (commit 217f645) | sign-off slack | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit 217f645) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.797 ns at ss and +0.894 ns at ff, on extracted wires (commit 6b6f94a, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 122.4 mW (commit 6b6f94a, estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.806 ns at ss and +0.920 ns at ff, 0 of 17 read ports negative, on extracted wires (commit 217f645, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 121.8 mW (commit 217f645, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
 - The route does not close, so the routing, DRC, LVS and antenna checks and the
-  manufacturability rules judge unfinished wiring. The ECO rounds cannot mend
-  it, because their detailed routing works the whole overflowed layout again,
-  so they pass over it, and a clock net that detours round the overflow
-  leaves setup, hold and clock skew open on the reciprocal unit (see the
-  status above).
-- The placement does not hold the units to the plan's areas: the lanes gather
-  east of u_spc1, the weight unit beside u_evb and the sequencer's parts over
-  the whole block. Placement regions on the units made it worse (the region
-  tables stay in `flow/regions/` for `make groute PLACE_REGIONS=...`).
-- Global routing's setup depends on the placement seed by about 1.6 ns
-  (-0.22 ns at seed 1, -1.80 ns at seed 2, commit 73e235a), and equal
-  netlists with other cell names spread by about 7 points of the horizontal
-  demand. Without the placer's own repair the path that misses moves with
-  the seed and the netlist.
-- The hand-off Liberty leaves out the 5% OCV derates, so its port slacks are
-  0.11 to 0.47 ns better than the layout's at ss, and its reset arcs 1.78 ns
-  better (run record "Release 1.0 sign-off"). Time the boundary flat on the
-  netlist, SPEF and SDC.
+  manufacturability rules judge unfinished wiring. The ECO rounds pass over it
+  while global routing fails its gate, because on the 1.0 outline their
+  detailed routing worked the whole overflowed layout again and made it worse.
+- The placement does not hold the units to the plan's areas: the array stands
+  east of u_spc1 below the keep-out and the sequencer in the middle of the lane
+  band, which is where global routing overflows. Holding the array to the band
+  cost 2.3 ns of placed setup (run record "Release 2.0 outline at global
+  routing"). The region tables stay in `flow/regions/` for
+  `make groute PLACE_REGIONS=...`.
+- Global routing's overflow depends on the placement seed: 6,799 to 10,235
+  gcells over capacity on the same floorplan at seeds 1 and 2.
+- Antennas are repaired only at global routing, and 918 nets break the rule
+  after detailed routing.
+- The hand-off Liberty of release 1.0 leaves out the 5% OCV derates, so its
+  port slacks are 0.11 to 0.47 ns better than the layout's at ss, and its reset
+  arcs 1.78 ns better (run record "Release 1.0 sign-off"). Time the boundary
+  flat on the netlist, SPEF and SDC.
 - The close-pair fix stores 8-bit low parts of the candidate basis, since the
   factor banks have no room for 16; closer pairs can still be resolved wrongly.
 - The SRAM figures rest on the kit's typical-only SRAM views and are
-  estimates. The SRAM address and mask pins are signed off at the constraints'
-  1 ns slew, not the 80 ps that the flow designs for (review table, row 29).
+  estimates. The sign-off holds the SRAM address and mask pins only to the
+  constraints' 1 ns slew; `make sram-pin-slew` holds them to 80 ps.
 
 ## Building
 
@@ -127,8 +118,9 @@ versions and the steps they run. The process kit is read from `$PDK_ROOT`
 | `make place` | Synthesis, floorplan, scan flop swap, power grid, placement, scan stitching and detailed placement, a database after each stage |
 | `make gds`, `make views` | The rest of the flow to GDS (clock trees, routing, fill, and three ECO rounds on the extracted wires), and the hand-off views (GDS, abstract LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) |
 | `make signoff` | Everything from a clean checkout to GDS, then the full sign-off, the project's own checks and the global-route gate |
-| `make own-checks` | The project's own checks on the final database: manufacturability rules, SRAM read-data hold, scan shift, reset state |
+| `make own-checks` | The project's own checks on the final database: manufacturability rules, SRAM read-data hold, SRAM pin slew, scan shift, reset state |
 | `make groute-gate` | The global-route gate: no overflow after repair and setup within 2% of the period |
+| `make channel-demand` | The global router's demand across the cuts of every band and macro-row gap, against the tracks there |
 | `make census` | The routing census of the floorplan and of the placed design |
 | `make accounting` | Cells and area by unit and by sequencer function, placed area by unit, and wire by class and driving unit |
 | `make groute PLACE_REPAIR=0 PLACE_SEED=2` | A global-route trial without the placer's own repair, or at another seed, or with `PLACE_REGIONS=flow/regions/NAME.txt` with units held to areas |
