@@ -668,7 +668,10 @@ horizontal tracks a micron of band height over rows, (10.48 + 8.73) / 6.9 =
 2.78 over a channel, and 2.22 vertical tracks a micron of width either way. The model reads 97.1% of the horizontal
 tracks for p-f1 where the router reported 100.0%.
 
-The growth of wire on the larger die is taken as the ratio of the widths,
+The placed-mode census of `Routing census`_ only locates demand, since its
+worst cuts would ask for more height than any outline in the budget, and it is
+no acceptance figure of this outline. The growth of wire on the larger die is
+taken as the ratio of the widths,
 1.095. The tracks that a band needs are its worst x span's mean demand times
 1.095 at 75% of the tracks, rounded up.
 
