@@ -239,8 +239,14 @@ band.
 What limits the outline
 -----------------------
 
-Where placement puts the units, the middle of the lane band needs about 60%
-more horizontal tracks than the 239 um band has, and the budget's largest die
+At x = 1,450 um in the lane band of build a1, 622 nets cross the band on
+met1 and met3 (traced through buffers to the units that they join). 182 of
+them join cells of the sequencer's own top level on both sides, 41 more the
+sequencer and its drain, and 34 and 29 the sequencer and the array with the
+weight unit. The sequencer's cells spread over 1,060 um of the band (x = 887
+to 1,949 um between its 10th and 90th percentiles), so its own wiring runs
+the band's length. Where placement puts the units, the middle of the lane
+band needs about 60% more horizontal tracks than the 239 um band has, and the budget's largest die
 leaves no height to give it: the edge channels and the south band are
 already at the depth that their own pins and capture registers need. The
 array and the sequencer would have to exchange places, and holding the array
