@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-Sign-off judges KYANITE-SUE's layout, timing and testbench, but four of the
+Sign-off judges KYANITE-SUE's layout, timing and testbench, but five of the
 block's requirements lie outside what it measures: the three manufacturability
-rules, the hold of SRAM read data from the SRAM's rising clock edge, scan shift
-through every chain, and known control outputs after reset. The scripts in
+rules, the hold of SRAM read data from the SRAM's rising clock edge, the 80 ps
+of slew at the SRAMs' address, mask, select and clock pins, scan shift through
+every chain, and known control outputs after reset. The scripts in
 ``checks/`` check these on the database and the netlist that the flow ends
 with. Each prints what it finds as it runs and fails on a single exception.
 
@@ -20,12 +21,14 @@ The Makefile includes ``checks/checks.mk``, which gives these targets:
    * - Target
      - Result
    * - ``make own-checks``
-     - Runs the four checks below, prints ``own checks: N passed, M failed``
+     - Runs the five checks below, prints ``own checks: N passed, M failed``
        and fails if any check fails
    * - ``make manufacturability-rules``
      - The rule report ``build/checks/rules/manufacturability.rpt``
    * - ``make sram-read-hold``
      - One log a corner, ``build/checks/hold/slow.log`` and ``fast.log``
+   * - ``make sram-pin-slew``
+     - The log ``build/checks/pin_slew/slow.log``
    * - ``make scan-shift``
      - The chain report ``build/checks/scan/chains.txt`` and one log a run,
        ``build/checks/scan/shift_SKEW.log``
@@ -152,6 +155,26 @@ estimates the parasitics from placement where the database has no routing or
 extraction refuses its wiring, which it then notes. It fails on a negative
 margin at either corner, and on a database whose clock ports still drive
 registers or SRAMs, which has no clock tree to judge.
+
+SRAM pin slew
+-------------
+
+The floorplan designs every SRAM address, mask, chip-select, write-enable and
+clock pin for 80 ps of slew from a strong driver of its own, with the capture
+registers and drivers in the first rows or row islands beyond the pin's
+channel. The sign-off holds these pins only to the constraints' 1 ns, so
+``checks/sram_pin_slew.tcl`` reads the database at ss_100C_1v60 with the
+slow corner's SPEF (or extracts the routed wires, or estimates them from
+placement, and says which), takes the worst transition at each of those
+pins of every SRAM, and fails when one is above 80 ps. It prints the number
+over and the five worst::
+
+  sram pin slew: 110 of 237 pins over 80 ps at the slow corner, worst u_fac1.u_macro/clk0 456 ps, ...
+
+That line is the check on build a1 of commit 217f645 at global routing, with
+the wires estimated from placement, before the side-pin islands and the SRAM
+clock pins' own drivers. The check also stops when it finds no such pin or
+no slew at one.
 
 Scan shift
 ----------
