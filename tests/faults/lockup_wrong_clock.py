@@ -12,15 +12,16 @@ latch_name, latch_body = latch
 latch_output = re.search(r"\.Q\(([^)]*)\)", latch_body).group(1).strip()
 
 
-# Follow a net through buffers and delay cells, which repair may put between the latch and the flop
+# Follow a net through buffers, inverter pairs and delay cells, which repair may put between the latch and
+# the flop
 def captured_by(net, depth=0):
     for master, name, body in instances:
         if re.search(r"\.SCD\(\s*" + re.escape(net) + r"\s*\)", body):
             return body
     for master, name, body in instances:
-        if depth < 8 and re.search(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) and \
+        if depth < 8 and re.search(r"__(buf|bufbuf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", master) and \
                 re.search(r"\.A\(\s*" + re.escape(net) + r"\s*\)", body):
-            found = captured_by(re.search(r"\.X\(([^)]*)\)", body).group(1).strip(), depth + 1)
+            found = captured_by(re.search(r"\.[XY]\(([^)]*)\)", body).group(1).strip(), depth + 1)
             if found:
                 return found
     return None
