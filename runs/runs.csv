@@ -91,3 +91,4 @@ groute_outline_E_seed2,384b5d2 with uncommitted changes (make groute PLACE_SEED=
 groute_outline_F_seed1,217f645 (make groute PLACE_SEED=1),9_groute,+0.26,0,+0.10,"48.7% H, 46.9% V, 7078 gcells over",,555365,release_2_0_outline.rst
 groute_outline_F_seed2,217f645 (make groute PLACE_SEED=2),9_groute,+0.57,0,+0.11,"50.4% H, 48.4% V, 7480 gcells over",,559138,release_2_0_outline.rst
 signoff_release_2_0_first,217f645 (make signoff on a clean clone),GDS and full sign-off,+0.301,0,+0.057,"7,078 gcells over at global routing; 6,827 left by detailed routing",2321,540739,signoff_release_2_0_first.rst
+signoff_release_2_0_second,0d4b66c (make signoff on a clean clone),GDS and full sign-off,+0.458,0,+0.074,"10,025 gcells over at global routing; 12,949 left by detailed routing",4477,542373,signoff_release_2_0_second.rst

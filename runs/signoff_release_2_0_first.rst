@@ -15,7 +15,7 @@ slack and clocks checks fail only because their pending rows are still
 listed ("nothing fails under the pending row"), and the record check because
 ``runs/signoff.csv`` held the figures of the 1.0 outline. Detailed routing
 rested after 425 s with 6,827 violations, because it wanted 2,538 s more than
-its half hour allowed (``DRT-9984``), where the 1.0 outline left 216,355. The
+its half hour allowed, where the 1.0 outline left 216,355. The
 router's markers in the sign-off's own check came to 9,986, 7,157 of them
 shorts, against 137,284 shorts and 19,412 markers on 1.0.
 

@@ -19,8 +19,8 @@ edges (specification, section "Release 2.0 outline"). The first full
 sign-off on it, `make signoff` on a clean clone of commit 217f645 (run record
 "First sign-off on the release 2.0 outline"), gives SIGNOFF FAIL with 22
 checks passed. Setup (+0.301 ns), hold (+0.057 ns), the clock slew and the
-port skew now pass at every corner, and the slack and clocks checks fail
-only on their stale pending rows, which this commit removes. Routing (7,157
+port skew pass at every corner, and the slack and clocks checks failed only
+on their stale pending rows, since removed. Routing (7,157
 shorts and 2,829 other markers, against 137,284 shorts on the 1.0 outline),
 DRC (2,321 results), LVS (144 shorts, 223 SRAM-edge faults), antennas (918
 nets), slew and load (175 and 3 pins) and the manufacturability rules (142
@@ -34,14 +34,20 @@ it (run record "Release 2.0 outline at global routing").
 
 Commits 84de70d, 3561b2b and 0d4b66c add row islands at the SRAMs' side
 pins, a driver of its own beside every SRAM clock pin and an hour for
-detailed routing. They have been judged at global routing (builds h and i)
-but not yet through a full sign-off, and the figures below are those of
-commit 217f645 unless the table names another source. Release 1.0 is commit
-37a44ee (tag v1.0) on the 1.0 outline, and stays buildable from its tag.
-There is no release 2.0, because its route does not close; `doc/release.rst`
-describes the releases, and the integration notes describe release 1.0.
-`make signoff` runs from a clean checkout to a GDS and the full sign-off, and
-`make views` builds the hand-off views from the same database.
+detailed routing. Their sign-off, `make signoff` on a clean clone of commit
+0d4b66c (run record "Second sign-off on the release 2.0 outline"), keeps
+setup (+0.458 ns) and hold (+0.074 ns) and brings the SRAM-edge faults from
+223 to 9, but at the flow's seed global routing left 10,025 gcells over
+capacity, and every other routing figure is worse (12,407 shorts, 4,477 DRC
+results), with port skew 0.08 ps over its 0.5 ns. `signoff/pending` gives
+that run's figures with the best of each. The figures below are those of
+commit 217f645, the best layout so far, unless the table names another
+source. Release 1.0 is commit 37a44ee (tag v1.0) on the 1.0 outline, and
+stays buildable from its tag. There is no release 2.0, because its route
+does not close; `doc/release.rst` describes the releases, and the
+integration notes describe release 1.0. `make signoff` runs from a clean
+checkout to a GDS and the full sign-off, and `make views` builds the hand-off
+views from the same database.
 
 ## Targets and measured results
 
@@ -62,14 +68,14 @@ describes the releases, and the integration notes describe release 1.0.
 | Starting utilization | 45% of the area left free by macros, halos and the keep-out | 44.7% on commit 217f645 and 44.5% on commit 84de70d, with the routing channels counted as halos; placed 59.7% of the rows with scan, taps and buffers (build a1) | `make floorplan`, `make check-floorplan` | closed |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit 217f645, build a1) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 19 to 36 of 237 pins over at global routing on commit 3561b2b (builds i1 and i2, parasitics estimated), the worst a clock pin at 163 ps; 110 over on commit 217f645 | `make sram-pin-slew` | open |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 36 of 237 pins over on the routed layout of commit 0d4b66c, the worst u_rbf clk0 at 178 ps; 110 over at global routing on commit 217f645 (build a1, estimated) | `make sram-pin-slew` | open |
 | Capture registers | within 100 um of each dout pin | 64.3 um at most (build a1, commit 217f645) | `make check-floorplan` | closed |
 | Routing | met1 to met4, no violation | 7,157 shorts and 2,829 other markers, no open net (commit 217f645) | sign-off routing, parasitics | open |
 | Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 48.7% and 46.9%, setup +0.260 ns, but 7,078 gcells over capacity (seed 1); 50.4%, 48.4%, +0.567 ns and 7,480 (seed 2) | `make groute-gate`, `make channel-demand` | open |
 | DRC, LVS, antennas | clean | 2,321 DRC results; 144 shorts and 223 SRAM-edge faults; 918 antenna nets (commit 217f645) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
 | Static IR drop | at most 3% a rail (1.5% the block's share) | 0.164% (2.94 mV), commit 217f645; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | register clock pin slew 115.2 ps at tt, port skew 0.33 ns (commit 217f645) | sign-off clocks | closed on this route |
+| Clock slew and port skew | as the sign-off limits | register clock pin slew 115.2 ps at tt, port skew 0.33 ns (commit 217f645); 133.8 ps and 0.50008 ns on commit 0d4b66c | sign-off clocks | open |
 | Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 175 pins over 1 ns and 3 over their load at ss, on hold buffers and weight-unit registers whose wires cross the overflow (commit 217f645); fanout met | sign-off electrical | open |
 | Manufacturability rules | 0 exceptions | clock trunks 142 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 99 (pin stubs at macro edges), padding 0 (commit 217f645) | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | met at every corner (commit 217f645) | sign-off slack | closed |
