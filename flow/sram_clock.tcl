@@ -110,6 +110,38 @@ proc leaf_driver {net} {
     error "sram clock: [$net getName] has no driver"
 }
 
+# Drive an SRAM clock pin from a buffer of its own in the rows nearest to it, so that the pin's slew is that of
+# a short wire, and give the buffer. The buffer is moved just past the halo of the pin's edge, and
+# legalization then puts it on the nearest row, in the channel's island where there is one.
+proc sram_pin_driver {sram name} {
+    global sram_clock_pin_driver
+    set block [ord::get_db_block]
+    set pin [get_pins [[$sram getInst] getName]/[[$sram getMTerm] getName]]
+    set pin_driver [[leaf_driver [$sram getNet]] getInst]
+    if {[string match sram_clock_pin_$name* [$pin_driver getName]]} {
+        return $pin_driver
+    }
+    set buffer [insert_buffer -buffer_cell $sram_clock_pin_driver -load_pins $pin \
+                    -buffer_name sram_clock_pin_$name -net_name sram_clock_pin_net_$name]
+    set pin_driver [$block findInst [get_full_name $buffer]]
+    set outline [[$sram getInst] getBBox]
+    set box [$sram getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set reach [expr {round(6 * [$block getDbUnitsPerMicron])}]
+    set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
+                  [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+        west { set x [expr {[$outline xMin] - $reach - [[$pin_driver getMaster] getWidth]}] }
+        east { set x [expr {[$outline xMax] + $reach}] }
+        south { set y [expr {[$outline yMin] - $reach - [[$pin_driver getMaster] getHeight]}] }
+        north { set y [expr {[$outline yMax] + $reach}] }
+    }
+    $pin_driver setLocation $x $y
+    $pin_driver setPlacementStatus PLACED
+    return $pin_driver
+}
+
 # Hang each SRAM clock pin on its own buffer behind its latest capture register, and add a delay buffer
 # where it still leads at a corner. Wires are estimated from the placement or from the global routes.
 proc sram_clock_after_capture {{wires -placement}} {
@@ -136,31 +168,7 @@ proc sram_clock_after_capture {{wires -placement}} {
             remove_dead_clock $old
         }
 
-        # Drive the SRAM pin from a buffer of its own in the rows nearest to it, so that the pin's slew is
-        # that of a short wire. The buffer is moved just past the halo of the pin's edge, and legalization
-        # then puts it on the nearest row, in the channel's island where there is one.
-        set pin [get_pins [[$sram getInst] getName]/[[$sram getMTerm] getName]]
-        set pin_driver [[leaf_driver [$sram getNet]] getInst]
-        if {![string match sram_clock_pin_$name* [$pin_driver getName]]} {
-            set buffer [insert_buffer -buffer_cell $sram_clock_pin_driver -load_pins $pin \
-                            -buffer_name sram_clock_pin_$name -net_name sram_clock_pin_net_$name]
-            set pin_driver [$block findInst [get_full_name $buffer]]
-            set outline [[$sram getInst] getBBox]
-            set box [$sram getBBox]
-            set x [$box xCenter]
-            set y [$box yCenter]
-            set reach [expr {round(6 * [$block getDbUnitsPerMicron])}]
-            set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
-                          [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
-            switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
-                west { set x [expr {[$outline xMin] - $reach - [[$pin_driver getMaster] getWidth]}] }
-                east { set x [expr {[$outline xMax] + $reach}] }
-                south { set y [expr {[$outline yMin] - $reach - [[$pin_driver getMaster] getHeight]}] }
-                north { set y [expr {[$outline yMax] + $reach}] }
-            }
-            $pin_driver setLocation $x $y
-            $pin_driver setPlacementStatus PLACED
-        }
+        set pin_driver [sram_pin_driver $sram $name]
 
         # Add delay buffers ahead of the pin's own buffer while the pin still leads its capture registers
         set delay_load [get_pins [$pin_driver getName]/A]
@@ -175,6 +183,20 @@ proc sram_clock_after_capture {{wires -placement}} {
             incr step
         }
         puts [format "sram clock: %-18s after its capture registers by %.3f ns, %d delay buffers" $name [expr {-$lead}] $step]
+    }
+
+    # Give the clock pins of ports that read nothing a driver of their own too, which they need for their slew
+    # alone, since no capture register orders them
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach port {clk0 clk1} {
+            set sram [$inst findITerm $port]
+            if {$sram ne "NULL" && [$sram getNet] ne "NULL"} {
+                sram_pin_driver $sram [string map {.u_macro ""} [$inst getName]]_$port
+            }
+        }
     }
 }
 
