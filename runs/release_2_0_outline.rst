@@ -4,10 +4,11 @@ Release 2.0 outline at global routing
 The release 2.0 outline is the largest die that the budget allows at 1.6:1,
 2,627.52 x 1,642.88 um, because the derivation from the router's demand on
 the 1.0 outline found no smaller die that could carry it (specification,
-"Release 2.0 outline"). Six arrangements of its routing channels were judged
+"Release 2.0 outline"). Eight arrangements of its routing channels were judged
 at global routing with the flow's own settings, the placer's repair kept,
-each one built from what ``make channel-demand`` and the congestion report
-showed on the one before. The last of them, commit 217f645, is the floorplan.
+each one built from what ``make channel-demand``, the congestion report or
+the design review showed on the one before. The floorplan is that of the
+last, commit 3561b2b, and the best route so far that of commit 217f645.
 
 On every arrangement the whole die asks about half of its tracks, far below
 the acceptance's 75%, but 7,000 to 16,500 gcells stay over their capacity
@@ -151,6 +152,60 @@ gate, and the cell area of its database.
      - +0.567
      - 5.32
      - 559,138
+   * - g1
+     - 1
+     - F, placement with room for routes
+     - stopped at global routing
+     - 
+     - 
+     - -4.13 at the first estimate
+     - 
+     - 
+   * - g2
+     - 2
+     - F, placement with room for routes
+     - 54.1%
+     - 50.7%
+     - 9,460
+     - +0.427
+     - 5.55
+     - 567,191
+   * - h1
+     - 1
+     - H, commit 84de70d
+     - 52.3%
+     - 50.5%
+     - 10,235
+     - -0.723
+     - 5.44
+     - 558,554
+   * - h2
+     - 2
+     - H, commit 84de70d
+     - 50.2%
+     - 49.5%
+     - 6,799
+     - +0.265
+     - 5.27
+     - 563,410
+   * - i1
+     - 1
+     - I, commit 3561b2b
+     - 52.3%
+     - 50.6%
+     - 10,025
+     - +0.098
+     - 5.44
+     - 556,943
+   * - i2
+     - 2
+     - I, commit 3561b2b
+     - 50.3%
+     - 49.7%
+     - 6,961
+     - +0.252
+     - 5.28
+     - 564,559
 
 The setup condition is -0.250 ns (2% of the period). The 1.0 outline at the
 same seeds asked 100.0% and 89.1% (build p-f1) with 5.96 m of wire.
@@ -198,11 +253,31 @@ rows, and the south row's gaps became channels again. Setup passed at seed 2.
 The overflow moved into the lane band between x = 861 and 2,087 um (102% to
 127% of its tracks).
 
-**F.** The committed floorplan: E with every macro at its planned x within
+**F.** The floorplan of commit 217f645: E with every macro at its planned x within
 1.84 um, rows in the outer gaps of the centre row for ingress (which E placed
 at 68.2% of its rows) and the host side, and 35 um on the spectra banks'
 port-0 edges. Setup passes at both seeds, with the fewest gcells over capacity
 of all trials.
+
+**F with placement that makes room for routes.** Global placement without
+``-skip_routability`` (builds g1 and g2), since the router's own warning
+points to it and the reason for skipping it was the narrow channels of the
+1.0 outline: 9,460 gcells over capacity at seed 2, more than F's 7,480, and
+at seed 1 the stage stopped with four SRAM clock pins ahead of their capture
+registers and setup at -4.13 ns. The option stays as it was.
+
+**H.** Row islands at the side-pin groups of every side whose channel is
+deeper than 30 um, after the review found the west-side address pins 200 um
+or more from any row (design review, row 54), and 40 and 35 um channels on
+the lane band's edges to hold the starting utilization at 44.5% (commit
+84de70d). The overflow moved with the seed: 10,235 gcells at seed 1, 6,799
+at seed 2, the fewest of all trials, and setup missed at seed 1.
+
+**I.** H with a clkbuf_4 beside every SRAM clock pin (commit 3561b2b): the
+worst SRAM clock pin came from 375 to 404 ps to 127 to 163 ps (estimated from
+placement), and setup passes at both seeds. Commit 0d4b66c, which only gives
+detailed routing more time, has this layout, and its sign-off is run record
+"Second sign-off on the release 2.0 outline".
 
 Channel demand of the floorplan
 -------------------------------

@@ -92,3 +92,8 @@ groute_outline_F_seed1,217f645 (make groute PLACE_SEED=1),9_groute,+0.26,0,+0.10
 groute_outline_F_seed2,217f645 (make groute PLACE_SEED=2),9_groute,+0.57,0,+0.11,"50.4% H, 48.4% V, 7480 gcells over",,559138,release_2_0_outline.rst
 signoff_release_2_0_first,217f645 (make signoff on a clean clone),GDS and full sign-off,+0.301,0,+0.057,"7,078 gcells over at global routing; 6,827 left by detailed routing",2321,540739,signoff_release_2_0_first.rst
 signoff_release_2_0_second,0d4b66c (make signoff on a clean clone),GDS and full sign-off,+0.458,0,+0.074,"10,025 gcells over at global routing; 12,949 left by detailed routing",4477,542373,signoff_release_2_0_second.rst
+groute_outline_G_seed2,217f645 with global placement making room for routes (make groute PLACE_SEED=2),9_groute,+0.43,,,"54.1% H, 50.7% V, 9460 gcells over",,567191,release_2_0_outline.rst
+groute_outline_H_seed1,84de70d (make groute PLACE_SEED=1),9_groute,-0.72,,,"52.3% H, 50.5% V, 10235 gcells over",,558554,release_2_0_outline.rst
+groute_outline_H_seed2,84de70d (make groute PLACE_SEED=2),9_groute,+0.27,,,"50.2% H, 49.5% V, 6799 gcells over",,563410,release_2_0_outline.rst
+groute_outline_I_seed1,3561b2b (make groute PLACE_SEED=1),9_groute,+0.10,,,"52.3% H, 50.6% V, 10025 gcells over",,556943,release_2_0_outline.rst
+groute_outline_I_seed2,3561b2b (make groute PLACE_SEED=2),9_groute,+0.25,,,"50.3% H, 49.7% V, 6961 gcells over",,564559,release_2_0_outline.rst
