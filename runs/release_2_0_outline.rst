@@ -11,9 +11,9 @@ the design review showed on the one before. The floorplan is that of the
 last, commit 3561b2b, and the best route so far that of commit 217f645.
 
 On every arrangement the whole die asks about half of its tracks, far below
-the acceptance's 75%, but 7,000 to 16,500 gcells stay over their capacity
-after the repairs, so the acceptance is missed. On the committed floorplan
-the overflow lies in the lane band between x = 824 and 2,090 um, where the
+the acceptance's 75%, but 6,800 to 16,500 gcells stay over their capacity
+after the repairs, so the acceptance is missed. In builds a1 and a2 (commit
+217f645) the overflow lies in the lane band between x = 824 and 2,090 um, where the
 band asks 92% to 162% of its horizontal tracks. Placement puts the array
 east of u_spc1 below the keep-out and the sequencer in the lane band, and the
 words of the spectra and working banks, the array's controls and the
@@ -23,12 +23,12 @@ the budget.
 Trials
 ------
 
-Every trial ran ``make groute THREADS=4 PLACE_SEED=s`` (THREADS=3 for a1 and
-a2) on a build whose synthesis was that of build p-f1, commit 6b6f94a, whose
+Every trial ran ``make groute THREADS=4 PLACE_SEED=s`` (THREADS=3 from a1
+on) on a build whose synthesis was that of build p-f1, commit 6b6f94a, whose
 RTL is unchanged since. Builds t1 to t10 ran working versions of
 ``flow/floorplan.tcl`` between commits e09e8ba and 217f645, with the
-parameters given below; builds a1 and a2 ran commit 217f645 and rebuild from
-it. Figures are the final congestion report of the global-route stage and its
+parameters given below; builds a1 and a2 and the later ones ran the commits
+that the table names and rebuild from them. Figures are the final congestion report of the global-route stage and its
 gate, and the cell area of its database.
 
 .. list-table::
