@@ -490,13 +490,16 @@ finds the capture registers of each SRAM port by name (``dout0`` on clk0,
 of its own. The buffer takes its input from the leaf net of the capture
 register that arrives last at the slow corner, and stands beside that leaf's
 driver, so that the long wire to the SRAM delays the SRAM alone. Where the
-SRAM arrives less than 0.05 ns after a capture register at a corner, early
-against early or late against late, a clkbuf_1 is added in front of the pin,
-up to six times. Global routing sets the pins once after its timing repair and
-once more after antenna repair, since each legalization moves cells on the
-leaves. The tree's branch that fed the pin alone is
-removed. u_rbf port 0 is written only and has no capture register, so its
-clock pin stays on the tree.
+pin itself is driven by a clkbuf_4 of its own, placed just past the halo of
+the pin's edge, so that legalization puts it on the nearest row or row
+island and the pin sees a short wire (80 ps is the floorplan's target for
+the SRAM pins). Where the SRAM arrives less than 0.05 ns after a capture
+register at a corner, early against early or late against late, a clkbuf_1
+is added ahead of that pin driver, up to six times. Global routing sets the
+pins once after its timing repair and once more after antenna repair, since
+each legalization moves cells on the leaves. The tree's branch that fed the
+pin alone is removed. u_rbf port 0 is written only and has no capture
+register, so its clock pin stays on its leaf and gets only the pin driver.
 
 At the end of the clock tree stage and of global routing, the stage prints for
 every SRAM clock pin how long after its latest capture register it arrives, at
