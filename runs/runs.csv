@@ -97,3 +97,4 @@ groute_outline_H_seed1,84de70d (make groute PLACE_SEED=1),9_groute,-0.72,,,"52.3
 groute_outline_H_seed2,84de70d (make groute PLACE_SEED=2),9_groute,+0.27,,,"50.2% H, 49.5% V, 6799 gcells over",,563410,release_2_0_outline.rst
 groute_outline_I_seed1,3561b2b (make groute PLACE_SEED=1),9_groute,+0.10,,,"52.3% H, 50.6% V, 10025 gcells over",,556943,release_2_0_outline.rst
 groute_outline_I_seed2,3561b2b (make groute PLACE_SEED=2),9_groute,+0.25,,,"50.3% H, 49.7% V, 6961 gcells over",,564559,release_2_0_outline.rst
+signoff_release_2_0_third,6c3d7a9 (make signoff on a clean clone),GDS and full sign-off,+0.194,0,+0.113,"9,713 gcells over at global routing",4557,535724,signoff_release_2_0_second.rst

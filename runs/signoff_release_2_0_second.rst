@@ -75,6 +75,28 @@ no flop behind the first lockup latch: repair had put an inverter pair
 between them. Commit 9fa8694 follows inverters too, and ``signoff run
 --only faults`` on this build then passes 6 of 6.
 
+Commit 6c3d7a9
+--------------
+
+The sign-off of u_rbf's clk0 at 178 ps led to commit 6c3d7a9, which gives the
+clock pin of a port that reads nothing a driver of its own too. ``make
+signoff THREADS=8`` on a clean clone of it::
+
+  SIGNOFF FAIL kyanite_sue (not signed off): 23 passed; failed: record;
+  open: routing, antenna, drc, lvs, clocks, electrical
+
+The record failed on the die, core and cell areas of the 1.0 outline, which
+``runs/signoff.csv`` still held in that commit; commit a4ea577 renews them
+from the build of commit 0d4b66c. Global routing left 9,713 gcells over
+capacity at the flow's seed, with setup at -1.178 ns at the end of the stage,
+and the routed layout is close to that of commit 0d4b66c: 13,137 shorts and
+5,467 other markers, 4,557 DRC results, 303 LVS shorts and 9 SRAM-edge
+faults, 959 antenna nets, 407 slew pins and 1 load pin, port skew 0.523 ns,
+and 250 trunk and 91 reserved-track exceptions. Setup (+0.194 ns) and hold
+(+0.113 ns) pass. u_rbf's clk0 came to 128 ps, and 35 of 237 SRAM pins stay
+over 80 ps (the worst u_wkl clk0 at 135 ps and u_wkn's addr1 pins at 125 to
+130 ps).
+
 Post-route antenna repair
 -------------------------
 

@@ -39,8 +39,10 @@ detailed routing. Their sign-off, `make signoff` on a clean clone of commit
 setup (+0.458 ns) and hold (+0.074 ns) and brings the SRAM-edge faults from
 223 to 9, but at the flow's seed global routing left 10,025 gcells over
 capacity, and every other routing figure is worse (12,407 shorts, 4,477 DRC
-results), with port skew 0.08 ps over its 0.5 ns. `signoff/pending` gives
-that run's figures with the best of each. The figures below are those of
+results), with port skew 0.08 ps over its 0.5 ns. Commit 6c3d7a9, which also
+gives u_rbf's clk0 a driver of its own, gives a similar layout (13,137
+shorts, 4,557 DRC results, port skew 0.523 ns, setup +0.194 ns), and
+`signoff/pending` gives that run's figures with the best of each. The figures below are those of
 commit 217f645, the best layout so far, unless the table names another
 source. Release 1.0 is commit 37a44ee (tag v1.0) on the 1.0 outline, and
 stays buildable from its tag. There is no release 2.0, because its route
