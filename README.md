@@ -70,7 +70,7 @@ views from the same database.
 | Starting utilization | 45% of the area left free by macros, halos and the keep-out | 44.7% on commit 217f645 and 44.5% on commit 84de70d, with the routing channels counted as halos; placed 59.7% of the rows with scan, taps and buffers (build a1) | `make floorplan`, `make check-floorplan` | closed |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit 217f645, build a1) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 36 of 237 pins over on the routed layout of commit 0d4b66c, the worst u_rbf clk0 at 178 ps; 110 over at global routing on commit 217f645 (build a1, estimated) | `make sram-pin-slew` | open |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 35 of 237 pins over on the routed layout of commit 6c3d7a9, the worst u_wkl clk0 at 135 ps (36 and u_rbf clk0 at 178 ps on commit 0d4b66c); 110 over at global routing on commit 217f645 (build a1, estimated) | `make sram-pin-slew` | open |
 | Capture registers | within 100 um of each dout pin | 64.3 um at most (build a1, commit 217f645) | `make check-floorplan` | closed |
 | Routing | met1 to met4, no violation | 7,157 shorts and 2,829 other markers, no open net (commit 217f645) | sign-off routing, parasitics | open |
 | Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 48.7% and 46.9%, setup +0.260 ns, but 7,078 gcells over capacity (seed 1); 50.4%, 48.4%, +0.567 ns and 7,480 (seed 2) | `make groute-gate`, `make channel-demand` | open |
