@@ -35,7 +35,7 @@ set south_north_channel 25.0
 set south_edge_channel 30.0
 set side_channel 12.0
 set centre_side_channel 80.0
-set south_side_channel 115.0
+set south_side_channel 70.0
 set sequencer_channel 60.0
 set edge_reach 30.0
 set island_depth [expr {4 * $row_height}]
@@ -267,8 +267,11 @@ foreach {row insts} [list north $north_row centre $centre_row south $south_row] 
         set east [expr {$x + $width + ($inst eq $spectra1 ? $sequencer_channel : \
                                        $inst eq [lindex $centre_row end] ? $side_channel : $side_depth)}]
 
-        # Run a channel that ends near the core edge on to it, since rows there would serve only the pins
-        if {$west - $core_x0 < $edge_reach} {
+        # Run a channel that ends near the core edge on to it, since rows there would serve only the pins.
+        # The west gaps of the north and centre rows hold no rows at all: each is a pocket that joins the
+        # bands only at its ends, and the dense unit that placement put there left most of the router's
+        # violations in it.
+        if {$west - $core_x0 < $edge_reach || $inst eq $spectra0 || $inst eq [lindex $centre_row 0]} {
             set west $core_x0
         }
         if {$core_x1 - $east < $edge_reach} {
