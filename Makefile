@@ -118,12 +118,17 @@ $(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.inputs
 # First global placement, with the units held to areas of the plan where a region table is given
 # (make groute PLACE_REGIONS=flow/regions/NAME.txt); the flow gives none
 PLACE_REGIONS ?=
-# Trials at another placement seed, and without the placer's own timing repair (PLACE_REPAIR=0)
-PLACE_SEED ?=
+# The placement seed, and trials without the placer's own timing repair (PLACE_REPAIR=0). The flow takes
+# seed 2: with the units spread, seed 1 missed setup by 0.649 ns at global routing and detailed routing
+# left 2,310 violations, against +0.430 ns and 779 at seed 2 (run record "Placed density and the router's
+# violations").
+PLACE_SEED ?= 2
 PLACE_REPAIR ?= 1
-export PLACE_REGIONS PLACE_SEED PLACE_REPAIR
+# and with other units spread in global placement than the flow's (PLACE_SPREAD="SITES PATTERN ...; ...", or none)
+PLACE_SPREAD ?=
+export PLACE_REGIONS PLACE_SEED PLACE_REPAIR PLACE_SPREAD
 $(FLOW)/5_global.inputs: $(FLOW)/4_pdn.odb flow/global_place.tcl $(PLACE_REGIONS) $(FLOW_COMMON) FORCE
-	$(call stamp,$(PLACE_REGIONS) | $(PLACE_SEED) | $(PLACE_REPAIR))
+	$(call stamp,$(PLACE_REGIONS) | $(PLACE_SEED) | $(PLACE_REPAIR) | $(PLACE_SPREAD))
 $(FLOW)/5_global.odb: $(FLOW)/5_global.inputs
 	$(call stage,global_place,$(FLOW)/4_pdn.odb)
 

@@ -3,13 +3,53 @@
 source flow/open.tcl
 source flow/padding.tcl
 
+# Spread the cells of the densest units by more sites on each side than their padding, for this placement
+# only, so that their own wiring finds room. Packed at the placer's density, the sequencer, the reciprocal
+# unit and the lanes each left a cluster of 2,000 to 8,000 of the router's violations where they stood (run
+# record "Placed density and the router's violations"). A trial gives its own list (make groute
+# PLACE_SPREAD="SITES PATTERN ...; SITES PATTERN ...", or none).
+set spread_units {2 u_seq.* u_recip.*; 1 u_mac_array.*}
+if {$::env(PLACE_SPREAD) ne ""} {
+    set spread_units [expr {$::env(PLACE_SPREAD) eq "none" ? "" : $::env(PLACE_SPREAD)}]
+}
+if {$spread_units ne ""} {
+    set groups [lmap group [split $spread_units ";"] {string trim $group}]
+    set spread {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach group $groups {
+            set found 0
+            foreach pattern [lrange $group 1 end] {
+                if {[string match $pattern $name]} {
+                    set found 1
+                    break
+                }
+            }
+            if {$found} {
+                set sites [expr {[lindex $group 0] + ([lsearch -exact $padded [$master getName]] >= 0)}]
+                dict lappend spread $sites $inst
+                break
+            }
+        }
+    }
+    dict for {sites insts} $spread {
+        set_placement_padding -instances $insts -left $sites -right $sites
+        puts [format "global placement: %d cells spread by %d sites a side" [llength $insts] $sites]
+    }
+}
+
 # Route signals on met1 to met4 and clock trunks on met3 and met4
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Hold units to areas of the plan where a region table names them. Each line gives an area that the floorplan
-# kept and the patterns of the cell names that it holds; the first line that fits a cell decides. The placer
-# closes a region that holds cells to all other cells, so the rest of the rows stays open for ungrouped
-# cells and buffers. The flow gives no table: both tables tried made global routing worse (run record
+# kept and the patterns of the cell names that it holds; the first line that fits a cell decides. A pattern
+# that begins with ! takes the cells that it fits out of its line, ahead of the line's other patterns. The
+# placer closes a region that holds cells to all other cells, so the rest of the rows stays open for
+# ungrouped cells and buffers. The flow gives no table: both tables tried made global routing worse (run record
 # "Unit regions and the lane operand source at global routing").
 if {$::env(PLACE_REGIONS) ne ""} {
     set block [ord::get_db_block]
@@ -70,6 +110,9 @@ if {$::env(PLACE_REGIONS) ne ""} {
         foreach {area patterns} $areas {
             set found 0
             foreach pattern $patterns {
+                if {[string index $pattern 0] eq "!" && [string match [string range $pattern 1 end] $name]} {
+                    break
+                }
                 if {[string match $pattern $name]} {
                     set found 1
                     break
