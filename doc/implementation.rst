@@ -209,7 +209,7 @@ columns on this kit, and the lane band takes the height that is left.
    * - centre_south_channel, south_north_channel, south_band_rows
      - 25, 25 and 30
    * - side_channel, centre_side_channel, south_side_channel
-     - 12 (and the outer sides of the centre row), 80 and 115
+     - 12 (and the outer sides of the centre row), 80 and 70
    * - sequencer_channel
      - 60, east of u_spc1
    * - north_west_gap, spectra_gap
@@ -217,14 +217,16 @@ columns on this kit, and the lane band takes the height that is left.
    * - centre_gaps, south_gaps
      - 53 116 156 116 53, and 54 220 226 68
 
-A channel within 30 um of the core's west or east edge runs on to it. The
-script cuts the channels out of the rows after ``initialize_floorplan``,
+A channel within 30 um of the core's west or east edge runs on to it, and so
+do those on the west sides of u_spc0 and u_fac0: rows there would form a
+pocket that joins the bands only at its ends, and the reciprocal unit placed
+in such a pocket left most of the router's violations there. The script cuts the channels out of the rows after ``initialize_floorplan``,
 drops any row piece narrower than 20 sites, puts back the row islands, and
 then places the taps. It keeps the channel boxes and the islands on the
 design as the properties ``routing_channels`` and ``row_islands``, the free
 area as ``free_area``, and the areas of the plan as before. ``make floorplan``
-on commit 217f645 reports 853,343 um2 of rows and a starting utilization of
-44.7%.
+on commit 1547f66 reports 885,467 um2 of rows and a starting utilization of
+43.1%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -407,10 +409,15 @@ master, set again before every step that places or legalizes. The tie cell
 conb_1 is padded too, since beside some cells it breaks the poly spacing rule.
 
 Global placement is timing driven at a target density of 0.65, with signals on
-met1 to met4 and clock trunks on met3 and met4. Three build variables serve
-trials and are left empty by the flow: ``PLACE_REGIONS`` names a table in
-``flow/regions/`` that holds units to areas of the plan by cell name,
-``PLACE_SEED`` sets the placer's seed, and ``PLACE_REPAIR=0`` leaves out the
+met1 to met4 and clock trunks on met3 and met4, at seed 2. For that placement
+only, the cells of the sequencer and the reciprocal unit get two sites a side
+more than their padding and those of the lanes one, so that these dense units
+leave room for their own wiring (run record "Placed density and the router's
+violations"). Four build variables serve trials: ``PLACE_REGIONS`` names a
+table in ``flow/regions/`` that holds units to areas of the plan by cell name
+(a pattern that begins with ``!`` takes cells out of its line),
+``PLACE_SEED`` sets the placer's seed, ``PLACE_SPREAD`` gives other units
+and sites to spread (or ``none``), and ``PLACE_REPAIR=0`` leaves out the
 placer's own timing repair (run records "Unit regions and the lane operand
 source at global routing" and "Cross-unit paths at global routing without
 placement repair"). The placer raises the density

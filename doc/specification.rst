@@ -766,9 +766,15 @@ of the capture registers read them.
      - Rows in the openings held the sequencer and the weight unit across the
        centre row, whose openings then asked 127% to 147% of their tracks
    * - Sides of the south row
-     - 115, the whole gap, with row islands at the side pins
-     - Rows in the gaps drew the entry stage and ingress away from their
-       units
+     - 70, with rows between them and row islands at the side pins
+     - Rows across the whole gaps drew the entry stage and ingress away from
+       their units, and with the gaps all channel they asked only 25% to 40%
+       of their vertical tracks
+   * - West sides of u_spc0 and u_fac0
+     - to the core edge, 85 and 53, with row islands at the side pins
+     - Rows there form a pocket that joins the bands only at its ends, and
+       the reciprocal unit placed there left most of the router's violations
+       in it (run record "Placed density and the router's violations")
    * - u_spc1, east side
      - 60, with row islands at the side pins
      - Side pins of port 1, and the sequencer region beyond
@@ -783,7 +789,7 @@ channel runs to the die edge, or on a side whose channel is deeper than
 form one group. On a north or south edge it is four rows (10.88 um) deep, and
 on a side 22.08 um wide, so that it holds a strap pair of its own. The 15
 islands on the outer edges hold the port-1 capture registers and drivers of
-the north and south rows, and the 26 on the sides the drivers of the
+the north and south rows, and the 30 on the sides the drivers of the
 addr0, addr1, chip-select, write-enable and clock pins there (property
 ``row_islands``). Without them the west-side addr0 pins, 129 to 184 um from
 the port-0 edge, were 200 um or more from the nearest row, and addr0[3] of
@@ -800,7 +806,7 @@ a strong driver. The sign-off holds these pins only to the 1 ns of every
 other pin, so the own check ``make sram-pin-slew`` measures every one of them
 at ss on the routed database and fails above 80 ps.
 
-The rows and bands that follow, on commit 84de70d:
+The rows and bands that follow, on commit 1547f66:
 
 .. list-table::
    :header-rows: 1
@@ -814,23 +820,24 @@ The rows and bands that follow, on commit 84de70d:
      - Row islands at the port-1 pins of u_spc0 and u_spc1
    * - North row
      - 416.54
-     - u_spc0 and u_spc1 (R0), 85 um from the west core edge and 50 um
-       apart, then the sequencer region up to the keep-out
+     - u_spc0 and u_spc1 (R0), 85 um from the west core edge (a channel)
+       and 50 um apart, then the sequencer region up to the keep-out
    * - Lane band
      - 239.0: 40 of channel, 164 of rows, 35 of channel
      - The lanes, the sequencer, the weight unit and the reciprocal unit,
        as placement puts them
    * - Centre row
      - 416.54 for u_fac0, 397.50 for the others, tops aligned
-     - u_fac0, u_wkn, u_wkl, u_rbf (MX), gaps of 53, 116, 156, 116 and
-       53 um from the west
+     - u_fac0, u_wkn, u_wkl, u_rbf (MX), gaps of 53 (a channel), 116, 156,
+       116 and 53 um from the west
    * - South band
      - 80.3: 25 of channel, 30.3 of rows, 25 of channel
      - Capture registers of the south row's port 0 and the centre row's
        port 1, ingress at the west end, the host side at the east end
    * - South row
      - 416.54
-     - u_evb, u_fac1, u_fac2 (MX), gaps of 54, 220, 226 and 68 um
+     - u_evb, u_fac1, u_fac2 (MX), gaps of 54, 220, 226 and 68 um, the
+       inner two with 80 and 86 um of rows between their channels
    * - South edge channel
      - 34.2, to the core edge
      - Row islands at the port-1 pins of the south row
@@ -846,20 +853,20 @@ holds it to 42% to 48%.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (``make floorplan``, commit 84de70d)
+   * - Figure (``make floorplan``, commit 1547f66)
      - Value
    * - Die, keep-out, macros
      - 4,316,700, 323,828 and 2,279,368 um2
    * - Halos and channels
-     - 815,906 um2
+     - 787,958 um2
    * - Free area
-     - 897,597 um2
+     - 925,545 um2
    * - Synthesized cells
      - 399,218 um2
    * - Starting utilization
-     - 44.5%
+     - 43.1%
    * - Rows
-     - 857,519 um2, against 901,600 um2 on 1.0
+     - 885,467 um2, against 901,600 um2 on 1.0
 
 The channels count as halos, as the plan defines them. With only the 5 um
 ring counted as halo, the same cells would take 24.6% of the die less the
@@ -868,6 +875,21 @@ routing budget, and the 45% sets how much of it stays free of rows. The rows
 hold the placed design at a higher density than on 1.0, because the free area
 at 45% is smaller than 1.0's and the margin ring takes its share of it. The
 placed density of every area is in the floorplan check and in the run record.
+
+**Placed density.** The padding site on each side of every cell with five or
+more signal pins, and the taps, take rows as well. On the floorplan of commit
+84de70d the cells at global routing, their padding and the taps came to
+69.8% of the rows (the sign-off of commit 6c3d7a9), and the cells alone
+filled 100 um squares of the lane band to 45% to 86% of their rows.
+Detailed routing then left its violations in clusters
+where a dense unit stood, 55% to 65% of them in the north row's west gap,
+where placement had put the reciprocal unit. On commit 1547f66 the west gaps
+of the north and centre rows are channels, the middles of the south row's
+gaps hold rows, and the same figure comes to 67.7% to 68.7% (builds v1 to
+v4). Global placement spreads the sequencer and the reciprocal unit by
+two sites a side more than their padding, and the lanes by one, for that
+placement only (commit c564ec3). The starting utilization is 43.1%, within
+the window, because the rows grew by 27,948 um2.
 
 **At global routing.** With the flow's settings at seeds 1 and 2 (builds a1
 and a2 of commit 217f645), the floorplan asks 48.7% and 50.4% of the

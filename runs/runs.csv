@@ -98,3 +98,17 @@ groute_outline_H_seed2,84de70d (make groute PLACE_SEED=2),9_groute,+0.27,,,"50.2
 groute_outline_I_seed1,3561b2b (make groute PLACE_SEED=1),9_groute,+0.10,,,"52.3% H, 50.6% V, 10025 gcells over",,556943,release_2_0_outline.rst
 groute_outline_I_seed2,3561b2b (make groute PLACE_SEED=2),9_groute,+0.25,,,"50.3% H, 49.7% V, 6961 gcells over",,564559,release_2_0_outline.rst
 signoff_release_2_0_third,6c3d7a9 (make signoff on a clean clone),GDS and full sign-off,+0.194,0,+0.113,"9,713 gcells over at global routing",4557,535724,signoff_release_2_0_second.rst
+groute_density_b2,8016ce5 (make groute PLACE_SEED=2),9_groute,+0.37,,,"50.2% H, 49.6% V, 6874 gcells over",,546515,release_2_0_density.rst
+groute_density_r1,8016ce5 with the sequencer region (make groute PLACE_REGIONS=flow/regions/sequencer_east.txt),9_groute (stopped in legalization),-3.77,,,"66% H, 65% V",,,release_2_0_density.rst
+groute_density_r4,8016ce5 with the array region (make groute PLACE_REGIONS=flow/regions/lanes_in_band.txt),9_groute (stopped in legalization),-5.21,,,"75% H, 74% V",,,release_2_0_density.rst
+groute_density_r5,8016ce5 with the array region (make groute PLACE_SEED=2 PLACE_REGIONS=flow/regions/lanes_in_band.txt),9_groute (stopped in legalization),-2.91,,,"68% H, 66% V",,,release_2_0_density.rst
+groute_density_s2,8016ce5 with the sequencer spread by 2 sites,9_groute,+0.34,,,"52.6% H, 50.3% V, 8160 gcells over",,544547,release_2_0_density.rst
+groute_density_s4,8016ce5 with the sequencer spread by 2 sites (seed 2),9_groute,+0.09,,,"51.0% H, 49.3% V, 6219 gcells over",,540327,release_2_0_density.rst
+route_density_w3,8016ce5 with no rows west of u_spc0 and the sequencer spread,10_route,+0.17,,,"7670 gcells over; 14199 left by detailed routing",,542005,release_2_0_density.rst
+route_density_w4,8016ce5 with no rows west of u_spc0 and the sequencer spread (seed 2),10_route,-1.10,,,"6886 gcells over; 21260 left by detailed routing",,546609,release_2_0_density.rst
+groute_density_x2,8016ce5 with no rows west of u_spc0 and no placer repair (seed 2),9_groute,+0.47,,,"48.9% H, 47.0% V, 8587 gcells over",,541457,release_2_0_density.rst
+route_density_y4,8016ce5 with rows in the south row's gaps and the sequencer spread (seed 2),10_route,+0.21,,,"7300 gcells over; 2221 left by detailed routing",,542849,release_2_0_density.rst
+route_density_z3,8016ce5 as y4 with spread A (seed 1),10_route,+0.50,,,"9492 gcells over; 71777 left by detailed routing",,550256,release_2_0_density.rst
+route_density_v1,1547f66 with spread A (seed 1),10_route,-0.65,,,"7854 gcells over; 2310 left by detailed routing",,542562,release_2_0_density.rst
+route_density_v2,1547f66 with spread A (seed 2; the settings of c564ec3),10_route,+0.43,,,"7181 gcells over; 779 left by detailed routing",,542953,release_2_0_density.rst
+route_density_v3,1547f66 with the sequencer spread (seed 1),10_route,+0.25,,,"6213 gcells over; 12320 left by detailed routing",,544808,release_2_0_density.rst
