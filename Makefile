@@ -167,6 +167,8 @@ $(FLOW)/10_route.inputs: $(FLOW)/9_groute.odb flow/detail_route.tcl $(PRE_DETAIL
 	$(call stamp,)
 $(FLOW)/10_route.odb: $(FLOW)/10_route.inputs
 	$(call stage,detail_route,$(FLOW)/9_groute.odb)
+$(FLOW)/10_route.drc.rpt: $(FLOW)/10_route.odb
+	@test -f $@
 
 # Filler and decap cells, and the final netlist
 final: $(FLOW)/11_final.odb
@@ -193,12 +195,12 @@ endef
 define eco
 $(FLOW)/$(2).inputs: $(FLOW)/$(1).odb $(FLOW)/$(1)_ss_100C_1v60.spef $(FLOW)/$(1)_tt_025C_1v80.spef \
                      $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_DETAIL_ROUTE_TCL) \
-                     $(FLOW)/9_groute.gate $(FLOW_COMMON) FORCE
+                     $(FLOW)/9_groute.gate $(FLOW)/10_route.drc.rpt $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(FLOW)/$(2).odb: $(FLOW)/$(2).inputs
 	$$(call stage,eco,$(FLOW)/$(1).odb,LIB_TYPICAL=$(LIB_TYPICAL) SPEF_SLOW=$(FLOW)/$(1)_ss_100C_1v60.spef \
 	    SPEF_TYPICAL=$(FLOW)/$(1)_tt_025C_1v80.spef SPEF_FAST=$(FLOW)/$(1)_ff_n40C_1v95.spef \
-	    GROUTE_GATE=$(FLOW)/9_groute.gate)
+	    GROUTE_GATE=$(FLOW)/9_groute.gate ROUTE_DRC=$(FLOW)/10_route.drc.rpt)
 endef
 $(foreach stage,11_final 12_eco 13_eco,$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(eval $(call extract,$(stage),$(corner)))))
 $(eval $(call eco,11_final,12_eco))

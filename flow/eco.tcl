@@ -14,15 +14,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Leave the layout as routed where global routing failed its gate. The round's detailed routing then works the
-# whole overflowed layout again, not only the nets that the round touched: on the routed layout of 37a44ee a
-# round that sized one clock driver and rerouted its two nets left 407,089 violations and 120 opens where
-# detailed routing had left 194,052, and three full rounds took setup at ss from -0.014 to -5.825 ns.
+# Leave the layout as routed where global routing failed its gate and detailed routing left more than 2,000
+# violations. The round's detailed routing then works the whole unfinished layout again, not only the nets
+# that the round touched: on the routed layout of 37a44ee a round that sized one clock driver and rerouted its
+# two nets left 407,089 violations and 120 opens where detailed routing had left 194,052, and three full rounds
+# took setup at ss from -0.014 to -5.825 ns.
 set gate_file [open $::env(GROUTE_GATE)]
 set gate [string trim [read $gate_file]]
 close $gate_file
-if {![string match "groute gate: PASS*" $gate]} {
-    puts "eco: skipped, since global routing failed its gate ($gate)"
+set route_report [open $::env(ROUTE_DRC)]
+set route_violations [regexp -all -line {^violation type:} [read $route_report]]
+close $route_report
+puts "eco: detailed routing left $route_violations violations"
+if {![string match "groute gate: PASS*" $gate] && $route_violations > 2000} {
+    puts "eco: skipped, since global routing failed its gate ($gate) and detailed routing left $route_violations violations"
     source flow/save.tcl
     write_verilog -remove_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
         $::env(STAGE_OUT).v
