@@ -161,6 +161,91 @@ foreach round {1 2 3} {
     puts "eco: clock round $round, [size_up_drivers $over {register clock pins}] drivers sized up"
 }
 
+# Split each leaf net that still has register clock pins over the limit and whose driver has no larger size
+# into pieces of at most 100 um along its longer side. The piece nearest the driver stays on it, and each
+# other piece gets a clkbuf_8 at its centre. On the layout of commit c564ec3 the detector-constant registers
+# stood in a column 26 um wide and 400 um high between the spectra banks, and their leaf wires gave 546 ps at
+# the typical corner behind inverters of the largest size.
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_span 100.0
+proc split_clock_leaves {pins} {
+    global leaf_buffer leaf_span
+    set nets {}
+    foreach pin $pins {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+    set buffers 0
+    foreach name [dict keys $nets] {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[larger_master [[$driver_inst getMaster] getName]] ne ""} {
+            continue
+        }
+
+        # Place each sink, and take the longer side of their span
+        set sinks {}
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            lappend sinks [list {*}[inst_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] $pin]
+        }
+        set xs [lsort -real [lmap sink $sinks {lindex $sink 0}]]
+        set ys [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        if {[lindex [expr {$axis ? $ys : $xs}] end] - [lindex [expr {$axis ? $ys : $xs}] 0] <= $leaf_span} {
+            continue
+        }
+
+        # Cut the sinks into pieces along that side, and keep the driver's own piece on it
+        set driver_at [lindex [inst_centre $driver_inst] $axis]
+        set pieces {}
+        set piece {}
+        foreach sink [lsort -real -index $axis $sinks] {
+            if {[llength $piece] && [lindex $sink $axis] - [lindex $piece 0 $axis] > $leaf_span} {
+                lappend pieces $piece
+                set piece {}
+            }
+            lappend piece $sink
+        }
+        lappend pieces $piece
+        set own 0
+        set nearest Inf
+        for {set index 0} {$index < [llength $pieces]} {incr index} {
+            foreach sink [lindex $pieces $index] {
+                if {abs([lindex $sink $axis] - $driver_at) < $nearest} {
+                    set nearest [expr {abs([lindex $sink $axis] - $driver_at)}]
+                    set own $index
+                }
+            }
+        }
+        for {set index 0} {$index < [llength $pieces]} {incr index} {
+            if {$index == $own} {
+                continue
+            }
+            set piece [lindex $pieces $index]
+            set centre [list [expr {[tcl::mathop::+ {*}[lmap sink $piece {lindex $sink 0}]] / [llength $piece]}] \
+                             [expr {[tcl::mathop::+ {*}[lmap sink $piece {lindex $sink 1}]] / [llength $piece]}]]
+            insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap sink $piece {lindex $sink 2}] -location $centre \
+                -buffer_name eco_clock_leaf -net_name eco_clock_leaf
+            incr buffers
+        }
+    }
+    return $buffers
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $um}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $um}]]
+}
+set over {}
+foreach pin [pins_over typical $clock_slew_limit 1] {
+    if {[dict exists $register_clock_pins $pin]} {
+        lappend over $pin
+    }
+}
+puts "eco: [split_clock_leaves $over] clock buffers split leaf nets with [llength $over] register clock pins over $clock_slew_limit ns"
+
 # Size up the drivers of data pins over 0.9 ns of slew at the slow corner, against the limit of 1 ns. Repair
 # buffers by its own wire estimate, which misses the detours of the routed wires.
 set data_slew_limit 0.9
