@@ -176,10 +176,16 @@ router_settings eco
 # Mend slew and capacitance on the extracted wires, then setup, then hold. The scan controls are freed for the
 # first step, since repair passes over nets held constant and the scan enable tree must meet the limits in
 # every mode.
+# The weakest buffers are barred from these two steps: on the layout of commit 5a6c913 the rounds strung
+# clkbuf_1 to buf_2 along a detoured SRAM address wire, up to 134 fF each, and after the last round's routing
+# that path missed setup at ss by 0.320 ns. Hold repair may use them again.
+set weak_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set_dont_use $weak_buffers
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.1
+unset_dont_use $weak_buffers
 repair_timing -hold -hold_margin -0.001 {*}[router_options hold_repair]
 
 # Legalize only the new and resized cells, with every other cell held where it is
