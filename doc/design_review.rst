@@ -974,3 +974,96 @@ R20 (80 ps and 100 um): the capture registers stand within 64.3 um of their
 dout pins (build a1), and rows 54 and 55 add the side islands and the check.
 R21 (one figure): the figure is computed once and held at 42% to 48%, with
 the channels counted as halos as the plan defines (rows 60 to 62).
+
+Review of the release 2.0 floorplan revision
+--------------------------------------------
+
+The floorplan of commit 1547f66 made the west gaps of the north and centre
+rows channels, gave the middles of the south row's gaps rows again and
+spread the dense units in global placement (specification, "Release 2.0
+outline"). One fresh reviewer, with only the requirements and the revised
+specification, worked the utilization, the side pins, the pockets of rows
+that are left and the south row's gaps. It found five serious and two minor
+faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Fix
+     - Covered by
+   * - 65
+     - The starting utilization moved from 44.5% to 43.1% (399,218 of
+       925,545 um2), away from the 45% target, and only the check's window
+       holds it. At 45% the rows would be about 38,400 um2 fewer.
+     - serious
+     - open
+     - The figure stays as the floorplan check computes it, with the margin
+       ring counted as free as before. The 1.9 points below 45% are listed
+       in ``signoff/pending`` with their cause: the rows were grown to bring
+       the placed density down.
+     - ``make check-floorplan``; pending row ``starting-utilization``
+   * - 66
+     - At 43.1% the 42% floor is 10,489 um2 of synthesis away, and the
+       flop-storage allowance of 24,700 um2 is a 1.0 figure.
+     - minor
+     - stated
+     - The RTL is unchanged and synthesis gives 399,218 um2 on every build;
+       any change of synthesis runs the floorplan check in CI.
+     - ``make check-floorplan`` in CI
+   * - 67
+     - The revision gave only placed densities, no global-route trial, and
+       its lower density comes from the larger rows alone (69.8% of the old
+       rows is 67.6% of the new).
+     - serious
+     - fixed
+     - The trials were run at seeds 1 and 2 with detailed routing (builds v1
+       to v3: 7,854, 7,181 and 6,213 gcells over capacity, 2,310, 779 and
+       12,320 violations left), and the specification now gives them. The
+       density is stated as a consequence of the rows.
+     - Run record "Placed density and the router's violations"
+   * - 68
+     - The extra sites on the sequencer, the reciprocal unit and the lanes
+       (about 117,400 um2) make global placement pack the units without
+       them, such as the weight unit, above 68%.
+     - serious
+     - measured
+     - The spread holds for global placement only. After detailed placement
+       the floorplan check gives the lane band 67.1%, the sequencer region
+       63.4%, the south band 62.0%, ingress 70.0% and the host side 58.1%
+       of their rows with padding (build v3), so ingress stands above 68%.
+     - ``make check-floorplan``
+   * - 69
+     - The rows between the south row's 70 um channels are pockets of the
+       same size as the one removed, and the reciprocal unit would fit in
+       either.
+     - serious
+     - measured
+     - In builds v2 and v3 and in the sign-offs of commits c564ec3 and
+       5a6c913 the router left no cluster of violations in the south row's
+       gaps. The rows stay, since without them the figure of row 65 falls
+       below 42%.
+     - Run records "Placed density and the router's violations" and
+       "Sign-offs after the placed-density changes"
+   * - 70
+     - The sequencer column beside the keep-out (about 110,200 um2 of rows)
+       exits only through its 272 um mouth into the lane band, where the
+       band already overflows.
+     - serious
+     - open
+     - Confirmed: the router's last 445 violations and every LVS short lie
+       at that mouth, where placement puts the lanes. A cap on the column's
+       density or a channel at its mouth is the next change to judge.
+     - Run record "Sign-offs after the placed-density changes"
+   * - 71
+     - No flow step is said to drive the SRAM clock pins to 80 ps.
+     - minor
+     - stated
+     - Every SRAM clock pin has its own clkbuf_4 beside it (implementation
+       document, "SRAM clock pins"), and ``make sram-pin-slew`` measures all of
+       them; some still read over 80 ps.
+     - ``make sram-pin-slew``; pending row ``sram-pin-slew``

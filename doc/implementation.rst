@@ -496,7 +496,7 @@ finds the capture registers of each SRAM port by name (``dout0`` on clk0,
 ``dout1`` on clk1 of the wrapper) and hangs the port's clock pin on a clkbuf_8
 of its own. The buffer takes its input from the leaf net of the capture
 register that arrives last at the slow corner, and stands beside that leaf's
-driver, so that the long wire to the SRAM delays the SRAM alone. Where the
+driver, so that the long wire to the SRAM delays the SRAM alone. The
 pin itself is driven by a clkbuf_4 of its own, placed just past the halo of
 the pin's edge, so that legalization puts it on the nearest row or row
 island and the pin sees a short wire (80 ps is the floorplan's target for
@@ -578,7 +578,9 @@ their SPEF files and does the following:
    wires, so these drivers are found on the extracted wires instead.
 #. It repairs slew and capacitance with a 10% margin, with the scan controls
    free of their case analysis so that the scan enable tree is repaired too,
-   then setup with 0.1 ns in hand, then hold without a margin. The router's
+   then setup with 0.1 ns in hand, then hold without a margin. The first two
+   steps may not use buf_1, buf_2, clkbuf_1 or clkbuf_2, which the rounds had
+   strung along a detoured SRAM address wire until it missed setup. The router's
    hold repair would otherwise pad ends that already meet hold.
 #. It legalizes only the new and resized cells. Every other cell is held
    where it stands, so only the nets of changed cells move.
@@ -594,7 +596,12 @@ The new wires of the changed nets detour round the same overflow and break a
 few limits again, so each later round extracts the layout of the round before
 and runs the same script on it. There are three rounds (``12_eco``,
 ``13_eco`` and ``14_eco``), and ``14_eco`` is the final layout, with
-``14_eco.v`` the final netlist. A hook of the ECO stage (``PRE_ECO_TCL``,
+``14_eco.v`` the final netlist. A round passes the layout on unchanged where
+global routing failed its gate and detailed routing left more than 2,000
+violations, since its own detailed routing would then work the whole
+unfinished layout again: on the 1.0 outline, with 194,052 violations, one
+round left 407,089. On commit 0b2bfe4 detailed routing leaves 779, so the
+rounds run. A hook of the ECO stage (``PRE_ECO_TCL``,
 which the tool layer in tools/ sets) lets setup repair spend more area on
 ends that miss by a few picoseconds.
 

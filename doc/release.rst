@@ -186,6 +186,11 @@ The first full sign-off on the new outline, a clean ``make signoff`` of commit
 release 1.0 on every routing figure but the antenna nets: 7,157 shorts and
 2,829 other markers against 146,459 and 28,156, 2,321 DRC results against
 72,963, 144 LVS shorts and 223 SRAM-edge faults against 296 and 3,195, but
-918 antenna nets against 831. Setup, hold and the clocks pass. The route is
-not closed, so no release 2.0 has been made yet, and the integration notes
-still describe release 1.0.
+918 antenna nets against 831. Setup, hold and the clocks pass.
+
+The sign-off of commit 0b2bfe4 (run record "Sign-offs after the
+placed-density changes") comes closer: 261 shorts and 927 other markers,
+330 DRC results, 111 LVS shorts and no SRAM-edge fault, but 875 antenna nets,
+setup 0.280 ns short on one endpoint and 20 register clock pins over their
+slew. The route is still not closed, so no release 2.0 has been made yet,
+and the integration notes still describe release 1.0.

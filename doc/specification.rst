@@ -903,6 +903,13 @@ array cost 2.3 ns of placed setup. The band would need about 60% more height
 than the budget's largest die leaves it, so this is what limits the outline
 (run record "Release 2.0 outline at global routing"). The placed density is
 59.7% of the rows in build a1, and every area of the plan is at 68% or less.
+On the floorplan of commit 1547f66 with the units spread (commit c564ec3,
+builds v1 and v2), global routing asks 53.2% and 50.9% of the horizontal and
+52.5% and 50.5% of the vertical tracks at seeds 1 and 2, with setup at
+-0.649 and +0.430 ns, and 7,854 and 7,181 gcells stay over capacity, so the
+acceptance is still missed. Detailed routing closes all but 2,310 and 779 of
+its violations there, and the flow takes seed 2 (run record "Placed density
+and the router's violations").
 
 Die size
 ~~~~~~~~

@@ -112,3 +112,7 @@ route_density_z3,8016ce5 as y4 with spread A (seed 1),10_route,+0.50,,,"9492 gce
 route_density_v1,1547f66 with spread A (seed 1),10_route,-0.65,,,"7854 gcells over; 2310 left by detailed routing",,542562,release_2_0_density.rst
 route_density_v2,1547f66 with spread A (seed 2; the settings of c564ec3),10_route,+0.43,,,"7181 gcells over; 779 left by detailed routing",,542953,release_2_0_density.rst
 route_density_v3,1547f66 with the sequencer spread (seed 1),10_route,+0.25,,,"6213 gcells over; 12320 left by detailed routing",,544808,release_2_0_density.rst
+signoff_release_2_0_c564ec3,c564ec3 (make signoff on a clean clone),GDS and full sign-off,+0.493,0,+0.094,"7181 gcells over at global routing; 779 left by detailed routing; 226 shorts",301,542953,signoff_release_2_0_third.rst
+signoff_release_2_0_5a6c913,5a6c913 (make signoff on a clean clone),GDS and full sign-off,-0.320,-0.32,+0.031,"7181 gcells over at global routing; 776 left after the ECO rounds; 265 shorts",251,544376,signoff_release_2_0_third.rst
+signoff_release_2_0_c4602d2,c4602d2 (make signoff THREADS=7 on a clean clone; stopped after slack),GDS and slack,-6.563,-11.39,,"7181 gcells over at global routing; 796 left after the ECO rounds",,,signoff_release_2_0_third.rst
+signoff_release_2_0_0b2bfe4,0b2bfe4 (make signoff on a clean clone),GDS and full sign-off,-0.280,-0.28,+0.098,"7181 gcells over at global routing; 796 left after the ECO rounds; 261 shorts",330,544765,signoff_release_2_0_third.rst
