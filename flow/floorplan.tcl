@@ -267,6 +267,16 @@ foreach {row insts} [list north $north_row centre $centre_row south $south_row] 
         set east [expr {$x + $width + ($inst eq $spectra1 ? $sequencer_channel : \
                                        $inst eq [lindex $centre_row end] ? $side_channel : $side_depth)}]
 
+        # Make the gap between the spectra banks all channel, with islands at the side pins only. Its 26 um
+        # column of rows held the weight unit's constant registers on clock leaves 400 um long, and the
+        # address wires to u_spc1's west pins detoured round them until one missed setup.
+        if {$inst eq $spectra0} {
+            set east [expr {$x + $width + $spectra_gap / 2}]
+        }
+        if {$inst eq $spectra1} {
+            set west [expr {$x - $spectra_gap / 2}]
+        }
+
         # Run a channel that ends near the core edge on to it, since rows there would serve only the pins.
         # The west gaps of the north and centre rows hold no rows at all: each is a pocket that joins the
         # bands only at its ends, and the dense unit that placement put there left most of the router's
@@ -341,10 +351,10 @@ foreach {row insts orient} [list north $north_row R0 centre $centre_row MX south
         if {$row eq "south"} {
             lappend edges south
         }
-        if {$x - $c0 > $island_reach} {
+        if {$x - $c0 > $island_reach || $inst eq $spectra1} {
             lappend edges west
         }
-        if {$c1 - $x - $width > $island_reach} {
+        if {$c1 - $x - $width > $island_reach || $inst eq $spectra0} {
             lappend edges east
         }
         foreach edge $edges {
