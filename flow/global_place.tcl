@@ -134,23 +134,8 @@ if {$::env(PLACE_REGIONS) ne ""} {
     }
 }
 
-# Keep the units' own cells out of the row islands for this placement, since the islands hold the capture
-# registers and SRAM pin drivers that later steps put there. Without this, global placement filled the island
-# under u_fac1's port 1 with the sequencer's cells, and legalization put the capture register of dout1[0]
-# 420 um from its pin.
-set block [ord::get_db_block]
-set um [expr {double([$block getDbUnitsPerMicron])}]
-set island_blockages {}
-foreach {x0 y0 x1 y1} [[odb::dbStringProperty_find $block row_islands] getValue] {
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $um)}] [expr {round($y0 * $um)}] \
-                      [expr {round($x1 * $um)}] [expr {round($y1 * $um)}]]
-    $blockage setSoft
-    lappend island_blockages $blockage
-}
-puts "global placement: [llength $island_blockages] row islands kept free"
-
 # Take the placement seed and whether the placer keeps its own timing repair from the build, for trials at
-# other seeds; the flow gives seed 2 and keeps the repair
+# other seeds; the flow gives seed 1 and keeps the repair
 set trial_options {}
 if {$::env(PLACE_SEED) ne ""} {
     lappend trial_options -random_seed $::env(PLACE_SEED)
@@ -163,8 +148,5 @@ if {!$::env(PLACE_REPAIR)} {
 # these channels the swelling of crowded cells packed the rest up to a density of 0.99, and global routing then
 # overflowed more.
 global_placement -timing_driven -density 0.65 {*}[router_options global_placement] {*}$trial_options
-foreach blockage $island_blockages {
-    odb::dbBlockage_destroy $blockage
-}
 
 source flow/save.tcl
