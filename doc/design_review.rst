@@ -1003,9 +1003,10 @@ faults.
      - serious
      - open
      - The figure stays as the floorplan check computes it, with the margin
-       ring counted as free as before. The 1.9 points below 45% are listed
-       in ``signoff/pending`` with their cause: the rows were grown to bring
-       the placed density down.
+       ring counted as free as before. Commit b3f8018 takes the column
+       between the spectra banks out of the rows, which brings it to 43.5%,
+       and the 1.5 points below 45% are listed in ``signoff/pending`` with
+       their cause: the rows were grown to bring the placed density down.
      - ``make check-floorplan``; pending row ``starting-utilization``
    * - 66
      - At 43.1% the 42% floor is 10,489 um2 of synthesis away, and the
@@ -1043,8 +1044,8 @@ faults.
        either.
      - serious
      - measured
-     - In builds v2 and v3 and in the sign-offs of commits c564ec3 and
-       5a6c913 the router left no cluster of violations in the south row's
+     - In builds v2 and v3 and in the sign-offs of commits c564ec3 to
+       b3f8018 the router left no cluster of violations in the south row's
        gaps. The rows stay, since without them the figure of row 65 falls
        below 42%.
      - Run records "Placed density and the router's violations" and
@@ -1055,9 +1056,10 @@ faults.
        band already overflows.
      - serious
      - open
-     - Confirmed: the router's last 445 violations and every LVS short lie
-       at that mouth, where placement puts the lanes. A cap on the column's
-       density or a channel at its mouth is the next change to judge.
+     - Confirmed: 403 of the 1,153 markers of the routing check of commit
+       b3f8018 lie at that mouth, where placement puts the lanes. A cap on
+       the column's density or a channel at its mouth is the next change to
+       judge.
      - Run record "Sign-offs after the placed-density changes"
    * - 71
      - No flow step is said to drive the SRAM clock pins to 80 ps.

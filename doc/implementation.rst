@@ -220,13 +220,15 @@ columns on this kit, and the lane band takes the height that is left.
 A channel within 30 um of the core's west or east edge runs on to it, and so
 do those on the west sides of u_spc0 and u_fac0: rows there would form a
 pocket that joins the bands only at its ends, and the reciprocal unit placed
-in such a pocket left most of the router's violations there. The script cuts the channels out of the rows after ``initialize_floorplan``,
+in such a pocket left most of the router's violations there. The gap between
+the spectra banks is all channel for the same reason, with row islands at
+both banks' side pins. The script cuts the channels out of the rows after ``initialize_floorplan``,
 drops any row piece narrower than 20 sites, puts back the row islands, and
 then places the taps. It keeps the channel boxes and the islands on the
 design as the properties ``routing_channels`` and ``row_islands``, the free
 area as ``free_area``, and the areas of the plan as before. ``make floorplan``
-on commit 1547f66 reports 885,467 um2 of rows and a starting utilization of
-43.1%.
+on commit b3f8018 reports 877,284 um2 of rows and a starting utilization of
+43.5%.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -188,9 +188,8 @@ release 1.0 on every routing figure but the antenna nets: 7,157 shorts and
 72,963, 144 LVS shorts and 223 SRAM-edge faults against 296 and 3,195, but
 918 antenna nets against 831. Setup, hold and the clocks pass.
 
-The sign-off of commit 0b2bfe4 (run record "Sign-offs after the
-placed-density changes") comes closer: 261 shorts and 927 other markers,
-330 DRC results, 111 LVS shorts and no SRAM-edge fault, but 875 antenna nets,
-setup 0.280 ns short on one endpoint and 20 register clock pins over their
-slew. The route is still not closed, so no release 2.0 has been made yet,
+The sign-off of commit b3f8018 (run record "Sign-offs after the
+placed-density changes") comes closer: 282 shorts and 871 other markers,
+213 DRC results, 117 LVS shorts and no SRAM-edge fault, with setup, hold,
+slew and the clocks met, but 970 antenna nets. The route is still not closed, so no release 2.0 has been made yet,
 and the integration notes still describe release 1.0.

@@ -770,6 +770,12 @@ of the capture registers read them.
      - Rows across the whole gaps drew the entry stage and ingress away from
        their units, and with the gaps all channel they asked only 25% to 40%
        of their vertical tracks
+   * - Inner sides of u_spc0 and u_spc1
+     - 25 each, the whole 50 um gap, with row islands at the side pins
+     - A 26 um column of rows there held the weight unit's constant
+       registers on clock leaves 400 um long, and u_spc1's address wires
+       detoured round them (run record "Sign-offs after the placed-density
+       changes")
    * - West sides of u_spc0 and u_fac0
      - to the core edge, 85 and 53, with row islands at the side pins
      - Rows there form a pocket that joins the bands only at its ends, and
@@ -789,7 +795,7 @@ channel runs to the die edge, or on a side whose channel is deeper than
 form one group. On a north or south edge it is four rows (10.88 um) deep, and
 on a side 22.08 um wide, so that it holds a strap pair of its own. The 15
 islands on the outer edges hold the port-1 capture registers and drivers of
-the north and south rows, and the 30 on the sides the drivers of the
+the north and south rows, and the 34 on the sides the drivers of the
 addr0, addr1, chip-select, write-enable and clock pins there (property
 ``row_islands``). Without them the west-side addr0 pins, 129 to 184 um from
 the port-0 edge, were 200 um or more from the nearest row, and addr0[3] of
@@ -806,7 +812,7 @@ a strong driver. The sign-off holds these pins only to the 1 ns of every
 other pin, so the own check ``make sram-pin-slew`` measures every one of them
 at ss on the routed database and fails above 80 ps.
 
-The rows and bands that follow, on commit 1547f66:
+The rows and bands that follow, on commit b3f8018:
 
 .. list-table::
    :header-rows: 1
@@ -820,8 +826,8 @@ The rows and bands that follow, on commit 1547f66:
      - Row islands at the port-1 pins of u_spc0 and u_spc1
    * - North row
      - 416.54
-     - u_spc0 and u_spc1 (R0), 85 um from the west core edge (a channel)
-       and 50 um apart, then the sequencer region up to the keep-out
+     - u_spc0 and u_spc1 (R0), 85 um from the west core edge and 50 um
+       apart (both channels), then the sequencer region up to the keep-out
    * - Lane band
      - 239.0: 40 of channel, 164 of rows, 35 of channel
      - The lanes, the sequencer, the weight unit and the reciprocal unit,
@@ -853,20 +859,20 @@ holds it to 42% to 48%.
    :header-rows: 1
    :widths: 50 50
 
-   * - Figure (``make floorplan``, commit 1547f66)
+   * - Figure (``make floorplan``, commit b3f8018)
      - Value
    * - Die, keep-out, macros
      - 4,316,700, 323,828 and 2,279,368 um2
    * - Halos and channels
-     - 787,958 um2
+     - 796,141 um2
    * - Free area
-     - 925,545 um2
+     - 917,362 um2
    * - Synthesized cells
      - 399,218 um2
    * - Starting utilization
-     - 43.1%
+     - 43.5%
    * - Rows
-     - 885,467 um2, against 901,600 um2 on 1.0
+     - 877,284 um2, against 901,600 um2 on 1.0
 
 The channels count as halos, as the plan defines them. With only the 5 um
 ring counted as halo, the same cells would take 24.6% of the die less the
@@ -888,8 +894,11 @@ of the north and centre rows are channels, the middles of the south row's
 gaps hold rows, and the same figure comes to 67.7% to 68.7% (builds v1 to
 v4). Global placement spreads the sequencer and the reciprocal unit by
 two sites a side more than their padding, and the lanes by one, for that
-placement only (commit c564ec3). The starting utilization is 43.1%, within
-the window, because the rows grew by 27,948 um2.
+placement only (commit c564ec3). The gap between the spectra banks became
+a channel too (commit b3f8018). The starting
+utilization is 43.5%, within the window but 1.5 points below the 45% target,
+because the rows grew by 19,765 um2 over those of commit 84de70d; the miss
+is listed in ``signoff/pending``.
 
 **At global routing.** With the flow's settings at seeds 1 and 2 (builds a1
 and a2 of commit 217f645), the floorplan asks 48.7% and 50.4% of the

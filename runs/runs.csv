@@ -116,3 +116,5 @@ signoff_release_2_0_c564ec3,c564ec3 (make signoff on a clean clone),GDS and full
 signoff_release_2_0_5a6c913,5a6c913 (make signoff on a clean clone),GDS and full sign-off,-0.320,-0.32,+0.031,"7181 gcells over at global routing; 776 left after the ECO rounds; 265 shorts",251,544376,signoff_release_2_0_third.rst
 signoff_release_2_0_c4602d2,c4602d2 (make signoff THREADS=7 on a clean clone; stopped after slack),GDS and slack,-6.563,-11.39,,"7181 gcells over at global routing; 796 left after the ECO rounds",,,signoff_release_2_0_third.rst
 signoff_release_2_0_0b2bfe4,0b2bfe4 (make signoff on a clean clone),GDS and full sign-off,-0.280,-0.28,+0.098,"7181 gcells over at global routing; 796 left after the ECO rounds; 261 shorts",330,544765,signoff_release_2_0_third.rst
+signoff_release_2_0_b3f8018,b3f8018 (make signoff on a clean clone),GDS and full sign-off,+0.657,0,+0.095,"8243 gcells over at global routing; 828 left after the ECO rounds; 282 shorts",213,542426,signoff_release_2_0_third.rst
+signoff_release_2_0_1be223d,1be223d (make signoff THREADS=7 on a clean clone; stopped after slack),GDS and slack,-1.504,-5.876,,"8018 gcells over at global routing; 852 left after the ECO rounds",,,signoff_release_2_0_third.rst

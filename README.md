@@ -10,44 +10,45 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit 0b2bfe4 on the release 2.0 outline, whose route does not yet close](runs/routed_layout.png)
+![Routed layout of the clean build of commit b3f8018 on the release 2.0 outline, whose route does not yet close](runs/routed_layout.png)
 
 **Status: not signed off.** The block is on the release 2.0 outline,
 2,627.52 x 1,642.88 um, the largest die at 1.6:1 within the die-area budget,
 whose added area is kept free of cells as routing channels along the macro
 edges (specification, section "Release 2.0 outline"). The latest full
-sign-off, `make signoff` on a clean clone of commit 0b2bfe4 (run record
-"Sign-offs after the placed-density changes"), gives SIGNOFF FAIL with
-22 checks passed. Its route is almost closed: detailed routing
-leaves 779 violations (6,827 on commit 217f645, the best before), and the
-sign-off finds 261 shorts, 330 DRC results and 111 LVS
-shorts, with no SRAM-edge fault. Nearly all of them lie at the mouth of the
-sequencer column beside the keep-out, where placement puts the lanes.
-Hold, port skew, IR drop and every check of function, equivalence and
-structure pass. Setup misses at ss by 0.280 ns on one endpoint, an address
-wire from the sequencer to u_spc1 that detours round that place and that
-the ECO rounds buffered in a chain. The data slew is over its limit on 7
-pins at ss, 20 register clock pins (the weight unit's detector-constant
-registers in the column between the spectra banks) read up to 558 ps at tt,
-875 nets break the antenna rule, and the manufacturability rules have
-179 (68 on the clock trunks, 111 on reserved met4 tracks) exceptions. Global routing still leaves 7,181 gcells over
-capacity, so the outline's acceptance is missed and `-allow_congestion`
-stays, although detailed routing now closes almost all of them.
+sign-off, `make signoff` on a clean clone of commit b3f8018 (run record
+"Sign-offs after the placed-density changes"), gives SIGNOFF FAIL with 22
+checks passed. Setup (+0.657 ns), hold (+0.095 ns), slew, load, the register
+clock slew (108.6 ps at tt) and port skew (0.186 ns) pass at every corner in
+both modes, and the slack, clocks and electrical checks failed only because
+their pending rows were still listed, since removed. The route is almost
+closed: detailed routing leaves 838 violations (6,827 on commit 217f645),
+and the sign-off finds 282 shorts, 213 DRC results and 117 LVS shorts, with
+no SRAM-edge fault. Most of them lie at the mouth of the sequencer column
+beside the keep-out, where placement puts the lanes, and in the south band
+below the opening between u_wkn and u_wkl. 970 nets break the antenna rule,
+the manufacturability rules have 265 exceptions (162 on the clock trunks,
+103 on reserved met4 tracks), and 25 SRAM pins read over 80 ps. Global
+routing still leaves 8,243 gcells over capacity, so the outline's acceptance
+is missed and `-allow_congestion` stays, although detailed routing closes
+almost all of them.
 
-Three changes brought the route this far (run record "Placed density and
-the router's violations"). The router's violations on the earlier layouts
-lay 55% to 65% in one pocket of rows west of u_spc0, filled with the
-reciprocal unit, so the west gaps of the north and centre rows became
-channels (commit 1547f66). The south row's gaps got rows back, which brings
-cells, padding and taps from 69.8% to about 68% of the rows, at a starting
-utilization of 43.1%. Global placement spreads the sequencer, the
-reciprocal unit and the lanes by extra sites for that placement only, and
-takes seed 2 (commit c564ec3). The ECO rounds now run where detailed
-routing left at most 2,000 violations (commits 5a6c913 and 0b2bfe4).
-`signoff/pending` gives each miss of commit 0b2bfe4 with the best figure of
-its class. Release 1.0 is commit 37a44ee (tag v1.0) on the 1.0 outline,
-and stays buildable from its tag. There is no release 2.0, because its
-route does not close; `doc/release.rst` describes the releases, and the
+Four changes brought the layout this far (run records "Placed density and
+the router's violations" and "Sign-offs after the placed-density changes").
+The router's violations on the earlier layouts lay 55% to 65% in a pocket of
+rows west of u_spc0, filled with the reciprocal unit, so the west gaps of
+the north and centre rows and the gap between the spectra banks became
+channels with row islands at the side pins (commits 1547f66 and b3f8018).
+The south row's gaps got rows back, at a starting utilization of 43.5%,
+below the 45% target and listed as a miss. Global placement spreads the
+sequencer, the reciprocal unit and the lanes by extra sites for that
+placement only, at seed 2 (commit c564ec3). The ECO rounds now run where
+detailed routing left at most 2,000 violations, without the weakest buffers
+(commits 5a6c913 and 0b2bfe4). `signoff/pending` gives each miss of commit
+b3f8018 with the best figure of its class; commit 804ccea and every later
+one have its design. Release 1.0 is commit 37a44ee (tag v1.0) on the 1.0
+outline, and stays buildable from its tag. There is no release 2.0, because
+its route does not close; `doc/release.rst` describes the releases, and the
 integration notes describe release 1.0. `make signoff` runs from a clean
 checkout to a GDS and the full sign-off, and `make views` builds the
 hand-off views from the same database.
@@ -58,47 +59,43 @@ hand-off views from the same database.
 |---|---|---|---|---|
 | Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit 0b2bfe4), 4,176 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit b3f8018), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 55,116 placed (commit 0b2bfe4) | sign-off size | closed (estimate) |
+| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 54,527 placed (commit b3f8018) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | passed on commit 0b2bfe4 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -0.280 ns on one endpoint, an SRAM address wire that the ECO rounds buffered in a chain (commit 0b2bfe4); +0.493 ns on commit c564ec3 before the rounds | sign-off slack | open |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.098 ns at ff, +0.409 ns at ss (commit 0b2bfe4) | sign-off slack | closed on this route |
-| Shift mode, 40 ns | setup and hold met | setup +12.68 ns, hold +0.098 ns (commit 0b2bfe4) | sign-off slack | closed on this route |
+| Mutants | the sign-off's rates | passed on commit b3f8018 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.657 ns (commit b3f8018) | sign-off slack | closed on this route |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.095 ns at ff, +0.375 ns at ss (commit b3f8018) | sign-off slack | closed on this route |
+| Shift mode, 40 ns | setup and hold met | setup +13.66 ns, hold +0.095 ns (commit b3f8018) | sign-off slack | closed on this route |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.1% on commit 1547f66, with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps 67.7% to 68.7% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
+| Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.5% on commit b3f8018, with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps about 68% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
-| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit 1547f66, build v3) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 29 of 237 pins over on the routed layout of commit 0b2bfe4, the worst u_spc1 addr0[7] at 253 ps on the detoured address wire of the setup miss, then u_spc0 addr1[4] at 179 ps and u_wkl clk0 at 128 ps | `make sram-pin-slew` | open |
-| Capture registers | within 100 um of each dout pin | 58.8 um at most (build v3, commit 1547f66) | `make check-floorplan` | closed |
-| Routing | met1 to met4, no violation | 261 shorts and 927 other markers, no open net (commit 0b2bfe4); 7,157 shorts on commit 217f645 | sign-off routing, parasitics | open |
-| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 50.9% and 50.5%, setup +0.430 ns, but 7,181 gcells over capacity (seed 2, the flow's, commit 0b2bfe4); 53.2%, 52.5%, -0.649 ns and 7,854 at seed 1 (build v1) | `make groute-gate`, `make channel-demand` | open |
-| DRC, LVS, antennas | clean | 330 DRC results; 111 shorts and no SRAM-edge fault; 875 antenna nets (commit 0b2bfe4) | sign-off drc, lvs, antenna | open |
+| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit b3f8018) | check-floorplan | closed at placement |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 25 of 237 pins over on the routed layout of commit b3f8018, the worst u_evb addr0[1] at 137 ps, then u_wkn clk1 and u_wkl clk0 at 128 ps | `make sram-pin-slew` | open |
+| Capture registers | within 100 um of each dout pin | 57.1 um at most (commit b3f8018) | `make check-floorplan` | closed |
+| Routing | met1 to met4, no violation | 282 shorts and 871 other markers, no open net (commit b3f8018); 7,157 shorts on commit 217f645 | sign-off routing, parasitics | open |
+| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | setup +0.564 ns, but 8,243 gcells over capacity (seed 2, the flow's, commit b3f8018); 53.2% and 52.5% of the tracks, -0.649 ns and 7,854 at seed 1 on commit c564ec3 (build v1) | `make groute-gate`, `make channel-demand` | open |
+| DRC, LVS, antennas | clean | 213 DRC results; 117 shorts and no SRAM-edge fault; 970 antenna nets (commit b3f8018) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.159% (2.86 mV), commit 0b2bfe4; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | 20 register clock pins over 150 ps at tt, the worst 557.6 ps, in the column between the spectra banks; port skew 0.338 ns (commit 0b2bfe4); 115.2 ps and 0.33 ns on commit 217f645 | sign-off clocks | open |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | 7 pins over 1 ns at ss on one detoured address wire, none over its load (commit 0b2bfe4); fanout met | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 68 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 111 (pin stubs at macro edges), padding 0 (commit 0b2bfe4) | `make manufacturability-rules` | open |
-| Reset trees | recovery and removal met | met at every corner (commit 0b2bfe4) | sign-off slack | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit 0b2bfe4) | `make scan-shift` | closed |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.197%, commit b3f8018; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | register clock pin slew 108.6 ps at tt, port skew 0.186 ns (commit b3f8018) | sign-off clocks | closed on this route |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | met at every corner (commit b3f8018) | sign-off electrical | closed on this route |
+| Manufacturability rules | 0 exceptions | clock trunks 162 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 103 (pin stubs at macro edges), padding 0 (commit b3f8018) | `make manufacturability-rules` | open |
+| Reset trees | recovery and removal met | met at every corner (commit b3f8018) | sign-off slack | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit b3f8018) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +0.790 ns at ss and +0.883 ns at ff, 0 of 17 read ports negative, on extracted wires (commit 0b2bfe4, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 123.4 mW (commit 0b2bfe4, estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +1.132 ns at ss and +0.951 ns at ff, 0 of 17 read ports negative, on extracted wires (commit b3f8018, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 123.6 mW (commit b3f8018, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
-- The route does not close. Global routing still leaves 7,181 gcells over
+- The route does not close. Global routing still leaves 8,243 gcells over
   capacity, and the ECO rounds run because detailed routing leaves fewer than
-  2,000 violations. Their repair of slew on detoured wires adds chains of
-  buffers, one of which misses setup by 0.280 ns.
+  2,000 violations.
 - The sequencer column beside the keep-out leaves the lane band only through
-  its mouth, where placement puts the lanes, and the 26 um column of rows
-  between the spectra banks holds the weight unit's detector-constant
-  registers on long clock leaves. Most of what is left of the route, the
-  clock slew and the setup miss lie at these two places (design review,
-  rows 65 to 71).
+  its mouth, where placement puts the lanes, and most of what is left of the
+  route lies there (design review, row 70).
 - The placement does not hold the units to the plan's areas: the array stands
   east of u_spc1 below the keep-out. Holding it, or the sequencer, to an area
   of the plan failed in legalization or cost setup (run records "Release 2.0
@@ -109,7 +106,7 @@ hand-off views from the same database.
   1547f66 detailed routing left 2,310 and 12,320 violations at seed 1 and 779
   at seed 2, which the flow takes.
 - Antennas are repaired only at global routing and in the ECO rounds'
-  routing, and 875 nets break the rule after detailed routing.
+  routing, and 970 nets break the rule after detailed routing.
 - The hand-off Liberty of release 1.0 leaves out the 5% OCV derates, so its
   port slacks are 0.11 to 0.47 ns better than the layout's at ss, and its reset
   arcs 1.78 ns better (run record "Release 1.0 sign-off"). Time the boundary
