@@ -26,7 +26,8 @@ LIB_FAST := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-# Build run-time SRAM views, the LEF with antenna gate area on every input and the typical Liberty with
+# Build run-time SRAM views, the LEF with antenna gate area on every input and without the met3 blockage
+# strips along the north and south edges that stand over no met3 of the GDS, and the typical Liberty with
 # 0.08 ns in place of the address and mask pins' 0.04 ns, which no cell meets, and on the chip selects and
 # the write enable, so that repair puts a strong driver near each of these pins
 MACRO_LEFS := $(SRAMS:%=$(VIEWS)/%.lef)
@@ -73,9 +74,9 @@ define stage
 endef
 
 # Run-time SRAM views
-$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/gds/%.gds flow/sram_lef.py
 	@mkdir -p $(@D)
-	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+	klayout -b -r flow/sram_lef.py -rd lef_in=$< -rd gds=$(SRAM_DIR)/gds/$*.gds -rd lef_out=$@
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed -e 's/max_transition *: *0.04 *;/max_transition : 0.08;/' \

@@ -123,7 +123,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches clocked by the launching flop, inserted where a scan chain changes clock"
 
-# SRAM views with antenna gate area on every input, built by the Makefile, and the bench's own SRAM models
+# SRAM views with antenna gate area on every input and without the met3 edge strips over no GDS met3, built
+# by the Makefile, and the bench's own SRAM models
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
