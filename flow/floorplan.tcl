@@ -530,17 +530,58 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# Give the placed x spans of a macro's met4 pins on its south or north edge
+proc edge_pin_spans {inst edge} {
+    global met4
+    set box [$inst getBBox]
+    set spans {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {($edge eq "south" && [$pin yMin] == [$box yMin]) || ($edge eq "north" && [$pin yMax] == [$box yMax])} {
+            lappend spans [list [$pin xMin] [$pin xMax]]
+        }
+    }
+    return $spans
+}
+
+# Give how far a reserved track's obstruction stops short of a macro edge. A met4 pin that ends on the edge
+# closer than met4 spacing to the track's footprint, without covering it, would break spacing with the
+# obstruction's corner, and equally with a chip wire on the track, so the obstruction ends one spacing off
+# the edge there. Where a pin covers the footprint, the obstruction runs to the edge, and the pin is left by
+# a via3 inside it.
+set met4_spacing [expr {round(0.3 * $um)}]
+proc edge_setback {spans x} {
+    global half met4_spacing
+    set setback 0
+    foreach span $spans {
+        lassign $span low high
+        if {$high > $x - $half && $low < $x + $half} {
+            return 0
+        }
+        set gap [expr {$low >= $x + $half ? $low - $x - $half : $x - $half - $high}]
+        if {$gap < $met4_spacing} {
+            set setback $met4_spacing
+        }
+    }
+    return $setback
+}
+
 # Reserve every fourth met4 track, index 3 mod 4, for the chip's nets, outside the macro outlines
 set grid [$block findTrackGrid $met4]
 set track_xs [$grid getGridX]
 set macro_spans {}
 foreach inst $macro_insts {
     set box [$inst getBBox]
-    lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                             [edge_pin_spans $inst south] [edge_pin_spans $inst north]]
 }
 set half [expr {round($reserved_half_width * $um)}]
 set die_top [expr {round($die_height * $um)}]
 set reserved 0
+set setbacks 0
 for {set index 3} {$index < [llength $track_xs]} {incr index 4} {
     set x [lindex $track_xs $index]
     set free [list [list 0 $die_top]]
@@ -548,10 +589,15 @@ for {set index 3} {$index < [llength $track_xs]} {incr index 4} {
         set free [list [list 0 [lindex $keepout_box 1]]]
     }
     foreach span $macro_spans {
-        lassign $span x0 y0 x1 y1
+        lassign $span x0 y0 x1 y1 south_pins north_pins
         if {$x + $half <= $x0 || $x - $half >= $x1} {
             continue
         }
+        set south_setback [edge_setback $south_pins $x]
+        set north_setback [edge_setback $north_pins $x]
+        set y0 [expr {$y0 - $south_setback}]
+        set y1 [expr {$y1 + $north_setback}]
+        incr setbacks [expr {($south_setback > 0) + ($north_setback > 0)}]
         set pieces {}
         foreach piece $free {
             lassign $piece low high
@@ -572,7 +618,7 @@ for {set index 3} {$index < [llength $track_xs]} {incr index 4} {
     }
     incr reserved
 }
-puts "floorplan: $reserved reserved met4 tracks"
+puts "floorplan: $reserved reserved met4 tracks, $setbacks obstruction ends set back from a macro edge"
 
 # Place a port on a side edge at a height, on a met3 track
 proc place_side_port {name edge y} {
