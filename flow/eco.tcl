@@ -221,12 +221,18 @@ dict for {name ends} $pins_after {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 
-# Give the router its own settings, then route and repair antennas
+# Give the router its own settings, then route, repair the antennas of the routed wires and route what the
+# repair changed
 if {[info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
     source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 \
     {*}[router_options detailed_route]
+if {[check_antennas]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin 10
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::env(STAGE_OUT).drc.rpt -verbose 1 \
+        {*}[router_options detailed_route]
+}
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 
 # Fill the rows again. Filler and decap cells may stand in the padding sites, so the padding is taken off
