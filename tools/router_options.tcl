@@ -22,8 +22,10 @@ proc router_options {step} {
         }
         detailed_route {
             # Stop a route that has not closed after an hour. On the release 2.0 outline the router rested at
-            # 6,827 violations after 425 s, because it wanted 2,538 s more than the half hour allowed.
-            return {-droute_time_limit 3600}
+            # 6,827 violations after 425 s, because it wanted 2,538 s more than the half hour allowed. Cure
+            # antennas at the end of the route by metal bridges alone: its diodes stood in the padding sites
+            # of their neighbours (15 on a trial layout), since they are placed without legalization.
+            return {-droute_time_limit 3600 -bridge_antennas}
         }
     }
     return {}
