@@ -530,8 +530,8 @@ foreach layer [$tech getLayers] {
     }
 }
 
-# Give the placed x spans of a macro's met4 pins on its south or north edge
-proc edge_pin_spans {inst edge} {
+# Give the placed x spans of a macro's pins on its south or north edge
+proc placed_edge_pins {inst edge} {
     global met4
     set box [$inst getBBox]
     set spans {}
@@ -576,7 +576,7 @@ set macro_spans {}
 foreach inst $macro_insts {
     set box [$inst getBBox]
     lappend macro_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                             [edge_pin_spans $inst south] [edge_pin_spans $inst north]]
+                             [placed_edge_pins $inst south] [placed_edge_pins $inst north]]
 }
 set half [expr {round($reserved_half_width * $um)}]
 set die_top [expr {round($die_height * $um)}]
