@@ -41,6 +41,7 @@ proc rows_beyond {outline side} {
 set moved 0
 set found 0
 set followers 0
+set captures {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -59,6 +60,7 @@ foreach macro [$block getInsts] {
         set pin [$iterm getBBox]
         set x [$pin xCenter]
         set y [$pin yCenter]
+        lappend captures [list $register $x $y]
         lassign [$register getLocation] register_x register_y
         if {abs($register_x - $x) + abs($register_y - $y) < 30 * $um} {
             set x $register_x
@@ -150,6 +152,55 @@ repair_timing -setup
 
 # Legalize, holding the padding
 detailed_placement
+
+# Swap each capture register that legalization left more than 60 um from its dout pin with the nearest
+# register of the same master that captures nothing and stands nearer the pin, so that both keep legal
+# sites. Where global placement had filled a row island with other logic, legalization after repair put a
+# capture register 395 um from its pin, across its macro, while a sequencer register of the same master
+# stood in the island.
+set capture_names {}
+foreach entry $captures {
+    dict set capture_names [[lindex $entry 0] getName] 1
+}
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$inst isFixed] && [$master isSequential] && ![dict exists $capture_names [$inst getName]]} {
+        dict lappend registers [$master getName] $inst
+    }
+}
+set swapped 0
+foreach entry $captures {
+    lassign $entry register x y
+    lassign [$register getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance <= 60 * $um} {
+        continue
+    }
+    set master [[$register getMaster] getName]
+    set nearest ""
+    foreach other [expr {[dict exists $registers $master] ? [dict get $registers $master] : {}}] {
+        lassign [$other getLocation] other_x other_y
+        set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$other_distance < $distance} {
+            set nearest $other
+            set distance $other_distance
+        }
+    }
+    if {$nearest eq ""} {
+        puts "place: [$register getName] stands [expr {$distance / $um}] um from its pin, and no register can change place with it"
+        continue
+    }
+    set register_orient [$register getOrient]
+    set nearest_orient [$nearest getOrient]
+    set nearest_location [$nearest getLocation]
+    $register setOrient $nearest_orient
+    $register setLocation {*}$nearest_location
+    $nearest setOrient $register_orient
+    $nearest setLocation $register_x $register_y
+    incr swapped
+}
+puts "place: $swapped capture registers changed place with another register of their master"
 check_placement -verbose
 global_connect
 
