@@ -120,15 +120,15 @@ $(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.inputs
 # (make groute PLACE_REGIONS=flow/regions/NAME.txt); the flow gives none
 PLACE_REGIONS ?=
 # The placement seed, and trials without the placer's own timing repair (PLACE_REPAIR=0). The flow takes
-# seed 2: with the units spread, seed 1 missed setup by 0.649 ns at global routing and detailed routing
-# left 2,310 violations, against +0.430 ns and 779 at seed 2 (run record "Placed density and the router's
-# violations").
-PLACE_SEED ?= 2
+# seed 1: with the capture registers held through global placement and ingress spread, detailed routing
+# closed with no violation at seed 1 and still held 1,170 after 540 s at seed 2, at the mouth of the
+# sequencer column, where that trial was stopped (run record "Closure of the route at the SRAM edges").
+PLACE_SEED ?= 1
 PLACE_REPAIR ?= 1
 # and with other units spread in global placement than the flow's (PLACE_SPREAD="SITES PATTERN ...; ...", or none)
 PLACE_SPREAD ?=
 export PLACE_REGIONS PLACE_SEED PLACE_REPAIR PLACE_SPREAD
-$(FLOW)/5_global.inputs: $(FLOW)/4_pdn.odb flow/global_place.tcl $(PLACE_REGIONS) $(FLOW_COMMON) FORCE
+$(FLOW)/5_global.inputs: $(FLOW)/4_pdn.odb flow/global_place.tcl flow/capture_registers.tcl $(PLACE_REGIONS) $(FLOW_COMMON) FORCE
 	$(call stamp,$(PLACE_REGIONS) | $(PLACE_SEED) | $(PLACE_REPAIR) | $(PLACE_SPREAD))
 $(FLOW)/5_global.odb: $(FLOW)/5_global.inputs
 	$(call stage,global_place,$(FLOW)/4_pdn.odb)
@@ -141,7 +141,7 @@ $(FLOW)/6_stitch.odb: $(FLOW)/6_stitch.inputs
 
 # Repair and detailed placement
 place: $(FLOW)/7_place.odb
-$(FLOW)/7_place.inputs: $(FLOW)/6_stitch.odb flow/detail_place.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/7_place.inputs: $(FLOW)/6_stitch.odb flow/detail_place.tcl flow/capture_registers.tcl flow/reset_tree.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(FLOW)/7_place.odb: $(FLOW)/7_place.inputs
 	$(call stage,detail_place,$(FLOW)/6_stitch.odb)
@@ -173,7 +173,7 @@ $(FLOW)/10_route.drc.rpt: $(FLOW)/10_route.odb
 
 # Filler and decap cells, and the final netlist
 final: $(FLOW)/11_final.odb
-$(FLOW)/11_final.inputs: $(FLOW)/10_route.odb flow/fill.tcl $(FLOW_COMMON) FORCE
+$(FLOW)/11_final.inputs: $(FLOW)/10_route.odb flow/fill.tcl flow/fill_rows.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,)
 $(FLOW)/11_final.odb: $(FLOW)/11_final.inputs
 	$(call stage,fill,$(FLOW)/10_route.odb)
@@ -191,11 +191,11 @@ $(FLOW)/$(1)_$(2).spef: $(FLOW)/$(1).odb flow/extract.tcl
 endef
 
 # Repair slew, capacitance, setup, hold and clock slew on the extracted wires, and route what changed. Each
-# later round mends what the round before's new wires broke. A round passes the layout on unchanged where
-# global routing failed its gate.
+# later round mends what the round before's new wires broke. A round passes the layout on unchanged where it
+# finds nothing to mend, or where global routing failed its gate and detailed routing left over 2,000 violations.
 define eco
 $(FLOW)/$(2).inputs: $(FLOW)/$(1).odb $(FLOW)/$(1)_ss_100C_1v60.spef $(FLOW)/$(1)_tt_025C_1v80.spef \
-                     $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl $(PRE_DETAIL_ROUTE_TCL) \
+                     $(FLOW)/$(1)_ff_n40C_1v95.spef flow/eco.tcl flow/sram_clock.tcl flow/fill_rows.tcl $(PRE_DETAIL_ROUTE_TCL) \
                      $(FLOW)/9_groute.gate $(FLOW)/10_route.drc.rpt $(FLOW_COMMON) FORCE
 	$$(call stamp,)
 $(FLOW)/$(2).odb: $(FLOW)/$(2).inputs

@@ -5,122 +5,60 @@ source flow/padding.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
 
-# Move each SRAM read-data capture register (wrapper.dout0 and dout1) that global placement left more than
-# 30 um from its dout pin to the first rows in front of that pin, since the pin drives at most 27.6 fF: just
-# beyond the routing channel of that edge, or into the row island beside the halo where the channel runs
-# to the core edge. Legalization then finds it a site there.
-set um [expr {double([$block getDbUnitsPerMicron])}]
-set channel_property [odb::dbStringProperty_find $block routing_channels]
-if {$channel_property eq "NULL"} {
-    error "place: the floorplan kept no routing channels"
-}
-set channel_boxes [lmap value [$channel_property getValue] {expr {round($value * $um)}}]
-set core [$block getCoreArea]
-set halo [expr {round(5 * $um)}]
-
-# Give the distance from a macro edge to the first rows in front of it
-proc rows_beyond {outline side} {
-    global channel_boxes core halo um
-    foreach {x0 y0 x1 y1} $channel_boxes {
-        if {$x0 > [$outline xMin] || $y0 > [$outline yMin] || $x1 < [$outline xMax] || $y1 < [$outline yMax]} {
-            continue
-        }
-        switch $side {
-            west { set depth [expr {[$outline xMin] - $x0}]; set edge [expr {$x0 <= [$core xMin]}] }
-            east { set depth [expr {$x1 - [$outline xMax]}]; set edge [expr {$x1 >= [$core xMax]}] }
-            south { set depth [expr {[$outline yMin] - $y0}]; set edge [expr {$y0 <= [$core yMin]}] }
-            north { set depth [expr {$y1 - [$outline yMax]}]; set edge [expr {$y1 >= [$core yMax]}] }
-        }
-        if {$edge} {
-            set depth $halo
-        }
-        return [expr {$depth + round(1 * $um)}]
-    }
-    error "place: no routing channel holds [$outline xMin] [$outline yMin]"
-}
+# Move each SRAM read-data capture register that global placement left more than 30 um from its dout pin to
+# its place in front of the pin. Legalization then finds it a site there.
+source flow/capture_registers.tcl
 set moved 0
-set found 0
 set followers 0
-set captures {}
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} {
-        continue
+set captures [capture_registers]
+foreach entry $captures {
+    lassign $entry register pin_x pin_y x y
+    lassign [$register getLocation] register_x register_y
+    if {abs($register_x - $pin_x) + abs($register_y - $pin_y) < 30 * $um} {
+        set x $register_x
+        set y $register_y
+    } else {
+        $register setLocation $x $y
+        incr moved
     }
-    set wrapper [string range [$macro getName] 0 end-[string length .u_macro]]
-    set outline [$macro getBBox]
-    foreach iterm [$macro getITerms] {
-        if {![regexp {^dout([01])\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> port bit]} {
-            continue
-        }
-        set register [$block findInst "$wrapper.dout$port\\\[$bit\\\]\$_DFFE_PP_"]
-        if {$register eq "NULL"} {
-            continue
-        }
-        incr found
-        set pin [$iterm getBBox]
-        set x [$pin xCenter]
-        set y [$pin yCenter]
-        lappend captures [list $register $x $y]
-        lassign [$register getLocation] register_x register_y
-        if {abs($register_x - $x) + abs($register_y - $y) < 30 * $um} {
-            set x $register_x
-            set y $register_y
-        } else {
-            # Step out of the macro across its nearest edge
-            set gaps [list [expr {$x - [$outline xMin]}] west [expr {[$outline xMax] - $x}] east \
-                          [expr {$y - [$outline yMin]}] south [expr {[$outline yMax] - $y}] north]
-            set side [lindex [lsort -stride 2 -integer -index 0 $gaps] 1]
-            set reach [rows_beyond $outline $side]
-            switch $side {
-                west { set x [expr {[$outline xMin] - $reach - [[$register getMaster] getWidth]}] }
-                east { set x [expr {[$outline xMax] + $reach}] }
-                south { set y [expr {[$outline yMin] - $reach - [[$register getMaster] getHeight]}] }
-                north { set y [expr {[$outline yMax] + $reach}] }
-            }
-            $register setLocation $x $y
-            incr moved
-        }
 
-        # Take the register's enable mux and any buffers between it and D along. Left where global placement
-        # put it, beside the staged register across the macro row, the mux made both the SRAM pin's net and
-        # the register's own feedback hundreds of microns long.
-        set cluster [list $register]
-        set queue [list $register]
-        while {[llength $queue]} {
-            set queue [lassign $queue cell]
-            foreach input [$cell getITerms] {
-                if {![$input isInputSignal] || [[$input getMTerm] getName] in {CLK SCD SCE}} {
-                    continue
-                }
-                set net [$input getNet]
-                if {$net eq "NULL"} {
-                    continue
-                }
-                set source_cell ""
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set source_cell [$other getInst]
-                    }
-                }
-                if {$source_cell eq "" || $source_cell in $cluster} {
-                    continue
-                }
-                set master [$source_cell getMaster]
-                if {[$master isBlock] || [$master isSequential] || [llength [$net getITerms]] != 2} {
-                    continue
-                }
-                $source_cell setLocation $x $y
-                lappend cluster $source_cell
-                lappend queue $source_cell
-                incr followers
+    # Take the register's enable mux and any buffers between it and D along. Left where global placement
+    # put it, beside the staged register across the macro row, the mux made both the SRAM pin's net and
+    # the register's own feedback hundreds of microns long.
+    set cluster [list $register]
+    set queue [list $register]
+    while {[llength $queue]} {
+        set queue [lassign $queue cell]
+        foreach input [$cell getITerms] {
+            if {![$input isInputSignal] || [[$input getMTerm] getName] in {CLK SCD SCE}} {
+                continue
             }
+            set net [$input getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set source_cell ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set source_cell [$other getInst]
+                }
+            }
+            if {$source_cell eq "" || $source_cell in $cluster} {
+                continue
+            }
+            set master [$source_cell getMaster]
+            if {[$master isBlock] || [$master isSequential] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            $source_cell setLocation $x $y
+            lappend cluster $source_cell
+            lappend queue $source_cell
+            incr followers
         }
     }
 }
-if {!$found} {
-    error "place: no SRAM capture register found by its name"
-}
-puts "place: $moved of $found capture registers moved to their dout pins, with $followers cells of their inputs"
+puts "place: $moved of [llength $captures] capture registers moved to their dout pins,\
+    with $followers cells of their inputs"
 detailed_placement
 
 # Put a buffer at each port that switches, between the port and the logic. scan_en and scan_mode are held by

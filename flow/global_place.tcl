@@ -6,9 +6,10 @@ source flow/padding.tcl
 # Spread the cells of the densest units by more sites on each side than their padding, for this placement
 # only, so that their own wiring finds room. Packed at the placer's density, the sequencer, the reciprocal
 # unit and the lanes each left a cluster of 2,000 to 8,000 of the router's violations where they stood (run
-# record "Placed density and the router's violations"). A trial gives its own list (make groute
-# PLACE_SPREAD="SITES PATTERN ...; SITES PATTERN ...", or none).
-set spread_units {2 u_seq.* u_recip.*; 1 u_mac_array.*}
+# record "Placed density and the router's violations"). Ingress is spread too, since its area of the plan
+# stood at 68.1% of its rows after placement, over the floorplan check's 68%. A trial gives its own list (make
+# groute PLACE_SPREAD="SITES PATTERN ...; SITES PATTERN ...", or none).
+set spread_units {2 u_seq.* u_recip.*; 1 u_mac_array.* u_ingress.*}
 if {$::env(PLACE_SPREAD) ne ""} {
     set spread_units [expr {$::env(PLACE_SPREAD) eq "none" ? "" : $::env(PLACE_SPREAD)}]
 }
@@ -144,9 +145,45 @@ if {!$::env(PLACE_REPAIR)} {
     lappend trial_options -keep_resize_below_overflow 0
 }
 
+# Hold each SRAM read-data capture register on the row site nearest its place in front of its dout pin
+# through global placement, so that the placer fills the row islands around the registers and not over them.
+# Left to the placer, the island under u_fac1 filled with other logic, and legalization put up to 25 of its
+# capture registers 400 to 680 um from their pins.
+source flow/capture_registers.tcl
+set held {}
+foreach entry [capture_registers] {
+    lassign $entry register pin_x pin_y x y
+    set width [[$register getMaster] getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    $register setOrient [$best getOrient]
+    $register setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}] [$box yMin]
+    $register setPlacementStatus FIRM
+    lappend held $register
+}
+puts "global placement: [llength $held] capture registers held in front of their dout pins"
+
 # Place timing-driven at a density of 0.65, with the router's own options, which make no room for routes. In
 # these channels the swelling of crowded cells packed the rest up to a density of 0.99, and global routing then
 # overflowed more.
 global_placement -timing_driven -density 0.65 {*}[router_options global_placement] {*}$trial_options
+foreach register $held {
+    $register setPlacementStatus PLACED
+}
 
 source flow/save.tcl
