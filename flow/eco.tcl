@@ -57,18 +57,6 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Take out the filler and decap cells, which fill every gap, so that new and resized cells find room
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[string match {sky130_fd_sc_hd__decap_*} [[$inst getMaster] getName]] ||
-        [string match {sky130_fd_sc_hd__fill_*} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-puts "eco: $fillers filler and decap cells taken out"
-global_route -start_incremental -allow_congestion
-
 # Give the next drive strength in a cell's own family that synthesis may use, or nothing
 proc larger_master {name} {
     if {![regexp {^(.*)_([0-9]+)$} $name -> family size]} {
@@ -141,8 +129,11 @@ proc size_up_drivers {pins what} {
     return $sized
 }
 
-# Size up the clock buffers of register clock pins over 0.14 ns of slew at the typical corner, against the
-# specification's 0.15 ns there. The SRAM clock pins keep their own buffers, which set their arrival.
+# Leave the layout as routed where the round finds nothing to mend: setup at least the repair's margin, no
+# hold miss, no register clock pin over the clock sizing's limit and no data pin over the specification's 1 ns
+# of slew. On the layout of commit b192f2f the first round left setup at +0.75 ns. The two rounds after it
+# buffered nets within their own margins, their routing took one net of 272 um over 3.3 mm through the
+# crowded opening between u_wkn and u_wkl, and the last layout missed setup by 0.94 ns.
 set clock_slew_limit 0.14
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -150,6 +141,40 @@ foreach pin [all_registers -clock_pins] {
         dict set register_clock_pins [get_full_name $pin] 1
     }
 }
+set clock_misses 0
+foreach pin [pins_over typical $clock_slew_limit 1] {
+    incr clock_misses [dict exists $register_clock_pins $pin]
+}
+set data_misses 0
+foreach corner {slow typical fast} {
+    incr data_misses [llength [pins_over $corner 1.0 0]]
+}
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d register clock pins over %.2f ns, %d data pins over 1 ns" \
+          $setup $hold $clock_misses $clock_slew_limit $data_misses]
+if {$setup >= 0.1 && $hold >= 0 && !$clock_misses && !$data_misses} {
+    puts "eco: skipped, since the layout has nothing to mend"
+    source flow/save.tcl
+    write_verilog -remove_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+        $::env(STAGE_OUT).v
+    exit
+}
+
+# Take out the filler and decap cells, which fill every gap, so that new and resized cells find room
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match {sky130_fd_sc_hd__decap_*} [[$inst getMaster] getName]] ||
+        [string match {sky130_fd_sc_hd__fill_*} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "eco: $fillers filler and decap cells taken out"
+global_route -start_incremental -allow_congestion
+
+# Size up the clock buffers of register clock pins over 0.14 ns of slew at the typical corner, against the
+# specification's 0.15 ns there. The SRAM clock pins keep their own buffers, which set their arrival.
 foreach round {1 2 3} {
     set over {}
     foreach pin [pins_over typical $clock_slew_limit 1] {
@@ -238,8 +263,8 @@ check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 # Fill the rows again. Filler and decap cells may stand in the padding sites, so the padding is taken off
 # for this step and its check.
 set_placement_padding -masters [concat $padded sky130_fd_sc_hd__conb_1] -left 0 -right 0
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-                  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+source flow/fill_rows.tcl
+fill_rows
 global_connect
 check_placement -verbose
 

@@ -3,10 +3,9 @@
 source flow/open.tcl
 set block [ord::get_db_block]
 
-# Fill every gap in the rows, with decoupling capacitance where it fits. Filler and decap cells may stand in
-# the padding sites.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-                  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Fill every gap in the rows
+source flow/fill_rows.tcl
+fill_rows
 global_connect
 check_placement -verbose
 
