@@ -316,7 +316,12 @@ outside the macro outlines and the keep-out. The met4 straps of the power grid
 lie between reserved tracks. No offset keeps every met4 pin of an SRAM off the
 reserved tracks, so each macro sits at the offset with the fewest pins whose
 span holds a reserved track's centre line. Such a pin is reached by a via3
-inside the pin and a met3 wire.
+inside the pin and a met3 wire, which the SRAM LEF copies allow (see
+`SRAM views`_). Where a pin ends on a macro edge closer than met4 spacing
+(0.3 um) to a track's footprint without covering it, the obstruction stops
+0.3 um short of that edge (111 track ends), since the pin breaks spacing with
+its corner as it would with a chip wire on the track. Everywhere else it runs
+to the macro outline (run record "Closure of the route at the SRAM edges").
 
 Pins
 ~~~~
@@ -411,11 +416,14 @@ master, set again before every step that places or legalizes. The tie cell
 conb_1 is padded too, since beside some cells it breaks the poly spacing rule.
 
 Global placement is timing driven at a target density of 0.65, with signals on
-met1 to met4 and clock trunks on met3 and met4, at seed 2. For that placement
+met1 to met4 and clock trunks on met3 and met4, at seed 1. For that placement
 only, the cells of the sequencer and the reciprocal unit get two sites a side
-more than their padding and those of the lanes one, so that these dense units
-leave room for their own wiring (run record "Placed density and the router's
-violations"). Four build variables serve trials: ``PLACE_REGIONS`` names a
+more than their padding and those of the lanes and ingress one, so that these
+dense units leave room for their own wiring (run records "Placed density and
+the router's violations" and "Closure of the route at the SRAM edges"). Each
+SRAM read-data capture register stands on the row site in front of its dout
+pin, fixed for global placement only, so that the placer fills the row
+islands around the registers and not over them. Four build variables serve trials: ``PLACE_REGIONS`` names a
 table in ``flow/regions/`` that holds units to areas of the plan by cell name
 (a pattern that begins with ``!`` takes cells out of its line),
 ``PLACE_SEED`` sets the placer's seed, ``PLACE_SPREAD`` gives other units
@@ -430,9 +438,11 @@ target density to 0.99 everywhere else, and global routing rose from about
 125% to 137% of its capacity. After
 stitching, each SRAM read-data capture register that global placement left
 more than 30 um from its dout pin is moved to the channel in front of that
-pin, 8 um beyond the macro's edge, and legalized there, since each dout pin
-drives at most 27.6 fF. Global placement alone left 419 of the 520 capture
-registers more than 100 um from their pins; after the move 5 are. Every port
+pin, on the first rows beyond the channel of its edge or in the row island
+beside the halo, and legalized there, since each dout pin drives at most
+27.6 fF. After the last legalization, a capture register left more than 60 um
+from its pin changes place with the nearest register of its own master that
+stands nearer the pin, which keeps both legal. Every port
 that switches then gets a buffer of its own. Repair buffers long and heavy
 nets, scan_en among them, and puts a strong driver near each SRAM address,
 mask and control pin to meet the run-time views' 0.08 ns.
@@ -444,9 +454,13 @@ SRAM views
 ~~~~~~~~~~
 
 The Makefile builds run-time copies of the SRAM views in ``build/views``,
-outside the repository. The LEF copy gives every input pin an antenna gate
-area of 0.06 um2, which the kit's LEF lacks, so that antenna repair protects
-the nets into the macros. The Liberty copy holds the address and mask pins to
+outside the repository. The LEF copy (``flow/sram_lef.py``) gives every input
+pin an antenna gate area of 0.06 um2, which the kit's LEF lacks, so that
+antenna repair protects the nets into the macros. It also drops the kit's
+met3 blockage strips 0.62 to 0.76 um inside the north and south edges, where
+the kit's GDS has no met3 within spacing (the nearest met3 is the vssd1 ring,
+1.36 um inside), since the strip leaves a via3 inside an edge pin 5 nm short
+of met3 spacing. Every other blockage stays as the kit gives it. The Liberty copy holds the address and mask pins to
 0.08 ns in place of the kit's 0.04 ns, which no cell meets, and adds the same
 limit to the chip selects and the write enable, so that repair gives each of
 these pins its own strong driver near it.
@@ -537,7 +551,10 @@ wires. The SRAM LEF copies carry an antenna gate area on every input (see
 `SRAM views`_), so the nets into the macros are repaired as well.
 
 Detailed routing runs on met1 to met4 along the global routes and cures the
-antenna violations that remain. The detailed router takes no clock layer
+antenna violations that remain with metal bridges alone, since diodes placed
+after routing would stand in the padding sites. Where the check on the routed
+wires still finds one, the stage repairs it again by bridges and routes what
+changed. The detailed router takes no clock layer
 range, so a hook of the stage (``PRE_DETAIL_ROUTE_TCL``, which the tool layer
 in tools/ sets) gives every trunk net, found as the specification defines it,
 the layers met3 and met4 with the router's own per-net setting. Only the way
@@ -554,8 +571,10 @@ Fill and GDS
 ------------
 
 After routing, every gap in the rows is filled, with decap cells (decap_12 to
-decap_3) where they fit and fill_2 and fill_1 elsewhere. Filler and decap cells
-may stand in the padding sites. The stage joins their supply pins, checks the
+decap_3) where they fit and fill_2 and fill_1 elsewhere (``flow/fill_rows.tcl``).
+Filler and decap cells may stand in the padding sites. A decap cell that
+abuts an and2_0 on its east side breaks npc.2, so there a fill_1 takes its
+first site and smaller cells the rest. The stage joins their supply pins, checks the
 placement, stops at a supply pin without its net, and writes a netlist
 without filler, decap and tap cells (``11_final.v``).
 
@@ -569,6 +588,10 @@ and ff with the kit's max, nominal and min rules, each corner in a session of
 its own. ``flow/eco.tcl`` then reads the database with all three corners and
 their SPEF files and does the following:
 
+#. It passes the layout on as routed where setup is at least 0.1 ns, hold is
+   met and no register clock pin or data pin is over its slew limit. On commit
+   b192f2f the rounds after a clean first round rerouted a net of 272 um over
+   3.3 mm and ended 0.94 ns short.
 #. It takes out the filler and decap cells, so that new and resized cells find
    room in the rows.
 #. It sizes up, one step in its own family, the buffer or inverter that
@@ -588,7 +611,8 @@ their SPEF files and does the following:
    where it stands, so only the nets of changed cells move.
 #. It takes the wires off every net whose pins, or whose cells' masters or
    places, changed, and routes those nets again, globally and in detail, with
-   the same clock trunk layers as the routing stage.
+   the same clock trunk layers as the routing stage, and repairs the antennas
+   of the routed wires as the routing stage does.
 #. It fills the rows again, with the padding lifted for that step, since
    filler and decap cells may stand in the padding sites. It stops at an SRAM
    clock pin that the sizing moved ahead of its capture registers, and writes

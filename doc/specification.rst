@@ -917,8 +917,14 @@ builds v1 and v2), global routing asks 53.2% and 50.9% of the horizontal and
 52.5% and 50.5% of the vertical tracks at seeds 1 and 2, with setup at
 -0.649 and +0.430 ns, and 7,854 and 7,181 gcells stay over capacity, so the
 acceptance is still missed. Detailed routing closes all but 2,310 and 779 of
-its violations there, and the flow takes seed 2 (run record "Placed density
-and the router's violations").
+its violations there, and the flow took seed 2 (run record "Placed density
+and the router's violations"). With the SRAM edge pins reachable by a via3
+inside the pin, the reserved-track obstructions set back from the pins beside
+them, the capture registers held in front of their pins through global
+placement and ingress spread, detailed routing closes with no violation at
+seed 1 (global routing 7,290 gcells over capacity, setup -0.510 ns) and still
+held 1,170 after 540 s at seed 2 (8,376, +0.072 ns), so the flow takes seed 1
+(run record "Closure of the route at the SRAM edges").
 
 Die size
 ~~~~~~~~

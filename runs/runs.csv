@@ -118,3 +118,16 @@ signoff_release_2_0_c4602d2,c4602d2 (make signoff THREADS=7 on a clean clone; st
 signoff_release_2_0_0b2bfe4,0b2bfe4 (make signoff on a clean clone),GDS and full sign-off,-0.280,-0.28,+0.098,"7181 gcells over at global routing; 796 left after the ECO rounds; 261 shorts",330,544765,signoff_release_2_0_third.rst
 signoff_release_2_0_b3f8018,b3f8018 (make signoff on a clean clone),GDS and full sign-off,+0.657,0,+0.095,"8243 gcells over at global routing; 828 left after the ECO rounds; 282 shorts",213,542426,signoff_release_2_0_third.rst
 signoff_release_2_0_1be223d,1be223d (make signoff THREADS=7 on a clean clone; stopped after slack),GDS and slack,-1.504,-5.876,,"8018 gcells over at global routing; 852 left after the ECO rounds",,,signoff_release_2_0_third.rst
+sram_edge_t1,73bd7af with the obstruction 0.7 um short of every macro edge,10_route,-1.778,-55.51,-0.02,"7900 gcells over at global routing; 57 router violations",,,route_closure_sram_edges.rst
+sram_edge_t2,73bd7af as t1 with routability-driven global placement,10_route,-0.878,-5.05,-0.02,"5164 gcells over at global routing; 57 router violations",,,route_closure_sram_edges.rst
+sram_edge_t3,73bd7af as t1 with the lanes spread by 2 sites,10_route,-1.494,-75.59,-0.07,"8275 gcells over at global routing; 52 router violations",,,route_closure_sram_edges.rst
+sram_edge_t4,73bd7af with the SRAM LEF without its met3 edge strips,10_route,+0.191,,,"6849 gcells over at global routing; 12 router violations",,,route_closure_sram_edges.rst
+sram_edge_t5,73bd7af as t4 with the obstruction 1.0 um short of every macro edge,10_route,+0.229,,,"6990 gcells over at global routing; 0 router violations; 225 reserved-track exceptions",,,route_closure_sram_edges.rst
+sram_edge_t6,73bd7af as t4 with routability-driven global placement,10_route,+0.411,,,"5121 gcells over at global routing; 13 router violations",,,route_closure_sram_edges.rst
+sram_edge_t7,73bd7af as t4 with the lanes spread by 2 sites,10_route,+0.012,,,"8568 gcells over at global routing; 2348 router violations",,,route_closure_sram_edges.rst
+sram_edge_t8,73bd7af as t4 with the corner setback and antenna repair on the routed wires,10_route,+0.482,,,"6582 gcells over at global routing; 0 router violations; 15 padding exceptions",,,route_closure_sram_edges.rst
+sram_edge_t9,b192f2f,14_eco,+0.482,,,"6582 gcells over at global routing; 0 router violations after routing and each ECO round",,,route_closure_sram_edges.rst
+antenna_e1,73bd7af with antenna repair on the routed wires in the first ECO round,12_eco,,,,"971 antenna nets before the repair and 11 after",,,route_closure_sram_edges.rst
+signoff_release_2_0_b192f2f,b192f2f (make signoff on a clean clone),GDS and full sign-off,-0.942,-0.94,+0.097,"6582 gcells over at global routing; 0 router violations; 0 shorts",65,,route_closure_sram_edges.rst
+placement_t12,8b86716 at seed 2,10_route (stopped after 540 s),+0.072,,,"8376 gcells over at global routing; 1170 router violations",,,route_closure_sram_edges.rst
+placement_t13,8b86716 at seed 1,10_route,-0.510,,,"7290 gcells over at global routing; 0 router violations",,,route_closure_sram_edges.rst

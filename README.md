@@ -10,48 +10,47 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit b3f8018 on the release 2.0 outline, whose route does not yet close](runs/routed_layout.png)
+![Routed layout of the clean build of commit b192f2f on the release 2.0 outline](runs/routed_layout.png)
 
 **Status: not signed off.** The block is on the release 2.0 outline,
 2,627.52 x 1,642.88 um, the largest die at 1.6:1 within the die-area budget,
 whose added area is kept free of cells as routing channels along the macro
-edges (specification, section "Release 2.0 outline"). The latest full
-sign-off, `make signoff` on a clean clone of commit b3f8018 (run record
-"Sign-offs after the placed-density changes"), gives SIGNOFF FAIL with 22
-checks passed. Setup (+0.657 ns), hold (+0.095 ns), slew, load, the register
-clock slew (108.6 ps at tt) and port skew (0.186 ns) pass at every corner in
-both modes, and the slack, clocks and electrical checks failed only because
-their pending rows were still listed, since removed. The route is almost
-closed: detailed routing leaves 838 violations (6,827 on commit 217f645),
-and the sign-off finds 282 shorts, 213 DRC results and 117 LVS shorts, with
-no SRAM-edge fault. Most of them lie at the mouth of the sequencer column
-beside the keep-out, where placement puts the lanes, and in the south band
-below the opening between u_wkn and u_wkl. 970 nets break the antenna rule,
-the manufacturability rules have 265 exceptions (162 on the clock trunks,
-103 on reserved met4 tracks), and 25 SRAM pins read over 80 ps. Global
-routing still leaves 8,243 gcells over capacity, so the outline's acceptance
-is missed and `-allow_congestion` stays, although detailed routing closes
-almost all of them.
+edges (specification, section "Release 2.0 outline"). The route now closes.
+The latest full sign-off, `make signoff` on a clean clone of commit b192f2f
+(run record "Closure of the route at the SRAM edges"), gives SIGNOFF FAIL
+with 23 checks passed: detailed routing and every ECO round end with no
+violation, the sign-off finds 0 shorts and 0 open nets, and LVS compares
+131,040 instances and 57,316 nets with no fault. Routing and LVS failed
+only because their pending rows had nothing left under them, and those rows
+are removed. What that sign-off still failed: setup at ss by 0.942 ns on one
+endpoint, behind one pin at 2.08 ns of slew, where the last two ECO rounds
+rerouted a net of 272 um over 3.3 mm; 64 npc.2 results and one met3 hole in
+DRC; and one antenna net (net11756 into u_fac2 din0[9]) that the flow's own
+check passes. The manufacturability rules have 115 exceptions, all on the
+clock trunks, 28 SRAM pins read over 80 ps, and global routing leaves 6,582
+gcells over capacity, so the outline's acceptance is missed and
+`-allow_congestion` stays.
 
-Four changes brought the layout this far (run records "Placed density and
-the router's violations" and "Sign-offs after the placed-density changes").
-The router's violations on the earlier layouts lay 55% to 65% in a pocket of
-rows west of u_spc0, filled with the reciprocal unit, so the west gaps of
-the north and centre rows and the gap between the spectra banks became
-channels with row islands at the side pins (commits 1547f66 and b3f8018).
-The south row's gaps got rows back, at a starting utilization of 43.5%,
-below the 45% target and listed as a miss. Global placement spreads the
-sequencer, the reciprocal unit and the lanes by extra sites for that
-placement only, at seed 2 (commit c564ec3). The ECO rounds now run where
-detailed routing left at most 2,000 violations, without the weakest buffers
-(commits 5a6c913 and 0b2bfe4). `signoff/pending` gives each miss of commit
-b3f8018 with the best figure of its class; commit 804ccea and every later
-one have its design. Release 1.0 is commit 37a44ee (tag v1.0) on the 1.0
-outline, and stays buildable from its tag. There is no release 2.0, because
-its route does not close; `doc/release.rst` describes the releases, and the
-integration notes describe release 1.0. `make signoff` runs from a clean
-checkout to a GDS and the full sign-off, and `make views` builds the
-hand-off views from the same database.
+The route closed at the SRAM edges. Each SRAM's met4 pins stand beside the
+reserved met4 tracks, and the kit's LEF blocked the way out through a via3
+inside the pin by a met3 strip that its GDS does not have. The run-time LEF
+drops that strip where the GDS shows no met3 near it (commit d0d083e), the
+reserved-track obstructions stop 0.3 um short of an edge where a pin stands
+closer than spacing to them (commit 0de16c8), and antennas are repaired on
+the routed wires by bridges (commits aa34144 and b192f2f). After the
+sign-off of b192f2f, the capture registers are held in front of their pins
+through global placement, ingress is spread, and the flow takes seed 1,
+since seed 2 no longer closes the route (commit 8b86716). The fill keeps
+decap cells off the east side of and2_0, and an ECO round leaves a layout
+with nothing to mend as routed (commit 0254981). The full sign-off of that
+commit is the next run. `signoff/pending` gives each miss of commit b192f2f
+with the best figure of its class. Release 1.0 is commit 37a44ee (tag v1.0)
+on the 1.0 outline, and stays buildable from its tag. There is no release
+2.0 yet: its hand-off views and integration notes are not built on the new
+outline. `doc/release.rst` describes the releases, and the integration notes
+describe release 1.0. `make signoff` runs from a clean checkout to a GDS and
+the full sign-off, and `make views` builds the hand-off views from the same
+database.
 
 ## Targets and measured results
 
@@ -65,48 +64,51 @@ hand-off views from the same database.
 | Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 54,527 placed (commit b3f8018) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
 | Mutants | the sign-off's rates | passed on commit b3f8018 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.657 ns (commit b3f8018) | sign-off slack | closed on this route |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.095 ns at ff, +0.375 ns at ss (commit b3f8018) | sign-off slack | closed on this route |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -0.942 ns on one endpoint (commit b192f2f), behind a net that the last ECO rounds rerouted over 3.3 mm; +0.657 ns on commit b3f8018 | sign-off slack | open |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.097 ns (commit b192f2f) | sign-off slack | closed on this route |
 | Shift mode, 40 ns | setup and hold met | setup +13.66 ns, hold +0.095 ns (commit b3f8018) | sign-off slack | closed on this route |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
 | Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.5% on commit b3f8018, with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps about 68% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit b3f8018) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 25 of 237 pins over on the routed layout of commit b3f8018, the worst u_evb addr0[1] at 137 ps, then u_wkn clk1 and u_wkl clk0 at 128 ps | `make sram-pin-slew` | open |
-| Capture registers | within 100 um of each dout pin | 57.1 um at most (commit b3f8018) | `make check-floorplan` | closed |
-| Routing | met1 to met4, no violation | 282 shorts and 871 other markers, no open net (commit b3f8018); 7,157 shorts on commit 217f645 | sign-off routing, parasitics | open |
-| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | setup +0.564 ns, but 8,243 gcells over capacity (seed 2, the flow's, commit b3f8018); 53.2% and 52.5% of the tracks, -0.649 ns and 7,854 at seed 1 on commit c564ec3 (build v1) | `make groute-gate`, `make channel-demand` | open |
-| DRC, LVS, antennas | clean | 213 DRC results; 117 shorts and no SRAM-edge fault; 970 antenna nets (commit b3f8018) | sign-off drc, lvs, antenna | open |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 28 of 237 pins over on the routed layout of commit b192f2f, the worst u_wkl addr0[6] at 167 ps; 25 on commit b3f8018 | `make sram-pin-slew` | open |
+| Capture registers | within 100 um of each dout pin | held in front of their pins through global placement since commit 8b86716: 55.4 um at most at seed 1 and 57.7 um at seed 2 (trials t13 and t12) | `make check-floorplan` | closed |
+| Routing | met1 to met4, no violation | 0 router violations, 0 shorts and 0 open nets (commit b192f2f); 282 shorts on commit b3f8018 | sign-off routing, parasitics | closed on this route |
+| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 6,582 gcells over capacity, setup +0.482 ns (commit b192f2f, seed 2); 7,290 and -0.510 ns at seed 1, the flow's since commit 8b86716 (trial t13) | `make groute-gate`, `make channel-demand` | open |
+| DRC, LVS, antennas | clean | DRC 65 results (64 npc.2, one met3 hole); LVS clean, 0 shorts and no SRAM-edge fault; 1 antenna net (commit b192f2f) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.197%, commit b3f8018; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | register clock pin slew 108.6 ps at tt, port skew 0.186 ns (commit b3f8018) | sign-off clocks | closed on this route |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | met at every corner (commit b3f8018) | sign-off electrical | closed on this route |
-| Manufacturability rules | 0 exceptions | clock trunks 162 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 103 (pin stubs at macro edges), padding 0 (commit b3f8018) | `make manufacturability-rules` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.159%, commit b192f2f; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | met at every corner (commit b192f2f) | sign-off clocks | closed on this route |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | one pin over, load_slew31590/A at 2.08 ns at ss (commit b192f2f) | sign-off electrical | open |
+| Manufacturability rules | 0 exceptions | clock trunks 115 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 0, padding 0 (commit b192f2f) | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | met at every corner (commit b3f8018) | sign-off slack | closed |
 | Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit b3f8018) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
 | SRAM read-data hold | positive margin from the SRAM's rising edge | +1.132 ns at ss and +0.951 ns at ff, 0 of 17 read ports negative, on extracted wires (commit b3f8018, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 123.6 mW (commit b3f8018, estimate) | sign-off power | reported |
+| Power of the workload | reported | 122.2 mW (commit b192f2f, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
-- The route does not close. Global routing still leaves 8,243 gcells over
-  capacity, and the ECO rounds run because detailed routing leaves fewer than
-  2,000 violations.
-- The sequencer column beside the keep-out leaves the lane band only through
-  its mouth, where placement puts the lanes, and most of what is left of the
-  route lies there (design review, row 70).
+- Global routing still leaves 6,582 to 8,376 gcells over capacity, which
+  detailed routing closes, so the outline's acceptance is missed.
+- The route closes at seed 1 and not at seed 2, which still held 1,170
+  violations after 540 s at the mouth of the sequencer column (trial t12).
+- The ECO rounds reroute changed nets through the crowded opening between
+  u_wkn and u_wkl: on commit b192f2f one net of 272 um took 3.3 mm, which set
+  the setup miss. A round now leaves a layout with nothing to mend as routed.
+- The flow's antenna check credits a driver's diffusion on met4 where the
+  sign-off's does not, so a net into an SRAM input can pass the flow and fail
+  the sign-off (one net on commit b192f2f).
 - The placement does not hold the units to the plan's areas: the array stands
   east of u_spc1 below the keep-out. Holding it, or the sequencer, to an area
   of the plan failed in legalization or cost setup (run records "Release 2.0
   outline at global routing" and "Placed density and the router's
   violations"). The region tables stay in `flow/regions/` for
   `make groute PLACE_REGIONS=...`.
-- The result depends on the placement seed: on the floorplan of commit
-  1547f66 detailed routing left 2,310 and 12,320 violations at seed 1 and 779
-  at seed 2, which the flow takes.
-- Antennas are repaired only at global routing and in the ECO rounds'
-  routing, and 970 nets break the rule after detailed routing.
+- Within 0.3 um of 111 macro edges the reserved met4 tracks carry no
+  obstruction, since the macros' own pins there already break spacing to a
+  wire on the track; the rule script still holds every met4 shape off the
+  tracks up to the macro outlines.
 - The hand-off Liberty of release 1.0 leaves out the 5% OCV derates, so its
   port slacks are 0.11 to 0.47 ns better than the layout's at ss, and its reset
   arcs 1.78 ns better (run record "Release 1.0 sign-off"). Time the boundary
