@@ -186,9 +186,73 @@ The flow takes seed 1. The fill now gives the first site east of an and2_0
 to a fill_1 (96 decap cells on t9), and an ECO round leaves a layout with
 nothing to mend as routed.
 
+Sign-off of commit 0254981
+--------------------------
+
+``make signoff`` on a clean clone of commit 0254981 (seed 1, the capture
+registers held, the new fill and ECO rounds) gave SIGNOFF FAIL with 25
+passed. Routing and LVS failed only on their pending rows again: 0 shorts, 0
+open nets, 0 router violations and a clean LVS. The record failed on 134
+excepted endpoints against the 130 of the record of commit b3f8018 that the
+clone held. What stays open:
+
+- DRC: 20 npc.2 results, none of them where a decap cell abuts an and2_0.
+- Antenna: 4 nets, three into SRAM data inputs on met4 (ratios 1,029 to
+  1,129 against 400) and one on met3 into a lane cell (608), which the flow's
+  own check passes.
+
+The first ECO round's detailed routing left 2 violations, which its antenna
+pass closed; the third round found nothing to mend and passed the layout on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit b3f8018
+     - Commit b192f2f
+     - Commit 0254981
+   * - Setup at ss, func
+     - +0.657 ns
+     - -0.942 ns
+     - +0.422 ns
+   * - Hold at ff
+     - +0.095 ns
+     - +0.097 ns
+     - +0.017 ns
+   * - Register clock slew at tt, port skew
+     - 108.6 ps, 0.186 ns
+     - met
+     - 131.3 ps, 0.250 ns
+   * - Shorts, LVS
+     - 282, 117 shorts
+     - 0, clean
+     - 0, clean
+   * - DRC results
+     - 213
+     - 65
+     - 20
+   * - Antenna nets
+     - 970
+     - 1
+     - 4
+   * - Trunk, reserved, padding exceptions
+     - 162, 103, 0
+     - 115, 0, 0
+     - 141, 0, 0
+   * - SRAM pins over 80 ps
+     - 25
+     - 28
+     - 26
+   * - IR drop, power
+     - 0.197%, 123.6 mW
+     - 0.159%, 122.2 mW
+     - 0.187%, 122.9 mW
+
 Not done
 --------
 
 Global routing still leaves gcells over capacity at both seeds, so the
 outline's acceptance is missed. Seed 2 no longer closes the route. The
-antenna net that only the sign-off's check finds has no repair in the flow.
+antenna nets that only the sign-off's check finds have no repair in the flow,
+and the 20 npc.2 results are not yet classified. Hold at ff has 17 ps in
+hand. The clock trunks keep 141 exceptions at buffer pins.

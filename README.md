@@ -10,26 +10,26 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit b192f2f on the release 2.0 outline](runs/routed_layout.png)
+![Routed layout of the clean build of commit 0254981 on the release 2.0 outline](runs/routed_layout.png)
 
 **Status: not signed off.** The block is on the release 2.0 outline,
 2,627.52 x 1,642.88 um, the largest die at 1.6:1 within the die-area budget,
 whose added area is kept free of cells as routing channels along the macro
 edges (specification, section "Release 2.0 outline"). The route now closes.
-The latest full sign-off, `make signoff` on a clean clone of commit b192f2f
+The latest full sign-off, `make signoff` on a clean clone of commit 0254981
 (run record "Closure of the route at the SRAM edges"), gives SIGNOFF FAIL
-with 23 checks passed: detailed routing and every ECO round end with no
-violation, the sign-off finds 0 shorts and 0 open nets, and LVS compares
-131,040 instances and 57,316 nets with no fault. Routing and LVS failed
-only because their pending rows had nothing left under them, and those rows
-are removed. What that sign-off still failed: setup at ss by 0.942 ns on one
-endpoint, behind one pin at 2.08 ns of slew, where the last two ECO rounds
-rerouted a net of 272 um over 3.3 mm; 64 npc.2 results and one met3 hole in
-DRC; and one antenna net (net11756 into u_fac2 din0[9]) that the flow's own
-check passes. The manufacturability rules have 115 exceptions, all on the
-clock trunks, 28 SRAM pins read over 80 ps, and global routing leaves 6,582
-gcells over capacity, so the outline's acceptance is missed and
-`-allow_congestion` stays.
+with 25 checks passed. Detailed routing and every ECO round end with no
+violation, the sign-off finds 0 shorts and 0 open nets, LVS is clean, and
+setup (+0.422 ns), hold (+0.017 ns at ff), slew, load, the register clock
+slew (131.3 ps at tt) and port skew (0.250 ns) pass at every corner in both
+modes. Routing and LVS failed only because their pending rows had nothing
+left under them, and the record only on the number of excepted endpoints
+(134 against the 130 recorded for commit b3f8018); those rows and the record
+are renewed. Open: 20 npc.2 results in DRC, and 4 antenna nets that the
+flow's own check passes. The manufacturability rules have 141 exceptions,
+all on the clock trunks, 26 SRAM pins read over 80 ps, and global routing
+leaves 7,290 gcells over capacity at the flow's seed 1, so the outline's
+acceptance is missed and `-allow_congestion` stays.
 
 The route closed at the SRAM edges. Each SRAM's met4 pins stand beside the
 reserved met4 tracks, and the kit's LEF blocked the way out through a via3
@@ -42,9 +42,8 @@ sign-off of b192f2f, the capture registers are held in front of their pins
 through global placement, ingress is spread, and the flow takes seed 1,
 since seed 2 no longer closes the route (commit 8b86716). The fill keeps
 decap cells off the east side of and2_0, and an ECO round leaves a layout
-with nothing to mend as routed (commit 0254981). The full sign-off of that
-commit is the next run. `signoff/pending` gives each miss of commit b192f2f
-with the best figure of its class. Release 1.0 is commit 37a44ee (tag v1.0)
+with nothing to mend as routed (commit 0254981). `signoff/pending` gives each
+miss of commit 0254981 with the best figure of its class. Release 1.0 is commit 37a44ee (tag v1.0)
 on the 1.0 outline, and stays buildable from its tag. There is no release
 2.0 yet: its hand-off views and integration notes are not built on the new
 outline. `doc/release.rst` describes the releases, and the integration notes
@@ -64,28 +63,28 @@ database.
 | Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 54,527 placed (commit b3f8018) | sign-off size | closed (estimate) |
 | Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
 | Mutants | the sign-off's rates | passed on commit b3f8018 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | -0.942 ns on one endpoint (commit b192f2f), behind a net that the last ECO rounds rerouted over 3.3 mm; +0.657 ns on commit b3f8018 | sign-off slack | open |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.097 ns (commit b192f2f) | sign-off slack | closed on this route |
-| Shift mode, 40 ns | setup and hold met | setup +13.66 ns, hold +0.095 ns (commit b3f8018) | sign-off slack | closed on this route |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.422 ns (commit 0254981); -0.942 ns on commit b192f2f, where the last ECO rounds rerouted a net over 3.3 mm | sign-off slack | closed on this route |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.017 ns at ff, +0.134 ns at ss (commit 0254981) | sign-off slack | closed on this route |
+| Shift mode, 40 ns | setup and hold met | setup +13.96 ns, hold +0.017 ns (commit 0254981) | sign-off slack | closed on this route |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
 | Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.5% on commit b3f8018, with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps about 68% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
 | Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit b3f8018) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 28 of 237 pins over on the routed layout of commit b192f2f, the worst u_wkl addr0[6] at 167 ps; 25 on commit b3f8018 | `make sram-pin-slew` | open |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 26 of 237 pins over on the routed layout of commit 0254981, the worst u_wkl clk0 at 130 ps | `make sram-pin-slew` | open |
 | Capture registers | within 100 um of each dout pin | held in front of their pins through global placement since commit 8b86716: 55.4 um at most at seed 1 and 57.7 um at seed 2 (trials t13 and t12) | `make check-floorplan` | closed |
-| Routing | met1 to met4, no violation | 0 router violations, 0 shorts and 0 open nets (commit b192f2f); 282 shorts on commit b3f8018 | sign-off routing, parasitics | closed on this route |
-| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 6,582 gcells over capacity, setup +0.482 ns (commit b192f2f, seed 2); 7,290 and -0.510 ns at seed 1, the flow's since commit 8b86716 (trial t13) | `make groute-gate`, `make channel-demand` | open |
-| DRC, LVS, antennas | clean | DRC 65 results (64 npc.2, one met3 hole); LVS clean, 0 shorts and no SRAM-edge fault; 1 antenna net (commit b192f2f) | sign-off drc, lvs, antenna | open |
+| Routing | met1 to met4, no violation | 0 router violations, 0 shorts and 0 open nets (commits b192f2f and 0254981); 282 shorts on commit b3f8018 | sign-off routing, parasitics | closed on this route |
+| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 7,290 gcells over capacity, setup -0.510 ns at seed 1, the flow's (commit 0254981); 6,582 and +0.482 ns at seed 2 (commit b192f2f) | `make groute-gate`, `make channel-demand` | open |
+| DRC, LVS, antennas | clean | DRC 20 npc.2 results; LVS clean, 0 shorts and no SRAM-edge fault; 4 antenna nets (commit 0254981) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.159%, commit b192f2f; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | met at every corner (commit b192f2f) | sign-off clocks | closed on this route |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | one pin over, load_slew31590/A at 2.08 ns at ss (commit b192f2f) | sign-off electrical | open |
-| Manufacturability rules | 0 exceptions | clock trunks 115 (short met1 and met2 pieces at buffer pins), reserved met4 tracks 0, padding 0 (commit b192f2f) | `make manufacturability-rules` | open |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.187%, commit 0254981; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | register clock pin slew 131.3 ps at tt, port skew 0.250 ns (commit 0254981) | sign-off clocks | closed on this route |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | met at every corner (commit 0254981) | sign-off electrical | closed on this route |
+| Manufacturability rules | 0 exceptions | clock trunks 141 (short met1 and met2 pieces and via landings at buffer pins), reserved met4 tracks 0, padding 0 (commit 0254981) | `make manufacturability-rules` | open |
 | Reset trees | recovery and removal met | met at every corner (commit b3f8018) | sign-off slack | closed |
 | Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit b3f8018) | `make scan-shift` | closed |
 | Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +1.132 ns at ss and +0.951 ns at ff, 0 of 17 read ports negative, on extracted wires (commit b3f8018, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 122.2 mW (commit b192f2f, estimate) | sign-off power | reported |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +1.019 ns at ff, 0 of 17 read ports negative, on extracted wires (commit 0254981, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 122.9 mW (commit 0254981, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
@@ -96,9 +95,10 @@ database.
 - The ECO rounds reroute changed nets through the crowded opening between
   u_wkn and u_wkl: on commit b192f2f one net of 272 um took 3.3 mm, which set
   the setup miss. A round now leaves a layout with nothing to mend as routed.
-- The flow's antenna check credits a driver's diffusion on met4 where the
-  sign-off's does not, so a net into an SRAM input can pass the flow and fail
-  the sign-off (one net on commit b192f2f).
+- The flow's antenna check credits a driver's diffusion where the sign-off's
+  does not, so a net into an SRAM input can pass the flow and fail the
+  sign-off (4 nets on commit 0254981).
+- Hold at ff has 17 ps in hand (commit 0254981).
 - The placement does not hold the units to the plan's areas: the array stands
   east of u_spc1 below the keep-out. Holding it, or the sequencer, to an area
   of the plan failed in legalization or cost setup (run records "Release 2.0
