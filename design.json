@@ -81,7 +81,8 @@
       "+test=limits +seed=8",
       "+test=candidates +seed=9",
       "+test=close_pair +seed=10",
-      "+test=range +seed=11"
+      "+test=range +seed=11",
+      "+test=fitted_range +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

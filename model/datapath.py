@@ -149,7 +149,7 @@ def unweighted_fit(factor_words, sums, status):
     return chosen, x0, z
 
 
-def fitted_signal(spectra, candidate, x):
+def fitted_signal(spectra, candidate, x, status=None):
     """Fitted signal per detector from the even and odd lanes of a pair."""
     fitted = []
     for d in range(DETECTORS):
@@ -157,7 +157,7 @@ def fitted_signal(spectra, candidate, x):
         even.append((spectra[DYES + candidate][d], x[AF_COLUMN]))
         odd = [(spectra[2 * k + 1][d], x[2 * k + 1]) for k in range(DYES // 2)]
         total = rshift_round(accumulate(even), 16) + rshift_round(accumulate(odd), 16)
-        fitted.append(saturate(total, 18))
+        fitted.append(saturate(total, 18, status))
     return fitted
 
 
@@ -274,7 +274,7 @@ def solution_operands(solution, exponents, status):
 
 def weighted_pass(spectra, candidate, y, x, gain, noise, q, status):
     """One reweighting pass; returns (x operands, solution, exponents)."""
-    fitted = fitted_signal(spectra, candidate, x)
+    fitted = fitted_signal(spectra, candidate, x, status)
     weight = weights(gain, noise, fitted, q, status)
     stored = normal_matrix(spectra, candidate, y, weight)
     exponents, scaled = equilibrate(stored)
@@ -285,7 +285,7 @@ def weighted_pass(spectra, candidate, y, x, gain, noise, q, status):
 
 def residual(spectra, candidate, y, x, status):
     """Sum of (y - f)^2 over the detectors, exact."""
-    fitted = fitted_signal(spectra, candidate, x)
+    fitted = fitted_signal(spectra, candidate, x, status)
     total = 0
     for d in range(DETECTORS):
         difference = saturate(y[d] - fitted[d], 18, status)

@@ -14,6 +14,7 @@ module lane_drain (
   output logic                   initial_saturated,
   output logic [31:0]            stored_value,
   output logic [17:0]            fitted,
+  output logic                   fitted_saturated,
 
   input  logic                   clear,
   input  logic                   keep_low,
@@ -75,6 +76,7 @@ module lane_drain (
     logic [25:0] total;
     carry = 2'(drain[0][15]) + 2'(drain[1][15]);
     total = {{2{drain[0][39]}}, drain[0][39:16]} + {{2{drain[1][39]}}, drain[1][39:16]} + {24'd0, carry};
+    fitted_saturated <= total[25:17] != {9{total[25]}};
     if (total[25:17] != {9{total[25]}}) begin
       fitted <= total[25] ? 18'h20000 : 18'h1FFFF;
     end else begin

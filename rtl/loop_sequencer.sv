@@ -1666,6 +1666,7 @@ module loop_sequencer #(
   logic forward_saturated;
   logic initial_saturated;
   logic best_saturated;
+  logic fitted_saturated;
 
   lane_drain u_drain (
     .clk(clk),
@@ -1679,6 +1680,7 @@ module loop_sequencer #(
     .initial_saturated(initial_saturated),
     .stored_value(stored_value),
     .fitted(fitted),
+    .fitted_saturated(fitted_saturated),
     .clear(phase == LOAD),
     .keep_low(phase == PROJECTION && draining && drain_base >= LOW_TARGET && drain_count < 4'(LOW_LANES)),
     .compare(phase == PROJECTION && draining),
@@ -2160,7 +2162,8 @@ module loop_sequencer #(
     end
     if (solve_saturated) range_flag = 1'b1;
     if (phase == SOLVE && solve_pending[1] && shifter_saturated) range_flag = 1'b1;
-    if (square && difference_saturated) range_flag = 1'b1;
+    if (fitted_valid && fitted_saturated) range_flag = 1'b1;
+    if (square && (fitted_saturated || difference_saturated)) range_flag = 1'b1;
   end
 
   // Clear the malformed count in the cycle in which word 19 takes it

@@ -26,11 +26,20 @@ sequencer_rtl="$sequencer_rtl rtl/operand_bus.sv rtl/read_stage.sv"
 model_512=tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 model_256=tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
+# Sequencer run with the fitted signal saturated, at every lane count from 6 to 10
+range_case="+config=$cases/sequencer_range.cfg.hex +events=$cases/sequencer_range.event.hex"
+range_case="$range_case +expected=$cases/sequencer_range.exp.hex"
+
 # Runs, longest first: name, top module, lanes (blank for none), plusargs
 runs=(
   "sequencer_tb_lanes6|sequencer_tb|6|+expected=$cases/sequencer.exp.hex"
   "sequencer_tb_lanes8|sequencer_tb|8|+expected=$cases/sequencer.exp.hex"
   "sequencer_tb_lanes10|sequencer_tb|10|+expected=$cases/sequencer.exp.hex"
+  "sequencer_range_tb_lanes6|sequencer_tb|6|$range_case"
+  "sequencer_range_tb_lanes7|sequencer_tb|7|$range_case"
+  "sequencer_range_tb_lanes8|sequencer_tb|8|$range_case"
+  "sequencer_range_tb_lanes9|sequencer_tb|9|$range_case"
+  "sequencer_range_tb_lanes10|sequencer_tb|10|$range_case"
   "pivot_latency_tb_lanes6|pivot_latency_tb|6|+limit=16"
   "pivot_latency_tb_lanes8|pivot_latency_tb|8|+limit=16"
   "pivot_latency_tb_lanes10|pivot_latency_tb|10|+limit=16"

@@ -197,6 +197,8 @@ module sequencer_tb #(
   logic [31:0] event_words [EVENTS * 49];
   logic [31:0] expected [EVENTS * 20];
   string       expected_file = "tests/cases/sequencer.exp.hex";
+  string       config_file = "tests/cases/sequencer.cfg.hex";
+  string       event_file = "tests/cases/sequencer.event.hex";
 
   always @(posedge clk) cycle_count <= cycle_count + 1;
 
@@ -435,8 +437,10 @@ module sequencer_tb #(
   endtask
 
   initial begin
-    $readmemh("tests/cases/sequencer.cfg.hex", config_lines);
-    $readmemh("tests/cases/sequencer.event.hex", event_words);
+    if ($value$plusargs("config=%s", config_file)) $display("configurations from %0s", config_file);
+    if ($value$plusargs("events=%s", event_file)) $display("events from %0s", event_file);
+    $readmemh(config_file, config_lines);
+    $readmemh(event_file, event_words);
     if ($value$plusargs("expected=%s", expected_file)) $display("expected results from %0s", expected_file);
     $readmemh(expected_file, expected);
     cfg_valid = 1'b0;

@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import accuracy  # noqa: E402
+import datapath  # noqa: E402
 import kyanite_model as model  # noqa: E402
 
 LANES = 8
@@ -242,6 +243,56 @@ def residual(config, areas, candidate):
     y = np.array(areas, dtype=float)
     solution, _, _, _ = np.linalg.lstsq(columns, y, rcond=None)
     return float(np.sum((y - columns @ solution) ** 2)), columns @ solution
+
+
+# Spectra of 24 random signatures at full 16-bit range, as a user might load them
+def random_spectra(seed):
+    return [[int(v) for v in row] for row in np.random.default_rng(seed).integers(0, 65536, (24, 48))]
+
+
+# Areas at full scale, with the detectors from first to last dark
+def dark_band(first, last):
+    return [0 if first <= d <= last else AREA_MAX for d in range(48)]
+
+
+# Whether the fitted signal saturates at a detector in the first pass, the second pass and the residual
+def fitted_saturation(config, areas):
+    status = datapath.Status()
+    factors = config.factors()
+    q, y = datapath.event_scale(areas)
+    sums = datapath.combine(datapath.projection(factors, y), datapath.low_projection(factors, y))
+    candidate, x, _ = datapath.unweighted_fit(factors, sums, status)
+    phases = []
+    for _ in range(2):
+        flag = datapath.Status()
+        datapath.fitted_signal(config.spectra, candidate, x, flag)
+        phases.append(flag.bits != 0)
+        x, _, _ = datapath.weighted_pass(config.spectra, candidate, y, x, config.gain, config.noise, q, status)
+    flag = datapath.Status()
+    datapath.fitted_signal(config.spectra, candidate, x, flag)
+    phases.append(flag.bits != 0)
+    return tuple(phases)
+
+
+# Status bits of an event with the fitted signal's own flag left out of the model
+def status_apart_from_fitted(config, areas):
+    flagged = datapath.fitted_signal
+    datapath.fitted_signal = lambda spectra, candidate, x, status=None: flagged(spectra, candidate, x)
+    try:
+        return model.process_event(config, 0, areas, 0)[0] >> 24
+    finally:
+        datapath.fitted_signal = flagged
+
+
+# Add an event whose range bit comes from the fitted signal alone, in the phases given
+def fitted_event(run, config, areas, phases, text):
+    run.event(areas)
+    status = run.results[-1][0] >> 24
+    found = fitted_saturation(config, areas)
+    run.notes.append(f"{text}: fitted signal saturated in pass 1, pass 2, residual: {found}, status {status:02x}")
+    require(found == phases, f"{text}: the fitted signal saturates in {found}, where {phases} is wanted")
+    require(status & 0x04, f"{text}: the model leaves the range bit clear")
+    require(not status_apart_from_fitted(config, areas) & 0x04, f"{text}: the range bit has another source")
 
 
 def run_workload(seed):
@@ -691,6 +742,34 @@ def run_close_pair(seed):
     return run
 
 
+def run_fitted_range(seed):
+    run = Run("fitted_range", seed, 0x0C)
+    run.op(OP_GAPS, 5)
+    run.op(OP_STALLS, 5)
+
+    # Random spectra with the default detector constants, and a full-scale event dark at detectors 30
+    # to 40, whose fitted signal saturates only in the residual, between ordinary events
+    first = model.Config(spectra=random_spectra(1))
+    run.load(first)
+    run.event(random_event(run, first))
+    fitted_event(run, first, dark_band(30, 40), (False, False, True), "spectra 1, detectors 30 to 40 dark")
+    run.event(random_event(run, first))
+
+    # Spectra whose fitted signal saturates in the second pass and the residual, dark at 2 to 11
+    second = model.Config(spectra=random_spectra(7))
+    run.load(second)
+    fitted_event(run, second, dark_band(2, 11), (False, True, True), "spectra 7, detectors 2 to 11 dark")
+    run.event(random_event(run, second))
+
+    # Spectra whose fitted signal saturates in the second pass alone, dark at 8 to 17
+    third = model.Config(spectra=random_spectra(139))
+    run.load(third)
+    fitted_event(run, third, dark_band(8, 17), (False, True, False), "spectra 139, detectors 8 to 17 dark")
+    run.event(random_event(run, third))
+    run.send()
+    return run
+
+
 # Add an event whose candidates' residuals differ by 1%, and check that the model takes the better
 def check_pair(run, config, signal, better, worse):
     areas = np.clip(np.rint(signal), 0, AREA_MAX).astype(int)
@@ -764,6 +843,7 @@ RUNS = [
     (run_candidates, 9),
     (run_close_pair, 10),
     (run_range, 11),
+    (run_fitted_range, 12),
 ]
 
 

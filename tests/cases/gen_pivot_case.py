@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import kyanite_model as model  # noqa: E402
+from gen_bench_cases import dark_band, fitted_saturation, random_spectra, status_apart_from_fitted  # noqa: E402
 
 PIVOT_NAME = "pivot_latency"
 PIVOT_EVENT_ID = 0x2A5
@@ -17,6 +18,7 @@ GAIN = 64
 NOISE = 400
 
 SEQUENCE_NAME = "sequencer"
+RANGE_NAME = "sequencer_range"
 AREA_MAX = (1 << 24) - 1
 DETECTORS = 48
 
@@ -140,11 +142,67 @@ def write_sequence_case(here, spectra):
     print(f"{SEQUENCE_NAME}.cfg.hex: two configurations of {len(lines)} words, {len(events)} events")
 
 
+def write_range_case(here):
+    """Events whose range bit comes from the fitted signal alone, between ordinary ones.
+
+    Random spectra at full range and the default detector constants. Under
+    the first set, a full-scale event dark at detectors 30 to 40 saturates
+    the fitted signal in the residual only. Under the second, one dark at
+    8 to 17 saturates it in the fitted phase of the second pass only. The
+    layout of the run is that of the sequencer case, eight events under
+    the first configuration and three under the second.
+    """
+    first = model.Config(spectra=random_spectra(1))
+    second = model.Config(spectra=random_spectra(139))
+    lines = config_lines(first)
+    second_lines = config_lines(second)
+    assert len(lines) == len(second_lines)
+    (here / f"{RANGE_NAME}.cfg.hex").write_text("\n".join(lines + second_lines) + "\n")
+
+    medium = np.zeros(24)
+    medium[[2, 7, 11]] = [40.0, 25.0, 60.0]
+    medium[16 + 5] = 30.0
+    events = [
+        ("medium", first, mix(first.spectra, medium / 16.0), False),
+        ("dark at 30 to 40", first, dark_band(30, 40), True),
+        ("saturated", first, [AREA_MAX] * DETECTORS, False),
+        ("dark at 30 to 40", first, dark_band(30, 40), True),
+        ("blank", first, [0] * DETECTORS, False),
+        ("dark at 30 to 40, alone", first, dark_band(30, 40), True),
+        ("dark at 2 to 11", first, dark_band(2, 11), False),
+        ("dark at 30 to 40", first, dark_band(30, 40), True),
+        ("dark at 8 to 17", second, dark_band(8, 17), True),
+        ("medium", second, mix(second.spectra, medium / 16.0), False),
+        ("dark at 8 to 17", second, dark_band(8, 17), True),
+    ]
+
+    slots = []
+    expected = []
+    for index, (name, event_config, areas, flagged) in enumerate(events):
+        event_id = 0x2000 + 0x111 * index
+        slots += slot_words(event_id, areas)
+        words = model.process_event(event_config, event_id, areas, 7 * index + 1)
+        expected += words
+        status = words[0] >> 24
+        phases = fitted_saturation(event_config, areas)
+        print(f"{RANGE_NAME} event {index} ({name}): candidate {(words[0] >> 16) & 7}, status 0x{status:02X}, "
+              f"fitted signal saturated in pass 1, pass 2, residual: {phases}")
+
+        # Check that each flagged event owes its range bit to the fitted signal alone
+        if flagged:
+            assert any(phases) and status & 0x04, f"event {index}: no saturated fitted signal"
+            assert not status_apart_from_fitted(event_config, areas) & 0x04, f"event {index}: another range source"
+    (here / f"{RANGE_NAME}.event.hex").write_text("\n".join(f"{w:08X}" for w in slots) + "\n")
+    (here / f"{RANGE_NAME}.exp.hex").write_text("\n".join(f"{w:08X}" for w in expected) + "\n")
+    print(f"{RANGE_NAME}.cfg.hex: two configurations of {len(lines)} words, {len(events)} events")
+
+
 def main():
     here = Path(__file__).resolve().parent
     spectra = model.make_spectra(1)
     write_pivot_case(here, spectra)
     write_sequence_case(here, spectra)
+    write_range_case(here)
 
 
 if __name__ == "__main__":
