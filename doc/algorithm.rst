@@ -30,6 +30,8 @@ An event passes through these steps:
 3. Candidate. The candidate with the largest magnitude of s(16 + c) is chosen, which is
    the one with the largest z(16)^2 and so the smallest unweighted residual.
    A tie goes to the lower index. The comparison uses the exact 40-bit sums.
+   The chosen candidate's unweighted residual is at most 1% above the
+   smallest, so closer candidates can be chosen in either order.
 4. Initial solution. z is s rounded to 18 bits, and x0 = M' z uses the dye
    block of M and the chosen candidate's last row.
 5. Two reweighting passes. Each pass computes the fitted signal f = A x, the
@@ -717,8 +719,8 @@ the load to idle (``make unit-benches`` on commit 75e1d3e).
      - 4,194
      - +18
 
-In the same run with six and ten lanes the RTL takes 5,979 and 4,161 cycles,
-18 and 12 more than the model. The extra cycle of the Cholesky is the one in
+In the same run with six, seven, nine and ten lanes the RTL takes 5,979,
+5,832, 4,194 and 4,161 cycles, 18, 22, 18 and 12 more than the model. The extra cycle of the Cholesky is the one in
 which the sequencer decides its first prefetch read. Every pivot and every
 last write of a column, in both passes and at 6, 8 and 10 lanes, comes exactly
 one cycle later after the start of the phase than in the model, so the pivot

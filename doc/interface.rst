@@ -313,6 +313,10 @@ Data word i is written at target address a = start + i.
 Spectra values are unsigned 16-bit fractions (Q0.16). The largest entry of a
 signature is normally near 65535.
 
+For a panel of fewer than 16 dyes, load zero spectra for the unused dyes, with
+the factors that factor_words gives. Their abundances are then 0, and every
+result has the pivot bit set.
+
 The factors are derived from the spectra. The reference model computes them
 (factor_words), and its config_packets function gives the complete set of
 packets that loads one configuration. Its factor download is five packets,
@@ -415,7 +419,8 @@ A packet is malformed when:
 A malformed packet is discarded and changes nothing but the malformed count.
 Ingress discards every word up to and including the packet's tlast. When an
 event packet has no tlast on word 49, the discard goes on through the next word
-with tlast, so the words of the following packet are lost as well.
+with tlast, so the words of the following packet are lost as well, and the two
+count as one malformed packet.
 
 The malformed count is an 8-bit counter that saturates at 255. It is reported
 in word 19 of the next result packet that the engine forms and is cleared in the
@@ -541,6 +546,8 @@ synchronizer takes the port's new level as edge 1. Because the port is
 asynchronous, that is the first edge after the change, or the next one when the
 change falls within the synchronizer's setup and hold window. The internal
 reset changes just after edge 2, both when it asserts and when it releases.
+A pulse of one port alone that no rising edge of its clock samples has no
+effect, and one that a single edge samples resets the domain for one cycle.
 
 While rst_core_n is low and before edge 2, the core still runs. A word offered
 on s_axis can be taken at edges 1 and 2, and it is then lost with the queued

@@ -1951,23 +1951,35 @@ the lane count.
      - 5,961
      - 13,400
      - 38
-     - 37,616
+     - 38,448
+   * - 7
+     - 5,810
+     - 13,800
+     - 37
+     - 39,971
    * - 8
      - 4,176
      - 19,200
      - 22
-     - 40,583
+     - 41,385
+   * - 9
+     - 4,176
+     - 19,200
+     - 22
+     - 42,941
    * - 10
      - 4,149
      - 19,300
      - 22
-     - 44,171
+     - 44,927
 
 The cycle and block counts are those of the algorithm document's schedule,
-produced by model/schedule.py. The cell counts come from the trial synthesis
-at each lane count on commit c3279af (run record "Lane count from trial
-synthesis"). Six lanes come nearest the planned 38,000 cells but miss the
-limit of 5,000 cycles. Eight lanes meet it with 16% margin (4,176 cycles in
-the model, 4,195 in the bench's workload run of run record "Release 1.0
-sign-off", commit 37a44ee), above the 10% that the plan asks of the schedule.
-Ten lanes gain less than 1% for two more lanes, because both need 22 blocks.
+produced by model/schedule.py. The cell counts come from synthesis of commit
+e7474b6 at each lane count (``SYNTH_PARAMETERS="LANES=n"``), as in run record
+"Lane count from trial synthesis", which chose the lane count from the counts
+of commit c3279af. Six and seven lanes come nearest the planned 38,000 cells
+but miss the limit of 5,000 cycles. Eight lanes meet it with 16% margin (4,176
+cycles in the model, 4,195 in the bench's workload run of run record "Release
+1.0 sign-off", commit 37a44ee), above the 10% that the plan asks of the
+schedule. Nine and ten lanes gain less than 1% for their added lanes, because
+they need the same 22 blocks as eight.
