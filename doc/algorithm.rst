@@ -668,7 +668,8 @@ belongs to the phase in the RTL. At the end of some phases the sequencer also
 waits a cycle or two for the last drain, write or register (q in the load)
 before it starts the next phase. The phases below are those that the pivot
 latency testbench prints for one event with eight lanes, from the start of
-the load to idle (``make unit-benches`` on commit 75e1d3e).
+the load to idle (``make unit-benches`` on commit e7474b6, and the same
+testbench with LANES at 7 and 9).
 
 .. list-table::
    :header-rows: 1
@@ -720,11 +721,12 @@ the load to idle (``make unit-benches`` on commit 75e1d3e).
      - +18
 
 In the same run with six, seven, nine and ten lanes the RTL takes 5,979,
-5,832, 4,194 and 4,161 cycles, 18, 22, 18 and 12 more than the model. The extra cycle of the Cholesky is the one in
-which the sequencer decides its first prefetch read. Every pivot and every
-last write of a column, in both passes and at 6, 8 and 10 lanes, comes exactly
-one cycle later after the start of the phase than in the model, so the pivot
-latency is the model's on every column.
+5,832, 4,194 and 4,161 cycles, 18, 22, 18 and 12 more than the model. The
+extra cycle of the Cholesky is the one in which the sequencer decides its
+first prefetch read. Every pivot and every last write of a column, in both
+passes and at 6, 8 and 10 lanes, comes exactly one cycle later after the start
+of the phase than in the model, so the pivot latency is the model's on every
+column.
 
 The bench's workload run measures 4,195 cycles from one result to the next
 (FIGURE cycles_per_event, run record "Release 1.0 sign-off", commit 37a44ee),
