@@ -522,8 +522,8 @@ if {$channels_property eq "NULL" || $islands_property eq "NULL"} {
 }
 
 # Measure from each SRAM read-data pin to the D pin of every flop that its net drives, directly or through
-# buffers, and list the farthest. A flop with an enable is a plain flop behind a hold mux, which counts as part
-# of it where its Q feeds the mux back.
+# buffers, and list the farthest. A flop with an enable is a plain flop behind a hold mux of one or two gates,
+# which counts as part of it where its Q feeds the mux back.
 proc sinks {net} {
     set found {}
     set nets [list $net]
@@ -562,23 +562,41 @@ proc captures {net} {
             lappend found $iterm
             continue
         }
-        set gate [$iterm getInst]
-        foreach output [$gate getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-                continue
-            }
-            foreach data [sinks [$output getNet]] {
-                if {![flop_data $data]} {
-                    continue
+
+        # Follow the hold mux, which synthesis may build from one gate or two
+        set path [list [$iterm getInst]]
+        set frontier $path
+        for {set depth 0} {$depth < 2} {incr depth} {
+            set next {}
+            foreach gate $frontier {
+                foreach output [$gate getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach data [sinks [$output getNet]] {
+                        if {![flop_data $data]} {
+                            lappend next [$data getInst]
+                            continue
+                        }
+                        set q [[$data getInst] findITerm Q]
+                        if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+                            continue
+                        }
+                        set held [lmap sink [sinks [$q getNet]] {$sink getInst}]
+                        foreach member $path {
+                            if {$member in $held} {
+                                lappend found $data
+                                break
+                            }
+                        }
+                    }
                 }
-                set q [[$data getInst] findITerm Q]
-                if {$q ne "NULL" && [$q getNet] ne "NULL" && $gate in [lmap held [sinks [$q getNet]] {$held getInst}]} {
-                    lappend found $data
-                }
             }
+            lappend path {*}$next
+            set frontier $next
         }
     }
-    return $found
+    return [lsort -unique $found]
 }
 proc centre_um {iterm} {
     global um
