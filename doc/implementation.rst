@@ -919,7 +919,7 @@ target:
      - No row and no cell in a routing channel outside its row islands
    * - Capture registers
      - Every SRAM read-data pin within 100 um of the register that it feeds,
-       through buffers or the register's enable mux
+       through buffers or the register's enable mux of one or two gates
    * - Reserved tracks
      - An obstruction along every reserved met4 track outside the macros, and
        no met4 strap on or beside one

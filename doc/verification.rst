@@ -253,6 +253,16 @@ Runs
        pivots are clamped, so the status carries the pivot, range and weight
        bits.
      - 2
+   * - +test=fitted_range +seed=12
+     - Three full-scale events with a band of dark detectors, under three
+       sets of random spectra with the default detector constants, between
+       ordinary events. Their fitted signal saturates in the residual only
+       (spectra of seed 1, detectors 30 to 40 dark), in the second pass and
+       the residual (seed 7, detectors 2 to 11), and in the second pass only
+       (seed 139, detectors 8 to 17). The generator writes the run only if
+       the range bit of each comes from the fitted signal alone. Gaps and
+       stalls 5%.
+     - Status bit 26
 
 Resets with a known outcome
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,14 +312,13 @@ After a change to the model, write the case files again and run every case.
 Results
 ~~~~~~~
 
-Sign-off ran the testbench, its coverage check and its mutant check on the RTL
-that added the low block of the candidate basis::
+``make signoff`` on a clean clone of commit e7474b6 ran the testbench, its
+coverage check and its mutant check with the rest of the sign-off. All twelve
+runs pass. Together they took 14.9 s of Verilator run time, where sign-off
+allows 40 s. The same checks run alone with::
 
     signoff run signoff/kyanite_sue.toml --only lock,design,bench
     signoff run signoff/kyanite_sue.toml --only coverage,mutants -j 6
-
-All eleven runs pass. Together they took 14.9 s of Verilator run time, where
-sign-off allows 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +335,10 @@ sign-off allows 40 s.
        config_reset, limits, candidates, close_pair, range
      - pass
      -
+   * - fitted_range
+     - pass
+     - 3 of its 7 results carry the range bit from a saturated fitted
+       signal alone
 
 Before the low parts of the candidate basis, the model selected the worse
 candidate in the second event of close_pair, and the generator left the run
@@ -365,10 +378,10 @@ Coverage
      - Reached
      - Required
    * - Lines
-     - 1,639 of 1,645 (99.6%)
+     - 1,696 of 1,702 (99.6%)
      - 90%
    * - Branches
-     - 734 of 743 (98.8%)
+     - 754 of 763 (98.8%)
      - 90%
 
 No input reaches the nine branch points that are left. A copy of
@@ -585,7 +598,10 @@ on the run names to run fewer.
      - Every result word of the loop sequencer with the SRAM models, against
        the model's expected words, with random stalls and malformed counts.
        In the fitted-signal and residual phases the odd lane of each pair
-       must never be enabled without its even lane.
+       must never be enabled without its even lane. A second case
+       (sequencer_range, at 6 to 10 lanes) holds eight events whose range
+       bit comes from the fitted signal alone, in the residual or in the
+       second pass.
    * - pivot_latency_tb
      - The pivot latency of every column in both passes, at most 16 cycles
    * - ingress_tb
@@ -596,5 +612,5 @@ on the run names to run fewer.
        drops the packet in progress, a host reset that sends the interrupted
        packet again, and the Gray code steps of the packet counters
 
-CI runs every unit bench. In the CI run on commit daa3412 all fourteen runs
-passed, in 65 seconds with their builds.
+CI runs every unit bench. In the CI run on commit d3d97bf all nineteen runs
+passed, in 77.5 seconds with their builds.

@@ -132,3 +132,4 @@ signoff_release_2_0_b192f2f,b192f2f (make signoff on a clean clone),GDS and full
 placement_t12,8b86716 at seed 2,10_route (stopped after 540 s),+0.072,,,"8376 gcells over at global routing; 1170 router violations",,,route_closure_sram_edges.rst
 placement_t13,8b86716 at seed 1,10_route,-0.510,,,"7290 gcells over at global routing; 0 router violations",,,route_closure_sram_edges.rst
 signoff_release_2_0_0254981,0254981 (make signoff on a clean clone),GDS and full sign-off,+0.422,0,+0.017,"7290 gcells over at global routing; 0 router violations after routing and each ECO round; 0 shorts",20,,route_closure_sram_edges.rst
+signoff_range_bit_e7474b6,e7474b6 (make signoff on a clean clone),GDS and full sign-off,+0.726,0,+0.098,"6609 gcells over at global routing; 0 router violations after routing and each ECO round; 0 shorts",23,545906,signoff_range_bit.rst

@@ -10,26 +10,29 @@ candidate to the host on a 64-bit AXI4-Stream. It is one flat block in sky130
 (sky130_fd_sc_hd and the kit's 1RW+1R SRAM macros), with eight
 multiply-accumulate lanes and nine SRAMs, clocked at 80 MHz.
 
-![Routed layout of the clean build of commit 0254981 on the release 2.0 outline](runs/routed_layout.png)
+![Routed layout of the clean build of commit e7474b6 on the release 2.0 outline](runs/routed_layout.png)
 
 **Status: not signed off.** The block is on the release 2.0 outline,
 2,627.52 x 1,642.88 um, the largest die at 1.6:1 within the die-area budget,
 whose added area is kept free of cells as routing channels along the macro
-edges (specification, section "Release 2.0 outline"). The route now closes.
-The latest full sign-off, `make signoff` on a clean clone of commit 0254981
-(run record "Closure of the route at the SRAM edges"), gives SIGNOFF FAIL
-with 25 checks passed. Detailed routing and every ECO round end with no
+edges (specification, section "Release 2.0 outline"). Commit e7474b6 sets the
+range bit of the status when the fitted signal saturates, in the fitted phase
+of either pass or in the residual, and the layout was run again for it. The
+latest full sign-off, `make signoff` on a clean clone of commit e7474b6 (run
+record "Sign-off of the fitted-signal range bit"), gives SIGNOFF FAIL with 27
+checks passed. The bench's 12 runs, coverage, mutants, equivalence and the
+netlist simulations pass. Detailed routing and every ECO round end with no
 violation, the sign-off finds 0 shorts and 0 open nets, LVS is clean, and
-setup (+0.422 ns), hold (+0.017 ns at ff), slew, load, the register clock
-slew (131.3 ps at tt) and port skew (0.250 ns) pass at every corner in both
-modes. Routing and LVS failed only because their pending rows had nothing
-left under them, and the record only on the number of excepted endpoints
-(134 against the 130 recorded for commit b3f8018); those rows and the record
-are renewed. Open: 20 npc.2 results in DRC, and 4 antenna nets that the
-flow's own check passes. The manufacturability rules have 141 exceptions,
-all on the clock trunks, 26 SRAM pins read over 80 ps, and global routing
-leaves 7,290 gcells over capacity at the flow's seed 1, so the outline's
-acceptance is missed and `-allow_congestion` stays.
+setup (+0.726 ns), hold (+0.098 ns at ff), slew, load, the register clock
+slew (115.8 ps) and port skew (0.111 ns) pass at every corner in both modes.
+The record failed only because setup and wire length moved from those
+recorded for commit 0254981, and is renewed. Open: 23 npc.2 results in DRC,
+and 1 antenna net, a clock net that the bridge repair leaves over the ratio.
+The manufacturability rules have 174 exceptions, all on the clock trunks, 29
+SRAM pins read over 80 ps, and global routing leaves 6,609 gcells over
+capacity at the flow's seed 1, so the outline's acceptance is missed and
+`-allow_congestion` stays. Later commits change only documents and the
+floorplan check, so the figures of commit e7474b6 are those of the head.
 
 The route closed at the SRAM edges. Each SRAM's met4 pins stand beside the
 reserved met4 tracks, and the kit's LEF blocked the way out through a via3
@@ -37,13 +40,13 @@ inside the pin by a met3 strip that its GDS does not have. The run-time LEF
 drops that strip where the GDS shows no met3 near it (commit d0d083e), the
 reserved-track obstructions stop 0.3 um short of an edge where a pin stands
 closer than spacing to them (commit 0de16c8), and antennas are repaired on
-the routed wires by bridges (commits aa34144 and b192f2f). After the
-sign-off of b192f2f, the capture registers are held in front of their pins
-through global placement, ingress is spread, and the flow takes seed 1,
-since seed 2 no longer closes the route (commit 8b86716). The fill keeps
-decap cells off the east side of and2_0, and an ECO round leaves a layout
-with nothing to mend as routed (commit 0254981). `signoff/pending` gives each
-miss of commit 0254981 with the best figure of its class. Release 1.0 is commit 37a44ee (tag v1.0)
+the routed wires by bridges (commits aa34144 and b192f2f). The capture
+registers are held in front of their pins through global placement, ingress
+is spread, and the flow takes seed 1, since seed 2 no longer closed the route
+on commit 8b86716. The fill keeps decap cells off the east side of and2_0,
+and an ECO round leaves a layout with nothing to mend as routed (commit
+0254981). `signoff/pending` gives each miss of commit e7474b6 with the best
+figure of its class. Release 1.0 is commit 37a44ee (tag v1.0)
 on the 1.0 outline, and stays buildable from its tag. There is no release
 2.0 yet: its hand-off views and integration notes are not built on the new
 outline. `doc/release.rst` describes the releases, and the integration notes
@@ -55,36 +58,36 @@ database.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 11 bench runs pass on RTL, and on the synthesized and final netlists | sign-off bench, gatesim | closed |
+| Function | fit of 16 dyes and one of 8 AF candidates, two reweighting passes | 12 bench runs pass on RTL, and on the synthesized and final netlists (commit e7474b6), among them fitted_range, whose range bit comes from a saturated fitted signal alone | sign-off bench, gatesim | closed |
 | Close-pair selection (review case) | the better of two candidates 1% apart | the better is selected in both noise-free events, on the model and the RTL | `make review-cases`, bench run close_pair | closed |
-| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit b3f8018), 4,176 (model schedule) | sign-off goals | closed |
+| Throughput at 8 lanes | at most 5,000 cycles an event | 4,195 (bench workload, commit e7474b6), 4,176 (model schedule) | sign-off goals | closed |
 | Accumulate loop | one cycle | asserted on every lane | `make unit-benches` (mac_lane_tb) | closed |
 | Pivot latency | at most 16 cycles | 15 cycles at most, every column, every transport register counted | `make unit-benches` (pivot_latency_tb) | closed |
-| Instances | about 38,000 | 41,400 at synthesis (LANES = 8), 54,527 placed (commit b3f8018) | sign-off size | closed (estimate) |
-| Coverage | 90% of lines and branches | 99.6% and 98.8% | sign-off coverage | closed |
-| Mutants | the sign-off's rates | passed on commit b3f8018 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
-| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.422 ns (commit 0254981); -0.942 ns on commit b192f2f, where the last ECO rounds rerouted a net over 3.3 mm | sign-off slack | closed on this route |
-| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.017 ns at ff, +0.134 ns at ss (commit 0254981) | sign-off slack | closed on this route |
-| Shift mode, 40 ns | setup and hold met | setup +13.96 ns, hold +0.017 ns (commit 0254981) | sign-off slack | closed on this route |
+| Instances | about 38,000 | 41,376 at synthesis (LANES = 8), 54,882 placed (commit e7474b6) | sign-off size | closed (estimate) |
+| Coverage | 90% of lines and branches | 99.6% and 98.8% (commit e7474b6) | sign-off coverage | closed |
+| Mutants | the sign-off's rates | passed on commit e7474b6 (28 of 30); survivors in clock_gate (test enable inverted at one lane gate, which mac_array_tb catches) and loop_sequencer line 1111 (lane 7's enable, which sequencer_tb catches), verification document | sign-off mutants | closed |
+| Setup at ss_100C_1v60, func, 12.5 ns | slack of 0 or more | +0.726 ns (commit e7474b6); -0.942 ns on commit b192f2f, where the last ECO rounds rerouted a net over 3.3 mm | sign-off slack | closed on this route |
+| Hold at ff_n40C_1v95 and ss, both modes | slack of 0 or more | +0.098 ns at ff, +0.462 ns at ss (commit e7474b6) | sign-off slack | closed on this route |
+| Shift mode, 40 ns | setup and hold met | setup +14.01 ns, hold +0.098 ns (commit e7474b6) | sign-off slack | closed on this route |
 | Port budgets | 5.0 ns in on clk_core, 10 ns out on clk_host | constrained, met at every corner | sign-off sdc, slack | closed |
-| Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.5% on commit b3f8018, with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps about 68% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
+| Starting utilization | 45% of the area left free by macros, halos and the keep-out | 43.5% (CI on commit d3d97bf), with the routing channels counted as halos, within the check's 42% to 48% but below 45%, since the rows were grown against the placed density (44.5% on commit 84de70d); cells, padding and taps about 68% of the rows at global routing | `make floorplan`, `make check-floorplan` | open |
 | Outline | about 1.6:1, long side east-west, within the die-area budget | 2,627.52 x 1,642.88 um (1.599), 4,316,700 um2, within 3,598,900 to 4,320,000 um2 | sign-off size (goal); `make check-floorplan` | closed |
-| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (commit b3f8018) | check-floorplan | closed at placement |
-| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 26 of 237 pins over on the routed layout of commit 0254981, the worst u_wkl clk0 at 130 ps | `make sram-pin-slew` | open |
-| Capture registers | within 100 um of each dout pin | held in front of their pins through global placement since commit 8b86716: 55.4 um at most at seed 1 and 57.7 um at seed 2 (trials t13 and t12) | `make check-floorplan` | closed |
-| Routing | met1 to met4, no violation | 0 router violations, 0 shorts and 0 open nets (commits b192f2f and 0254981); 282 shorts on commit b3f8018 | sign-off routing, parasitics | closed on this route |
-| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 7,290 gcells over capacity, setup -0.510 ns at seed 1, the flow's (commit 0254981); 6,582 and +0.482 ns at seed 2 (commit b192f2f) | `make groute-gate`, `make channel-demand` | open |
-| DRC, LVS, antennas | clean | DRC 20 npc.2 results; LVS clean, 0 shorts and no SRAM-edge fault; 4 antenna nets (commit 0254981) | sign-off drc, lvs, antenna | open |
+| Keep-out | no cells, rows or wires in the north-east 0.30 W x 0.25 H | none found (CI on commit d3d97bf) | check-floorplan | closed at placement |
+| SRAM pin drivers | 80 ps at every SRAM address, mask, select and clock pin | 29 of 237 pins over on the routed layout of commit e7474b6, the worst u_wkl clk0 at 133 ps | `make sram-pin-slew` | open |
+| Capture registers | within 100 um of each dout pin | held in front of their pins through global placement since commit 8b86716: 58.5 um at most (CI on commit d3d97bf) | `make check-floorplan` | closed |
+| Routing | met1 to met4, no violation | 0 router violations, 0 shorts and 0 open nets (commits b192f2f, 0254981 and e7474b6); 282 shorts on commit b3f8018 | sign-off routing, parasitics | closed on this route |
+| Global routing (release 2.0 outline) | at most 75% of the horizontal and of the vertical tracks, no gcell over capacity, setup within 2% | 6,609 gcells over capacity, setup +0.313 ns at seed 1, the flow's (commit e7474b6); 6,582 and +0.482 ns at seed 2 (commit b192f2f) | `make groute-gate`, `make channel-demand` | open |
+| DRC, LVS, antennas | clean | DRC 23 npc.2 results; LVS clean, 0 shorts and no SRAM-edge fault; 1 antenna net, clknet_6_4_0_clk_core on met3 (commit e7474b6) | sign-off drc, lvs, antenna | open |
 | Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, rule report | not built on the 2.0 outline; release 1.0's are described in the integration notes | `make views`, `make views-check` | open |
-| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.187%, commit 0254981; estimate, SRAMs at 5 mW each | sign-off ir | closed |
-| Clock slew and port skew | as the sign-off limits | register clock pin slew 131.3 ps at tt, port skew 0.250 ns (commit 0254981) | sign-off clocks | closed on this route |
-| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | met at every corner (commit 0254981) | sign-off electrical | closed on this route |
-| Manufacturability rules | 0 exceptions | clock trunks 141 (short met1 and met2 pieces and via landings at buffer pins), reserved met4 tracks 0, padding 0 (commit 0254981) | `make manufacturability-rules` | open |
-| Reset trees | recovery and removal met | met at every corner (commit b3f8018) | sign-off slack | closed |
-| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit b3f8018) | `make scan-shift` | closed |
-| Reset state | no control output unknown after reset | 30 of 30 known | `make reset-state` | closed |
-| SRAM read-data hold | positive margin from the SRAM's rising edge | +1.019 ns at ff, 0 of 17 read ports negative, on extracted wires (commit 0254981, estimate) | `make sram-read-hold` | closed (estimate) |
-| Power of the workload | reported | 122.9 mW (commit 0254981, estimate) | sign-off power | reported |
+| Static IR drop | at most 3% a rail (1.5% the block's share) | 0.123%, commit e7474b6; estimate, SRAMs at 5 mW each | sign-off ir | closed |
+| Clock slew and port skew | as the sign-off limits | register clock pin slew 115.8 ps at tt, port skew 0.111 ns (commit e7474b6) | sign-off clocks | closed on this route |
+| Slew, load and fanout | 1 ns, the cells' and SRAM pins' load limits | met at every corner (commit e7474b6) | sign-off electrical | closed on this route |
+| Manufacturability rules | 0 exceptions | clock trunks 174 (short met1 and met2 pieces and via landings at buffer pins), reserved met4 tracks 0, padding 0 (commit e7474b6) | `make manufacturability-rules` | open |
+| Reset trees | recovery and removal met | met at every corner (commit e7474b6) | sign-off slack | closed |
+| Scan | 8 chains balanced within a few flops, lockup latches | 7,657 flops in 8 chains, the longest 958 flops; shift passes through every chain at three clock skews (commit e7474b6) | `make scan-shift` | closed |
+| Reset state | no control output unknown after reset | 30 of 30 known (commit e7474b6) | `make reset-state` | closed |
+| SRAM read-data hold | positive margin from the SRAM's rising edge | +1.016 ns at ff, 0 of 17 read ports negative, on extracted wires (commit e7474b6, estimate) | `make sram-read-hold` | closed (estimate) |
+| Power of the workload | reported | 123.2 mW (commit e7474b6, estimate) | sign-off power | reported |
 
 ## Known weaknesses
 
@@ -95,10 +98,9 @@ database.
 - The ECO rounds reroute changed nets through the crowded opening between
   u_wkn and u_wkl: on commit b192f2f one net of 272 um took 3.3 mm, which set
   the setup miss. A round now leaves a layout with nothing to mend as routed.
-- The flow's antenna check credits a driver's diffusion where the sign-off's
-  does not, so a net into an SRAM input can pass the flow and fail the
-  sign-off (4 nets on commit 0254981).
-- Hold at ff has 17 ps in hand (commit 0254981).
+- The antenna repair on the routed wires uses bridges alone, and on commit
+  e7474b6 it left one clock net over the ratio through every round.
+- Hold at ff has 98 ps in hand (commit e7474b6).
 - The placement does not hold the units to the plan's areas: the array stands
   east of u_spc1 below the keep-out. Holding it, or the sequencer, to an area
   of the plan failed in legalization or cost setup (run records "Release 2.0
